@@ -1,0 +1,557 @@
+// Lane front end testbench
+
+module lanes_tb;
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  import tsmon_pkg::*;
+
+  localparam int RING = 4096;
+  localparam int PERIOD = 2048;
+  localparam int FIRST_GROUP = PERIOD - 600;
+
+  typedef struct packed {
+    logic [63:0] data;
+    int          group;
+    bit          errored;
+  } expected_t;
+
+  // clocks and resets
+  logic       core_clk = 1'b0;
+  logic       rx_clk [4];
+  logic       core_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = '0;
+  logic       ready = 1'b0;
+  real        lane_half = 3200.0;
+  real        phase_shift [4];
+
+  initial begin
+    forever begin
+      #444.444;
+      core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : lane_clock
+    initial begin
+      rx_clk[n] = 1'b0;
+      phase_shift[n] = 0.0;
+      #(1000.0 * (n + 1));
+      forever begin
+        #(lane_half);
+        rx_clk[n] = ~rx_clk[n];
+        if (!rx_clk[n] && phase_shift[n] > 0.0) begin
+          #(phase_shift[n]);
+          phase_shift[n] = 0.0;
+        end
+      end
+    end
+  end
+
+  // design under test
+  logic             core_rst_sync;
+  logic [31:0]      local_time;
+  logic [15:0]      tick_gray;
+  logic [3:0]       lane_rst;
+  logic [3:0]       lane_if_rst;
+  logic [3:0]       read_rst;
+  logic [3:0]       rx_locked;
+  logic [3:0]       buffer_write;
+  logic [63:0]      buffer_write_data [4];
+  logic [1:0]       buffer_write_kind [4];
+  logic [3:0]       buffer_read;
+  logic [3:0]       buffer_ready;
+  logic [3:0][6:0]  buffer_occupancy;
+  logic [3:0][63:0] buffer_data;
+  logic [3:0][1:0]  buffer_kind;
+  logic             word_valid;
+  logic [63:0]      word_data;
+  logic             word_errored;
+  logic [31:0]      word_time;
+  logic             gap;
+  logic             bonded;
+  logic [3:0]       lane_locked;
+  logic [3:0][15:0] lane_stamp;
+  logic [3:0][15:0] lane_stamp_raw;
+
+  // transmitter state
+  int          skew [4];
+  int          tx_slot [4];
+  int          tx_count [4];
+  bit [263:0]  tx_bits [4];
+  bit [57:0]   scrambler [4];
+  int          generated;
+  bit [1:0]    group_sync [RING][4];
+  bit [63:0]   group_payload [RING][4];
+  logic [31:0] arrival [RING];
+  bit [31:0]   byte_lfsr;
+  bit [31:0]   idle_lfsr;
+  int          data_number;
+  int          error_number;
+  int          wrong_marker_group;
+  logic [$bits(expected_t)-1:0] expected [$];
+
+  // advance the byte sequence by one byte
+  function automatic logic [7:0] next_byte();
+    for (int i = 0; i < 8; i++) begin
+      byte_lfsr = {byte_lfsr[30:0], 1'b0} ^ (byte_lfsr[31] ? 32'h04C11DB7 : 32'h0);
+    end
+    return byte_lfsr[7:0];
+  endfunction
+
+  // decide idle blocks, one in eight
+  function automatic bit next_idle();
+    idle_lfsr = {idle_lfsr[30:0], 1'b0} ^ (idle_lfsr[31] ? 32'h000000C5 : 32'h0);
+    return idle_lfsr[2:0] == 3'd0;
+  endfunction
+
+  // fill groups in aggregate order
+  function automatic void generate_groups(int upto);
+    while (generated <= upto) begin
+      for (int n = 0; n < 4; n++) begin
+        if (generated % PERIOD == 0) begin
+          group_sync[generated % RING][n] = 2'b01;
+          group_payload[generated % RING][n] = {48'd0, 8'(n), BLOCK_MARKER};
+          if (generated == wrong_marker_group && n == 1) begin
+            group_payload[generated % RING][n] = {48'd0, 8'd2, BLOCK_MARKER};
+          end
+        end else if (next_idle()) begin
+          group_sync[generated % RING][n] = 2'b01;
+          group_payload[generated % RING][n] = {56'd0, BLOCK_IDLE};
+        end else begin
+          expected_t entry;
+          logic [63:0] data;
+          for (int k = 0; k < 8; k++) begin
+            data[8 * k +: 8] = next_byte();
+          end
+          entry.data = data;
+          entry.group = generated;
+          entry.errored = data_number == error_number;
+          group_sync[generated % RING][n] = entry.errored ? 2'b00 : 2'b10;
+          group_payload[generated % RING][n] = entry.data;
+          expected.push_back(entry);
+          data_number++;
+        end
+      end
+      generated++;
+    end
+  endfunction
+
+  // scramble one block and queue its bits
+  function automatic void append_block(int n);
+    int          group;
+    bit [1:0]    sync;
+    bit [63:0]   payload;
+    bit [65:0]   block;
+    bit          scrambled;
+
+    group = tx_slot[n] - skew[n] + FIRST_GROUP;
+    tx_slot[n]++;
+    if (group < FIRST_GROUP) begin
+      sync = 2'b01;
+      payload = {56'd0, BLOCK_IDLE};
+    end else begin
+      generate_groups(group);
+      sync = group_sync[group % RING][n];
+      payload = group_payload[group % RING][n];
+      arrival[group % RING] = local_time;
+    end
+
+    block[1:0] = sync;
+    for (int i = 0; i < 64; i++) begin
+      scrambled = payload[i] ^ scrambler[n][38] ^ scrambler[n][57];
+      scrambler[n] = {scrambler[n][56:0], scrambled};
+      block[2 + i] = scrambled;
+    end
+
+    tx_bits[n] = tx_bits[n] | (264'(block) << tx_count[n]);
+    tx_count[n] += 66;
+  endfunction
+
+  reset_sync core_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(core_rst_sync)
+  );
+
+  timebase time_source (
+    .clk(core_clk),
+    .rst_n(core_rst_sync),
+    .local_time(local_time),
+    .tick_gray(tick_gray)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : lane
+    logic [65:0] rx_data;
+
+    // send the next 66 bits of the lane
+    always @(posedge rx_clk[n]) begin
+      while (tx_count[n] < 66) begin
+        append_block(n);
+      end
+      rx_data <= tx_bits[n][65:0];
+      tx_bits[n] = tx_bits[n] >> 66;
+      tx_count[n] -= 66;
+    end
+
+    reset_sync lane_reset (
+      .clk(rx_clk[n]),
+      .rst_n_in(rx_rst_n[n]),
+      .test_mode(1'b0),
+      .rst_n_out(lane_rst[n])
+    );
+
+    reset_sync interface_reset (
+      .clk(rx_clk[n]),
+      .rst_n_in(rx_rst_n[n] & core_rst_n),
+      .test_mode(1'b0),
+      .rst_n_out(lane_if_rst[n])
+    );
+
+    reset_sync read_reset (
+      .clk(core_clk),
+      .rst_n_in(rx_rst_n[n] & core_rst_n),
+      .test_mode(1'b0),
+      .rst_n_out(read_rst[n])
+    );
+
+    lane_rx #(.LANE(n)) receiver (
+      .clk(rx_clk[n]),
+      .rst_n(lane_rst[n]),
+      .if_rst_n(lane_if_rst[n]),
+      .rx_data(rx_data),
+      .tick_gray(tick_gray),
+      .locked(rx_locked[n]),
+      .buffer_write(buffer_write[n]),
+      .buffer_data(buffer_write_data[n]),
+      .buffer_kind(buffer_write_kind[n])
+    );
+
+    elastic_buffer buffer (
+      .write_clk(rx_clk[n]),
+      .write_rst_n(lane_if_rst[n]),
+      .write(buffer_write[n]),
+      .write_data(buffer_write_data[n]),
+      .write_kind(buffer_write_kind[n]),
+      .read_clk(core_clk),
+      .read_rst_n(read_rst[n]),
+      .read(buffer_read[n]),
+      .read_data(buffer_data[n]),
+      .read_kind(buffer_kind[n]),
+      .read_occupancy(buffer_occupancy[n]),
+      .read_ready(buffer_ready[n])
+    );
+  end
+
+  deskew dut (
+    .clk(core_clk),
+    .rst_n(core_rst_sync),
+    .ready(ready),
+    .local_time(local_time),
+    .rx_locked(rx_locked),
+    .buffer_ready(buffer_ready),
+    .buffer_occupancy(buffer_occupancy),
+    .buffer_data(buffer_data),
+    .buffer_kind(buffer_kind),
+    .buffer_read(buffer_read),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .word_errored(word_errored),
+    .word_time(word_time),
+    .gap(gap),
+    .bonded(bonded),
+    .lane_locked(lane_locked),
+    .lane_stamp(lane_stamp),
+    .lane_stamp_raw(lane_stamp_raw)
+  );
+
+  // results
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit condition, string name);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endfunction
+
+  // output checker
+  bit checking = 1'b0;
+  bit in_sync;
+  int words_checked;
+  int word_mismatches;
+  int time_errors;
+  int time_low;
+  int time_high;
+  int period_start_errors;
+  int resyncs;
+  int errored_seen;
+  int errored_wrong;
+  int gaps;
+  int gap_with_word;
+  int unknown_controls;
+  int peak_occupancy;
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      for (int n = 0; n < 4; n++) begin
+        if (buffer_ready[n] && int'(buffer_occupancy[n]) > peak_occupancy) begin
+          peak_occupancy = int'(buffer_occupancy[n]);
+        end
+      end
+      if ($isunknown(word_valid) || $isunknown(gap) || $isunknown(bonded) || $isunknown(lane_locked)
+          || $isunknown(buffer_read) || $isunknown(lane_stamp)) begin
+        unknown_controls++;
+      end
+      if (word_valid && ($isunknown(word_errored) || $isunknown(word_time))) begin
+        unknown_controls++;
+      end
+
+      if (gap) begin
+        gaps++;
+        in_sync = 1'b0;
+        if (word_valid) begin
+          gap_with_word++;
+        end
+        $display("  %0t gap", $time);
+      end
+
+      if (word_valid) begin
+        expected_t entry;
+        int previous_group;
+        int difference;
+        bit matched;
+
+        matched = 1'b0;
+        if (!in_sync) begin
+          previous_group = -1;
+          while (expected.size() > 0 && !matched) begin
+            entry = expected.pop_front();
+            if (entry.data == word_data) begin
+              matched = 1'b1;
+            end else begin
+              previous_group = entry.group;
+            end
+          end
+          resyncs++;
+          if (matched && previous_group / PERIOD == entry.group / PERIOD) begin
+            period_start_errors++;
+            $display("  first word after bond is group %0d, previous data group %0d", entry.group, previous_group);
+          end
+          in_sync = matched;
+        end else if (expected.size() > 0) begin
+          entry = expected.pop_front();
+          matched = entry.data == word_data;
+          if (!matched) begin
+            in_sync = 1'b0;
+          end
+        end
+
+        if (!matched) begin
+          word_mismatches++;
+          if (word_mismatches < 5) begin
+            $display("  %0t word %h not expected", $time, word_data);
+          end
+        end else begin
+          words_checked++;
+          if (word_errored) begin
+            errored_seen++;
+          end
+          if (word_errored != entry.errored) begin
+            errored_wrong++;
+          end
+          difference = int'(word_time - arrival[entry.group % RING]);
+          if (difference < time_low) begin
+            time_low = difference;
+          end
+          if (difference > time_high) begin
+            time_high = difference;
+          end
+          if (difference < -2 || difference > 2) begin
+            time_errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // stamp checker, after every correction
+  int alignments;
+  int stamp_errors;
+  logic multiply_was_active = 1'b0;
+
+  always @(posedge core_clk) begin
+    multiply_was_active <= dut.multiply_active;
+    if (checking && multiply_was_active && !dut.multiply_active) begin
+      int low;
+      int high;
+      int relative;
+      low = 0;
+      high = 0;
+      for (int n = 1; n < 4; n++) begin
+        relative = int'(signed'(16'(lane_stamp[n] - lane_stamp[0])));
+        if (relative < low) begin
+          low = relative;
+        end
+        if (relative > high) begin
+          high = relative;
+        end
+      end
+      alignments++;
+      if (high - low > 1) begin
+        stamp_errors++;
+      end
+      $display("  %0t alignment: raw %0d %0d %0d %0d corrected %0d %0d %0d %0d spread %0d",
+               $time, lane_stamp_raw[0], lane_stamp_raw[1], lane_stamp_raw[2], lane_stamp_raw[3],
+               lane_stamp[0], lane_stamp[1], lane_stamp[2], lane_stamp[3], high - low);
+    end
+  end
+
+  // run one scenario
+  task automatic start(string name, int skew0, int skew1, int skew2, int skew3, real ppm, int error_at);
+    $display("scenario %s: skew %0d %0d %0d %0d blocks, %0.0f ppm", name, skew0, skew1, skew2, skew3, ppm);
+    checking = 1'b0;
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    ready = 1'b0;
+    #100ns;
+
+    skew[0] = skew0;
+    skew[1] = skew1;
+    skew[2] = skew2;
+    skew[3] = skew3;
+    lane_half = 3200.0 * (1.0 + ppm * 1.0e-6);
+    for (int n = 0; n < 4; n++) begin
+      phase_shift[n] = 700.0 + 1370.0 * n + 211.0 * skew[n];
+      tx_slot[n] = 0;
+      tx_count[n] = 5 + 17 * n + skew[n];
+      tx_bits[n] = 264'({8{32'(32'h9E3779B9 * (n + 1))}});
+      tx_bits[n] = tx_bits[n] & ((264'd1 << tx_count[n]) - 264'd1);
+      scrambler[n] = {26'h2A5_1234 + 26'(n), 32'hC0FFEE00 + 32'(skew[n])};
+    end
+    generated = FIRST_GROUP;
+    byte_lfsr = 32'h1D2C3B4A;
+    idle_lfsr = 32'h00C0FFEE;
+    data_number = 0;
+    error_number = error_at;
+    wrong_marker_group = -1;
+    expected.delete();
+
+    in_sync = 1'b0;
+    words_checked = 0;
+    word_mismatches = 0;
+    time_errors = 0;
+    time_low = 0;
+    time_high = 0;
+    period_start_errors = 0;
+    resyncs = 0;
+    errored_seen = 0;
+    errored_wrong = 0;
+    gaps = 0;
+    gap_with_word = 0;
+    unknown_controls = 0;
+    peak_occupancy = 0;
+    alignments = 0;
+    stamp_errors = 0;
+
+    #100ns;
+    rx_rst_n = '1;
+    core_rst_n = 1'b1;
+    checking = 1'b1;
+    repeat (300) @(posedge core_clk);
+    ready = 1'b1;
+  endtask
+
+  // wait for the bond with a timeout in groups
+  task automatic wait_bond(int groups, output bit bonded_in_time);
+    int waited;
+    waited = 0;
+    while (!bonded && waited < groups) begin
+      #6400ps;
+      waited++;
+    end
+    bonded_in_time = bonded;
+  endtask
+
+  // report the scenario
+  task automatic finish(string name, int minimum_words, int expected_gaps, bit expect_errored, bit nominal);
+    $display("  %0d words, time offset %0d..%0d ticks, %0d alignments, %0d gaps, peak occupancy %0d",
+             words_checked, time_low, time_high, alignments, gaps, peak_occupancy);
+    check(words_checked >= minimum_words && word_mismatches == 0, {name, ": byte stream in order"});
+    check(period_start_errors == 0 && resyncs == expected_gaps + 1, {name, ": bond starts at a marker period"});
+    check(gaps == expected_gaps && gap_with_word == 0, {name, ": gap pulses"});
+    check(errored_wrong == 0 && errored_seen == (expect_errored ? 1 : 0), {name, ": errored blocks marked"});
+    check(unknown_controls == 0, {name, ": control outputs known"});
+    check(peak_occupancy < 64, {name, ": buffers never full"});
+    if (nominal) begin
+      check(time_errors == 0, {name, ": word time within 2 ticks of arrival"});
+      check(alignments >= 2 && stamp_errors == 0, {name, ": corrected stamps agree within one tick"});
+    end
+  endtask
+
+  initial begin
+    bit in_time;
+
+    start("aligned", 0, 0, 0, 0, 0.0, 5000);
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "aligned: bond");
+    #(6400ps * 2 * PERIOD);
+    finish("aligned", 10000, 0, 1'b1, 1'b1);
+
+    start("skew32_fast", 0, 11, 32, 5, 100.0, -1);
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "skew32_fast: bond");
+    #(6400ps * 2 * PERIOD);
+    finish("skew32_fast", 10000, 0, 1'b0, 1'b1);
+
+    start("skew32_slow", 32, 0, 17, 25, -100.0, -1);
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "skew32_slow: bond");
+    #(6400ps * 2 * PERIOD);
+    finish("skew32_slow", 10000, 0, 1'b0, 1'b1);
+
+    start("lane_reset", 3, 32, 0, 20, 100.0, -1);
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "lane_reset: bond");
+    #(6400ps * 1000);
+    $display("  %0t lane 2 reset", $time);
+    rx_rst_n[2] = 1'b0;
+    #64ns;
+    rx_rst_n[2] = 1'b1;
+    repeat (20) @(posedge core_clk);
+    check(!bonded, "lane_reset: bond dropped");
+    wait_bond(2 * PERIOD, in_time);
+    check(in_time, "lane_reset: bond regained");
+    #(6400ps * PERIOD);
+    finish("lane_reset", 10000, 1, 1'b0, 1'b1);
+
+    start("wrong_marker", 5, 0, 32, 12, 0.0, -1);
+    wrong_marker_group = 2 * PERIOD;
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "wrong_marker: bond");
+    while (generated <= 2 * PERIOD + 100) begin
+      #6400ps;
+    end
+    check(!bonded, "wrong_marker: bond dropped");
+    wait_bond(2 * PERIOD, in_time);
+    check(in_time, "wrong_marker: bond regained");
+    #(6400ps * PERIOD);
+    finish("wrong_marker", 10000, 1, 1'b0, 1'b1);
+
+    // Lane clocks at 280 MHz offer almost one word per core cycle.
+    start("capacity", 32, 0, 17, 25, -441964.0, -1);
+    wait_bond(3 * PERIOD, in_time);
+    check(in_time, "capacity: bond");
+    #(6400ps * 2 * PERIOD);
+    finish("capacity", 20000, 0, 1'b0, 1'b0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
