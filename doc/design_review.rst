@@ -1,0 +1,211 @@
+=====================
+tsmon design review
+=====================
+
+The architecture of tsmon was reviewed before any design work, by working
+concrete cases through it step by step and recomputing its budgets. Findings
+R1 to R15 come from that review, and each was fixed in the architecture before
+the specification was written. Findings S1 and S2 come from the same kind of
+review of the revised architecture, and their fixes are the sweep lag rule and
+the capture-by-verdict rule of the specification.
+
+The last column names the testbench run, unit testbench or layout run that
+covers the finding. Bench runs are the cases of the top-level testbench in
+``tests/cases/``, and unit testbenches are under ``tests/unit/``. An entry
+marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sweep of a context issues one cycle before a packet of the same
+       context reaches C0. The sweep is still in C1, so both operations read
+       the old state, and the second write-back discards the first update.
+       False continuity errors follow.
+     - High
+     - Packets take priority, and the sweep does not issue on the context of
+       the packet in the parser. A younger operation on a context issues when
+       the older one is in C9 and takes its write data at C2.
+     - ``tests/unit/engine``, packet and sweep pairs on one context and on
+       one bank, in both orders, at spacings of 1 to 11 cycles
+   * - R2
+     - SD video at 4 Mb/s with a full VBV buffer keeps about 11 access units
+       in EB, each with its own deadline and size, which the stored state could
+       not hold. Removal at C3 also came before the MB to EB transfer and
+       before the program offset was known. Compliant video raised false EB
+       overflows.
+     - High
+     - Each bank bit is allocated in the specification. A context keeps at
+       least two pending removals exactly, raises an EB-model-limit event when
+       it needs more, and then merges removals by a rule that can miss an error
+       but cannot report a false one. Removal moved to C8, after the leak and
+       the MB to EB transfer, and the descriptor carries the program number.
+       Completion of a unit is judged at the operation time, which can miss
+       an underflow but cannot report a false one.
+     - Bench run ``eb`` with 2 and 11 access units pending, checked against
+       the reference model, and ``tests/unit/engine``
+   * - R3
+     - When every packet overflows TB, a capture frame of 25 beats has to fit
+       a packet slot of 24 cycles. Back-to-back captures fall behind and one
+       is lost.
+     - High
+     - A capture frame is 24 beats, with a 32-bit trailer in its last four
+       bytes, and capture reads staging with its own pointer.
+     - Bench run ``workload``, and adjacent frames in ``tests/unit/parser``
+   * - R4
+     - Four lanes at 156.25 MHz deliver one packet every 42.3 core cycles, so
+       a measurement at the ports with nominal clocks cannot show 24 cycles per
+       packet.
+     - High
+     - The workload run ends with a capacity phase in which the testbench
+       raises the lane clocks to about 280 MHz within the elastic buffer slack,
+       and the figure is taken from per-packet events at the event port. A run
+       at nominal clocks must lose no packet.
+     - Bench runs ``workload`` and ``nominal``
+   * - R5
+     - A compliant program clock 30 ppm off moves the program offset by 1.2 us
+       between PCRs 40 ms apart, far beyond the jitter bound. The 46-bit table
+       word also had no room for the arrival time of the last PCR.
+     - High
+     - A 32-entry register array beside the table macro keeps a drift estimate
+       and the last PCR arrival, and the jitter check compares each PCR with a
+       drift-corrected prediction.
+     - Bench run ``pcr`` with a 30 ppm program, and ``tests/unit/engine``
+       with a 30 ppm program at 40 ms and 100 ms PCR spacing and 600 ns of
+       jitter
+   * - R6
+     - With ``evt_tready`` low, 16 records fill the event queue in about 680
+       cycles at link rate. The engine cannot stall, and sweep operations in
+       flight still produce events, so records were lost without trace and
+       captures lost their records.
+     - High
+     - The queue hands out credits. A sweep operation waits for a credit. A
+       packet event that finds none is dropped and counted, the next record
+       carries a flag, and the packet is not captured.
+     - Bench run ``backpressure`` with ``evt_tready`` low for 2 us, and
+       ``tests/unit/events`` at EVENT_DEPTH 8 and 24
+   * - R7
+     - The banks and the program table keep update times and offsets across a
+       core reset, and hold random values after power-up. The first updates and
+       sweeps then raise false errors, and ``evt_tvalid`` is unknown in
+       four-state simulation.
+     - High
+     - After each core reset the engine clears all eight banks in parallel in
+       256 cycles, and the program table, and holds intake until it is done.
+       The ready time is specified, and the DMA stream inputs must be reset
+       with ``core_rst_n``.
+     - Bench run ``resets`` with a core reset in mid-traffic, and
+       ``tests/unit/engine``. The four-state reset simulation is planned.
+   * - R8
+     - Capture at a fixed offset behind the writer fails in three cases. At
+       link rate a packet's words are spread over about 40 cycles, input that
+       stops leaves the last packets unread, and a ``cap_tready`` stall longer
+       than the skid buffer overwrites a frame in progress.
+     - High
+     - Capture reads staging by verdict (see S2). A frame that the writer
+       would overtake ends early with an overrun flag, and the drop is counted.
+     - Bench run ``backpressure`` with ``cap_tready`` low for 200 cycles,
+       and ``tests/unit/parser`` with a stall and input that stops after the
+       last packet
+   * - R9
+     - A one-bit slip on lane 2 passes about 32 garbage blocks before lock is
+       lost, and relock and realignment take up to 27 us. Each active context
+       then reports continuity and EB errors that the link caused.
+     - High
+     - Blocks with a bad sync header are marked errored. When a lane leaves
+       the bond, deskew stops all lanes and inserts a gap mark, and the parser
+       drops the packet in flight. Packets with errored blocks are dropped,
+       each context stores a gap epoch, and one link-gap event reports the
+       gap.
+     - Bench runs ``gap_0`` and ``gap_32`` with a lane slip at 0 and 32
+       blocks of skew, and ``skew_0`` and ``skew_32`` with a lane reset
+   * - R10
+     - A splice moves the PCR back by 10 s. The pending access units in a
+       video EB then look 10 s early, and false residence and overflow errors
+       follow. The wrap of the 33-bit base and of local time has the same
+       effect.
+     - High
+     - Deadlines are converted to local time when the PES header is processed,
+       all time compares are modular over half the range, and a PCR with the
+       discontinuity indicator seeds the offset without a jitter check.
+     - Bench run ``pcr`` with discontinuities and a PCR base wrap, and
+       ``tests/unit/engine`` with a discontinuity of +10 s and -10 s
+   * - R11
+     - Consecutive packets start four bytes apart, so a packet that starts at
+       byte 5, 6 or 7 of a word spans 25 words. Two packets then need 49 slots,
+       which is 24.5 cycles per packet.
+     - High
+     - The parser rotates the word stream by the sync byte offset, so every
+       packet starts at byte 0 or 4 and spans 24 words.
+     - Bench run ``workload``, and ``tests/unit/parser`` at several sync
+       offsets
+   * - R12
+     - The whole fill update in C7 (TB drain, MB in and drain, EB in and
+       removals) is two compares and an add in series on 32-bit values, about
+       1.0 ns at the slow corner in RVT against an 888.8 ps period.
+     - High
+     - The update is split over C7 and C8, and write-back moves to C10. The
+       priority rule of R1 keeps the verdict within its deadline.
+     - Placement run, placed timing at the slow corner with the worst engine
+       paths listed (planned)
+   * - R13
+     - Capture at a fixed offset used none of the 84 spare staging words as
+       slack against back-to-back captures or a port stall.
+     - Medium
+     - Reading by verdict leaves the spare words as slack against stalls and
+       queued frames.
+     - Bench run ``backpressure``, as R8
+   * - R14
+     - An outline sized from synthesized area leaves out 8 to 24% of growth
+       for repair, taps and 3,000 to 8,000 hold buffers at the macro data
+       inputs and on shift paths, and ends near 58% utilization. The centre was
+       also too narrow for the banks with their pins facing the logic.
+     - High
+     - The bounding box starts at 230 by 200 um and is fixed from the
+       projected placed area. The banks stand in four columns in facing pairs
+       around two logic channels, with room for hold buffers at every macro pin
+       edge. EVENT_DEPTH is set from the projected instance count and confirmed
+       at placement.
+     - Placement run, utilization over the L measured by the project script
+       (planned)
+   * - R15
+     - From the ``core_clk`` pin to the read clocks of the west elastic
+       buffers, a mux, a long trunk, two branch levels, a leaf and ICGx1 gates
+       add up to 340 to 430 ps in RVT, against 350 ps of insertion delay.
+     - High
+     - The core tree has a budget for each level, LVT or SLVT clock cells,
+       ICGx4 or larger gates and a wide M7 trunk. The elastic buffers sit in MY
+       at the east side of the lane band, and their read clocks are measured
+       right after CTS.
+     - CTS run, insertion delay and skew of each domain from the project
+       script (planned)
+   * - S1
+     - The sweep moves a context's time past packets that have arrived but
+       still wait in the elastic buffers. With one lane 32 blocks late, a
+       packet stamped 995 waits while the sweep at local time 1000 finds the
+       EB deadline 998 passed and reports a false underflow. The packet then
+       sees an elapsed time of -5 ticks, which reads as a huge interval and
+       drains the buffers.
+     - High
+     - The sweep runs at local time less SWEEP_LAG, which is longer than the
+       delay from any arrival stamp to the engine. A packet is timed by its
+       last word, and a context's time does not run backwards, so an earlier
+       arrival leaks nothing.
+     - Bench run ``skew_32`` with the sweep running. A unit test of a sweep
+       ahead of a late packet on one context is planned.
+   * - S2
+     - After 20 idle cycles the writer added empty staging entries, which
+       moved capture past the start of a packet whose last words had not yet
+       arrived. That packet could then not be captured.
+     - High
+     - Capture reads staging in verdict order from each packet's first word.
+       No empty entries are written, and a packet whose verdict is pending is
+       not passed over.
+     - Bench runs ``backpressure`` and ``nominal``, and
+       ``tests/unit/parser`` with input that stops after the last packet

@@ -1,0 +1,626 @@
+=====================
+tsmon specification
+=====================
+
+tsmon monitors one 40 Gb/s MPEG-2 transport stream for compliance with the
+buffer model of the transport stream system target decoder (T-STD). It receives
+the stream on four bonded 64b/66b lanes from the SerDes PHYs, rebuilds the
+188-byte packets, follows the transport, multiplex and elementary stream
+buffers (TB, MB and EB) of up to 1,024 elementary streams, and checks the
+program clock references. Each error is reported as an event record, and the
+packet that caused it can be sent whole to the capture DMA. The chip contains
+two copies of the block, one for each probe port.
+
+The block is hardened flat in ASAP7 at a core clock of 1.125 GHz. It holds
+about 50,000 placed instances and 14 SRAM macros and is routed on M1 to M7.
+The ports, registers and stream formats are specified in the interface
+document (*tsmon interface*), and the notes for the chip integrator are in
+*tsmon integration notes*.
+
+Data flow
+=========
+
+Each lane receiver runs on the recovered clock of its lane. It finds the block
+boundaries, descrambles the payload, recognizes the alignment markers, stamps
+each marker with the 27 MHz tick count and writes the blocks into its elastic
+buffer. On the core side, deskew reads the four buffers, aligns the lanes on
+their markers, removes idle blocks and markers, and passes on one stream of
+64-bit words in lane order, each with an arrival time.
+
+The parser finds the sync bytes and rotates the words so that each packet
+starts at byte 0 or byte 4 of a word. It decodes the packet headers, looks the
+PID up in the filter, writes the rotated words into staging and issues one
+descriptor for each packet that matches a filter rule. The context engine
+updates and checks the buffer state of the packet's context, gives a verdict
+for each packet and pushes at most one event record for each operation. Capture
+reads the packets that the verdicts select out of staging and sends them as
+capture frames. Records and frames leave on two AXI4-Stream ports to the
+capture DMA. You configure the block and read its statistics through the
+register ring.
+
+The data moves west to east across the floorplan, from the lane pins to the
+deskew and parser in the south arm, then back into the engine at the centre
+and down to the stream ports on the south edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx`` (four)
+     - ``rx_clkN``
+     - Block lock, descrambler, alignment markers, arrival stamps, write side
+       of the elastic buffer
+   * - ``elastic_buffer`` (four)
+     - ``rx_clkN`` and ``core_clk``
+     - 64x64 two-clock macro with Gray pointers each way and a 64x2 register
+       array for the block kind and marker tag
+   * - ``deskew``
+     - ``core_clk``
+     - Read side of the elastic buffers, marker alignment, lane stamp
+       correction, bond state
+   * - ``timebase``
+     - ``core_clk``
+     - 27 MHz tick, local time, Gray tick count to the lanes
+   * - ``ts_parser``
+     - ``core_clk``
+     - Sync search and byte rotation, TS header and continuity counter,
+       adaptation field and PCR, PES PTS and DTS, section headers, PID filter,
+       descriptors
+   * - ``staging``
+     - ``core_clk``
+     - 128x64 two-port macro that holds packet words until capture
+   * - ``context_engine``
+     - ``core_clk``
+     - Read-modify-write of 1,024 contexts, buffer model checks, sweep, bank
+       clear after reset
+   * - ``program_table``
+     - ``core_clk``
+     - 32x46 macro with each program's offset from local time, and a 32-entry
+       register array with drift and last PCR arrival
+   * - ``event_queue``
+     - ``core_clk``
+     - EVENT_DEPTH records and their credits
+   * - ``capture`` and two ``axis_out``
+     - ``core_clk``
+     - Capture frames, output registers and skid buffers
+   * - ``reg_ring`` and ``reg_file``
+     - ``ring_clk`` and ``core_clk``
+     - Ring node, request crossing into the core, configuration and statistics
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 34 28 10 28
+
+   * - Use
+     - Macro
+     - Count
+     - Clocks
+   * - Lane elastic buffers
+     - ``fakeregfile_64x64``
+     - 4
+     - write ``rx_clkN``, read ``core_clk``
+   * - Payload staging
+     - ``fakeregfile_128x64``
+     - 1
+     - ``core_clk`` on both ports
+   * - Context fill state
+     - ``fakeram_256x128``
+     - 4
+     - ``core_clk``, single port
+   * - Context timing state
+     - ``fakeram_256x64``
+     - 4
+     - ``core_clk``, single port
+   * - Program table
+     - ``fakeram_32x46``
+     - 1
+     - ``core_clk``, single port
+
+The macros come with typical-only timing views (218 ps clock to output, 50 ps
+setup and hold), which sign-off derates by 10%. The project writes its own
+simulation model of each macro kind. Figures that rest on these views are
+estimates. A read of an unwritten row gives X in four-state simulation, and no
+control output may depend on one.
+
+Time
+----
+
+All times inside the block are counts of 27 MHz ticks modulo 2^32, called local
+time, which the timebase derives from the core clock (1,125 MHz / 27 MHz =
+125/3). A PCR is taken as base × 300 + extension,
+and a PTS or DTS as value × 300, both modulo 2^32. Since 2^33 × 300 is a
+multiple of 2^32, the wrap of the 33-bit base vanishes in this form. A time a
+is later than a time b when (a - b) mod 2^32 lies in [1, 2^31).
+
+Throughput
+----------
+
+A packet is 188 bytes, which is 23.5 words of 64 bits. Consecutive packets
+therefore start four bytes apart within a word. A packet that starts at byte 5,
+6 or 7 would touch 25 words, and two such packets in a row would need 49 word
+slots. The parser therefore rotates the stream by the sync byte offset. After
+the rotation each packet starts at byte 0 or byte 4 and touches 24 words, and
+the word shared by two packets is handled in both.
+
+The block is specified for one packet every 24 core cycles, which is 1,125 MHz
+/ 24 = 46.9 M packets/s. A full link carries four lanes of 156.25 MHz × 64 bits
+less one marker block in 2,048, which is 26.6 M packets/s or one packet every
+42.3 core cycles. The core therefore has 76% of headroom over the link.
+
+Because nominal lanes cannot show the core rate, the workload run of the
+testbench ends with a capacity phase in which the testbench raises the four
+lane clocks to about 280 MHz. It then sends at least 256 packets on one context
+with a continuity error in each, and prints ``FIGURE core_cycles_per_packet
+N``, where N is the number of core cycles from the first to the last of their
+events divided by the number of events less one. N must not exceed 24.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 28 30
+
+   * - Clock
+     - Frequency
+     - Source
+     - Relation
+   * - ``core_clk``
+     - 1.125 GHz (888.8 ps)
+     - Chip PLL in the notch
+     - Asynchronous to all others
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 156.25 MHz ±100 ppm (6.399 ns at the fast end)
+     - Recovered clock of each lane's PHY
+     - Asynchronous to each other and to the core
+   * - ``ring_clk``
+     - 100 MHz
+     - Register ring of the chip
+     - Asynchronous
+   * - ``scan_clk``
+     - 100 MHz
+     - Tester
+     - Shift mode only
+
+The block has two modes. In ``func`` the functional clocks run, and
+``test_mode`` and ``scan_en`` are low. In ``shift`` both are held high by case
+analysis, the clock mux of each domain selects ``scan_clk``, and only
+``scan_clk`` runs. Timing is closed at the slow corner (SS, 0.63 V, 100 C) with
+5% on-chip variation, and hold also at the fast corner. The setup uncertainty
+is 3% of each period (26.7 ps for the core, 192 ps for the lanes, 300 ps for
+the ring and scan clocks) and the hold uncertainty is 8 ps.
+
+Lane receivers and deskew
+=========================
+
+The lanes carry the transport stream as 64b/66b blocks, distributed round-robin
+from lane 0, with an alignment marker on all four lanes every 2,048 blocks of
+each lane. Deskew tolerates up to 32 blocks of skew between lanes. When any
+lane leaves the bond, deskew stops reading and sends a gap mark to the parser,
+which drops the packet in flight.
+
+.. include:: units/lanes.rst
+
+Elastic buffer depth
+--------------------
+
+Each elastic buffer holds 64 words. Deskew can align the lanes only once the
+marker of the latest lane has arrived, and at that point the earliest lane
+holds up to 32 blocks in its buffer. The pointer synchronizers hide up to
+three words from the other side. That leaves 64 - 32 - 3 = 29 words of slack,
+from which deskew's pauses at alignment and at each marker group are taken.
+
+At nominal rates the lanes deliver 4 × 156.25 MHz = 625 M words/s in all,
+while deskew reads up to one word per core cycle (1,125 M words/s), so the
+occupancy beyond the skew drains within a few groups. A lane clock at the
+edge of the ±100 ppm tolerance moves the lane's position by 2,048 × 100 ppm
+= 0.2 block over one marker period, which is small against the slack. In the
+capacity phase of the workload run the lanes offer 4 × 280 MHz = 1,120 M
+words/s, close to the deskew limit, and the occupancy must then stay within
+the slack.
+
+Parser and staging
+==================
+
+The parser works on the rotated word stream described under `Throughput`_. It
+writes at most one rotated word per cycle into staging and issues a packet's
+descriptor two cycles after the packet's last word is written. The descriptor
+carries the staging address of the packet's first word and whether the packet
+starts at byte 4.
+
+.. include:: units/parser.rst
+
+Context engine
+==============
+
+The context engine keeps the state of 1,024 contexts and handles one operation
+per cycle. An operation is a packet descriptor, a link-gap mark or a sweep of
+one context. The engine is specified, stage by stage, with cycle-accurate
+contracts of precondition, action and postcondition in the manner of
+*Specification-Driven Testbench Development for Synchronous Parallel-Pipeline
+Designs*, Section III.
+
+The fill state of a context takes 128 bits in one of four ``fakeram_256x128``
+banks, and its timing state takes 64 bits in one of four ``fakeram_256x64``
+banks, 192 bits in all. Context bits [1:0] select the bank pair and bits [9:2]
+the row. The allocation of each bit is given under Stored state below.
+
+.. include:: units/context_engine.rst
+
+Verdict deadline
+----------------
+
+Packets take priority over sweeps, and a younger operation on the same context
+takes the older one's write data by forwarding. A packet therefore issues in
+C0 in the cycle its descriptor arrives, two cycles after its last word is
+written to staging, and its verdict is formed in C9, 2 + 9 = 11 cycles after
+that write. It leaves the engine in the following cycle. The verdict is due
+within 20 cycles of the staging write of the packet's last word. The worst
+case, a descriptor that waits behind a sweep of its context, is derived under
+Pipeline above and meets that bound. The staging slack under `Capture`_ is
+derived from the 20 cycles.
+
+Sweep lag
+---------
+
+The sweep applies late EB removals and the residence limit. It must visit
+each context at least once in 100 us, which allows 100 us × 1,125 MHz / 1,024
+= 110 cycles per context, and the engine issues one sweep every 64 cycles. A
+sweep operation runs at the sweep time, which is local time less SWEEP_LAG,
+and not at local time. A packet is timed by the arrival of its last word.
+
+SWEEP_LAG must be longer than the longest delay from a packet's arrival stamp
+to its operation in the engine. A word waits at most 64 words of its lane in
+the elastic buffer, 64 × 0.1728 = 11.1 ticks, and the stamps add up to one tick
+of disagreement and the synchronizer's sampling. The pipeline from the buffer
+to C0 takes well under one tick (41.7 core cycles). The delay therefore stays
+below 13 ticks, and the reset value of 32 ticks leaves more than twice that. A
+larger SWEEP_LAG delays the sweep's findings by the same amount.
+
+A context's time does not run backwards. An operation whose time is earlier
+than the context's last update leaks nothing (the elapsed time is 0), and the
+context keeps its later time. The lag and this rule answer finding S1 of
+*tsmon design review*.
+
+
+.. include:: units/events.rst
+
+Queue depth and port stalls
+---------------------------
+
+EVENT_DEPTH is chosen at the first synthesis, within the accepted range, to
+bring the placed instance count closest to 50,000, and the first placement
+confirms it. The depth sets how long ``evt_tready`` may stay low before a
+packet event is lost. If each packet at full link rate raised an event, 8
+entries would last 8 × 42.3 = 338 cycles (300 ns), 16 entries 677 cycles
+(600 ns) and 24 entries 1,015 cycles (900 ns). A running port sends a record
+every four cycles, about ten times the packet rate of the link.
+
+Capture
+=======
+
+Capture sends the packets that the verdicts select on the capture port. It
+reads staging by verdict rather than at a fixed distance behind the writer,
+which answers finding S2 of *tsmon design review*.
+
+.. include:: units/capture.rst
+
+Staging depth and capture slack
+-------------------------------
+
+Staging holds 128 words, and a packet occupies 24 of them. The writer advances
+at most one word per cycle, and the verdict is due at most 20 cycles after the
+packet's last word. When capture may first read a packet, its first word is
+therefore at most 24 + 20 = 44 words behind the writer, and 128 - 44 = 84
+words remain as slack for frames queued ahead and for stalls of
+``cap_tready``. With a verdict that leaves the engine 12 cycles after the last
+word, the slack is 128 - 36 = 92 words. At full link rate the writer advances
+23.5 words in 42.3 cycles, and the slack lasts about 150 cycles of stall. In
+the capacity phase the writer advances about one word per cycle, and the slack
+lasts about 84 cycles.
+
+A frame is 24 beats because the packet slot is 24 cycles. At one capture per
+packet, capture then keeps pace with the parser.
+
+.. include:: units/registers.rst
+
+Resets
+======
+
+Each reset input is active low, asserts asynchronously and is released through
+a two-stage synchronizer into each clock it reaches. In ``test_mode`` the
+synchronizers pass the reset input straight through. A reset of one domain
+clears that domain alone. Each two-clock interface (elastic buffer N, the tick
+synchronizer of lane N and the ring to core handshake) is reset on each side by
+the AND of both raw resets, synchronized into that side's clock. A reset of
+either domain therefore clears both sides of the interface, and neither side
+sees a pointer or tick count step by more than one Gray code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Reset
+     - Clears
+     - Minimum
+     - Behaviour
+   * - ``core_rst_n``
+     - The core domain, both sides of each elastic buffer, the tick
+       synchronizers of the lanes and both sides of the ring to core handshake
+     - 100 ns
+     - After release the engine clears the eight banks in 256 cycles and the
+       program table, then raises ready, and only then is input taken in.
+       Until ready, deskew holds the bond down and discards the words in the
+       buffers. While the core is in reset the ring node answers each access
+       with an error and performs none.
+   * - ``rx_rst_nN``
+     - Lane N and both sides of its elastic buffer
+     - 64 ns
+     - The bond drops, which gives a link gap, and returns at the first
+       marker alignment after the lane has locked again. The other lanes and
+       the core keep running.
+   * - ``ring_rst_n``
+     - The ring node and both sides of the ring to core handshake
+     - 100 ns
+     - An open access is dropped without a response.
+
+Each minimum is ten periods of the slowest clock that the reset must clear
+(``ring_clk`` for the core and ring resets, the lane clock for a lane reset).
+That covers the two-stage release of the synchronizers it reaches, with room
+for the handshakes behind them. No port accepts a transfer while the logic
+behind it is in reset. The stream ports hold ``tvalid`` low during a core
+reset, and ``ring_out_valid`` is low during a ring reset.
+
+Floorplan
+=========
+
+The outline is an L. The chip PLL sits in a notch at the north-east corner,
+which takes one third of the width and 40% of the height. The notch carries
+hard placement and routing blockages on M1 to M7, and the hand-off LEF
+describes the L with an OVERLAP shape. ``core_clk`` enters on the west face of
+the notch, at its south end.
+
+The first estimate of the bounding box is 230 by 200 um. The notch then
+measures 76.7 by 80 um, and the L covers 46,000 - 6,133 = 39,867 um², which is
+0.867 of the box. The box is fixed from the projected placed area, which is
+the synthesized cell area times 1.25, plus hold buffers, taps and the macros,
+divided by 0.53 (the utilization target) and by 0.867. The 14 macros take
+9,712 um² (4 × 1,404.5 + 4 × 702.2 + 4 × 234.1 + 280.9 + 68.1 from the kit
+LEF sizes).
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Edge
+     - Pins
+     - Count
+     - Length at 230 by 200 um
+   * - West
+     - Lanes 0 to 3 in the PHY's order, lane 0 at the south, each clock in
+       the middle of its data
+     - 272
+     - 200 um
+   * - South
+     - Event and capture streams
+     - 134
+     - 230 um
+   * - North edge of the west arm
+     - Register ring
+     - 36
+     - 153 um
+   * - West face of the notch
+     - ``core_clk`` and ``core_rst_n`` at its south end, with ``scan_clk``,
+       ``scan_en`` and ``test_mode`` beside them
+     - 5
+     - 80 um
+   * - East edge of the south arm
+     - ``scan_in`` and ``scan_out``
+     - 16
+     - 120 um
+
+.. list-table:: Placement by region
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West band, about 45 um wide
+     - Lane receivers in bands from lane 0 at the south, each elastic buffer
+       macro in MY at the east side of the band at its lane's height
+   * - South arm, east of the notch's west face
+     - Timebase, read side of the elastic buffers, deskew and parser
+   * - Centre
+     - Four columns, each a fill bank above its timing bank, in two facing
+       pairs (MY on the left, R0 on the right) around two channels of engine
+       logic, with the program table beside them
+   * - South strip along the stream pins
+     - Staging macro, capture, event queue and both stream ports
+   * - North of the west arm
+     - Ring node and register file
+
+A column of one fill bank over one timing bank is 16.7 um wide and 126 um
+tall. The macros keep R0 or MY orientation, because their pins are on M4 at
+one edge, and face the logic they serve. They sit on the manufacturing grid
+with room at each pin edge for hold buffers, and their channels carry soft
+blockages. Elastic buffer read data is registered at the macro and again in
+deskew. The output registers of the stream ports sit within 30 um of their
+pins.
+
+Clocking
+========
+
+Each domain clock passes a ``clock_mux`` at its root, which selects
+``scan_clk`` when ``test_mode`` is high. The lane, ring and core trees are
+built separately. Each domain must meet 80 ps of skew and 350 ps of insertion
+delay, measured by a project script over the register and macro clock pins. The
+lane trees must stay under 250 ps (see `Timing budgets`_). Clock gates are
+``clock_gate`` instances mapped to ICGx4 or larger, and they take ``scan_en``
+on their test enable.
+
+The core tree is the long one. It runs from the ``core_clk`` pin on the notch
+face to the elastic buffer read clocks in the south arm, the banks in the
+centre and the stream ports in the south strip. It is built in LVT or SLVT
+clock cells to the budget below. At the slow corner an LVT BUFx12f drives
+23 fF in about 35 ps with a 40 ps input slew, and an ICGx4 drives the same load
+in about 50 ps (kit Liberty), and the budget is set from those delays.
+
+.. list-table:: Core tree budget
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Level
+     - Budget
+   * - Root ``clock_mux`` at the ``core_clk`` pin
+     - 40 ps
+   * - Wide M7 trunk to the south arm and the centre, with repeaters
+     - 100 ps
+   * - First branch level
+     - 50 ps
+   * - Second branch level
+     - 50 ps
+   * - Clock gate
+     - 50 ps
+   * - Leaf buffers and wire to the clock pins
+     - 40 ps
+   * - Reserve
+     - 20 ps
+   * - Insertion delay
+     - 350 ps
+
+The elastic buffer read clocks are the farthest sinks of the core tree and are
+measured right after CTS.
+
+Clock domain crossings
+======================
+
+The crossings are the elastic buffer pointers, the tick count to each lane,
+lane status into the core, and the ring request and acknowledge. Lane status
+and the ring toggles pass ``sync_2ff``. The pointers and the tick count are
+Gray buses through ``gray_sync``, and they cross the L, because the elastic
+buffers sit by the west pins while their read side and the timebase lie in the
+south arm.
+
+The Gray buses carry 120 bits. Each lane has a 7-bit write pointer into the
+core and a 7-bit read pointer back, and receives the 16-bit tick count. The
+four lanes need 4 × (7 + 7 + 16) = 120 bits. Each bit is bounded by a maximum
+delay of 800 ps without clock latency, and the bits of one bus may differ by at
+most 250 ps. The first bound keeps each bit below one core period, and a bus
+cannot have two code steps in flight. The second keeps the bits of a bus close
+enough that a sampling edge sees either the old code or the new one.
+
+Timing budgets
+==============
+
+The lane input window counts from the lane clock edge at the pin. The other
+port budgets count from the mean arrival of the clock at the port registers,
+and the tree insertion delay does not enter them. Each input is driven by a
+BUFx4_ASAP7_75t_R and each output drives 10 fF, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Path (slow corner)
+     - Arithmetic
+     - Result
+   * - Core register to register
+     - 888.8 ps less 26.7 ps uncertainty, 5% derate, clock to output and
+       setup
+     - About 650 ps of logic per stage
+   * - Macro read
+     - 218 ps plus 10% derate
+     - 240 ps, then one register beside the macro
+   * - Stream outputs (``tdata``, ``tvalid``, ``tlast``)
+     - 888.8 - 26.7 - 490
+     - 372 ps for clock to output and route
+   * - Stream ``tready``
+     - 888.8 - 26.7 - 445
+     - 417 ps into one register
+   * - Lane inputs, setup
+     - 6.399 - 2.9 - 0.192
+     - 3.3 ns from the pin to the first register
+   * - Lane inputs, hold
+     - The data holds 0.4 ns after the pin edge, less the tree insertion and
+       8 ps of uncertainty
+     - Lane tree under 250 ps leaves 142 ps for the register's hold
+   * - Ring inputs and outputs
+     - 10 - 0.3 - 4.5
+     - 5.2 ns each way
+   * - Scan inputs and outputs in ``shift``
+     - 10 - 0.3 - 3.0
+     - 6.7 ns each way
+
+The hold budget is why the lane trees stay well under the 350 ps that the
+other domains may use.
+
+Area and power
+==============
+
+Utilization must be 53% over the L, counting all placed instances and the
+macros. At most 35% of the cells may be SLVT.
+
+The supply is one VDD and one VSS, with M1 rails and straps up to M7. The chip
+grid on M8 and M9 joins the block's M7 straps, and those crossings are the
+sources of the IR-drop analysis. The static IR drop must stay within 3% on each
+rail, which is 18.9 mV at 0.63 V. This limit is the block's own share, since
+the drop in the chip grid adds to it.
+
+.. list-table:: Macro power for IR drop
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x128``
+     - 4
+     - 3.0 mW
+     - 12.0 mW
+   * - ``fakeram_256x64``
+     - 4
+     - 2.0 mW
+     - 8.0 mW
+   * - ``fakeregfile_64x64`` and ``fakeregfile_128x64``
+     - 5
+     - 1.5 mW
+     - 7.5 mW
+   * - ``fakeram_32x46``
+     - 1
+     - 0.8 mW
+     - 0.8 mW
+   * - All macros
+     - 14
+     -
+     - 28.3 mW
+
+The power of the standard cells comes from the activity of the workload run,
+over the window that its FIGURE lines bound.
+
+Scan
+====
+
+Functional flip-flops use synchronous reset, so that each of them can become
+a scan flop (no ASAP7 scan flop has an asynchronous reset). Only the
+reset synchronizers keep an asynchronous reset. The block has eight chains,
+each inside one domain, with ``scan_in[n]`` and ``scan_out[n]`` for chain n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Domain
+   * - 0 to 3
+     - Lane 0 to lane 3
+   * - 4
+     - Ring
+   * - 5 to 7
+     - Core
+
+No chain ends on the first stage of a synchronizer. Shift runs at 100 MHz on
+``scan_clk`` with ``test_mode`` and ``scan_en`` high.
