@@ -46,7 +46,7 @@ package tsmon_pkg;
   typedef struct packed {
     logic        gap;
     logic [9:0]  context_id;
-    logic [4:0]  program;
+    logic [4:0]  program_number;
     logic [3:0]  profile;
     logic [3:0]  cc;
     logic        tei;
@@ -76,7 +76,7 @@ package tsmon_pkg;
     logic [6:0]  stage_addr;
     logic        stage_half;
     logic [7:0]  reason;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic        events_lost;
   } verdict_t;
 
@@ -94,12 +94,12 @@ package tsmon_pkg;
     logic [31:0] value_a;
     // beat1
     logic [31:0] packet_count;
-    logic [31:0] sequence;
+    logic [31:0] sequence_number;
     // beat0
     logic [7:0]  code;
     logic [7:0]  flags;
     logic [9:0]  context_id;
-    logic [4:0]  program;
+    logic [4:0]  program_number;
     logic        reserved;
     logic [31:0] time_ticks;
   } event_record_t;
@@ -112,7 +112,7 @@ package tsmon_pkg;
   // capture trailer, last four bytes of a frame
   typedef struct packed {
     logic [7:0]  flags;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [7:0]  reason;
   } trailer_t;
 
@@ -126,7 +126,7 @@ package tsmon_pkg;
     logic [12:0] pid;
     logic [12:0] mask;
     logic [9:0]  context_base;
-    logic [4:0]  program;
+    logic [4:0]  program_number;
     logic [3:0]  profile;
   } pid_rule_t;
 

@@ -1,0 +1,370 @@
+// Configuration and status registers
+
+module reg_file
+  import tsmon_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  if_rst_n,
+  input  logic                  scan_en,
+
+  // request from the ring node
+  input  logic                  req_toggle,
+  input  logic                  req_write,
+  input  logic [11:0]           req_addr,
+  input  logic [31:0]           req_wdata,
+  output logic                  ack_toggle,
+  output logic [31:0]           ack_rdata,
+  output logic                  ack_error,
+
+  // status
+  input  logic                  ready,
+  input  logic                  bonded,
+  input  logic                  sync_locked,
+  input  logic [3:0]            lane_locked,
+  input  logic [31:0]           local_time,
+  input  logic [3:0][15:0]      lane_stamp,
+  input  logic [3:0][15:0]      lane_stamp_raw,
+
+  // counter pulses
+  input  logic                  count_packet,
+  input  logic                  count_errored_drop,
+  input  logic                  count_unmatched,
+  input  logic                  count_gap,
+  input  logic                  count_event,
+  input  logic                  count_event_drop,
+  input  logic                  count_capture,
+  input  logic                  count_capture_drop,
+
+  // configuration
+  output core_config_t          cfg,
+  output pid_rule_t [31:0]      rules,
+  output profile_t [15:0]       profiles
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h54534D01;
+
+  logic              clear;
+  logic              request_sync;
+  logic              request_seen;
+  logic              access_valid;
+  logic              decode_valid;
+  logic              access_write;
+  logic [11:0]       access_addr;
+  logic [31:0]       access_wdata;
+  logic              read_valid;
+  logic              answer_valid;
+  logic              read_mapped;
+  logic              read_table;
+  logic [31:0]       table_word;
+  logic [31:0]       misc_word;
+
+  logic              hit_misc;
+  logic              hit_stamp;
+  logic              hit_counter;
+  logic              hit_rule;
+  logic              hit_profile;
+  logic              mapped;
+  logic              write_enable;
+  logic [7:0]        counter_pulse;
+  logic [31:0]       counter [8];
+  logic [31:0]       rule_word;
+  logic [31:0]       profile_word;
+  logic [31:0]       misc_read;
+  pid_rule_t         rule_selected;
+  profile_t          profile_selected;
+
+  // detect a new request
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (if_rst_n),
+    .d     (req_toggle),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!if_rst_n) begin
+      request_seen <= 1'b0;
+      access_valid <= 1'b0;
+      decode_valid <= 1'b0;
+      read_valid <= 1'b0;
+      answer_valid <= 1'b0;
+      ack_toggle <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+      access_valid <= request_sync != request_seen;
+      decode_valid <= access_valid;
+      read_valid <= decode_valid;
+      answer_valid <= read_valid;
+      if (answer_valid) begin
+        ack_toggle <= request_seen;
+      end
+    end
+  end
+
+  // capture the held request, stable while its toggle is open
+  always_ff @(posedge clk) begin
+    if (request_sync != request_seen) begin
+      access_write <= req_write;
+      access_addr <= req_addr;
+      access_wdata <= req_wdata;
+    end
+  end
+
+  // decode the address a cycle ahead of the access
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      hit_misc <= access_addr <= 12'h008;
+      hit_stamp <= access_addr[11:2] == 10'h004;
+      hit_counter <= access_addr[11:3] == 9'h004;
+      hit_rule <= access_addr[11:6] == 6'h01;
+      hit_profile <= access_addr[11:6] == 6'h02;
+    end
+  end
+
+  assign mapped = hit_misc || hit_stamp || hit_counter || hit_rule || hit_profile;
+  assign write_enable = decode_valid && access_write;
+
+  // control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg.intake_enable <= 1'b1;
+      cfg.capture_enable <= 1'b1;
+      cfg.capture_mask <= 16'hFFFF;
+      cfg.jitter_limit <= 32'd14;
+      cfg.interval_limit <= 32'd2_700_000;
+      cfg.residence_limit <= 32'd27_000_000;
+      cfg.sweep_lag <= 16'd32;
+    end else if (write_enable && hit_misc) begin
+      case (access_addr[3:0])
+        4'h1: begin
+          cfg.intake_enable <= access_wdata[0];
+          cfg.capture_enable <= access_wdata[1];
+        end
+        4'h2: cfg.capture_mask <= access_wdata[15:0];
+        4'h4: cfg.jitter_limit <= access_wdata;
+        4'h5: cfg.interval_limit <= access_wdata;
+        4'h6: cfg.residence_limit <= access_wdata;
+        4'h7: cfg.sweep_lag <= access_wdata[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // counters, a write wins over a same-cycle increment
+  assign counter_pulse = {count_capture_drop, count_capture, count_event_drop, count_event,
+                          count_gap, count_unmatched, count_errored_drop, count_packet};
+
+  for (genvar i = 0; i < 8; i++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counter[i] <= 32'd0;
+      end else if (write_enable && hit_counter && access_addr[2:0] == i) begin
+        counter[i] <= access_wdata;
+      end else if (counter_pulse[i]) begin
+        counter[i] <= counter[i] + 32'd1;
+      end
+    end
+  end
+
+  // Clear the gated registers from a registered copy of the reset, which
+  // keeps the reset tree off the clock gate enables. It ends one cycle late.
+  always_ff @(posedge clk) begin
+    clear <= !rst_n;
+  end
+
+  // PID rules, one gated clock per register
+  for (genvar n = 0; n < 32; n++) begin : g_rule
+    logic        match_clk;
+    logic        target_clk;
+    logic [26:0] match_word;
+    logic [18:0] target_word;
+    logic match_enable;
+    logic target_enable;
+
+    assign match_enable = clear || (write_enable && hit_rule && access_addr[5:0] == 6'(2 * n));
+    assign target_enable = clear || (write_enable && hit_rule && access_addr[5:0] == 6'(2 * n + 1));
+
+    clock_gate u_match_gate (
+      .clk         (clk),
+      .enable      (match_enable),
+      .test_enable (scan_en),
+      .gated_clk   (match_clk)
+    );
+
+    clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (target_enable),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge match_clk) begin
+      if (clear) begin
+        match_word <= 27'd0;
+      end else begin
+        match_word <= {access_wdata[31], access_wdata[28:16], access_wdata[12:0]};
+      end
+    end
+
+    always_ff @(posedge target_clk) begin
+      if (clear) begin
+        target_word <= 19'd0;
+      end else begin
+        target_word <= {access_wdata[27:24], access_wdata[20:16], access_wdata[9:0]};
+      end
+    end
+
+    assign rules[n].enable = match_word[26];
+    assign rules[n].mask = match_word[25:13];
+    assign rules[n].pid = match_word[12:0];
+    assign rules[n].profile = target_word[18:15];
+    assign rules[n].program_number = target_word[14:10];
+    assign rules[n].context_base = target_word[9:0];
+  end
+
+  // buffer model profiles, gated except the one-bit kind
+  for (genvar p = 0; p < 16; p++) begin : g_profile
+    logic        rates_clk;
+    logic        mb_clk;
+    logic        eb_clk;
+    logic [31:0] rates_word;
+    logic [19:0] mb_size;
+    logic [23:0] eb_size;
+    logic        section;
+    logic rates_enable;
+    logic mb_enable;
+    logic eb_enable;
+
+    assign rates_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p));
+    assign mb_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 1));
+    assign eb_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 2));
+
+    clock_gate u_rates_gate (
+      .clk         (clk),
+      .enable      (rates_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rates_clk)
+    );
+
+    clock_gate u_mb_gate (
+      .clk         (clk),
+      .enable      (mb_enable),
+      .test_enable (scan_en),
+      .gated_clk   (mb_clk)
+    );
+
+    clock_gate u_eb_gate (
+      .clk         (clk),
+      .enable      (eb_enable),
+      .test_enable (scan_en),
+      .gated_clk   (eb_clk)
+    );
+
+    always_ff @(posedge rates_clk) begin
+      if (clear) begin
+        rates_word <= 32'd0;
+      end else begin
+        rates_word <= access_wdata;
+      end
+    end
+
+    always_ff @(posedge mb_clk) begin
+      if (clear) begin
+        mb_size <= 20'd0;
+      end else begin
+        mb_size <= access_wdata[19:0];
+      end
+    end
+
+    always_ff @(posedge eb_clk) begin
+      if (clear) begin
+        eb_size <= 24'd0;
+      end else begin
+        eb_size <= access_wdata[23:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        section <= 1'b0;
+      end else if (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 3)) begin
+        section <= access_wdata[0];
+      end
+    end
+
+    assign profiles[p].tb_rate = rates_word[15:0];
+    assign profiles[p].mb_rate = rates_word[31:16];
+    assign profiles[p].mb_size = mb_size;
+    assign profiles[p].eb_size = eb_size;
+    assign profiles[p].section = section;
+  end
+
+  // select the table word
+  assign rule_selected = rules[access_addr[5:1]];
+  assign profile_selected = profiles[access_addr[5:2]];
+
+  always_comb begin
+    if (access_addr[0]) begin
+      rule_word = {4'd0, rule_selected.profile, 3'd0, rule_selected.program_number, 6'd0, rule_selected.context_base};
+    end else begin
+      rule_word = {rule_selected.enable, 2'd0, rule_selected.mask, 3'd0, rule_selected.pid};
+    end
+  end
+
+  always_comb begin
+    case (access_addr[1:0])
+      2'd0: profile_word = {profile_selected.mb_rate, profile_selected.tb_rate};
+      2'd1: profile_word = {12'd0, profile_selected.mb_size};
+      2'd2: profile_word = {8'd0, profile_selected.eb_size};
+      default: profile_word = {31'd0, profile_selected.section};
+    endcase
+  end
+
+  // select the status, control and counter word
+  always_comb begin
+    misc_read = 32'd0;
+    if (hit_counter) begin
+      misc_read = counter[access_addr[2:0]];
+    end else if (hit_stamp) begin
+      misc_read = {lane_stamp_raw[access_addr[1:0]], lane_stamp[access_addr[1:0]]};
+    end else begin
+      case (access_addr[3:0])
+        4'h0: misc_read = ID_VALUE;
+        4'h1: misc_read = {30'd0, cfg.capture_enable, cfg.intake_enable};
+        4'h2: misc_read = {16'd0, cfg.capture_mask};
+        4'h3: misc_read = {24'd0, lane_locked, 1'b0, sync_locked, bonded, ready};
+        4'h4: misc_read = cfg.jitter_limit;
+        4'h5: misc_read = cfg.interval_limit;
+        4'h6: misc_read = cfg.residence_limit;
+        4'h7: misc_read = {16'd0, cfg.sweep_lag};
+        4'h8: misc_read = local_time;
+        default: misc_read = 32'd0;
+      endcase
+    end
+  end
+
+  // register the read in two steps
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      read_mapped <= mapped;
+      read_table <= hit_rule || hit_profile;
+      table_word <= hit_rule ? rule_word : profile_word;
+      misc_word <= misc_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      ack_error <= !read_mapped;
+      if (!read_mapped) begin
+        ack_rdata <= 32'd0;
+      end else if (read_table) begin
+        ack_rdata <= table_word;
+      end else begin
+        ack_rdata <= misc_word;
+      end
+    end
+  end
+
+endmodule
