@@ -43,6 +43,7 @@ module reg_ring (
   logic [1:0]  send_index;
   logic        ack_sync;
 
+  logic        armed;
   logic        header;
   logic        header_done;
   logic [7:0]  header_hop;
@@ -57,12 +58,21 @@ module reg_ring (
   logic [15:0] send_word;
   logic [15:0] forward_word;
 
+  // A frame that starts during the ring reset is dropped whole, so take input only after an idle word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= !ring_in_valid;
+    end else if (!ring_in_valid) begin
+      armed <= 1'b1;
+    end
+  end
+
   // register the ring input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
+      in_valid <= ring_in_valid && armed;
     end
   end
 

@@ -1,0 +1,1804 @@
+// tsmon top-level testbench
+
+module tsmon_tb;
+
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_BEATS = 24 * 2048;
+  localparam int MAX_SCHEDULE = 2048;
+  localparam int MAX_REGS = 2048;
+  localparam int CASE_VERSION = 2;
+
+  // event record and trailer flags
+  localparam int FLAG_EVENTS_LOST = 0;
+  localparam int FLAG_CAPTURED = 1;
+  localparam int TRAILER_OVERRUN = 0;
+
+  // register addresses
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h001;
+  localparam logic [11:0] REG_CAPTURE_MASK = 12'h002;
+  localparam logic [11:0] REG_STATUS = 12'h003;
+  localparam logic [11:0] REG_JITTER_LIMIT = 12'h004;
+  localparam logic [11:0] REG_INTERVAL_LIMIT = 12'h005;
+  localparam logic [11:0] REG_RESIDENCE_LIMIT = 12'h006;
+  localparam logic [11:0] REG_SWEEP_LAG = 12'h007;
+  localparam logic [11:0] REG_LOCAL_TIME = 12'h008;
+  localparam logic [11:0] REG_LANE_STAMP = 12'h010;
+  localparam logic [11:0] REG_COUNT_PACKETS = 12'h020;
+  localparam logic [11:0] REG_COUNT_ERRORED_DROPS = 12'h021;
+  localparam logic [11:0] REG_COUNT_UNMATCHED = 12'h022;
+  localparam logic [11:0] REG_COUNT_GAPS = 12'h023;
+  localparam logic [11:0] REG_COUNT_EVENTS = 12'h024;
+  localparam logic [11:0] REG_COUNT_CAPTURES = 12'h026;
+  localparam logic [11:0] REG_COUNT_EVENT_DROPS = 12'h025;
+  localparam logic [11:0] REG_COUNT_CAPTURE_DROPS = 12'h027;
+  localparam logic [31:0] ID_VALUE = 32'h54534D01;
+
+  localparam logic [1:0] OP_READ = 2'b01;
+  localparam logic [1:0] OP_WRITE = 2'b10;
+
+  // schedule actions
+  localparam int ACT_SET_PERIOD = 1;
+  localparam int ACT_CORE_RESET = 2;
+  localparam int ACT_LANE_RESET = 3;
+  localparam int ACT_RING_RESET = 4;
+  localparam int ACT_EVT_READY = 5;
+  localparam int ACT_CAP_READY = 6;
+  localparam int ACT_MARK = 7;
+  localparam int ACT_READ_CHECK = 8;
+  localparam int ACT_WRITE_REG = 9;
+
+  // ring work items of the testbench itself
+  localparam int WORK_STAMPS = 16;
+  localparam int WORK_COUNTERS = 17;
+  localparam int WORK_STATUS = 18;
+
+  // minimum reset lengths, ns
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real LANE_RESET_NS = 64.0;
+  localparam real RING_RESET_NS = 100.0;
+
+  // clocks and resets
+
+  real         core_period = 0.8888;
+  real         ring_period = 10.0;
+  real         scan_period = 10.0;
+  longint      lane_period_fs [4] = '{6400000, 6400000, 6400000, 6400000};
+  logic [3:0]  lane_clock_stop = 4'h0;
+
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic [3:0]  rx_clk = 4'h0;
+  logic        core_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic [3:0]  rx_rst_n = 4'hF;
+
+  initial begin
+    realtime edge_time;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + ring_period / 2.0;
+      #(edge_time - $realtime);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + scan_period / 2.0;
+      #(edge_time - $realtime);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // lane clocks, each with its own phase
+  // Each edge is placed from the fs period at an absolute time, so the 1 ps rounding never adds up and the
+  // ppm offsets hold on average.
+  for (genvar n = 0; n < 4; n++) begin : lane_clock
+    initial begin
+      realtime edge_time;
+      edge_time = 0.37 + 1.53 * n;
+      forever begin
+        edge_time = edge_time + real'(lane_period_fs[n]) / 2.0e6;
+        #(edge_time - $realtime);
+        if (!lane_clock_stop[n]) begin
+          rx_clk[n] = ~rx_clk[n];
+        end
+      end
+    end
+  end
+
+  // device and bench models
+
+  logic [65:0] rx_data [4];
+  logic [65:0] link_data [4];
+  logic        use_case = 1'b0;
+  logic [15:0] ring_in_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_out_data;
+  logic        ring_out_valid;
+  logic [63:0] evt_tdata;
+  logic        evt_tvalid;
+  logic        evt_tlast;
+  logic        evt_tready;
+  logic [63:0] cap_tdata;
+  logic        cap_tvalid;
+  logic        cap_tlast;
+  logic        cap_tready;
+  logic [7:0]  scan_out;
+  logic        stream_check = 1'b0;
+
+  tsmon dut (
+    .rx_clk0(rx_clk[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .evt_tdata(evt_tdata),
+    .evt_tvalid(evt_tvalid),
+    .evt_tlast(evt_tlast),
+    .evt_tready(evt_tready),
+    .cap_tdata(cap_tdata),
+    .cap_tvalid(cap_tvalid),
+    .cap_tlast(cap_tlast),
+    .cap_tready(cap_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_clk(scan_clk),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  link_tx link (
+    .clk(rx_clk),
+    .data0(link_data[0]),
+    .data1(link_data[1]),
+    .data2(link_data[2]),
+    .data3(link_data[3])
+  );
+
+  ring_master ring (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .out_data(ring_in_data),
+    .out_valid(ring_in_valid),
+    .in_data(ring_out_data),
+    .in_valid(ring_out_valid)
+  );
+
+  axis_sink evt_sink (
+    .clk(core_clk),
+    .check(stream_check && core_rst_n),
+    .tdata(evt_tdata),
+    .tvalid(evt_tvalid),
+    .tlast(evt_tlast),
+    .tready(evt_tready)
+  );
+
+  axis_sink cap_sink (
+    .clk(core_clk),
+    .check(stream_check && core_rst_n),
+    .tdata(cap_tdata),
+    .tvalid(cap_tvalid),
+    .tlast(cap_tlast),
+    .tready(cap_tready)
+  );
+
+  // result keeping
+
+  int     errors = 0;
+  string  test_name = "nominal";
+  int     core_reset_count = 0;
+  longint core_reset_cycles [$];
+
+  task automatic fail(input string message);
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    errors++;
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + ring.errors + evt_sink.errors + cap_sink.errors;
+    $display("RESULT %s: %0d errors (bench %0d, ring %0d, evt %0d, cap %0d) at %0.1f ns",
+             test_name, total, errors, ring.errors, evt_sink.errors, cap_sink.errors, $realtime);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // end a hung run
+  real watchdog_ns = 400000.0;
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // ports quiet while the logic behind them is in reset
+
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 2 && (evt_tvalid !== 1'b0 || cap_tvalid !== 1'b0)) begin
+        fail($sformatf("stream valid in core reset (evt %b cap %b)", evt_tvalid, cap_tvalid));
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 2 && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid %b in ring reset", ring_out_valid));
+      end
+    end else begin
+      ring_reset_edges = 0;
+    end
+  end
+
+  // note every core reset for the stream checks
+  always @(negedge core_rst_n) begin
+    core_reset_count++;
+    core_reset_cycles.push_back(evt_sink.cycle);
+  end
+
+  // register access
+
+  int   ring_reset_seen = 0;
+  int   core_reset_seen = 0;
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_seen++;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_seen++;
+  end
+
+  // one access, retried when a reset overlaps it
+  task automatic reg_access(input logic [1:0] op, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    logic found;
+    int   ring_resets_before;
+    int   core_resets_before;
+    rdata = '0;
+    error = 1'b1;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      while (ring_rst_n !== 1'b1 || ring_edges_released < 2) begin
+        @(negedge ring_clk);
+      end
+      ring_resets_before = ring_reset_seen;
+      core_resets_before = core_reset_seen;
+      ring.access(op, address, wdata, rdata, error, found);
+      if (found && !error) begin
+        return;
+      end
+      if (ring_reset_seen == ring_resets_before && core_reset_seen == core_resets_before && core_rst_n) begin
+        return;
+      end
+      wait_ready();
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    reg_access(OP_READ, address, 32'd0, value, error);
+    if (error) begin
+      fail($sformatf("read of 0x%03h answered with error", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] echo;
+    logic        error;
+    reg_access(OP_WRITE, address, value, echo, error);
+    if (error) begin
+      fail($sformatf("write of 0x%03h answered with error", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  // ring clock edges since the ring reset was released
+  int ring_edges_released = 0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_edges_released = 0;
+    end else begin
+      ring_edges_released++;
+    end
+  end
+
+  // a frame in the first cycle after a ring reset, then one that must be answered
+  task automatic access_after_ring_reset(input string what, input logic at_negedge);
+    logic [63:0] frame;
+    logic        found;
+    int          sample_edge;
+    int          timeout;
+    if (!at_negedge) begin
+      @(negedge ring_clk);
+    end
+    sample_edge = ring_edges_released + 1;
+    timeout = ring.timeout_cycles;
+    ring.timeout_cycles = 60;
+    ring.send_now({OP_READ, 2'b00, 4'h0, 8'h00}, {4'h0, REG_ID}, 16'h0, 16'h0);
+    ring.receive_frame(frame, found);
+    ring.timeout_cycles = timeout;
+    if (found && sample_edge <= 1) begin
+      fail($sformatf("%s: frame taken at ring edge %0d after release was answered", what, sample_edge));
+    end
+    if (found && (frame[15:13] != 3'b011 || frame[11:0] != 12'h000 || (!frame[12] && frame[63:32] != ID_VALUE))) begin
+      fail($sformatf("%s: first frame answered %016h", what, frame));
+    end
+    if (!found && sample_edge >= 3) begin
+      fail($sformatf("%s: frame taken at ring edge %0d after release got no response", what, sample_edge));
+    end
+    reg_expect(REG_ID, ID_VALUE, what);
+  endtask
+
+  // poll STATUS.ready over the ring
+  task automatic wait_ready();
+    logic [31:0] status;
+    logic        error;
+    logic        found;
+    for (int k = 0; k < 200; k++) begin
+      while (ring_rst_n !== 1'b1 || core_rst_n !== 1'b1 || ring_edges_released < 2) begin
+        @(negedge ring_clk);
+      end
+      ring.access(OP_READ, REG_STATUS, 32'd0, status, error, found);
+      if (found && !error && status[0]) begin
+        return;
+      end
+      repeat (20) @(negedge ring_clk);
+    end
+    fail("STATUS.ready never rose");
+  endtask
+
+  // poll STATUS until the bond is up
+  task automatic wait_bonded(input real limit_ns, output logic bonded);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    bonded = 1'b0;
+    while ($realtime - start < limit_ns) begin
+      reg_read(REG_STATUS, status);
+      if (status[1]) begin
+        bonded = 1'b1;
+        return;
+      end
+      repeat (20) @(negedge ring_clk);
+    end
+  endtask
+
+  // the four corrected stamps agree within one tick, the raw ones differ by the skew
+  task automatic check_stamps(input int skew [4], input string what);
+    logic [31:0] stamp [4];
+    logic [31:0] again;
+    int          spread;
+    int          raw_delta;
+    real         expected_delta;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      for (int n = 0; n < 4; n++) begin
+        reg_read(REG_LANE_STAMP + 12'(n), stamp[n]);
+      end
+      reg_read(REG_LANE_STAMP, again);
+      if (again == stamp[0]) begin
+        break;
+      end
+    end
+    $display("PROGRESS %s: lane stamps corrected %04h %04h %04h %04h raw %04h %04h %04h %04h", what,
+             stamp[0][15:0], stamp[1][15:0], stamp[2][15:0], stamp[3][15:0],
+             stamp[0][31:16], stamp[1][31:16], stamp[2][31:16], stamp[3][31:16]);
+    for (int n = 1; n < 4; n++) begin
+      spread = int'($signed(16'(stamp[n][15:0] - stamp[0][15:0])));
+      if (spread > 1 || spread < -1) begin
+        fail($sformatf("%s: corrected stamp of lane %0d is %0d ticks from lane 0", what, n, spread));
+      end
+      raw_delta = int'($signed(16'(stamp[n][31:16] - stamp[0][31:16])));
+      expected_delta = real'(skew[n] - skew[0]) * 0.1728;
+      if (real'(raw_delta) > expected_delta + 2.5 || real'(raw_delta) < expected_delta - 2.5) begin
+        fail($sformatf("%s: raw stamp of lane %0d is %0d ticks from lane 0, skew gives %0.1f", what, n, raw_delta,
+                       expected_delta));
+      end
+    end
+  endtask
+
+  // local time runs at 27 MHz
+  task automatic check_local_time();
+    logic [31:0] first;
+    logic [31:0] second;
+    realtime     first_time;
+    real         expected;
+    real         measured;
+    reg_read(REG_LOCAL_TIME, first);
+    first_time = $realtime;
+    repeat (100) @(negedge ring_clk);
+    reg_read(REG_LOCAL_TIME, second);
+    expected = ($realtime - first_time) * 0.027;
+    measured = real'(second - first);
+    if (measured > expected + 2.0 || measured < expected - 2.0) begin
+      fail($sformatf("LOCAL_TIME advanced %0.0f ticks, expected %0.1f", measured, expected));
+    end
+  endtask
+
+  // reset values of the configuration and counters
+  task automatic check_reset_values(input string what, input logic traffic = 1'b0);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CONTROL, 32'h3, what);
+    reg_expect(REG_CAPTURE_MASK, 32'hFFFF, what);
+    reg_expect(REG_JITTER_LIMIT, 32'd14, what);
+    reg_expect(REG_INTERVAL_LIMIT, 32'd2700000, what);
+    reg_expect(REG_RESIDENCE_LIMIT, 32'd27000000, what);
+    reg_expect(REG_SWEEP_LAG, 32'd32, what);
+    for (int k = 0; k < 8; k++) begin
+      if (!(traffic && REG_COUNT_PACKETS + 12'(k) == REG_COUNT_UNMATCHED)) begin
+        reg_expect(REG_COUNT_PACKETS + 12'(k), 32'd0, what);
+      end
+    end
+    reg_expect(12'h040, 32'd0, what);
+    reg_expect(12'h0BF, 32'd0, what);
+  endtask
+
+  // event record fields, beat 0 in [63:0]
+
+  function automatic logic [7:0] record_code(input logic [255:0] record);
+    return record[63:56];
+  endfunction
+
+  function automatic logic [7:0] record_flags(input logic [255:0] record);
+    return record[55:48];
+  endfunction
+
+  function automatic logic [9:0] record_context(input logic [255:0] record);
+    return record[47:38];
+  endfunction
+
+  function automatic logic [4:0] record_program(input logic [255:0] record);
+    return record[37:33];
+  endfunction
+
+  function automatic logic [31:0] record_sequence(input logic [255:0] record);
+    return record[95:64];
+  endfunction
+
+  function automatic logic [31:0] record_packet_count(input logic [255:0] record);
+    return record[127:96];
+  endfunction
+
+  function automatic logic [3:0] record_cc_expected(input logic [255:0] record);
+    return record[199:196];
+  endfunction
+
+  function automatic logic [3:0] record_cc_received(input logic [255:0] record);
+    return record[203:200];
+  endfunction
+
+  function automatic logic [15:0] record_error_bits(input logic [255:0] record);
+    return record[223:208];
+  endfunction
+
+  // stream assembly and checks
+
+  logic [255:0]  rcv_record [$];
+  longint        rcv_cycle [$];
+  int            rcv_epoch [$];
+  logic [63:0]   rcv_frame_beats [$][$];
+  int            rcv_frame_epoch [$];
+
+  // time of a core cycle counted by the sinks
+  function automatic real cycle_time(input longint cycle);
+    return real'(cycle) * core_period;
+  endfunction
+
+  function automatic int epoch_of(input longint cycle);
+    int epoch;
+    epoch = 0;
+    foreach (core_reset_cycles[i]) begin
+      if (core_reset_cycles[i] < cycle) begin
+        epoch = i + 1;
+      end
+    end
+    return epoch;
+  endfunction
+
+  // cut the event beats into four-beat records and check their sequence numbers
+  task automatic assemble_events();
+    logic [63:0] beats [$];
+    longint      first_cycle;
+    int          current_epoch;
+    int          expected_sequence;
+    int          epoch;
+    logic [255:0] record;
+    current_epoch = -1;
+    expected_sequence = 0;
+    first_cycle = 0;
+    for (int i = 0; i < evt_sink.beat_data.size(); i++) begin
+      epoch = epoch_of(evt_sink.beat_cycle[i]);
+      if (epoch != current_epoch) begin
+        if (beats.size() != 0) begin
+          $display("NOTE record of %0d beats cut by core reset", beats.size());
+        end
+        beats.delete();
+        current_epoch = epoch;
+        expected_sequence = 0;
+      end
+      if (beats.size() == 0) begin
+        first_cycle = evt_sink.beat_cycle[i];
+      end
+      beats.push_back(evt_sink.beat_data[i]);
+      if (evt_sink.beat_last[i] != (beats.size() == 4)) begin
+        fail($sformatf("event beat %0d of a record has tlast %b (beat at %0.1f ns)", beats.size() - 1,
+                       evt_sink.beat_last[i], cycle_time(evt_sink.beat_cycle[i])));
+      end
+      if (evt_sink.beat_last[i] || beats.size() == 4) begin
+        if (beats.size() == 4) begin
+          record = {beats[3], beats[2], beats[1], beats[0]};
+          if (record_sequence(record) != 32'(expected_sequence)) begin
+            fail($sformatf("event sequence %0d, expected %0d (record at %0.1f ns)", record_sequence(record),
+                           expected_sequence, cycle_time(first_cycle)));
+          end
+          expected_sequence = int'(record_sequence(record)) + 1;
+          rcv_record.push_back(record);
+          rcv_cycle.push_back(first_cycle);
+          rcv_epoch.push_back(epoch);
+        end
+        beats.delete();
+      end
+    end
+    if (beats.size() != 0) begin
+      fail($sformatf("event stream ends inside a record (%0d beats)", beats.size()));
+    end
+  endtask
+
+  // cut the capture beats into frames at tlast
+  task automatic assemble_frames();
+    logic [63:0] beats [$];
+    int          current_epoch;
+    int          epoch;
+    current_epoch = -1;
+    for (int i = 0; i < cap_sink.beat_data.size(); i++) begin
+      epoch = epoch_of(cap_sink.beat_cycle[i]);
+      if (epoch != current_epoch) begin
+        if (beats.size() != 0) begin
+          $display("NOTE frame of %0d beats cut by core reset", beats.size());
+        end
+        beats.delete();
+        current_epoch = epoch;
+      end
+      beats.push_back(cap_sink.beat_data[i]);
+      if (cap_sink.beat_last[i] || beats.size() == 24) begin
+        if (!cap_sink.beat_last[i]) begin
+          fail("capture frame of 24 beats without tlast");
+        end
+        rcv_frame_beats.push_back(beats);
+        rcv_frame_epoch.push_back(epoch);
+        beats.delete();
+      end
+    end
+    if (beats.size() != 0) begin
+      fail($sformatf("capture stream ends inside a frame (%0d beats)", beats.size()));
+    end
+  endtask
+
+  // case files
+
+  string       case_dir;
+  logic [31:0] params [64];
+  logic [47:0] regs [MAX_REGS];
+  logic [95:0] schedule [MAX_SCHEDULE];
+  logic [159:0] expected_events [MAX_EVENTS];
+  logic [63:0] expected_beats [MAX_BEATS];
+  logic [65:0] lane_words0 [MAX_WORDS];
+  logic [65:0] lane_words1 [MAX_WORDS];
+  logic [65:0] lane_words2 [MAX_WORDS];
+  logic [65:0] lane_words3 [MAX_WORDS];
+
+  int          word_count = 0;
+  int          reg_count = 0;
+  int          schedule_count = 0;
+  int          event_count = 0;
+  int          frame_count = 0;
+  int          case_skew [4] = '{0, 0, 0, 0};
+  logic        exact_mode = 1'b0;
+  logic        evt_pressure_mode = 1'b0;
+  logic        cap_pressure_mode = 1'b0;
+
+  task automatic load_case();
+    string root;
+    root = "tests/cases";
+    if ($value$plusargs("cases=%s", root)) begin
+    end
+    case_dir = $sformatf("%s/%s", root, test_name);
+    foreach (params[i]) begin
+      params[i] = '0;
+    end
+    $readmemh({case_dir, "/params.hex"}, params);
+    if (params[0] < 1 || params[0] > CASE_VERSION) begin
+      fail($sformatf("%s/params.hex has version %0d, the bench reads up to %0d", case_dir, params[0], CASE_VERSION));
+      finish_run();
+    end
+    word_count = int'(params[1]);
+    reg_count = int'(params[2]);
+    schedule_count = int'(params[3]);
+    event_count = int'(params[4]);
+    frame_count = int'(params[5]);
+    if (word_count > MAX_WORDS || reg_count > MAX_REGS || schedule_count > MAX_SCHEDULE || event_count > MAX_EVENTS
+        || frame_count * 24 > MAX_BEATS) begin
+      fail($sformatf("case %s is larger than the bench arrays", test_name));
+      finish_run();
+    end
+    $readmemh({case_dir, "/regs.hex"}, regs);
+    $readmemh({case_dir, "/schedule.hex"}, schedule);
+    $readmemh({case_dir, "/events.hex"}, expected_events);
+    $readmemh({case_dir, "/captures.hex"}, expected_beats);
+    $readmemh({case_dir, "/lane0.hex"}, lane_words0);
+    $readmemh({case_dir, "/lane1.hex"}, lane_words1);
+    $readmemh({case_dir, "/lane2.hex"}, lane_words2);
+    $readmemh({case_dir, "/lane3.hex"}, lane_words3);
+    for (int n = 0; n < 4; n++) begin
+      lane_period_fs[n] = longint'(params[16 + n]);
+      case_skew[n] = int'(params[20 + n]);
+    end
+    exact_mode = params[9][0];
+    evt_pressure_mode = params[9][1];
+    cap_pressure_mode = params[9][2];
+    $display("PROGRESS case %s (id %0d): %0d words per lane, %0d register writes, %0d actions, %0d events, %0d frames, mode %0h",
+             test_name, params[10], word_count, reg_count, schedule_count, event_count, frame_count, params[9]);
+  endtask
+
+  // lane playback and timed actions
+
+  logic   case_running = 1'b0;
+  int     lane_index [4] = '{0, 0, 0, 0};
+  int     schedule_next = 0;
+  logic   tail_started = 1'b0;
+  int     watch_status = 0;
+  int     power_marks = 0;
+  int     stamp_word = 0;
+  longint evt_low_cycle = -1;
+  longint evt_high_cycle = -1;
+  logic [63:0] ring_work [$];
+
+  function automatic logic [65:0] lane_word(input int lane, input int index);
+    case (lane)
+      0: return lane_words0[index];
+      1: return lane_words1[index];
+      2: return lane_words2[index];
+      default: return lane_words3[index];
+    endcase
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : lane_play
+    logic [65:0] word = '0;
+
+    assign rx_data[n] = use_case ? word : link_data[n];
+
+    always @(negedge rx_clk[n]) begin
+      if (case_running && lane_index[n] < word_count) begin
+        word <= lane_word(n, lane_index[n]);
+        if (n == 0) begin
+          lane0_word(lane_index[0]);
+        end
+        lane_index[n] = lane_index[n] + 1;
+        if (lane_index[n] == word_count) begin
+          lane_clock_stop[n] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // run the schedule entries of one lane-0 word
+  task automatic lane0_word(input int index);
+    if (watch_status > 0 && index % watch_status == 0) begin
+      ring_work.push_back({8'(WORK_STATUS), 24'd0, 32'd0});
+    end
+    if (index == stamp_word) begin
+      ring_work.push_back({8'(WORK_STAMPS), 24'd0, 32'd0});
+    end
+    if (!tail_started && real'(word_count - 1 - index) * real'(lane_period_fs[0]) <= 2.2e9) begin
+      tail_started = 1'b1;
+      ring_work.push_back({8'(WORK_COUNTERS), 24'd0, 32'd0});
+    end
+    while (schedule_next < schedule_count && int'(schedule[schedule_next][31:0]) <= index) begin
+      do_action(schedule[schedule_next]);
+      schedule_next++;
+    end
+  endtask
+
+  task automatic do_action(input logic [95:0] entry);
+    int          action;
+    int          target;
+    logic [11:0] address;
+    logic [31:0] value;
+    action = int'(entry[39:32]);
+    target = int'(entry[47:40]);
+    address = entry[59:48];
+    value = entry[95:64];
+    case (action)
+      ACT_SET_PERIOD: begin
+        lane_period_fs[target & 3] = longint'(value);
+        $display("PROGRESS %0.1f ns: lane %0d period %0d fs", $realtime, target, value);
+      end
+      ACT_CORE_RESET: begin
+        $display("PROGRESS %0.1f ns: core reset for %0d ns", $realtime, value);
+        fork
+          pulse_core_reset(real'(value));
+        join_none
+      end
+      ACT_LANE_RESET: begin
+        $display("PROGRESS %0.1f ns: lane %0d reset for %0d ns", $realtime, target, value);
+        fork
+          pulse_lane_reset(target & 3, real'(value));
+        join_none
+      end
+      ACT_RING_RESET: begin
+        $display("PROGRESS %0.1f ns: ring reset for %0d ns", $realtime, value);
+        fork
+          pulse_ring_reset(real'(value));
+        join_none
+      end
+      ACT_EVT_READY: begin
+        evt_sink.ready_level = value[0];
+        if (!value[0] && evt_low_cycle < 0) begin
+          evt_low_cycle = evt_sink.cycle;
+        end
+        if (value[0]) begin
+          evt_high_cycle = evt_sink.cycle;
+        end
+        $display("PROGRESS %0.1f ns: evt_tready %0d", $realtime, value[0]);
+      end
+      ACT_CAP_READY: begin
+        if (value[0]) begin
+          cap_sink.ready_level = 1'b1;
+          $display("PROGRESS %0.1f ns: cap_tready 1", $realtime);
+        end else if (cap_sink.beat_in_packet > 0) begin
+          cap_sink.ready_level = 1'b0;
+          $display("PROGRESS %0.1f ns: cap_tready 0 at beat %0d of a frame", $realtime, cap_sink.beat_in_packet);
+        end else begin
+          // hold in the middle of the next frame instead, so that the stall always splits a frame
+          cap_sink.hold_mid_packet(11, 200);
+          $display("PROGRESS %0.1f ns: cap_tready 0 for 200 cycles from beat 11 of the next frame", $realtime);
+        end
+      end
+      ACT_MARK: begin
+        if (target == 0) begin
+          $display("FIGURE workload_start_ns %0d", longint'($realtime));
+          power_marks++;
+        end else if (target == 1) begin
+          $display("FIGURE workload_end_ns %0d", longint'($realtime));
+          power_marks++;
+        end else begin
+          ring_work.push_back({8'(WORK_STAMPS), 24'd0, 32'd0});
+        end
+      end
+      ACT_READ_CHECK, ACT_WRITE_REG: begin
+        ring_work.push_back({8'(action), 12'd0, address, value});
+      end
+      default: begin
+        fail($sformatf("unknown schedule action %0d", action));
+      end
+    endcase
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(input int lane, input real length_ns);
+    rx_rst_n[lane] = 1'b0;
+    #(length_ns);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // run ring work in order, and an access right after each ring reset
+  logic   ring_worker_idle = 1'b1;
+  longint counter_values [7] = '{0, 0, 0, 0, 0, 0, 0};
+
+  task automatic ring_worker();
+    logic        was_reset;
+    logic [63:0] work;
+    logic [31:0] value;
+    logic        error;
+    logic        found;
+    was_reset = 1'b0;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_rst_n !== 1'b1) begin
+        was_reset = 1'b1;
+        continue;
+      end
+      if (was_reset) begin
+        was_reset = 1'b0;
+        ring_worker_idle = 1'b0;
+        access_after_ring_reset("scheduled ring reset", 1'b1);
+        ring_worker_idle = ring_work.size() == 0;
+        continue;
+      end
+      if (ring_work.size() == 0) begin
+        continue;
+      end
+      ring_worker_idle = 1'b0;
+      work = ring_work.pop_front();
+      case (int'(work[63:56]))
+        ACT_READ_CHECK: begin
+          reg_read(work[43:32], value);
+          if (value !== work[31:0]) begin
+            fail($sformatf("READ_CHECK 0x%03h reads %08h, expected %08h", work[43:32], value, work[31:0]));
+          end else begin
+            $display("PROGRESS %0.1f ns: READ_CHECK 0x%03h = %08h", $realtime, work[43:32], value);
+          end
+        end
+        ACT_WRITE_REG: begin
+          reg_write(work[43:32], work[31:0]);
+        end
+        WORK_STAMPS: begin
+          check_stamps(case_skew, "bonded");
+        end
+        WORK_COUNTERS: begin
+          read_counters();
+        end
+        WORK_STATUS: begin
+          reg_read(REG_STATUS, value);
+          $display("PROGRESS %0.1f ns: lane 0 word %0d STATUS %08h", $realtime, lane_index[0], value);
+        end
+        default: begin
+        end
+      endcase
+      ring_worker_idle = ring_work.size() == 0;
+    end
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    logic [11:0] address [7];
+    address = '{REG_COUNT_PACKETS, REG_COUNT_GAPS, REG_COUNT_ERRORED_DROPS, REG_COUNT_EVENT_DROPS,
+                REG_COUNT_CAPTURE_DROPS, REG_COUNT_EVENTS, REG_COUNT_CAPTURES};
+    for (int k = 0; k < 7; k++) begin
+      reg_read(address[k], value);
+      counter_values[k] = longint'(value);
+    end
+    $display("PROGRESS %0.1f ns: counters packets %0d gaps %0d errored drops %0d event drops %0d capture drops %0d events %0d captures %0d",
+             $realtime, counter_values[0], counter_values[1], counter_values[2], counter_values[3],
+             counter_values[4], counter_values[5], counter_values[6]);
+  endtask
+
+  // event and capture checks against the case
+
+  logic          exp_used [MAX_EVENTS];
+  int            capacity_matched = 0;
+  longint        capacity_first = 0;
+  longint        capacity_last = 0;
+  int            missing_total = 0;
+  int            frames_complete = 0;
+  int            frames_early = 0;
+  int            frames_dropped = 0;
+
+  function automatic logic is_optional(input int e);
+    return expected_events[e][29];
+  endfunction
+
+  function automatic logic is_unordered(input int e);
+    return expected_events[e][30];
+  endfunction
+
+  // match code, context and program
+  // The full match adds every checked field except flags and sequence, which backpressure changes.
+  function automatic logic key_match(input int e, input logic [255:0] record, input logic full);
+    logic [159:0] x;
+    x = expected_events[e];
+    if (record_code(record) != x[7:0]) begin
+      return 1'b0;
+    end
+    if ((x[24] || x[30]) && record_context(record) != x[41:32]) begin
+      return 1'b0;
+    end
+    if (x[25] && record_program(record) != x[52:48]) begin
+      return 1'b0;
+    end
+    if (full) begin
+      if (x[26] && (record_cc_expected(record) != x[59:56] || record_cc_received(record) != x[63:60])) begin
+        return 1'b0;
+      end
+      if (x[27] && record_error_bits(record) != x[79:64]) begin
+        return 1'b0;
+      end
+      if (x[159:128] != 32'hFFFF_FFFF && record_packet_count(record) != x[159:128]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(input int e);
+    logic [159:0] x;
+    x = expected_events[e];
+    return $sformatf("expected event %0d (code %0d context %0d serial %08h)", e, x[7:0], x[41:32], x[127:96]);
+  endfunction
+
+  task automatic compare_fields(input int e, input logic [255:0] record, input logic lost_before,
+                                input logic check_sequence);
+    logic [159:0] x;
+    logic [7:0]   mask;
+    logic [7:0]   flags;
+    x = expected_events[e];
+    mask = x[23:16];
+    flags = x[15:8];
+    if (evt_pressure_mode) begin
+      mask[FLAG_EVENTS_LOST] = 1'b1;
+      flags[FLAG_EVENTS_LOST] = lost_before;
+    end
+    if (((record_flags(record) ^ flags) & mask) != 8'h00) begin
+      fail($sformatf("%s: flags %02h, expected %02h under mask %02h", describe(e), record_flags(record), flags, mask));
+    end
+    if (x[26] && (record_cc_expected(record) != x[59:56] || record_cc_received(record) != x[63:60])) begin
+      fail($sformatf("%s: cc expected %0d received %0d, expected %0d and %0d", describe(e), record_cc_expected(record),
+                     record_cc_received(record), x[59:56], x[63:60]));
+    end
+    if (x[27] && record_error_bits(record) != x[79:64]) begin
+      fail($sformatf("%s: error_bits %04h, expected %04h", describe(e), record_error_bits(record), x[79:64]));
+    end
+    if (x[28] && check_sequence && record_sequence(record)[15:0] != x[95:80]) begin
+      fail($sformatf("%s: sequence %0d, expected %0d", describe(e), record_sequence(record), x[95:80]));
+    end
+    if (x[159:128] != 32'hFFFF_FFFF && record_packet_count(record) != x[159:128]) begin
+      fail($sformatf("%s: packet_count %0d, expected %0d", describe(e), record_packet_count(record), x[159:128]));
+    end
+  endtask
+
+  // index of the capture frame of each expected event, -1 for none
+  int frame_of [MAX_EVENTS];
+
+  task automatic number_frames();
+    int next;
+    next = 0;
+    for (int e = 0; e < event_count; e++) begin
+      frame_of[e] = -1;
+      if (expected_events[e][8 + FLAG_CAPTURED]) begin
+        frame_of[e] = next;
+        next++;
+      end
+    end
+    if (next != frame_count) begin
+      fail($sformatf("case has %0d captured events but %0d frames", next, frame_count));
+    end
+  endtask
+
+  // the packet bytes that a frame holds are those of the event's expected frame
+  function automatic logic frame_belongs(input int e, input int received);
+    int f;
+    int beats;
+    f = frame_of[e];
+    beats = rcv_frame_beats[received].size();
+    if (f < 0) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < beats - 1 && k < 23; k++) begin
+      if (rcv_frame_beats[received][k] != expected_beats[24 * f + k]) begin
+        return 1'b0;
+      end
+    end
+    if (beats == 24 && rcv_frame_beats[received][23][31:0] != expected_beats[24 * f + 23][31:0]) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic compare_frame(input int e, input int received, input logic check_sequence);
+    int          f;
+    int          beats;
+    logic [63:0] got;
+    logic [63:0] want;
+    logic [63:0] mask;
+    f = frame_of[e];
+    beats = rcv_frame_beats[received].size();
+    if (beats == 24) begin
+      frames_complete++;
+      for (int k = 0; k < 24; k++) begin
+        got = rcv_frame_beats[received][k];
+        want = expected_beats[24 * f + k];
+        mask = '1;
+        if (k == 23) begin
+          mask = 64'h0000_00FF_FFFF_FFFF;
+          if (check_sequence) begin
+            mask[55:40] = '1;
+          end
+          if (exact_mode) begin
+            mask[63:56] = '1;
+          end
+        end
+        if (((got ^ want) & mask) != 64'd0) begin
+          fail($sformatf("%s: capture beat %0d is %016h, expected %016h", describe(e), k, got, want));
+          break;
+        end
+      end
+    end else if (cap_pressure_mode) begin
+      frames_early++;
+      got = rcv_frame_beats[received][beats - 1];
+      if (got[31:0] != 32'd0 || !got[32 + 24 + TRAILER_OVERRUN]) begin
+        fail($sformatf("%s: early frame end %016h without the overrun trailer", describe(e), got));
+      end
+      for (int k = 0; k < beats - 1; k++) begin
+        if (rcv_frame_beats[received][k] != expected_beats[24 * f + k]) begin
+          fail($sformatf("%s: early-ended capture beat %0d differs", describe(e), k));
+          break;
+        end
+      end
+    end else begin
+      fail($sformatf("%s: capture frame of %0d beats", describe(e), beats));
+    end
+  endtask
+
+  // match the received records against the expected list
+  task automatic check_events();
+    int     ordered_next;
+    int     frame_next;
+    int     last_matched;
+    logic   lost_pending;
+    logic   check_sequence;
+    logic   matched;
+    int     candidate;
+    int     found;
+    longint previous_cycle;
+    longint window_start;
+    longint window_end;
+
+    foreach (exp_used[i]) begin
+      exp_used[i] = 1'b0;
+    end
+    number_frames();
+    ordered_next = 0;
+    frame_next = 0;
+    last_matched = -1;
+    check_sequence = 1'b1;
+    previous_cycle = -1;
+    window_start = evt_low_cycle;
+    window_end = evt_high_cycle + longint'(5000.0 / core_period);
+    if (evt_high_cycle < 0) begin
+      window_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
+    for (int r = 0; r < rcv_record.size(); r++) begin
+      matched = 1'b0;
+      lost_pending = 1'b0;
+
+      // next ordered event, passing over optional ones that are absent
+      candidate = ordered_next;
+      while (candidate < event_count) begin
+        if (is_unordered(candidate) || exp_used[candidate]) begin
+          candidate++;
+          continue;
+        end
+        if (key_match(candidate, rcv_record[r], evt_pressure_mode)) begin
+          matched = 1'b1;
+          break;
+        end
+        if (!is_optional(candidate)) begin
+          break;
+        end
+        candidate++;
+      end
+
+      // sweep-time events after the last ordered match
+      if (!matched) begin
+        for (int e = 0; e < event_count; e++) begin
+          if (is_unordered(e) && !exp_used[e] && key_match(e, rcv_record[r], 1'b0) && !unordered_blocked(e, ordered_next)) begin
+            candidate = e;
+            matched = 1'b1;
+            break;
+          end
+        end
+      end
+
+      // find a later ordered event, the ones passed over missing
+      if (!matched) begin
+        found = -1;
+        for (int e = ordered_next; e < event_count; e++) begin
+          if (!is_unordered(e) && !exp_used[e] && key_match(e, rcv_record[r], 1'b1)) begin
+            found = e;
+            break;
+          end
+        end
+        if (found >= 0) begin
+          for (int e = ordered_next; e < found; e++) begin
+            if (!is_unordered(e) && !exp_used[e] && !is_optional(e)) begin
+              exp_used[e] = 1'b1;
+              if (!evt_pressure_mode) begin
+                fail($sformatf("%s never came (event %0d matches a later one)", describe(e), r));
+              end else begin
+                missing_total++;
+                lost_pending = 1'b1;
+                if (window_start < 0 || rcv_cycle[r] < window_start || previous_cycle > window_end) begin
+                  fail($sformatf("%s is missing outside the evt_tready window", describe(e)));
+                end
+              end
+            end
+          end
+          candidate = found;
+          matched = 1'b1;
+          check_sequence = !evt_pressure_mode;
+        end
+      end
+
+      if (!matched) begin
+        if (exact_mode || evt_pressure_mode) begin
+          fail($sformatf("unexpected event %0d: code %0d context %0d sequence %0d flags %02h", r, record_code(rcv_record[r]),
+                         record_context(rcv_record[r]), record_sequence(rcv_record[r]), record_flags(rcv_record[r])));
+        end else begin
+          $display("NOTE extra event: code %0d context %0d", record_code(rcv_record[r]), record_context(rcv_record[r]));
+        end
+      end else begin
+        exp_used[candidate] = 1'b1;
+        compare_fields(candidate, rcv_record[r], lost_pending, check_sequence);
+        if (!is_unordered(candidate)) begin
+          ordered_next = candidate + 1;
+          last_matched = candidate;
+        end
+        if (expected_events[candidate][31]) begin
+          if (capacity_matched == 0) begin
+            capacity_first = rcv_cycle[r];
+          end
+          capacity_last = rcv_cycle[r];
+          capacity_matched++;
+        end
+      end
+
+      // captured packets have the next frame, unless a capture stall dropped it whole
+      if (record_flags(rcv_record[r])[FLAG_CAPTURED]) begin
+        if (frame_next < rcv_frame_beats.size() && (!matched || frame_of[candidate] < 0)) begin
+          frame_next++;
+        end else if (frame_next < rcv_frame_beats.size() && frame_belongs(candidate, frame_next)) begin
+          compare_frame(candidate, frame_next, check_sequence && expected_events[candidate][28]);
+          frame_next++;
+        end else if (cap_pressure_mode) begin
+          frames_dropped++;
+          $display("NOTE %s: frame dropped whole", describe(candidate));
+        end else begin
+          fail($sformatf("event %0d is flagged captured but its frame did not come", r));
+        end
+      end
+      previous_cycle = rcv_cycle[r];
+    end
+
+    // every expected event that must appear did
+    for (int e = 0; e < event_count; e++) begin
+      if (!exp_used[e] && !is_optional(e)) begin
+        fail($sformatf("%s never came", describe(e)));
+      end
+    end
+    if (frame_next != rcv_frame_beats.size()) begin
+      fail($sformatf("%0d capture frames came, %0d were announced by events", rcv_frame_beats.size(), frame_next));
+    end
+  endtask
+
+  // an unordered event waits for the required ordered event before it in the file
+  function automatic logic unordered_blocked(input int e, input int ordered_next);
+    for (int k = e - 1; k >= 0; k--) begin
+      if (!is_unordered(k) && !is_optional(k)) begin
+        return k >= ordered_next && !exp_used[k];
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int records_in_epoch(input int epoch);
+    int total;
+    total = 0;
+    foreach (rcv_epoch[i]) begin
+      if (rcv_epoch[i] == epoch) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int frames_in_epoch(input int epoch);
+    int total;
+    total = 0;
+    foreach (rcv_frame_epoch[i]) begin
+      if (rcv_frame_epoch[i] == epoch) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic check_counters();
+    int index [5];
+    string names [5];
+    index = '{6, 7, 8, -1, -1};
+    names = '{"COUNT_PACKETS", "COUNT_GAPS", "COUNT_ERRORED_DROPS", "COUNT_EVENT_DROPS", "COUNT_CAPTURE_DROPS"};
+    for (int k = 0; k < 3; k++) begin
+      if (params[index[k]] != 32'hFFFF_FFFF && counter_values[k] != longint'(params[index[k]])) begin
+        fail($sformatf("%s is %0d, expected %0d", names[k], counter_values[k], params[index[k]]));
+      end
+    end
+    if (evt_pressure_mode && counter_values[3] != longint'(missing_total)) begin
+      fail($sformatf("COUNT_EVENT_DROPS is %0d, %0d events are missing", counter_values[3], missing_total));
+    end
+    if (cap_pressure_mode && counter_values[4] != longint'(frames_early) + longint'(frames_dropped)) begin
+      fail($sformatf("COUNT_CAPTURE_DROPS is %0d, %0d frames ended early and %0d were dropped", counter_values[4],
+                     frames_early, frames_dropped));
+    end
+
+    // records and frames of the last core reset epoch
+    if (counter_values[5] != longint'(records_in_epoch(core_reset_count))) begin
+      fail($sformatf("COUNT_EVENTS is %0d, %0d records came since the last core reset", counter_values[5],
+                     records_in_epoch(core_reset_count)));
+    end
+    if (!cap_pressure_mode && counter_values[6] != longint'(frames_in_epoch(core_reset_count))) begin
+      fail($sformatf("COUNT_CAPTURES is %0d, %0d frames came since the last core reset", counter_values[6],
+                     frames_in_epoch(core_reset_count)));
+    end
+  endtask
+
+  // run a case from tests/cases
+
+  task automatic run_case();
+    longint beats_seen;
+    real    figure;
+
+    // read the case, and the STATUS polling interval in words if asked
+    load_case();
+    if ($value$plusargs("watch_status=%d", watch_status)) begin
+    end
+
+    // choose the stamp check point
+    stamp_word = int'(params[30]) + 64;
+    for (int k = 0; k < schedule_count; k++) begin
+      if (schedule[k][39:32] == 8'(ACT_MARK) && schedule[k][47:40] == 8'd2) begin
+        stamp_word = -1;
+      end
+    end
+
+    // reset with the lanes held, check the reset values and program the registers
+    hold_lanes = 1'b1;
+    apply_resets();
+    access_after_ring_reset("first ring reset", 1'b0);
+    wait_ready();
+    $display("PROGRESS %0.1f ns: ready", $realtime);
+    check_reset_values("after reset");
+    check_local_time();
+    for (int k = 0; k < reg_count; k++) begin
+      reg_write(regs[k][43:32], regs[k][31:0]);
+    end
+    $display("PROGRESS %0.1f ns: %0d register writes done", $realtime, reg_count);
+    fork
+      ring_worker();
+    join_none
+
+    // start the lanes
+    // The lanes leave reset three words after they start, so block lock sees lane data from its first cycle and
+    // finds the block boundary before the first marker.
+    @(posedge rx_clk[0]);
+    use_case = 1'b1;
+    case_running = 1'b1;
+    $display("PROGRESS %0.1f ns: lanes started", $realtime);
+    repeat (3) @(posedge rx_clk[0]);
+    rx_rst_n = 4'hF;
+
+    // report progress until every lane has played its file
+    while (lane_clock_stop != 4'hF) begin
+      #(2000.0);
+      if (int'($realtime) % 10000 < 2000) begin
+        $display("PROGRESS %0.1f ns: lane 0 word %0d of %0d, %0d event beats, %0d capture beats", $realtime,
+                 lane_index[0], word_count, evt_sink.beats_total, cap_sink.beats_total);
+      end
+    end
+
+    // let the streams and the ring work drain
+    beats_seen = -1;
+    while (beats_seen != evt_sink.beats_total + cap_sink.beats_total || !ring_worker_idle || ring_work.size() != 0) begin
+      beats_seen = evt_sink.beats_total + cap_sink.beats_total;
+      #(1000.0);
+    end
+    $display("PROGRESS %0.1f ns: lanes done, checking %0d event beats and %0d capture beats", $realtime,
+             evt_sink.beats_total, cap_sink.beats_total);
+
+    // compare with the case
+    assemble_events();
+    assemble_frames();
+    check_events();
+    check_counters();
+    $display("PROGRESS events received %0d of %0d expected, %0d missing under backpressure; frames %0d complete, %0d early, %0d dropped",
+             rcv_record.size(), event_count, missing_total, frames_complete, frames_early, frames_dropped);
+    if (capacity_matched > 1) begin
+      figure = real'(capacity_last - capacity_first) / real'(capacity_matched - 1);
+      $display("PROGRESS capacity: %0d events over %0d core cycles", capacity_matched, capacity_last - capacity_first);
+      $display("FIGURE core_cycles_per_packet %0.2f", figure);
+    end
+    if (test_name == "workload" && capacity_matched < 256) begin
+      fail($sformatf("capacity phase gave %0d events, at least 256 are needed", capacity_matched));
+    end
+    if (test_name == "workload" && power_marks != 2) begin
+      fail("workload case has no power window marks");
+    end
+  endtask
+
+  logic hold_lanes = 1'b0;
+
+  // all resets together at their minimum lengths, from whatever state the device woke in
+  task automatic apply_resets();
+    #(17.3);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    fork
+      begin
+        #(LANE_RESET_NS);
+        if (!hold_lanes) begin
+          rx_rst_n = 4'hF;
+        end
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    stream_check = 1'b1;
+    ring.receive = 1'b1;
+  endtask
+
+  // main
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    $display("PROGRESS test %s, core period %0.4f ns", test_name, core_period);
+    if (test_name == "sweep") begin
+      run_sweep();
+    end else begin
+      run_case();
+    end
+    finish_run();
+  end
+
+  // reset sweeps across the clock crossings
+
+  int sweep_skew [4] = '{0, 32, 11, 20};
+
+  // frame header and address words
+  function automatic logic [15:0] header(input logic [1:0] op, input logic done, input logic [7:0] hop);
+    return {op, done, 1'b0, 4'h0, hop};
+  endfunction
+
+  // node behaviour for foreign, finished, faulty and colliding frames
+  task automatic check_ring_protocol(output int latency);
+    logic [31:0] value;
+    logic        error;
+    logic        found;
+    logic [63:0] frame;
+    logic [63:0] second;
+    longint      start;
+
+    // plain read, timed
+    start = ring.cycle;
+    ring.access(OP_READ, REG_ID, 32'd0, value, error, found);
+    latency = int'(ring.cycle - start);
+    $display("PROGRESS ring access takes %0d ring cycles", latency);
+
+    // unmapped addresses
+    ring.access(OP_READ, 12'h00C, 32'd0, value, error, found);
+    if (!found || !error || value != 32'd0) begin
+      fail($sformatf("unmapped read: found %b error %b value %08h", found, error, value));
+    end
+    ring.access(OP_WRITE, 12'h0C0, 32'h1234_5678, value, error, found);
+    if (!found || !error) begin
+      fail($sformatf("unmapped write: found %b error %b", found, error));
+    end
+
+    // ops other than read and write
+    for (int op = 0; op < 4; op += 3) begin
+      ring.send(header(2'(op), 1'b0, 8'h00), {4'h0, REG_JITTER_LIMIT}, 16'h0077, 16'h0000);
+      ring.receive_frame(frame, found);
+      if (!found || frame[15:12] != {2'(op), 2'b11} || frame[7:0] != 8'h00) begin
+        fail($sformatf("op %0d: found %b response %016h", op, found, frame));
+      end
+    end
+
+    // a write to a read-only register is ignored without error
+    ring.access(OP_WRITE, REG_ID, 32'd0, value, error, found);
+    if (!found || error) begin
+      fail($sformatf("write to ID: found %b error %b", found, error));
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+
+    // finished frames pass unchanged, others lose one hop
+    ring.send(header(OP_WRITE, 1'b1, 8'h00), {4'h0, REG_JITTER_LIMIT}, 16'h1234, 16'h0000);
+    ring.receive_frame(frame, found);
+    if (!found || frame != {16'h0000, 16'h1234, 4'h0, REG_JITTER_LIMIT, header(OP_WRITE, 1'b1, 8'h00)}) begin
+      fail($sformatf("finished frame: found %b passed as %016h", found, frame));
+    end
+    ring.send(header(OP_WRITE, 1'b0, 8'h05), {4'h0, REG_JITTER_LIMIT}, 16'h4321, 16'h0000);
+    ring.receive_frame(frame, found);
+    if (!found || frame != {16'h0000, 16'h4321, 4'h0, REG_JITTER_LIMIT, header(OP_WRITE, 1'b0, 8'h04)}) begin
+      fail($sformatf("frame with hop 5: found %b passed as %016h", found, frame));
+    end
+    reg_expect(REG_JITTER_LIMIT, 32'd14, "JITTER_LIMIT after passing frames");
+
+    // a second frame while one is open is bounced with the error bit
+    fork
+      ring.send(header(OP_WRITE, 1'b0, 8'h00), {4'h0, REG_JITTER_LIMIT}, 16'd1000, 16'h0000);
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring.send_now(header(OP_WRITE, 1'b0, 8'h00), {4'h0, REG_SWEEP_LAG}, 16'd77, 16'h0000);
+      end
+    join
+    ring.receive_frame(frame, found);
+    ring.receive_frame(second, error);
+    if (!found || !error) begin
+      fail("colliding frames: a response is missing");
+    end else begin
+      if (frame[27:16] == REG_JITTER_LIMIT) begin
+        $display("NOTE colliding frames: the open access answered before the bounced frame");
+        {frame, second} = {second, frame};
+      end
+      if (frame[15:12] != 4'b1011 || frame[27:16] != REG_SWEEP_LAG) begin
+        fail($sformatf("bounced frame answered %016h", frame));
+      end
+      if (second[15:12] != 4'b1010 || second[27:16] != REG_JITTER_LIMIT || second[63:32] != 32'd1000) begin
+        fail($sformatf("open access answered %016h", second));
+      end
+    end
+    reg_expect(REG_SWEEP_LAG, 32'd32, "SWEEP_LAG after a bounced write");
+    reg_expect(REG_JITTER_LIMIT, 32'd1000, "JITTER_LIMIT after the open write");
+    reg_write(REG_JITTER_LIMIT, 32'd14);
+
+    // a counter write sets the value
+    reg_write(REG_COUNT_UNMATCHED, 32'h0000_1234);
+    reg_expect(REG_COUNT_UNMATCHED, 32'h0000_1234, "COUNT_UNMATCHED after a write");
+    reg_write(REG_COUNT_UNMATCHED, 32'd0);
+  endtask
+
+  // ring reset at each cycle of a write, from its first word past its response
+  task automatic sweep_ring_reset(input int latency);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [63:0] frame;
+    logic        found;
+    logic        answered;
+    previous = 32'd14;
+    for (int k = 0; k <= latency + 2; k++) begin
+      written = 32'd200 + 32'(k);
+      ring.frames.delete();
+      ring.frame_cycles.delete();
+      fork
+        ring.send(header(OP_WRITE, 1'b0, 8'h00), {4'h0, REG_JITTER_LIMIT}, written[15:0], written[31:16]);
+        begin
+          repeat (k + 1) @(negedge ring_clk);
+          #(ring_period / 4.0);
+          ring_rst_n = 1'b0;
+        end
+      join
+
+      // a frame sent in reset is ignored
+      repeat (3) @(negedge ring_clk);
+      ring.send_now(header(OP_WRITE, 1'b0, 8'h00), {4'h0, REG_SWEEP_LAG}, 16'h0055, 16'h0000);
+      repeat (5) @(negedge ring_clk);
+      #(ring_period * ((k % 2 == 0) ? 0.25 : 0.75));
+      ring_rst_n = 1'b1;
+
+      // only a response completed before the reset may have come
+      answered = 1'b0;
+      while (ring.frames.size() != 0) begin
+        frame = ring.frames.pop_front();
+        void'(ring.frame_cycles.pop_front());
+        if (answered || frame[15:12] != 4'b1010 || frame[27:16] != REG_JITTER_LIMIT || frame[63:32] != written) begin
+          fail($sformatf("ring reset at cycle %0d: unexpected frame %016h", k, frame));
+        end
+        answered = 1'b1;
+      end
+
+      access_after_ring_reset($sformatf("ring reset at cycle %0d", k), 1'b0);
+      reg_read(REG_JITTER_LIMIT, value);
+      if (value != written && (answered || value != previous)) begin
+        fail($sformatf("ring reset at cycle %0d: JITTER_LIMIT %0d, wrote %0d over %0d (answered %b)", k, value, written,
+                       previous, answered));
+      end
+      previous = value;
+    end
+    reg_expect(REG_SWEEP_LAG, 32'd32, "SWEEP_LAG after frames sent in ring reset");
+    reg_write(REG_JITTER_LIMIT, 32'd14);
+    $display("PROGRESS %0.1f ns: ring reset swept over %0d cycles of an access", $realtime, latency + 3);
+  endtask
+
+  // core reset at each core cycle of the request crossing and each ring cycle after it
+  task automatic sweep_core_reset_ring(input int latency);
+    logic [31:0] value;
+    logic        error;
+    logic        found;
+    logic [63:0] frame;
+    int          offsets [$];
+    for (int k = 0; k < 20; k++) begin
+      offsets.push_back(k);
+    end
+    for (int k = 2; k < latency; k++) begin
+      offsets.push_back(int'(real'(k) * ring_period / core_period));
+    end
+
+    // access during a core reset
+    core_rst_n = 1'b0;
+    ring.access(OP_READ, REG_ID, 32'd0, value, error, found);
+    if (!found || !error) begin
+      fail($sformatf("read in core reset: found %b error %b", found, error));
+    end
+    ring.access(OP_WRITE, REG_JITTER_LIMIT, 32'd99, value, error, found);
+    if (!found || !error) begin
+      fail($sformatf("write in core reset: found %b error %b", found, error));
+    end
+    core_rst_n = 1'b1;
+    ring.access(OP_READ, REG_ID, 32'd0, value, error, found);
+    if (!found || (!error && value != ID_VALUE)) begin
+      fail($sformatf("read as core reset ends: found %b error %b value %08h", found, error, value));
+    end
+    wait_ready();
+    reg_expect(REG_JITTER_LIMIT, 32'd14, "JITTER_LIMIT after a write in core reset");
+
+    foreach (offsets[i]) begin
+      if (i % 4 == 0) begin
+        reg_write(REG_JITTER_LIMIT, 32'd77);
+      end
+      ring.frames.delete();
+      ring.frame_cycles.delete();
+      fork
+        ring.send(header(OP_READ, 1'b0, 8'h00), {4'h0, REG_ID}, 16'h0000, 16'h0000);
+        begin
+          repeat (4) @(negedge ring_clk);
+          @(posedge ring_clk);
+          repeat (offsets[i]) @(posedge core_clk);
+          #(core_period / 4.0);
+          core_rst_n = 1'b0;
+          #(CORE_RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (latency + 4) @(negedge ring_clk);
+      if (ring.frames.size() > 1) begin
+        fail($sformatf("core reset at offset %0d: %0d responses to one access", offsets[i], ring.frames.size()));
+      end
+      if (ring.frames.size() == 1) begin
+        frame = ring.frames.pop_front();
+        void'(ring.frame_cycles.pop_front());
+        if (frame[15:13] != 3'b011 || (!frame[12] && frame[63:32] != ID_VALUE)) begin
+          fail($sformatf("core reset at offset %0d: response %016h", offsets[i], frame));
+        end
+      end
+      wait_ready();
+      if (i % 4 == 0) begin
+        reg_expect(REG_JITTER_LIMIT, 32'd14, $sformatf("JITTER_LIMIT after core reset at offset %0d", offsets[i]));
+      end
+    end
+    $display("PROGRESS %0.1f ns: core reset swept over %0d points of a ring access", $realtime, offsets.size());
+  endtask
+
+  // lane and core resets at each core cycle of a lane word
+  task automatic sweep_lane_words();
+    logic [31:0] value;
+    logic        bonded;
+    logic        error;
+    logic        found;
+    wait_bonded(30000.0, bonded);
+    if (!bonded) begin
+      fail("no bond before the lane sweep");
+      return;
+    end
+    check_stamps(sweep_skew, "sweep bond");
+    reg_write(REG_COUNT_GAPS, 32'd0);
+
+    // every lane reset edge phase within a lane word, at the minimum length
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < 8; p++) begin
+        @(posedge rx_clk[n]);
+        repeat (p) @(posedge core_clk);
+        #(core_period / 4.0);
+        rx_rst_n[n] = 1'b0;
+        #(LANE_RESET_NS);
+        rx_rst_n[n] = 1'b1;
+      end
+    end
+    reg_expect(REG_COUNT_GAPS, 32'd1, "COUNT_GAPS after the lane reset sweep");
+    reg_read(REG_STATUS, value);
+    if (value[1]) begin
+      fail("bond still up after the lane reset sweep");
+    end
+    wait_bonded(20000.0, bonded);
+    if (!bonded) begin
+      fail("no bond after the lane reset sweep");
+      return;
+    end
+    check_stamps(sweep_skew, "after lane resets");
+    $display("PROGRESS %0.1f ns: lane resets swept over 8 phases of each lane", $realtime);
+
+    // core reset edges at each core cycle of a lane word, each followed by a ring access
+    for (int p = 0; p < 8; p++) begin
+      @(posedge rx_clk[p % 4]);
+      repeat (p) @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      core_rst_n = 1'b1;
+      ring.access(OP_READ, REG_STATUS, 32'd0, value, error, found);
+      if (!found) begin
+        fail($sformatf("no response to the access after core reset %0d", p));
+      end
+      wait_ready();
+    end
+    check_reset_values("after the core reset sweep", 1'b1);
+    wait_bonded(20000.0, bonded);
+    if (!bonded) begin
+      fail("no bond after the core reset sweep");
+      return;
+    end
+    check_status_traffic("after the core reset sweep");
+    check_stamps(sweep_skew, "after core resets");
+    check_local_time();
+    $display("PROGRESS %0.1f ns: core resets swept over 8 phases of a lane word", $realtime);
+  endtask
+
+  // null packets keep the link full, matched by no rule
+  logic feed_link = 1'b0;
+
+  task automatic feed_null_packets();
+    logic [7:0] packet [$];
+    packet = {8'h47, 8'h1F, 8'hFF, 8'h10};
+    for (int k = 4; k < 188; k++) begin
+      packet.push_back(8'hFF);
+    end
+    forever begin
+      while (feed_link && link.aggregate.size() < 200) begin
+        link.send_bytes(packet);
+      end
+      #(100.0);
+    end
+  endtask
+
+  // bond, sync and lock up, unmatched packets counted and nothing else
+  task automatic check_status_traffic(input string what);
+    logic [31:0] value;
+    logic [31:0] unmatched;
+    repeat (100) @(negedge ring_clk);
+    reg_read(REG_STATUS, value);
+    if (value[7:0] != 8'hF7) begin
+      fail($sformatf("%s: STATUS %08h, expected ready, bonded, sync_locked and four lanes locked", what, value));
+    end
+    reg_read(REG_COUNT_UNMATCHED, unmatched);
+    repeat (100) @(negedge ring_clk);
+    reg_read(REG_COUNT_UNMATCHED, value);
+    if (value <= unmatched || value - unmatched > 32'd40) begin
+      fail($sformatf("%s: COUNT_UNMATCHED went from %0d to %0d in 1 us of null packets", what, unmatched, value));
+    end
+    reg_expect(REG_COUNT_PACKETS, 32'd0, {what, ", null packets only"});
+    reg_expect(REG_COUNT_ERRORED_DROPS, 32'd0, {what, ", null packets only"});
+  endtask
+
+  // every reset at once in mid-traffic, each at its minimum length
+  task automatic all_resets_in_traffic();
+    logic bonded;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    fork
+      begin
+        #(LANE_RESET_NS);
+        rx_rst_n = 4'hF;
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    access_after_ring_reset("all resets in traffic", 1'b0);
+    wait_ready();
+    check_reset_values("after all resets in traffic", 1'b1);
+    wait_bonded(20000.0, bonded);
+    if (!bonded) begin
+      fail("no bond after all resets in traffic");
+      return;
+    end
+    check_status_traffic("after all resets in traffic");
+    check_stamps(sweep_skew, "after all resets in traffic");
+    $display("PROGRESS %0.1f ns: all resets together in traffic", $realtime);
+  endtask
+
+  task automatic run_sweep();
+    int latency;
+    for (int n = 0; n < 4; n++) begin
+      link.skew[n] = sweep_skew[n];
+      link.offset[n] = $urandom_range(65, 0);
+    end
+    link.marker_phase = 400;
+    link.start();
+
+    apply_resets();
+    access_after_ring_reset("first ring reset", 1'b0);
+    wait_ready();
+    $display("PROGRESS %0.1f ns: ready", $realtime);
+    check_reset_values("after reset");
+    check_ring_protocol(latency);
+    sweep_ring_reset(latency);
+    fork
+      feed_null_packets();
+    join_none
+    feed_link = 1'b1;
+    sweep_core_reset_ring(latency);
+    sweep_lane_words();
+    all_resets_in_traffic();
+
+    // only link gap records may come from null packets
+    assemble_events();
+    assemble_frames();
+    foreach (rcv_record[i]) begin
+      if (record_code(rcv_record[i]) != 8'h09) begin
+        fail($sformatf("record %0d of code %0d from null packets at %0.1f ns", i, record_code(rcv_record[i]),
+                       cycle_time(rcv_cycle[i])));
+      end
+    end
+    if (rcv_frame_beats.size() != 0) begin
+      fail($sformatf("%0d capture frames from null packets", rcv_frame_beats.size()));
+    end
+    $display("PROGRESS sweep done: %0d link gap records", rcv_record.size());
+  endtask
+
+endmodule
