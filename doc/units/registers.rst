@@ -76,7 +76,7 @@ core reset.
    * - 0x020
      - COUNT_PACKETS
      - RW
-     - [31:0] packets taken in
+     - [31:0] packets passed to the context engine, without drops and unmatched packets
      - 0
    * - 0x021
      - COUNT_ERRORED_DROPS
