@@ -1,0 +1,544 @@
+Buffer model
+------------
+
+Every context runs its own copy of the T-STD buffer chain. A PES stream has a
+transport buffer TB of 512 bytes, which leaks at the profile's ``tb_rate`` into
+a multiplex buffer MB of ``mb_size`` bytes, which leaks at ``mb_rate`` into an
+elementary stream buffer EB of ``eb_size`` bytes. EB empties one access unit at
+a time at that unit's decoding time. A section stream (``profile.section`` set)
+has TB and a system buffer in place of MB, which leaks at ``mb_rate`` to
+nowhere, and it has no EB. The profile of a context is the one named by the
+packet's descriptor, and it is stored with the context for the sweep.
+
+Rates are bytes per 27 MHz tick in Q0.16. TB and MB fills are kept in quarter
+bytes (two fraction bits) and the EB fill in whole bytes. The engine uses
+exact integer arithmetic throughout, and a model that follows the rules of
+this section reproduces every stored bit and every event. In the formulas
+below ``/`` is integer division rounded down, ``tb`` and ``mb`` are in quarter
+bytes, and ``eb`` is in bytes.
+
+Each operation has a time ``t``: the descriptor's arrival for a packet, and
+local time less SWEEP_LAG, taken in C0, for a sweep. An operation leaks the
+context from its last update time ``last`` to ``t``.
+
+.. list-table:: Leak of one operation
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Rule
+   * - ``t_eff``
+     - ``t`` when ``t`` is later than or equal to ``last``, else ``last``.
+       The stored time never moves back.
+   * - ``e``
+     - ``min(t_eff - last, 65535)`` ticks. The sweep visits every context
+       within 100 us (2,700 ticks), so the clamp at 2.43 ms only acts after
+       the sweep has been held off.
+   * - ``tb_leak``
+     - ``(e × tb_rate) / 2^14`` quarter bytes
+   * - ``mb_leak``
+     - ``4 × ((e × mb_rate) / 2^16)`` quarter bytes, a whole number of bytes
+   * - ``tb_out``
+     - ``min(tb, tb_leak)``
+   * - ``mb_in``
+     - ``mb + tb_out``
+   * - ``mb_out``
+     - ``mb_in - (mb_in mod 4)`` when ``mb_in <= mb_leak``, else
+       ``mb_leak``
+   * - new fills
+     - ``tb' = tb - tb_out``, ``mb' = mb_in - mb_out``, and for a PES stream
+       ``eb' = eb + mb_out / 4``
+
+After the leak the PES removals below are applied, then the clamps, then the
+packet's payload is added. TB, MB and EB each receive the whole payload of a
+packet (``payload_bytes``), so the PES header bytes count towards the access
+unit that they open. A packet adds ``4 × payload_bytes`` to ``tb`` unless it
+has no payload, has the transport error indicator set, or is a duplicate.
+
+.. list-table:: Overflow rules
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Buffer
+     - Error when
+     - Then
+   * - MB (system buffer)
+     - ``mb' > 4 × mb_size`` after the leak
+     - ``mb' = 4 × mb_size``
+   * - EB
+     - ``eb'`` after removals exceeds ``eb_size``
+     - ``eb' = eb_size``
+   * - TB
+     - ``tb' + 4 × payload_bytes > 2048``
+     - ``tb = 2048``
+
+Access units and removals
+-------------------------
+
+Every PES packet carries one access unit. A packet that starts a PES
+(``pusi``) with a DTS, or a PTS when there is no DTS, opens an access unit with
+a local deadline of DTS × 300 less the program offset in force. The offset in
+force is ``pcr - arrival`` when the same packet carries a PCR, else the offset
+stored for the program. A PES header without PTS and DTS, or one that arrives
+before its program has a valid offset, opens no access unit, and its bytes
+belong to the unit before it. Since deadlines are local times, a later jump of
+program time leaves the units already pending unchanged.
+
+A context holds two pending units exactly, slot 0 (the oldest) and slot 1.
+Slot 0 has its deadline ``d0`` and, when slot 1 is in use, its size
+``size0``, which counts every byte that the buffers held when slot 1 was
+opened. Slot 1 keeps its deadline as ``d1 - d0``, from 0 to 2^28 - 1 ticks.
+Slot 1 is open ended, and so is slot 0 while slot 1 is empty.
+
+A third unit opened while both slots are in use is merged into slot 1. The
+merged slot keeps the earlier of the two deadlines, is marked merged and raises
+one EB_MODEL_LIMIT event in the life of the context (``limit_seen``). A merged
+slot is removed whole at its deadline without an underflow check. This removes
+bytes earlier than the T-STD would, so it can hide an EB overflow or an
+underflow, and it never reports a false one. A new deadline whose offset from
+``d0`` lies outside [0, 2^28) is clamped into that range and marks slot 1
+merged, for the same reason.
+
+An operation removes slot 0 when ``d0`` is not later than ``t_eff``, and in
+the same operation also slot 1 when ``d1`` is not later than ``t_eff``. The
+leak is not split at the deadline, so completion is judged at the operation
+time. The sweep's 100 us visit bounds the lateness, and the error this allows
+is a missed underflow, never a false one.
+
+.. list-table:: Removal of slot 0 (fills after the leak)
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Slot state
+     - Underflow when
+     - Bytes removed
+   * - exact, slot 1 in use
+     - ``eb' < size0``
+     - ``min(eb', size0)``
+   * - exact, open ended
+     - ``tb' != 0`` or ``mb' >= 4``
+     - all of ``eb'``
+   * - merged
+     - never
+     - ``min(eb', size0)`` with slot 1 in use, else all of ``eb'``
+
+Slot 1 then moves to slot 0. When slot 1 is removed in the same operation it
+is open ended, so its underflow rule is that of an open-ended exact slot, and
+all of EB is removed. After removals and clamps, a newly opened unit goes into
+slot 0 if no slot is in use, into slot 1 with ``size0 = eb' + (tb' + mb') /
+4`` if one is, and is merged otherwise.
+
+The residence limit is checked twice. A unit whose deadline lies more than
+RESIDENCE_LIMIT after its packet's arrival raises DELAY when it opens. While no
+unit is pending, the timing word holds the hold start in place of ``d0``. An
+operation that finds no unit pending after its removals sets the hold start to
+``t_eff`` when it removed a unit or when the context holds no byte (``eb``
+and ``tb`` are 0 and ``mb`` is below 4). Otherwise,
+if ``t_eff`` lies more than RESIDENCE_LIMIT after the hold start, it raises
+DELAY and sets the hold start to ``t_eff``.
+
+Continuity, gaps and transport errors
+-------------------------------------
+
+Only packets with payload and without the transport error indicator take part
+in the continuity check. Adaptation-only packets change nothing.
+
+.. list-table:: Continuity rules (``cc_state``: 0 none, 1 valid, 2 duplicate seen)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Packet
+     - Result
+     - New ``cc``, ``cc_state``
+   * - first after reset or restart, or discontinuity indicator set
+     - no check
+     - received, 1
+   * - ``cc`` = stored + 1
+     - good
+     - received, 1
+   * - ``cc`` = stored, ``cc_state`` 1
+     - duplicate, payload ignored
+     - stored, 2
+   * - ``cc`` = stored, ``cc_state`` 2
+     - CONTINUITY
+     - stored, 1
+   * - any other
+     - CONTINUITY
+     - received, 1
+
+A duplicate packet is leaked to its time and otherwise ignored, including its
+PCR and PES header. A packet with the transport error indicator set raises
+TRANSPORT_ERROR and is only leaked to its time.
+
+A link-gap operation (``desc.gap``) raises one LINK_GAP event, touches no
+context and gives no verdict. Its record has context and program 0. Each context stores the gap epoch of its last
+update. An operation that finds another epoch first restarts the context
+(every fill, slot, size, continuity and limit field set to 0, ``last`` and the
+hold start set to ``t``) and then proceeds, so the gap raises no buffer or
+continuity error. A sweep uses the epoch of the newest descriptor.
+
+Program clock
+-------------
+
+The program table holds, for each of 32 programs, the offset of program time
+from local time. A PCR with arrival ``a`` and value ``p`` measures the offset
+``m = p - a``. The interval since the program's last PCR is ``i = a -
+last_arrival`` (unsigned).
+
+.. list-table:: PCR rules, in order
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Action
+   * - program not valid, or discontinuity indicator set
+     - Seed: ``offset = m``, ``valid = 1``, ``last_arrival = a``. No check.
+       Drift and ``trained`` are kept.
+   * - ``i > INTERVAL_LIMIT``
+     - PCR_INTERVAL, then the rules below
+   * - ``i >= 2^22``
+     - ``offset = m``, ``last_arrival = a``. No jitter check.
+   * - otherwise
+     - ``predicted = offset + (drift × (i / 64)) >> 18`` (arithmetic shift),
+       ``err = m - predicted`` as a signed 32-bit value. PCR_JITTER when
+       ``trained`` is set and ``|err| > JITTER_LIMIT``.
+   * - after a jitter error
+     - ``offset = predicted``, ``last_arrival = a``. Drift is kept.
+   * - otherwise
+     - ``offset = m``, ``last_arrival = a``. When ``i >= 2^16`` the drift is
+       updated and ``trained`` is set.
+
+Drift is a signed 16-bit value in units of 2^-24 tick per tick (30 ppm is
+about 503). The update divides the error by the interval through a table.
+With ``k = msb(i) - 5``, ``M = i >> k`` (32 to 63) and ``R = (2^17 / M + 1)
+/ 2``, the step is ``(clamp(err, -2047, 2047) × R) >> (k - 8)`` before the
+program is trained and ``>> (k - 5)`` after, and the drift saturates at
+±32,767. A 30 ppm program is therefore learned on its second PCR and checked
+from its third.
+
+Stored state
+------------
+
+.. list-table:: Fill bank word (128 bits)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:0]
+     - ``tb``
+     - TB fill, quarter bytes
+   * - [33:12]
+     - ``mb``
+     - MB or system buffer fill, quarter bytes
+   * - [57:34]
+     - ``eb``
+     - EB fill, bytes
+   * - [81:58]
+     - ``size0``
+     - bytes of slot 0 and before it, valid with slot 1 in use
+   * - [109:82]
+     - ``delta1``
+     - ``d1 - d0``, ticks
+   * - [113:110]
+     - ``profile``
+     - profile of the last packet
+   * - [117:114]
+     - ``cc``
+     - last continuity counter
+   * - [119:118]
+     - ``cc_state``
+     - 0 none, 1 valid, 2 duplicate seen
+   * - [122:120]
+     - ``slots``
+     - 0 none, 1 slot 0, 3 slot 0 merged, 4 both, 5 slot 1 merged, 6 slot 0
+       merged, 7 both merged
+   * - [123]
+     - ``limit_seen``
+     - EB_MODEL_LIMIT already raised
+   * - [127:124]
+     - ``epoch``
+     - gap epoch of the last update
+
+.. list-table:: Timing bank word (64 bits)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - ``last``
+     - time of the last update
+   * - [63:32]
+     - ``d0``
+     - slot 0 deadline, or the hold start when no slot is in use
+
+.. list-table:: Program table word (46 bits) and drift registers
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Bits
+     - Field
+     - Meaning
+   * - table [31:0]
+     - ``offset``
+     - program time less local time, ticks
+   * - table [32]
+     - ``valid``
+     - offset seeded
+   * - table [33]
+     - ``trained``
+     - drift learned
+   * - table [43:34]
+     - ``last_arrival`` [31:22]
+     - arrival of the last PCR, upper bits
+   * - table [45:44]
+     - reserved
+     - written 0
+   * - register [15:0]
+     - ``drift``
+     - signed, 2^-24 tick per tick
+   * - register [37:16]
+     - ``last_arrival`` [21:0]
+     - arrival of the last PCR, lower bits
+
+Every state field reads 0 after the bank clear, which is an empty context in
+epoch 0 with no continuity counter and no pending unit.
+
+Pipeline
+--------
+
+An operation passes stages C0 to C10, one per cycle, and never stalls after
+C0. Each stage below is a contract in the form of *Specification-Driven
+Testbench Development*, Section III: precondition, action and postcondition.
+Only C0 has an interlock. ``X`` is the operation in the stage, ``Y`` the
+operation in C9 and ``c(X)`` its context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Stage
+     - Precondition
+     - Action
+     - Postcondition
+   * - C0
+     - ready, and for a bank operation no operation in C1 to C8 with
+       ``c(X)``, and ``Y`` not on the same bank with another context. A
+       sweep also needs the rules of the next table.
+     - Select the held packet, else the arriving descriptor, else the sweep.
+       Take the sweep time less its upper borrow. Read the drift register
+       and the lower arrival bits of the candidate's program. Mark a forward
+       when ``Y`` has ``c(X)``. Register the port controls of every bank and
+       of the program table for C1.
+     - X is in C1. The sweep pointer has advanced.
+   * - C1
+     - X valid
+     - Address both banks of ``c(X)`` unless forwarded, read the program
+       table word. Finish the sweep time, lower halves of ``m`` and of the
+       lower interval bits.
+     - Bank and program words appear at the macro outputs in C2.
+   * - C2
+     - X valid
+     - Register the outputs of all four banks and of the program table at
+       the macros. Finish ``m``, scale the interval, first drift multiply
+       step.
+     - The read data of ``c(X)`` is held in registers.
+   * - C3
+     - X valid
+     - Select the bank of ``c(X)``, or for a forwarded X the write data that
+       ``Y`` wrote in its C10. Restart on another epoch, continuity check,
+       profile select, full interval ``i``, lower halves of the time, offset
+       and deadline differences.
+     - X holds the state left by every older operation on ``c(X)``. The
+       continuity result is known.
+   * - C4
+     - X valid
+     - Upper halves of the differences, ``t_eff``, clamp of ``e``, age of
+       slot 0, ``d1``, offset in force and new deadline. First TB and MB
+       multiply step.
+     - ``e``, ``t_eff`` and the new deadline are known.
+   * - C5 and C6
+     - X valid
+     - Second and third multiply steps, drift correction, interval limit,
+       hold and slot 1 deadline checks, residence and deadline ages, PCR
+       prediction and error.
+     - ``tb_leak``, ``mb_leak``, ``err`` and ``predicted`` are known.
+   * - C7
+     - X valid
+     - TB leak and MB input, removal decisions, offset of a new deadline
+       from slot 0, clamped PCR error and reciprocal of the interval.
+     - ``tb'`` and the removals are known.
+   * - C8
+     - X valid
+     - MB leak into EB, MB overflow, TB fill with the payload, TB and MB
+       bytes after the clamps, jitter and residence checks, drift step
+       partial products.
+     - ``mb'`` and ``eb'`` before removals are known.
+   * - C9
+     - X valid
+     - Removals, underflow, EB overflow and clamps, delay, new slots and the
+       size of a newly split slot 0, record, push or drop, verdict, drift
+       step product. Register the write words of both banks and the program
+       table.
+     - Record, verdict and write words are registered.
+   * - C10
+     - X valid
+     - Write both banks and the program table word from registers, scale
+       the drift step and write the drift register.
+     - ``c(X)`` holds the result of X.
+
+The profile of an operation is read once, in C3, and that copy gives the
+rates, the section flag and both sizes. The TB and MB multiplies start in C4
+on the lower half of ``t - last`` and their product is replaced in C6 by 0 or
+by 65,535 times the rate when ``e`` was clamped, which gives the same leak as
+the rule above.
+
+A forwarded operation issues in the cycle in which ``Y`` is in C9. Its C1
+coincides with ``Y``'s C10, so it leaves its bank idle that cycle while ``Y``
+writes, and it takes ``Y``'s write data, held in two registers behind the
+write port, at C3. An operation on another context
+of the same bank waits one cycle in C0 instead, so a C1 read never meets a C10
+write on a single-port macro. The bank clear owns every port until ready.
+
+.. list-table:: Sweep issue
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input or state
+     - Sweep issues only when
+   * - packet
+     - no packet is held and ``desc_valid`` is low
+   * - ``desc_soon``
+     - low
+   * - ``event_space``
+     - high, and no packet or gap operation is in C8 to C10, since their
+       record could take the same free entry
+   * - ``parser_ctx``
+     - the sweep context differs when ``parser_ctx_valid`` is high. If it
+       does not, the pointer moves to the next context without a sweep, and
+       the packet visits that context.
+   * - sweep timer
+     - 64 cycles have passed since the last sweep issued
+
+The sweep visits contexts 0 to 1,023 in turn, one every 64 cycles, which is
+every context within 65,536 cycles (58.3 us). It pulses ``event_reserve`` in
+the cycle after it issues, and in its C10 either pushes a record with
+``event_push_reserved`` or pulses ``event_release``.
+
+The parser sends descriptors at least 23 cycles apart, and ``desc_soon`` is
+high for at least 10 cycles before each. A packet then never waits. If a
+descriptor nevertheless follows a same-context sweep by one cycle, it waits
+until the sweep reaches C9, which is 8 cycles, and one more cycle is possible
+for a bank conflict with a different context. The bound is 8 cycles because
+only one operation can be older within 23 cycles. The verdict leaves in the
+packet's C10, which is 10 cycles after the descriptor without a wait and 18
+with the longest wait, within the 20 cycles after the last word.
+
+Events and verdicts
+-------------------
+
+An operation raises at most one record. The code is the lowest-numbered error
+bit, and ``error_bits`` holds all of them. A packet or gap record that finds
+``event_space`` low in C9 is dropped, ``count_event_drop`` pulses, the next
+record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
+``capture`` 0. ``sequence`` numbers pushed records from 0 after reset, and
+``packet_count`` counts packet operations, this one included.
+
+.. list-table:: Record values
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Code
+     - ``value_a``
+     - ``value_b``
+     - ``value_c``
+   * - TB_OVERFLOW
+     - TB bytes with the payload
+     - 512
+     - ``payload_bytes``
+   * - MB_OVERFLOW
+     - MB bytes before the clamp
+     - ``mb_size``
+     - 0
+   * - EB_OVERFLOW
+     - EB bytes before the clamp
+     - ``eb_size``
+     - 0
+   * - EB_UNDERFLOW
+     - deadline of the first incomplete unit
+     - ``eb'`` before removal
+     - ``size0``, or 0 when open ended
+   * - DELAY
+     - residence in ticks
+     - RESIDENCE_LIMIT
+     - deadline or hold start
+   * - CONTINUITY
+     - 0
+     - 0
+     - 0
+   * - PCR_JITTER
+     - ``err``
+     - ``m``
+     - ``predicted``
+   * - PCR_INTERVAL
+     - ``i``
+     - INTERVAL_LIMIT
+     - PCR value
+   * - LINK_GAP
+     - 0
+     - 0
+     - 0
+   * - EB_MODEL_LIMIT
+     - new deadline
+     - ``d1``
+     - ``eb'``
+   * - TRANSPORT_ERROR
+     - 0
+     - 0
+     - 0
+
+``time_ticks`` is ``t``, ``cc_expected`` and ``cc_received`` are the stored
+counter plus one and the packet's counter, and ``gap_epoch`` and ``profile``
+are those of the operation. A sweep record has FLAG_SWEEP, and a packet record
+has FLAG_CAPTURED when its verdict asks for capture. The verdict has
+``capture`` set when the record was pushed, CONTROL.capture_enable is set and
+the CAPTURE_MASK bit of the code is set. Its ``reason`` is the code, its
+``sequence`` is bits [15:0] of the record's sequence (0 without a record), and
+``events_lost`` is the events-lost flag that a record would carry.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - sweep and packet on one context
+     - They take effect in issue order, the younger issuing when the older
+       is in C9 and taking its write data by forward. With the parser's
+       ``desc_soon`` the sweep is at least 10 cycles older and no forward is
+       needed.
+   * - C1 read against a C10 write of one bank
+     - Never in one cycle. A same-context read is replaced by the forward,
+       and an operation on another context of the bank waits one cycle in C0.
+   * - two PCRs of one program
+     - Their packets are at least 23 cycles apart, so the second reads the
+       drift register (C0) and the table (C1) after the first has written
+       them in C10, 11 cycles after issue.
+   * - packet event and sweep reservation
+     - The sweep does not issue while a packet or gap operation is in C8 to
+       C10, so a reserved entry is never taken by a packet record.
+
+Bank clear and ready
+--------------------
+
+After ``rst_n`` rises the engine writes zero to row 0 to 255 of all eight
+banks in parallel, one row a cycle, and to the 32 program table rows and drift
+registers in the first 32 of those cycles. ``ready`` rises in the cycle after
+the last row is written (cycle 256 after reset, counting the first cycle out
+of reset as 0), and descriptors are taken from then on.

@@ -1,0 +1,623 @@
+// Context engine unit testbench
+
+`timescale 1ns/1ps
+
+module engine_tb;
+  import tsmon_pkg::*;
+
+  logic            clk = 1'b0;
+  logic            rst_n = 1'b0;
+  core_config_t    cfg;
+  profile_t [15:0] profiles;
+  logic [31:0]     local_time = 32'd0;
+  logic            desc_valid = 1'b0;
+  descriptor_t     desc;
+  logic            desc_soon = 1'b1;
+  logic            parser_ctx_valid = 1'b0;
+  logic [9:0]      parser_ctx = 10'd0;
+  logic            ready;
+  logic            verdict_valid;
+  verdict_t        verdict;
+  logic            event_push;
+  event_record_t   event_record;
+  logic            event_push_reserved;
+  logic            event_reserve;
+  logic            event_release;
+  logic            event_space = 1'b1;
+  logic            count_event_drop;
+
+  context_engine dut (.*);
+
+  always #0.4444 clk = ~clk;
+
+  int passed = 0;
+  int failed = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // check a condition and count it
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("  FAIL %s (cycle %0d)", what, cycle);
+    end
+  endtask
+
+  // ------------------------------------------------------------ monitors
+
+  event_record_t records [$];
+  longint        descriptor_cycles [$];
+  longint        verdict_delays [$];
+  verdict_t      verdicts [$];
+  int            reserves = 0;
+  int            releases = 0;
+  int            drops = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (event_push) begin
+        records.push_back(event_record);
+      end
+      if (event_reserve) begin
+        reserves++;
+      end
+      if (event_release) begin
+        releases++;
+      end
+      if (count_event_drop) begin
+        drops++;
+      end
+      if (desc_valid && ready && !desc.gap) begin
+        descriptor_cycles.push_back(cycle);
+      end
+      if (verdict_valid) begin
+        if (descriptor_cycles.size() == 0) begin
+          failed++;
+          $display("  FAIL verdict without descriptor");
+        end else begin
+          verdict_delays.push_back(cycle - descriptor_cycles.pop_front());
+          verdicts.push_back(verdict);
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ stimulus
+
+  // build a plain packet descriptor
+  function automatic descriptor_t packet(input int context_id, input int cc, input int arrival);
+    descriptor_t d;
+    d = '0;
+    d.context_id = 10'(context_id);
+    d.cc = 4'(cc);
+    d.has_payload = 1'b1;
+    d.payload_bytes = 8'd184;
+    d.arrival = 32'(arrival);
+    return d;
+  endfunction
+
+  // drive one descriptor for one cycle
+  task automatic send(input descriptor_t d);
+    @(negedge clk);
+    desc <= d;
+    desc_valid <= 1'b1;
+    @(negedge clk);
+    desc_valid <= 1'b0;
+  endtask
+
+  // send with the parser's warning and spacing
+  task automatic send_spaced(input descriptor_t d);
+    @(negedge clk);
+    desc_soon <= 1'b1;
+    repeat (10) @(negedge clk);
+    send(d);
+    repeat (24) @(negedge clk);
+  endtask
+
+  task automatic settle();
+    repeat (40) @(negedge clk);
+  endtask
+
+  // records of one code since a mark
+  function automatic int count_code(input int first, input logic [7:0] code);
+    int n;
+    n = 0;
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].code == code) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int find_code(input int first, input logic [7:0] code);
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].code == code) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------ configuration
+
+  localparam int PROFILE_STILL = 0;
+  localparam int PROFILE_SLOW = 1;
+  localparam int PROFILE_FAST = 2;
+
+  initial begin
+    cfg = '0;
+    cfg.intake_enable = 1'b1;
+    cfg.capture_enable = 1'b1;
+    cfg.capture_mask = 16'hFFFF;
+    cfg.jitter_limit = 32'd14;
+    cfg.interval_limit = 32'd2700000;
+    cfg.residence_limit = 32'd27000000;
+    cfg.sweep_lag = 16'd32;
+    profiles = '0;
+    for (int p = 0; p < 16; p++) begin
+      profiles[p].mb_size = 20'd100000;
+      profiles[p].eb_size = 24'd1000000;
+    end
+    profiles[PROFILE_SLOW].tb_rate = 16'h0100;
+    profiles[PROFILE_SLOW].mb_rate = 16'h0100;
+    profiles[PROFILE_FAST].tb_rate = 16'hFFFF;
+    profiles[PROFILE_FAST].mb_rate = 16'hFFFF;
+    desc = '0;
+  end
+
+  // ------------------------------------------------------------ tests
+
+  int mark;
+  int base_time;
+
+  // reset and measure the bank clear
+  task automatic test_clear();
+    longint start;
+    int pushes_before;
+    $display("test bank clear and ready");
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    start = cycle;
+    pushes_before = records.size();
+    while (!ready) begin
+      @(posedge clk);
+      check(!event_push && !verdict_valid && !event_reserve, "no output before ready");
+    end
+    $display("  ready %0d cycles after reset", cycle - start);
+    check(cycle - start >= 256 && cycle - start <= 258, "ready after 256 cycles of clear");
+    check(records.size() == pushes_before, "no record during clear");
+  endtask
+
+  // TB overflow on the third full packet without leak
+  task automatic test_tb_overflow();
+    int k;
+    $display("test TB overflow");
+    mark = records.size();
+    send_spaced(packet(600, 0, base_time));
+    send_spaced(packet(600, 1, base_time + 1));
+    send_spaced(packet(600, 2, base_time + 2));
+    settle();
+    k = find_code(mark, EVT_TB_OVERFLOW);
+    check(k >= 0, "TB overflow raised");
+    if (k >= 0) begin
+      check(records[k].value_a == 552, "TB overflow fill 552 bytes");
+      check(records[k].value_b == 512 && records[k].value_c == 184, "TB overflow size and payload");
+      check(records[k].context_id == 10'd600, "TB overflow context");
+      check(records[k].flags[FLAG_CAPTURED], "TB overflow packet captured");
+    end
+    check(records.size() - mark == 1, "one record for TB overflow");
+  endtask
+
+  // continuity errors, duplicates and discontinuity
+  task automatic test_continuity();
+    int k;
+    descriptor_t d;
+    $display("test continuity");
+    profiles[3] = profiles[PROFILE_FAST];
+    mark = records.size();
+    d = packet(601, 0, base_time);
+    d.profile = 4'd3;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    d.cc = 4'd1;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    d.cc = 4'd3;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    settle();
+    k = find_code(mark, EVT_CONTINUITY);
+    check(k >= 0, "continuity error raised");
+    if (k >= 0) begin
+      check(records[k].cc_expected == 4'd2 && records[k].cc_received == 4'd3, "continuity expected 2 received 3");
+    end
+    mark = records.size();
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    settle();
+    check(records.size() == mark, "one duplicate allowed");
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    settle();
+    check(count_code(mark, EVT_CONTINUITY) == 1, "second duplicate is an error");
+    mark = records.size();
+    d.cc = 4'd9;
+    d.discontinuity = 1'b1;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    d.discontinuity = 1'b0;
+    d.cc = 4'd10;
+    d.has_payload = 1'b0;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    d.cc = 4'd10;
+    d.has_payload = 1'b1;
+    send_spaced(d);
+    d.arrival = d.arrival + 1000;
+    settle();
+    check(records.size() == mark, "discontinuity and adaptation-only packets pass");
+  endtask
+
+  // same-context pairs at every spacing
+  task automatic test_pairs();
+    int context_id;
+    int target;
+    int pair_time;
+    descriptor_t opener;
+    $display("test same-context and same-bank pairs at spacings 1 to 11");
+    seed_program(3, 1000, base_time, 7000);
+    for (int order = 0; order < 3; order++) begin
+      for (int spacing = 1; spacing <= 11; spacing++) begin
+        @(negedge clk);
+        desc_soon <= 1'b1;
+        repeat (70) @(negedge clk);
+        context_id = reserves % 1024;
+        target = order == 2 ? context_id + 512 : context_id;
+        pair_time = base_time + 10000 * (order * 16 + spacing);
+        local_time <= 32'(pair_time + 1000);
+        mark = records.size();
+
+        // open a unit that is due before the sweep time
+        opener = packet(target, 0, pair_time);
+        opener.program_number = 5'd3;
+        opener.profile = 4'(PROFILE_SLOW);
+        opener.pusi = 1'b1;
+        opener.dts_valid = 1'b1;
+        opener.dts = 32'(pair_time + 100 + 7000);
+        send(opener);
+        repeat (30) @(negedge clk);
+        opener = packet(target, 1, pair_time + 2000);
+        opener.profile = 4'(PROFILE_SLOW);
+        if (order != 1) begin
+          // sweep first, packet after the spacing
+          desc_soon <= 1'b0;
+          @(negedge clk);
+          desc_soon <= 1'b1;
+          repeat (spacing - 1) @(negedge clk);
+          desc <= opener;
+          desc_valid <= 1'b1;
+          @(negedge clk);
+          desc_valid <= 1'b0;
+        end else begin
+          // packet first, sweep asked for after the spacing
+          send(opener);
+          repeat (spacing - 1) @(negedge clk);
+          desc_soon <= 1'b0;
+          wait (event_reserve);
+          @(negedge clk);
+          desc_soon <= 1'b1;
+        end
+        repeat (30) @(negedge clk);
+        check(reserves == context_id + 1, $sformatf("sweep of context %0d issued (order %0d spacing %0d)", context_id, order, spacing));
+        opener.cc = 4'd2;
+        opener.arrival = 32'(pair_time + 3000);
+        send(opener);
+        repeat (30) @(negedge clk);
+        check(count_code(mark, EVT_EB_UNDERFLOW) == 1, $sformatf("one underflow, sweep update kept (order %0d spacing %0d)", order, spacing));
+        check(count_code(mark, EVT_CONTINUITY) == 0, $sformatf("no false continuity, packet update kept (order %0d spacing %0d)", order, spacing));
+      end
+    end
+    local_time <= 32'd1000;
+  endtask
+
+  // verdict timing of every packet so far
+  task automatic test_timing();
+    int late;
+    int on_time;
+    $display("test verdict timing");
+    late = 0;
+    on_time = 0;
+    foreach (verdict_delays[k]) begin
+      if (verdict_delays[k] > 18) begin
+        late++;
+      end
+      if (verdict_delays[k] == 10) begin
+        on_time++;
+      end
+    end
+    $display("  %0d verdicts, %0d at 10 cycles, %0d later than 18", verdict_delays.size(), on_time, late);
+    check(late == 0, "every verdict within 18 cycles of its descriptor");
+    check(on_time > 0, "unhindered verdict 10 cycles after its descriptor");
+    check(descriptor_cycles.size() == 0, "one verdict per packet");
+  endtask
+
+  // seed the offset of a program with one PCR
+  task automatic seed_program(input int program_id, input int context_id, input int arrival, input int offset);
+    descriptor_t d;
+    d = packet(context_id, 0, arrival);
+    d.program_number = 5'(program_id);
+    d.pcr_valid = 1'b1;
+    d.pcr = 32'(arrival + offset);
+    d.has_payload = 1'b0;
+    send_spaced(d);
+  endtask
+
+  // open access units on one context
+  task automatic open_units(input int context_id, input int program_id, input int profile, input int count,
+                            input int arrival, input int first_deadline, input int spacing, input int offset,
+                            input int payload, inout int cc);
+    descriptor_t d;
+    for (int n = 0; n < count; n++) begin
+      d = packet(context_id, cc, arrival + n);
+      d.program_number = 5'(program_id);
+      d.profile = 4'(profile);
+      d.pusi = 1'b1;
+      d.payload_bytes = 8'(payload);
+      d.dts_valid = 1'b1;
+      d.dts = 32'(first_deadline + n * spacing + offset);
+      send_spaced(d);
+      cc = (cc + 1) % 16;
+    end
+  endtask
+
+  // EB underflow with two and with eleven pending units
+  task automatic test_underflow();
+    int k;
+    int cc;
+    int start;
+    descriptor_t d;
+    $display("test EB underflow, 2 pending units");
+    start = base_time + 1000;
+    seed_program(1, 700, start, 5000);
+    mark = records.size();
+    cc = 0;
+    open_units(702, 1, PROFILE_SLOW, 2, start, start + 1000, 1000, 5000, 184, cc);
+    settle();
+    check(records.size() == mark, "no event while units wait");
+    d = packet(702, cc, start + 1500);
+    d.program_number = 5'd1;
+    d.profile = 4'(PROFILE_SLOW);
+    d.has_payload = 1'b0;
+    send_spaced(d);
+    settle();
+    k = find_code(mark, EVT_EB_UNDERFLOW);
+    check(k >= 0, "underflow of the first unit");
+    if (k >= 0) begin
+      check(records[k].value_a == 32'(start + 1000), "underflow deadline");
+      check(records[k].value_c == 184, "underflow unit size 184");
+    end
+
+    $display("test EB underflow, 11 pending units");
+    mark = records.size();
+    cc = 0;
+    open_units(704, 1, PROFILE_SLOW, 11, start, start + 1000, 1000, 5000, 40, cc);
+    settle();
+    check(count_code(mark, EVT_EB_MODEL_LIMIT) == 1, "one EB model limit event");
+    d = packet(704, cc, start + 1500);
+    d.program_number = 5'd1;
+    d.profile = 4'(PROFILE_SLOW);
+    d.has_payload = 1'b0;
+    send_spaced(d);
+    settle();
+    k = find_code(mark, EVT_EB_UNDERFLOW);
+    check(k >= 0 && records[k].value_a == 32'(start + 1000), "underflow of the first of 11 units");
+    check(k >= 0 && records[k].value_c == 40, "underflow size of the first of 11 units");
+
+    // a compliant stream with 11 units raises no underflow
+    $display("test 11 pending units delivered in time");
+    mark = records.size();
+    cc = 0;
+    open_units(706, 1, PROFILE_FAST, 10, start, start + 5000, 10, 5000, 40, cc);
+    d = packet(706, cc, start + 4999);
+    d.program_number = 5'd1;
+    d.profile = 4'(PROFILE_FAST);
+    d.payload_bytes = 8'd40;
+    d.pusi = 1'b1;
+    d.dts_valid = 1'b1;
+    d.dts = 32'(start + 15000 + 5000);
+    send_spaced(d);
+    cc = (cc + 1) % 16;
+    for (int n = 0; n <= 12; n++) begin
+      d = packet(706, cc, n == 0 ? start + 5011 : start + 5000 + n * 1000);
+      d.program_number = 5'd1;
+      d.profile = 4'(PROFILE_FAST);
+      d.has_payload = 1'b0;
+      send_spaced(d);
+    end
+    settle();
+    check(count_code(mark, EVT_EB_UNDERFLOW) == 0, "no false underflow with merged units");
+    check(count_code(mark, EVT_EB_OVERFLOW) == 0, "no false overflow with merged units");
+    check(count_code(mark, EVT_EB_MODEL_LIMIT) == 1, "model limit reported once");
+  endtask
+
+  // send one packet that opens an access unit
+  task automatic send_unit(input int context_id, input int cc, input int arrival, input int deadline, input int payload);
+    descriptor_t d;
+    d = packet(context_id, cc, arrival);
+    d.program_number = 5'd4;
+    d.profile = 4'd5;
+    d.payload_bytes = 8'(payload);
+    d.pusi = payload != 0;
+    d.dts_valid = payload != 0;
+    d.dts = 32'(deadline + 5000);
+    d.has_payload = payload != 0;
+    send_spaced(d);
+  endtask
+
+  // A removal of slot 0 while a third unit opens leaves a slot 0 of exactly the second unit's bytes,
+  // most of them still in TB and MB. The removal of that slot then underflows with size 184.
+  task automatic test_slot_size();
+    int k;
+    int start;
+    $display("test slot 0 size after a removal");
+    profiles[5].tb_rate = 16'h1000;
+    profiles[5].mb_rate = 16'h1000;
+    start = base_time + 200000;
+    seed_program(4, 730, start, 5000);
+    mark = records.size();
+    send_unit(732, 0, start, start + 3500, 184);
+    send_unit(732, 1, start + 3000, start + 4200, 184);
+    send_unit(732, 2, start + 4000, start + 8000, 184);
+    settle();
+    check(records.size() == mark, "first unit removed without underflow");
+    send_unit(732, 3, start + 4500, 0, 0);
+    settle();
+    k = find_code(mark, EVT_EB_UNDERFLOW);
+    check(k >= 0, "underflow of the second unit");
+    if (k >= 0) begin
+      check(records[k].value_a == 32'(start + 4200) && records[k].value_b == 93, "underflow deadline and EB fill 93");
+      check(records[k].value_c == 184, "slot 0 size 184 counts the bytes in TB and MB");
+    end
+  endtask
+
+  // PCR of a 30 ppm program every 40 ms, then 600 ns of jitter
+  task automatic test_jitter();
+    descriptor_t d;
+    int arrival;
+    longint program_time;
+    int k;
+    $display("test PCR jitter, 30 ppm program");
+    mark = records.size();
+    program_time = 64'd123456789;
+    arrival = base_time + 5000;
+    for (int n = 0; n < 8; n++) begin
+      d = packet(720, n, arrival + n * 1080000);
+      d.program_number = 5'd2;
+      d.has_payload = 1'b0;
+      d.pcr_valid = 1'b1;
+      d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100);
+      send_spaced(d);
+    end
+    settle();
+    check(count_code(mark, EVT_PCR_JITTER) == 0, "no jitter event at 30 ppm and 40 ms");
+    check(count_code(mark, EVT_PCR_INTERVAL) == 0, "no interval event at 40 ms");
+
+    $display("test PCR jitter, 30 ppm program at 100 ms");
+    arrival = arrival + 7 * 1080000;
+    program_time = program_time + (64'd7 * 64'd108003240) / 64'd100;
+    for (int n = 1; n <= 4; n++) begin
+      d = packet(720, 0, arrival + n * 2700000);
+      d.program_number = 5'd2;
+      d.has_payload = 1'b0;
+      d.pcr_valid = 1'b1;
+      d.pcr = 32'(program_time + (64'(n) * 64'd270008100) / 64'd100);
+      send_spaced(d);
+    end
+    settle();
+    check(count_code(mark, EVT_PCR_JITTER) == 0, "no jitter event at 30 ppm and 100 ms");
+
+    $display("test PCR jitter, 600 ns");
+    arrival = arrival + 4 * 2700000;
+    program_time = program_time + (64'd4 * 64'd270008100) / 64'd100;
+    mark = records.size();
+    for (int n = 1; n <= 3; n++) begin
+      d = packet(720, 0, arrival + n * 1080000);
+      d.program_number = 5'd2;
+      d.has_payload = 1'b0;
+      d.pcr_valid = 1'b1;
+      d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100 + (n == 2 ? 16 : 0));
+      send_spaced(d);
+    end
+    settle();
+    k = find_code(mark, EVT_PCR_JITTER);
+    check(k >= 0, "jitter event at 600 ns");
+    if (k >= 0) begin
+      check($signed(records[k].value_a) >= 14 && $signed(records[k].value_a) <= 18, "jitter error about 16 ticks");
+      $display("  jitter error %0d ticks", $signed(records[k].value_a));
+    end
+    check(count_code(mark, EVT_PCR_JITTER) == 1, "one jitter event for one late PCR");
+
+    // a discontinuity of 10 s either way
+    $display("test PCR discontinuity of +10 s and -10 s");
+    arrival = arrival + 3 * 1080000;
+    program_time = program_time + (64'd3 * 64'd108003240) / 64'd100;
+    mark = records.size();
+    for (int jump = 0; jump < 2; jump++) begin
+      program_time = jump == 0 ? program_time + 64'd270000000 : program_time - 64'd540000000;
+      for (int n = 1; n <= 3; n++) begin
+        d = packet(720, 0, arrival + n * 1080000);
+        d.program_number = 5'd2;
+        d.has_payload = 1'b0;
+        d.pcr_valid = 1'b1;
+        d.discontinuity = n == 1;
+        d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100);
+        send_spaced(d);
+      end
+      arrival = arrival + 3 * 1080000;
+      program_time = program_time + (64'd3 * 64'd108003240) / 64'd100;
+    end
+    settle();
+    check(records.size() == mark, "no event across both discontinuities");
+  endtask
+
+  // reset in mid-traffic clears every context
+  task automatic test_reset_clears();
+    int k;
+    $display("test reset clears the banks");
+    send_spaced(packet(800, 0, base_time));
+    @(negedge clk);
+    desc <= packet(800, 1, base_time + 1);
+    desc_valid <= 1'b1;
+    rst_n <= 1'b0;
+    @(negedge clk);
+    desc_valid <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    records.delete();
+    descriptor_cycles.delete();
+    reserves = 0;
+    wait (ready);
+    @(negedge clk);
+    send(packet(800, 7, base_time + 2));
+    settle();
+    check(count_code(0, EVT_CONTINUITY) == 0, "context cleared by reset");
+    send(packet(800, 9, base_time + 3));
+    settle();
+    k = find_code(0, EVT_CONTINUITY);
+    check(k >= 0 && records[k].sequence_number == 0, "first record after reset has sequence 0");
+  endtask
+
+  initial begin
+    fork
+      begin
+        repeat (400000) @(posedge clk);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+    base_time = 32'd100000;
+    local_time = 32'd1000;
+    test_clear();
+    test_tb_overflow();
+    test_continuity();
+    test_pairs();
+    test_timing();
+    test_underflow();
+    test_slot_size();
+    test_jitter();
+    test_reset_clears();
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
