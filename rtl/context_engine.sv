@@ -904,6 +904,11 @@ module context_engine
   assign from_d0_high = c6_deadline[31:16] - c6_d0[31:16] - {15'd0, c6_from_d0_low[16]};
   assign from_d1_high = c6_deadline[31:16] - c6_d1[31:16] - {15'd0, c6_from_d1_low[16]};
 
+  // measure a new deadline from slot 1 when only slot 0 will be removed
+  logic from_slot1_early;
+
+  assign from_slot1_early = (op[6].sweep | op[6].packet) & ~c6_section & (c6_slots != 3'd0) & c6_passed0 & c6_slots[2] & passed1_high[15];
+
   // The correction is small, so the upper halves only step by one.
   assign correction_negative = c6_correction[13];
   assign correction_low = {{2{c6_correction[13]}}, c6_correction};
@@ -957,8 +962,8 @@ module context_engine
   logic        c7_unit_open;
   logic [31:0] c7_deadline;
   logic [31:0] c7_residence;
-  logic [31:0] c7_from_d0;
-  logic [31:0] c7_from_d1;
+  logic [31:0] c7_from_slot0;
+  logic        c7_from_d1_negative;
   logic [31:0] c7_measured;
   logic [31:0] c7_error;
   logic [31:0] c7_predicted;
@@ -1000,8 +1005,8 @@ module context_engine
     c7_unit_open <= c6_unit_open;
     c7_deadline <= c6_deadline;
     c7_residence <= {residence_high, c6_residence_low[15:0]};
-    c7_from_d0 <= {from_d0_high, c6_from_d0_low[15:0]};
-    c7_from_d1 <= {from_d1_high, c6_from_d1_low[15:0]};
+    c7_from_slot0 <= from_slot1_early ? {from_d1_high, c6_from_d1_low[15:0]} : {from_d0_high, c6_from_d0_low[15:0]};
+    c7_from_d1_negative <= from_d1_high[15];
     c7_measured <= c6_measured;
     c7_error <= {error_high, error_low[15:0]};
     c7_predicted <= {predicted_high, predicted_low[15:0]};
@@ -1027,7 +1032,6 @@ module context_engine
   logic        slot1_used7;
   logic        remove0;
   logic        remove1;
-  logic        from_slot1;
   logic [31:0] deadline_from_slot0;
   logic [11:0] error_clamped;
   logic [11:0] reciprocal;
@@ -1045,8 +1049,7 @@ module context_engine
   assign slot1_used7 = c7_slots[2];
   assign remove0 = (op[7].sweep | op[7].packet) & pes7 & (c7_slots != 3'd0) & c7_passed0;
   assign remove1 = remove0 & slot1_used7 & c7_passed1;
-  assign from_slot1 = remove0 & slot1_used7 & ~remove1;
-  assign deadline_from_slot0 = from_slot1 ? c7_from_d1 : c7_from_d0;
+  assign deadline_from_slot0 = c7_from_slot0;
 
   always_comb begin
     if ($signed(c7_error) > 32'sd2047) begin
@@ -1077,7 +1080,7 @@ module context_engine
   logic        c8_all_excess_over;
   logic [23:0] c8_mb_excess;
   logic [23:0] c8_mb_limit;
-  logic [22:0] c8_tbmb;
+  logic [1:0]  c8_tbmb_low;
   logic [24:0] c8_eb_with_mb;
   logic [24:0] c8_eb_with_tbmb;
   logic [24:0] c8_eb_with_leak;
@@ -1134,7 +1137,7 @@ module context_engine
     c8_all_excess_over <= all_excess[22:0] > {1'b0, c7_mb_size, 2'b00};
     c8_mb_excess <= {1'b0, mb_with_tb_leak} - {6'd0, mb_leak};
     c8_mb_limit <= {6'd0, mb_leak} + {2'd0, c7_mb_size, 2'b00} + 24'd1;
-    c8_tbmb <= c7_tbmb;
+    c8_tbmb_low <= c7_tbmb[1:0];
     c8_eb_with_mb <= {1'b0, c7_eb} + {4'd0, mb_with_tb_leak[22:2]};
     c8_eb_with_tbmb <= c7_eb_with_tbmb;
     c8_eb_with_leak <= {1'b0, c7_eb} + {9'd0, mb_leak_bytes};
@@ -1166,7 +1169,7 @@ module context_engine
     c8_residence_over_low <= {1'b0, cfg.residence_limit[15:0]} - {1'b0, c7_residence[15:0]};
     c8_delta_out_of_range <= |deadline_from_slot0[31:28];
     c8_delta_clamped <= deadline_from_slot0[31] ? 28'd0 : ((|deadline_from_slot0[31:28]) ? 28'hFFFFFFF : deadline_from_slot0[27:0]);
-    c8_from_d1_negative <= c7_from_d1[31];
+    c8_from_d1_negative <= c7_from_d1_negative;
     c8_measured <= c7_measured;
     c8_error <= c7_error;
     c8_error_below <= {1'b0, cfg.jitter_limit[15:0]} - {1'b0, c7_error[15:0]};
@@ -1206,7 +1209,7 @@ module context_engine
   // every candidate of the new MB and EB fill is formed in parallel
   always_comb begin
     if (mb_drains) begin
-      mb_after = {21'd0, c8_tb_empties ? c8_tbmb[1:0] : c8_mb_with_tb_leak[1:0]};
+      mb_after = {21'd0, c8_tb_empties ? c8_tbmb_low : c8_mb_with_tb_leak[1:0]};
       eb_after_leak = c8_tb_empties ? c8_eb_with_tbmb : c8_eb_with_mb;
       mb_over = (c8_mb_size == 20'd0) & (mb_after[1:0] != 2'd0);
     end else begin
@@ -1220,8 +1223,10 @@ module context_engine
   // without a drain they are the stored total less the EB fill after the leak.
   logic [20:0] upstream_kept;
   logic [20:0] upstream_clamped;
+  logic [12:0] upstream_drained;
 
   assign upstream_clamped = {11'd0, c8_tb_after[11:2]} + {1'b0, c8_mb_size};
+  assign upstream_drained = {1'b0, c8_tb_after} + {11'd0, c8_mb_with_tb_leak[1:0]};
 
   always_comb begin
     if (!mb_drains) begin
@@ -1229,7 +1234,31 @@ module context_engine
     end else if (c8_tb_empties) begin
       upstream_kept = 21'd0;
     end else begin
-      upstream_kept = 21'(({1'b0, c8_tb_after} + {11'd0, c8_mb_with_tb_leak[1:0]}) >> 2);
+      upstream_kept = {10'd0, upstream_drained[12:2]};
+    end
+  end
+
+  // compare every EB fill candidate with slot 0 and the EB size, so that C9 starts from flags
+  logic [24:0] eb_candidate [0:2];
+  logic [25:0] candidate_less_size0 [0:2];
+  logic        candidate_over_kept [0:2];
+  logic        candidate_over_removed [0:2];
+  logic [1:0]  eb_pick;
+
+  assign eb_candidate[0] = c8_eb_with_leak;
+  assign eb_candidate[1] = c8_eb_with_tbmb;
+  assign eb_candidate[2] = c8_eb_with_mb;
+  assign eb_pick = !mb_drains ? 2'd0 : (c8_tb_empties ? 2'd1 : 2'd2);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [25:0] room_kept;
+      logic [25:0] over_removed;
+      candidate_less_size0[k] = {1'b0, eb_candidate[k]} - {2'd0, c8_size0};
+      room_kept = {2'd0, c8_eb_size} - {1'b0, eb_candidate[k]};
+      over_removed = {1'b0, eb_candidate[k]} - c8_removal_limit;
+      candidate_over_kept[k] = room_kept[25];
+      candidate_over_removed[k] = ~over_removed[25];
     end
   end
 
@@ -1253,7 +1282,9 @@ module context_engine
   logic [20:0] c9_upstream;
   logic [12:0] c9_tb_with_payload;
   logic [23:0] c9_size0;
-  logic [25:0] c9_removal_limit;
+  logic [25:0] c9_eb_less_size0;
+  logic        c9_eb_over_kept;
+  logic        c9_eb_over_removed;
   logic [27:0] c9_delta1;
   logic [2:0]  c9_slots;
   logic        c9_limit;
@@ -1301,7 +1332,9 @@ module context_engine
     c9_upstream <= mb_over ? upstream_clamped : upstream_kept;
     c9_tb_with_payload <= tb_with_payload;
     c9_size0 <= c8_size0;
-    c9_removal_limit <= c8_removal_limit;
+    c9_eb_less_size0 <= candidate_less_size0[eb_pick];
+    c9_eb_over_kept <= candidate_over_kept[eb_pick];
+    c9_eb_over_removed <= candidate_over_removed[eb_pick];
     c9_delta1 <= c8_delta1;
     c9_slots <= c8_slots;
     c9_limit <= c8_limit;
@@ -1352,8 +1385,6 @@ module context_engine
   logic        buffers_empty_upstream;
   logic [25:0] eb_less_size0;
   logic        eb_covers_size0;
-  logic [25:0] eb_over_kept;
-  logic [25:0] eb_over_removed;
   logic        underflow0;
   logic        underflow1;
   logic [24:0] eb_removed;
@@ -1386,11 +1417,9 @@ module context_engine
   assign operation = op[9].sweep | op[9].packet;
   assign buffers_empty_upstream = (c9_tb == 12'd0) & (c9_mb[22:2] == 21'd0);
 
-  // compare the EB fill with slot 0 and the EB size in parallel
-  assign eb_less_size0 = {1'b0, c9_eb} - {2'd0, c9_size0};
-  assign eb_covers_size0 = ~eb_less_size0[25];
-  assign eb_over_kept = {1'b0, c9_eb} - {2'd0, c9_eb_size} - 26'd1;
-  assign eb_over_removed = {1'b0, c9_eb} - c9_removal_limit;
+  // take the EB comparisons made in C8
+  assign eb_less_size0 = c9_eb_less_size0;
+  assign eb_covers_size0 = ~c9_eb_less_size0[25];
 
   // remove pending access units
   always_comb begin
@@ -1403,7 +1432,7 @@ module context_engine
       d0_removed = c9_d1;
     end else if (c9_remove0 && slot1_used) begin
       eb_removed = eb_covers_size0 ? eb_less_size0[24:0] : 25'd0;
-      eb_over = eb_covers_size0 & ~eb_over_removed[25];
+      eb_over = eb_covers_size0 & c9_eb_over_removed;
       slots_removed = merged1 ? 3'd3 : 3'd1;
       d0_removed = c9_d1;
     end else if (c9_remove0) begin
@@ -1413,7 +1442,7 @@ module context_engine
       d0_removed = c9_d0;
     end else begin
       eb_removed = pes ? c9_eb : 25'd0;
-      eb_over = pes & ~eb_over_kept[25];
+      eb_over = pes & c9_eb_over_kept;
       slots_removed = pes ? c9_slots : 3'd0;
       d0_removed = c9_d0;
     end

@@ -368,14 +368,16 @@ operation in C9 and ``c(X)`` its context.
      - ``tb_leak``, ``mb_leak``, ``err`` and ``predicted`` are known.
    * - C7
      - X valid
-     - TB leak and MB input, removal decisions, offset of a new deadline
-       from slot 0, clamped PCR error and reciprocal of the interval.
+     - TB leak and MB input, MB fill less its leak, EB fill with the whole
+       MB, removal decisions, offset of a new deadline from slot 0, clamped
+       PCR error and reciprocal of the interval.
      - ``tb'`` and the removals are known.
    * - C8
      - X valid
-     - MB leak into EB, MB overflow, TB fill with the payload, TB and MB
-       bytes after the clamps, jitter and residence checks, drift step
-       partial products.
+     - MB leak into EB, MB overflow, comparison of the EB fill with
+       ``size0`` and ``eb_size``, TB fill with the payload, TB and MB bytes
+       after the clamps, jitter and residence checks, drift step partial
+       products.
      - ``mb'`` and ``eb'`` before removals are known.
    * - C9
      - X valid

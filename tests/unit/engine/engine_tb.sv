@@ -213,6 +213,29 @@ module engine_tb;
     check(records.size() - mark == 1, "one record for TB overflow");
   endtask
 
+  // EB overflow without pending units, and the clamp to the EB size
+  task automatic test_eb_overflow();
+    int k;
+    descriptor_t d;
+    $display("test EB overflow");
+    profiles[6] = profiles[PROFILE_FAST];
+    profiles[6].eb_size = 24'd300;
+    mark = records.size();
+    for (int n = 0; n < 4; n++) begin
+      d = packet(740, n, base_time + 1000 * n);
+      d.profile = 4'd6;
+      send_spaced(d);
+    end
+    settle();
+    check(count_code(mark, EVT_EB_OVERFLOW) == 2, "two EB overflows");
+    k = find_code(mark, EVT_EB_OVERFLOW);
+    if (k >= 0) begin
+      check(records[k].value_a == 368 && records[k].value_b == 300, "EB overflow fill 368 of 300 bytes");
+      k = find_code(k + 1, EVT_EB_OVERFLOW);
+      check(k >= 0 && records[k].value_a == 484, "EB clamped to 300 before the next packet");
+    end
+  endtask
+
   // continuity errors, duplicates and discontinuity
   task automatic test_continuity();
     int k;
@@ -604,6 +627,7 @@ module engine_tb;
     local_time = 32'd1000;
     test_clear();
     test_tb_overflow();
+    test_eb_overflow();
     test_continuity();
     test_pairs();
     test_timing();
