@@ -197,8 +197,10 @@ marked planned does not exist yet.
        delay from any arrival stamp to the engine. A packet is timed by its
        last word, and a context's time does not run backwards, so an earlier
        arrival leaks nothing.
-     - Bench run ``skew_32`` with the sweep running. A unit test of a sweep
-       ahead of a late packet on one context is planned.
+     - Bench run ``skew_32`` with the sweep running, and ``test_sweep_lag``
+       in ``tests/unit/engine``: a sweep at local time 1000 ahead of a packet
+       stamped 995, with SWEEP_LAG 32 and 0, and an arrival earlier than the
+       last update
    * - S2
      - After 20 idle cycles the writer added empty staging entries, which
        moved capture past the start of a packet whose last words had not yet
@@ -208,4 +210,6 @@ marked planned does not exist yet.
        No empty entries are written, and a packet whose verdict is pending is
        not passed over.
      - Bench runs ``backpressure`` and ``nominal``, and
-       ``tests/unit/parser`` with input that stops after the last packet
+       ``tests/unit/parser`` with input that stops after the last packet.
+       ``test_shared_word_idle`` in ``tests/unit/parser`` idles the link for
+       100 and 300 cycles after a staging word shared by two packets.

@@ -615,6 +615,125 @@ module engine_tb;
     check(k >= 0 && records[k].sequence_number == 0, "first record after reset has sequence 0");
   endtask
 
+  // watch every bank write, indexed by context
+  logic [127:0] stored_fill [int];
+  logic [63:0]  stored_timing [int];
+
+  for (genvar b = 0; b < 4; b++) begin : watch
+    always @(posedge clk) begin
+      if (dut.banks[b].fill_bank.enable && dut.banks[b].fill_bank.write) begin
+        stored_fill[4 * int'(dut.banks[b].fill_bank.addr) + b] = dut.banks[b].fill_bank.wdata;
+        stored_timing[4 * int'(dut.banks[b].timing_bank.addr) + b] = dut.banks[b].timing_bank.wdata;
+      end
+    end
+  end
+
+  // compare the stored state of one context
+  task automatic check_stored(input int context_id, input int tb, input int mb, input int eb, input int slots,
+                              input int d0, input int last, input string what);
+    logic [127:0] fill;
+    logic [63:0] timing;
+    fill = stored_fill[context_id];
+    timing = stored_timing[context_id];
+    $display("  %s: tb %0d mb %0d eb %0d slots %0d d0 %0d last %0d", what, fill[11:0], fill[33:12], fill[57:34],
+             fill[122:120], timing[63:32], timing[31:0]);
+    check(fill[11:0] == 12'(tb) && fill[33:12] == 22'(mb) && fill[57:34] == 24'(eb),
+          $sformatf("%s: tb %0d mb %0d eb %0d quarter, quarter and whole bytes", what, tb, mb, eb));
+    check(fill[122:120] == 3'(slots), $sformatf("%s: slots %0d", what, slots));
+    check(timing[63:32] == 32'(d0), $sformatf("%s: d0 %0d", what, d0));
+    check(timing[31:0] == 32'(last), $sformatf("%s: last update %0d", what, last));
+  endtask
+
+  // The last packet of a unit due at 998 is stamped 995 and reaches the engine at local time 1000,
+  // after a sweep of its context. Profile 8 leaks a quarter byte per tick from TB and from MB.
+  task automatic sweep_ahead(input int lag, input int context_id);
+    descriptor_t d;
+    int reserves_before;
+    int releases_before;
+    int k;
+    $display("test sweep ahead of a waiting packet, SWEEP_LAG %0d, context %0d", lag, context_id);
+    cfg.sweep_lag = 16'(lag);
+    mark = records.size();
+
+    // open the unit with the first packet
+    d = packet(context_id, 0, 900);
+    d.program_number = 5'd6;
+    d.profile = 4'd8;
+    d.pusi = 1'b1;
+    d.dts_valid = 1'b1;
+    d.dts = 32'(998 + 5000);
+    local_time <= 32'd905;
+    send_spaced(d);
+    settle();
+    check_stored(context_id, 736, 0, 0, 1, 998, 900, "unit open");
+
+    // let the sweep visit the context while the packet stamped 995 waits in the buffers
+    local_time <= 32'd1000;
+    parser_ctx_valid <= 1'b1;
+    parser_ctx <= 10'(context_id + 512);
+    reserves_before = reserves;
+    releases_before = releases;
+    @(negedge clk);
+    desc_soon <= 1'b0;
+    wait (event_reserve);
+    @(negedge clk);
+    desc_soon <= 1'b1;
+    parser_ctx_valid <= 1'b0;
+    settle();
+    check(reserves == reserves_before + 1, "one sweep issued");
+    if (lag == 32) begin
+      check(records.size() == mark && releases == releases_before + 1, "sweep at 968 raises no event and releases its entry");
+      check_stored(context_id, 668, 0, 17, 1, 998, 968, "after the sweep at 968");
+    end else begin
+      k = find_code(mark, EVT_EB_UNDERFLOW);
+      check(records.size() == mark + 1 && k >= 0, "sweep at 1000 without lag reports the false underflow");
+      if (k >= 0) begin
+        check(records[k].flags[FLAG_SWEEP] && records[k].context_id == 10'(context_id) && records[k].time_ticks == 32'd1000,
+              "false underflow is a sweep record at 1000");
+        check(records[k].value_a == 32'd998 && records[k].value_b == 32'd25 && records[k].value_c == 32'd0,
+              "false underflow deadline 998, EB 25 bytes, open-ended unit");
+      end
+      check_stored(context_id, 636, 0, 0, 0, 1000, 1000, "after the sweep at 1000");
+    end
+
+    // deliver the last packet of the unit
+    mark = records.size();
+    d = packet(context_id, 1, 995);
+    d.program_number = 5'd6;
+    d.profile = 4'd8;
+    send_spaced(d);
+    settle();
+    check(records.size() == mark, "packet stamped 995 raises no event");
+    if (lag == 32) begin
+      check_stored(context_id, 1377, 3, 23, 1, 998, 995, "packet at 995 leaks 27 ticks");
+
+      // remove the complete unit with a later packet
+      d = packet(context_id, 2, 3000);
+      d.program_number = 5'd6;
+      d.profile = 4'd8;
+      d.has_payload = 1'b0;
+      local_time <= 32'd3005;
+      send_spaced(d);
+      settle();
+      check(records.size() == mark, "unit removed at 3000 without underflow");
+      check_stored(context_id, 0, 0, 0, 0, 3000, 3000, "unit of 368 bytes removed at 3000");
+    end else begin
+      // An arrival earlier than the last update leaks nothing and keeps the stored time.
+      check_stored(context_id, 636 + 736, 0, 0, 0, 1000, 1000, "packet at 995 after an update at 1000");
+    end
+    cfg.sweep_lag = 16'd32;
+  endtask
+
+  // review case S1, with and without the sweep lag
+  task automatic test_sweep_lag();
+    profiles[8].tb_rate = 16'h4000;
+    profiles[8].mb_rate = 16'h4000;
+    seed_program(6, 1020, 100, 5000);
+    sweep_ahead(32, reserves % 1024);
+    sweep_ahead(0, reserves % 1024);
+    local_time <= 32'd1000;
+  endtask
+
   initial begin
     fork
       begin
@@ -635,6 +754,7 @@ module engine_tb;
     test_slot_size();
     test_jitter();
     test_reset_clears();
+    test_sweep_lag();
     if (failed == 0) begin
       $display("BENCH PASS");
     end else begin

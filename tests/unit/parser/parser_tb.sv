@@ -516,6 +516,7 @@ module parser_tb;
   int loss_segment = 4;
   int overwrite_segment = 3;
   int stop_segment = SEGMENTS - 1;
+  int idle_segment = SEGMENTS;
 
   task automatic build_stream();
     int epoch;
@@ -834,7 +835,8 @@ module parser_tb;
         end
         f.stage_addr = v.value.stage_addr;
         f.stage_half = v.value.stage_half;
-        f.full_rate = v.source.segment % 2 == 1 && v.source.segment != stall_segment;
+        f.full_rate = v.source.segment % 2 == 1 && v.source.segment != stall_segment
+                      && v.source.segment != idle_segment;
         expected_frames.push_back(f);
       end
     end else begin
@@ -850,6 +852,8 @@ module parser_tb;
   int frames_adjacent = 0;
   int last_frame_end = -1;
   frame_t last_frame;
+  bit          frame_whole [int];
+  logic [63:0] frame_first_beat [int];
   logic held_valid = 1'b0;
   logic [63:0] held_data;
   logic held_last;
@@ -886,11 +890,16 @@ module parser_tb;
           check(!found || !f.must_drop, $sformatf("frame %0d sent although its verdict came late", f.sequence_number));
           if (found && !cut) begin
             logic [63:0] expect_beat;
+            bit whole;
             check(beats.size() == 24, $sformatf("frame of %0d beats", beats.size()));
+            whole = beats.size() == 24;
             for (int k = 0; k < 24 && k < beats.size(); k++) begin
               expect_beat = (k == 23) ? {f.trailer, f.bytes[8*184 +: 32]} : f.bytes[64*k +: 64];
               check(beats[k] == expect_beat, $sformatf("frame %0d beat %0d is %h, expected %h", f.sequence_number, k, beats[k], expect_beat));
+              whole = whole && beats[k] == expect_beat;
             end
+            frame_whole[f.sequence_number] = whole;
+            frame_first_beat[f.sequence_number] = beats[0];
             frames_complete++;
 
             // Frames of adjacent packets share a staging word, which is
@@ -970,10 +979,10 @@ module parser_tb;
   assign cap_tready = rst_n && !(stall_start >= 0 && !stall_done);
 
   // drive the word stream
-  task automatic drive_stream();
+  task automatic drive_stream(input int first);
     int segment;
-    segment = 0;
-    for (int w = 0; w < stream.size(); w++) begin
+    segment = current_segment;
+    for (int w = first; w < stream.size(); w++) begin
       if (stream[w].gap_before) begin
         @(posedge clk);
         word_valid <= 1'b0;
@@ -1000,6 +1009,160 @@ module parser_tb;
     @(posedge clk);
     word_valid <= 1'b0;
     word_errored <= 1'b0;
+  endtask
+
+  // log descriptors with the staging writes of their first two words
+  typedef struct {
+    descriptor_t fields;
+    int          first_index;
+    int          second_index;
+    int          first_cycle;
+    int          second_cycle;
+    logic [31:0] shared_high;
+  } logged_t;
+
+  logged_t desc_log [$];
+
+  always @(posedge clk) begin
+    if (rst_n && desc_valid && !desc.gap) begin
+      logged_t l;
+      l.fields = desc;
+      l.first_index = write_index[desc.stage_addr];
+      l.second_index = write_index[7'(desc.stage_addr + 7'd1)];
+      l.first_cycle = write_cycle[desc.stage_addr];
+      l.second_cycle = write_cycle[7'(desc.stage_addr + 7'd1)];
+      l.shared_high = shadow[desc.stage_addr][63:32];
+      desc_log.push_back(l);
+    end
+  end
+
+  // Packet A ends in the lower half of a staging word and packet B starts in its upper half. The link
+  // idles after that word, then the rest of B arrives, and B's verdict asks for capture.
+  task automatic test_shared_word_idle();
+    int idle_cycles [4] = '{100, 300, 100, 300};
+    bit capture_a [4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    logic [7:0] bytes [$];
+    int packet_start [$];
+    spec_t specs [$];
+    logic [1503:0] packets [$];
+    int packet_cc [$];
+    int idle_before [int];
+    int first_word;
+    int first_log;
+    int first_sequence;
+    int epoch;
+    int cc;
+    expect_t e;
+
+    $display("test shared staging word, then an idle link of 100 and 300 cycles");
+    first_word = stream.size();
+    first_log = desc_log.size();
+    first_sequence = verdict_sequence;
+
+    // expect the gap that starts the segment
+    epoch = (expect_gaps + 1) % 16;
+    e.fields = '0;
+    e.fields.gap = 1'b1;
+    e.fields.gap_epoch = 4'(epoch);
+    e.bytes = '0;
+    e.capture = 1'b0;
+    e.segment = idle_segment;
+    e.last_word = 0;
+    expected_desc.push_back(e);
+    expect_gaps++;
+
+    // null packets for the sync lock, then four pairs from byte 0 of a word
+    for (int n = 0; n < PREAMBLE; n++) begin
+      bytes.push_back(8'h47);
+      bytes.push_back(8'h1F);
+      bytes.push_back(8'hFF);
+      bytes.push_back(8'h10);
+      for (int i = 4; i < 188; i++) begin
+        bytes.push_back(8'hFF);
+      end
+    end
+    cc = 0;
+    for (int n = 0; n < 8; n++) begin
+      spec_t s;
+      logic [1503:0] p;
+      s = blank_spec('h100);
+      s.capture = (n % 2 == 1) || capture_a[n / 2];
+      p = build_packet(s, cc);
+      specs.push_back(s);
+      packets.push_back(p);
+      packet_cc.push_back(cc);
+      packet_start.push_back(bytes.size());
+      cc = (cc + 1) % 16;
+      for (int i = 0; i < 188; i++) begin
+        bytes.push_back(p[8*i +: 8]);
+      end
+      if (n % 2 == 1) begin
+        idle_before[packet_start[n] / 8 + 1] = idle_cycles[n / 2];
+      end
+    end
+    while (bytes.size() % 8 != 0) begin
+      bytes.push_back(filler());
+    end
+
+    // words, with the idle after each shared word
+    for (int w = 0; w < bytes.size() / 8; w++) begin
+      word_t word;
+      for (int b = 0; b < 8; b++) begin
+        word.data[8*b +: 8] = bytes[8*w + b];
+      end
+      word.errored = 1'b0;
+      word.gap_before = w == 0;
+      word.bubbles = idle_before.exists(w) ? idle_before[w] : 0;
+      stream.push_back(word);
+    end
+
+    // expected descriptors
+    for (int n = 0; n < 8; n++) begin
+      int last;
+      last = (packet_start[n] + 187) / 8;
+      e.fields = expect_fields(specs[n], packet_cc[n], epoch, first_word + last);
+      e.bytes = packets[n];
+      e.capture = specs[n].capture;
+      e.segment = idle_segment;
+      e.last_word = first_word + last;
+      expected_desc.push_back(e);
+    end
+
+    drive_stream(first_word);
+    $display("cycle %0d: input stopped after the idle test", cycle);
+    repeat (400) @(posedge clk);
+
+    // check each pair
+    check(desc_log.size() - first_log == 8, $sformatf("idle test: %0d descriptors, expected 8", desc_log.size() - first_log));
+    for (int pair = 0; pair < 4 && first_log + 2 * pair + 1 < desc_log.size(); pair++) begin
+      logged_t a;
+      logged_t b;
+      int sequence_a;
+      int sequence_b;
+      string name;
+      a = desc_log[first_log + 2 * pair];
+      b = desc_log[first_log + 2 * pair + 1];
+      sequence_a = first_sequence + 2 * pair;
+      sequence_b = sequence_a + 1;
+      name = $sformatf("idle %0d, %0s", idle_cycles[pair], capture_a[pair] ? "A captured" : "A not captured");
+      $display("  %s: A at word %0d, B at word %0d half %0d, B's first two writes %0d cycles apart, B frame %0s",
+               name, a.fields.stage_addr, b.fields.stage_addr, b.fields.stage_half, b.second_cycle - b.first_cycle,
+               !frame_whole.exists(sequence_b) ? "missing" : (frame_whole[sequence_b] ? "whole" : "wrong"));
+      check(!a.fields.stage_half && b.fields.stage_half && b.fields.stage_addr == 7'(a.fields.stage_addr + 7'd23),
+            $sformatf("%s: B starts at byte 4 of A's last staging word", name));
+      check(b.second_index == b.first_index + 1,
+            $sformatf("%s: no staging write between B's first two words", name));
+      check(b.second_cycle - b.first_cycle > idle_cycles[pair],
+            $sformatf("%s: %0d cycles between B's first two staging writes", name, b.second_cycle - b.first_cycle));
+      check(frame_whole.exists(sequence_b) && frame_whole[sequence_b],
+            $sformatf("%s: B captured whole", name));
+      check(frame_first_beat.exists(sequence_b) && frame_first_beat[sequence_b][31:0] == b.shared_high
+            && b.shared_high == packets[2 * pair + 1][31:0],
+            $sformatf("%s: B's first 4 bytes from the shared word", name));
+      if (capture_a[pair]) begin
+        check(frame_whole.exists(sequence_a) && frame_whole[sequence_a], $sformatf("%s: A captured whole", name));
+      end
+    end
   endtask
 
   // stop after too long
@@ -1046,9 +1209,10 @@ module parser_tb;
     ready <= 1'b1;
     repeat (5) @(posedge clk);
 
-    drive_stream();
+    drive_stream(0);
     $display("cycle %0d: input stopped after the last packet", cycle);
     repeat (400) @(posedge clk);
+    test_shared_word_idle();
 
     // final checks
     check(expected_desc.size() == 0, $sformatf("%0d descriptors never came", expected_desc.size()));
