@@ -3,7 +3,7 @@
 module tsmon
   import tsmon_pkg::*;
 #(
-  parameter int EVENT_DEPTH = 16
+  parameter int EVENT_DEPTH = 8
 ) (
   // lane 0
   input  logic        rx_clk0,

@@ -1,0 +1,40 @@
+# tsmon global placement
+
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $threads
+
+# read the floorplan and the functional constraints
+read_kit_libs $timing_corner
+read_db $build_dir/floorplan.odb
+set_kit_rules
+read_sdc constraints/func.sdc
+check_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# timing-driven global placement, pins and macros fixed
+global_placement -timing_driven -skip_io -density $place_density -pad_left 1 -pad_right 1
+
+# port buffers and electrical repair
+# The functional mode holds scan_en at 0, so repair would leave its net to every scan flop
+# unbuffered. Free it for repair, since shift needs the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# The detailed placer takes partial blockages for hard ones and then finds the taps beside the
+# macros outside their rows, so the pin-edge blockages go once global placement has used them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# supplies of every cell, including any that placement added
+global_connect
+check_supplies
+
+write_db $build_dir/placed.odb
