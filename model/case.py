@@ -250,7 +250,7 @@ def expect(case):
             events.append({
                 "code": LINK_GAP, "flags": 0, "flag_mask": 0 if backpressure else FLAG_CAPTURED | FLAG_SWEEP,
                 "check": 0 if backpressure else casefiles.CHECK_SEQUENCE, "sequence": record["sequence"],
-                "serial": None, "packet_count": None,
+                "serial": None, "packet_count": None, "values": record["values"],
             })
             continue
         delivered += 1
@@ -280,6 +280,7 @@ def expect(case):
             "cc_expected": record.get("cc_expected", 0), "cc_received": record.get("cc_received", 0),
             "error_bits": record["error_bits"], "sequence": record["sequence"], "serial": packet.serial,
             "packet_count": record["packet_count"],
+            "arrival": packet.arrival, "profile": rule.profile, "epoch": epoch, "values": record["values"],
         })
         if record["captured"]:
             frames.append((packet.to_bytes(), record["code"], record["sequence"], 0))

@@ -57,6 +57,33 @@ def event_line(event):
     return value
 
 
+VALUE_MODES = {"exact": 1, "time": 2}
+
+
+def detail_line(event):
+    """Arrival (Q24.8 ticks from lane-0 word 0), profile, gap epoch and values of a record"""
+    value = 0
+    arrival = event.get("arrival")
+    if arrival is not None:
+        value |= int(round(arrival * 256)) & 0xFFFFFFFF
+        value |= 1 << 45
+    else:
+        value |= NO_CHECK
+    if event.get("profile") is not None:
+        value |= (event["profile"] & 0xF) << 32
+        value |= 1 << 36
+    if event.get("epoch") is not None:
+        value |= (event["epoch"] & 0xF) << 40
+        value |= 1 << 44
+    for index, check in enumerate(event.get("values") or (None, None, None)):
+        if check is None:
+            continue
+        mode, number, tolerance = check
+        field = (number & 0xFFFFFFFF) | (VALUE_MODES[mode] << 32) | (min(tolerance, 255) << 40)
+        value |= field << (64 * (index + 1))
+    return value
+
+
 def frame_beats(packet_bytes, reason, sequence, flags):
     data = bytes(packet_bytes) + bytes([reason & 0xFF, sequence & 0xFF, (sequence >> 8) & 0xFF, flags & 0xFF])
     return [int.from_bytes(data[8 * k:8 * k + 8], "little") for k in range(24)]
@@ -81,6 +108,7 @@ def write_case(directory, case):
     params[8] = case.expect_errored_drops
     params[9] = case.mode
     params[10] = case.case_id
+    params[11] = 1
     for lane in range(4):
         params[16 + lane] = case.periods[lane]
         params[20 + lane] = case.skews[lane]
@@ -95,6 +123,7 @@ def write_case(directory, case):
         write_lines(os.path.join(directory, "lane%d.hex" % lane), case.lane_words[lane], 17)
     write_lines(os.path.join(directory, "schedule.hex"), [schedule_line(entry) for entry in case.schedule], 24)
     write_lines(os.path.join(directory, "events.hex"), [event_line(event) for event in case.expected_events], 40)
+    write_lines(os.path.join(directory, "details.hex"), [detail_line(event) for event in case.expected_events], 64)
     beats = []
     for frame in case.expected_frames:
         beats.extend(frame_beats(*frame))

@@ -108,6 +108,19 @@ class Descriptor:
         return self.payload_bytes > 0
 
 
+# record value checks: an exact number, or a time taken relative to the record's time
+FILL_TOLERANCE = 4
+TIME_TOLERANCE = 4
+
+
+def exact(value, tolerance=0):
+    return ("exact", value & MASK32, tolerance)
+
+
+def relative(time, t, tolerance=TIME_TOLERANCE):
+    return ("time", signed32(time - t), tolerance)
+
+
 def msb(value):
     return value.bit_length() - 1
 
@@ -138,6 +151,7 @@ class Engine:
         self.reset()
 
     def reset(self):
+        self.notes = {}
         self.contexts = [Context() for _ in range(1024)]
         self.programs = [Program() for _ in range(32)]
         self.sequence = 0
@@ -166,9 +180,12 @@ class Engine:
         removed = False
         if state.slots >= 1 and not later(state.d0, t_eff):
             removed = True
+            eb_before = state.eb
             if state.slots == 2:
                 if not state.merged0 and state.eb < state.size0:
                     errors.add(EB_UNDERFLOW)
+                    self.note(EB_UNDERFLOW, relative(state.d0, t_eff), exact(eb_before, FILL_TOLERANCE),
+                              exact(state.size0, FILL_TOLERANCE))
                 state.eb -= min(state.eb, state.size0)
                 state.d0 = (state.d0 + state.delta1) & MASK32
                 state.merged0 = state.merged1
@@ -177,13 +194,15 @@ class Engine:
                 state.size0 = 0
                 state.slots = 1
                 if not later(state.d0, t_eff):
-                    self.remove_open_ended(state, errors)
+                    self.remove_open_ended(state, errors, eb_before, t_eff)
             else:
-                self.remove_open_ended(state, errors)
+                self.remove_open_ended(state, errors, eb_before, t_eff)
         return removed
 
-    def remove_open_ended(self, state, errors):
+    def remove_open_ended(self, state, errors, eb_before, t_eff):
         if not state.merged0 and (state.tb != 0 or state.mb >= 4):
+            if EB_UNDERFLOW not in errors:
+                self.note(EB_UNDERFLOW, relative(state.d0, t_eff), exact(eb_before, FILL_TOLERANCE), exact(0))
             errors.add(EB_UNDERFLOW)
         state.eb = 0
         state.slots = 0
@@ -192,9 +211,11 @@ class Engine:
     def clamps(self, state, profile, errors):
         if state.mb > 4 * profile.mb_size:
             errors.add(MB_OVERFLOW)
+            self.note(MB_OVERFLOW, exact(state.mb >> 2, FILL_TOLERANCE), exact(profile.mb_size), exact(0))
             state.mb = 4 * profile.mb_size
         if not profile.section and state.eb > profile.eb_size:
             errors.add(EB_OVERFLOW)
+            self.note(EB_OVERFLOW, exact(state.eb, FILL_TOLERANCE), exact(profile.eb_size), exact(0))
             state.eb = profile.eb_size
 
     def hold(self, state, t_eff, removed, errors):
@@ -204,11 +225,16 @@ class Engine:
             state.d0 = t_eff
         elif ((t_eff - state.d0) & MASK32) > self.limits.residence and later(t_eff, state.d0):
             errors.add(DELAY)
+            self.note(DELAY, exact((t_eff - state.d0) & MASK32, TIME_TOLERANCE), exact(self.limits.residence),
+                      relative(state.d0, t_eff))
             state.d0 = t_eff
 
     def open_unit(self, state, deadline, arrival, errors):
         residence = (deadline - arrival) & MASK32
         if residence < (1 << 31) and residence > self.limits.residence:
+            if DELAY not in errors:
+                self.note(DELAY, exact(residence, TIME_TOLERANCE), exact(self.limits.residence),
+                          relative(deadline, arrival))
             errors.add(DELAY)
         if state.slots == 0:
             state.slots = 1
@@ -225,13 +251,21 @@ class Engine:
             state.slots = 2
         else:
             d1 = (state.d0 + state.delta1) & MASK32
+            d1_before = d1
             if later(d1, deadline):
                 delta = (deadline - state.d0) & MASK32
                 state.delta1 = 0 if delta >= (1 << 31) else min(delta, SLOT1_RANGE - 1)
             state.merged1 = True
             if not state.limit_seen:
+                self.note(EB_MODEL_LIMIT, relative(deadline, arrival), relative(d1_before, arrival),
+                          exact(state.eb, FILL_TOLERANCE))
                 errors.add(EB_MODEL_LIMIT)
                 state.limit_seen = True
+
+    def note(self, code, value_a, value_b, value_c):
+        """Keep the record values of the first error of a code"""
+        if code not in self.notes:
+            self.notes[code] = (value_a, value_b, value_c)
 
     # program clock
 
@@ -246,6 +280,7 @@ class Engine:
         interval = (arrival - entry.last_arrival) & MASK32
         if interval > self.limits.interval:
             errors.add(PCR_INTERVAL)
+            self.note(PCR_INTERVAL, exact(interval, TIME_TOLERANCE), exact(self.limits.interval), exact(pcr))
         if interval >= (1 << 22):
             entry.offset = measured
             entry.last_arrival = arrival
@@ -254,6 +289,7 @@ class Engine:
         error = signed32(measured - predicted)
         if entry.trained and abs(error) > self.limits.jitter:
             errors.add(PCR_JITTER)
+            self.note(PCR_JITTER, None, None, None)
             entry.offset = predicted
             entry.last_arrival = arrival
             return
@@ -272,6 +308,7 @@ class Engine:
     def packet(self, desc):
         """Run one packet descriptor; returns the record or None"""
         self.packet_count += 1
+        self.notes = {}
         self.newest_epoch = desc.epoch
         state = self.contexts[desc.context]
         profile = self.profiles[desc.profile]
@@ -331,6 +368,7 @@ class Engine:
             added = state.tb + 4 * desc.payload_bytes
             if added > TB_LIMIT:
                 errors.add(TB_OVERFLOW)
+                self.note(TB_OVERFLOW, exact(added >> 2, FILL_TOLERANCE), exact(512), exact(desc.payload_bytes))
                 state.tb = TB_LIMIT
             else:
                 state.tb = added
@@ -341,10 +379,12 @@ class Engine:
         return record
 
     def gap(self, t):
+        self.notes = {}
         return self.record({LINK_GAP}, 0, 0, 0, t, self.newest_epoch, False)
 
     def sweep(self, context, local_time):
         t = (local_time - self.limits.sweep_lag) & MASK32
+        self.notes = {}
         state = self.contexts[context]
         profile = self.profiles.get(state.profile)
         if profile is None:
@@ -368,7 +408,9 @@ class Engine:
                     and (self.capture_mask >> code) & 1 == 1)
         if captured:
             flags |= FLAG_CAPTURED
+        values = self.notes.get(code, (exact(0), exact(0), exact(0)))
         record = {
+            "values": values,
             "code": code,
             "error_bits": sum(1 << bit for bit in errors),
             "flags": flags,

@@ -5,7 +5,7 @@ Usage: python3 model/generate_cases.py [--out DIRECTORY] [--only NAME ...]
 
 The command rebuilds tests/cases/ (or DIRECTORY) exactly and
 deterministically from this model: each case is one directory of $readmemh
-files (params, regs, lane0 to lane3, schedule, events, captures) that the
+files (params, regs, lane0 to lane3, schedule, events, details, captures) that the
 top-level testbench reads. Every time value below is in 27 MHz ticks of link
 time from the start of the lanes at nominal clocks (one lane block is 0.1728
 tick), and every position is a lane block index without skew. Run
@@ -78,6 +78,46 @@ def pcr_packet(stream, clock, discontinuity=False):
     return packet
 
 
+def times_300_terms(value, extension=0):
+    """Sum and carry words that the RTL's carry-save multiply by 300 registers"""
+    mask = 0xFFFFFFFF
+    terms = [(value << 8) & mask, (value << 5) & mask, (value << 3) & mask]
+    sum_1 = terms[0] ^ terms[1] ^ terms[2]
+    carry_1 = (((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1) & mask
+    term_4 = (value << 2) & mask
+    sum_2 = sum_1 ^ carry_1 ^ term_4
+    carry_2 = (((sum_1 & carry_1) | (sum_1 & term_4) | (carry_1 & term_4)) << 1) & mask
+    sum_3 = sum_2 ^ carry_2 ^ extension
+    carry_3 = (((sum_2 & carry_2) | (sum_2 & extension) | (carry_2 & extension)) << 1) & mask
+    return sum_3, carry_3
+
+
+def stamp_clock_starts(count, times, low_bit=9):
+    """Program clock starts whose PTS values set and clear every sum and carry bit from low_bit up
+
+    A bit of the multiply by 300 that is stuck moves a deadline by at least
+    512 ticks, which a unit due 300 ticks after its arrival shows.
+    """
+    generator = random.Random(300)
+    wanted = ((1 << 32) - 1) & ~((1 << low_bit) - 1)
+    best = None
+    for _ in range(400):
+        starts = [generator.randrange(1 << 40, 1 << 41) for _ in range(count)]
+        ones = [0, 0]
+        zeros = [0, 0]
+        for start, time in zip(starts, times):
+            pts = dts_for(ProgramClock(start=start), time + 300)
+            for index, word in enumerate(times_300_terms(pts & 0xFFFFFFFF)):
+                ones[index] |= word
+                zeros[index] |= ~word & 0xFFFFFFFF
+        missing = sum(bin(wanted & ~word).count("1") for word in ones + zeros)
+        if best is None or missing < best[0]:
+            best = (missing, starts)
+        if missing == 0:
+            break
+    return best[1]
+
+
 class Bulk:
     """Round-robin PES traffic over many contexts, one TS packet per PES
 
@@ -87,6 +127,8 @@ class Bulk:
 
     def __init__(self, base_pid, count, clock, size=TS_PAYLOAD):
         self.streams = [Stream(base_pid + n) for n in range(count)]
+        for n, stream in enumerate(self.streams):
+            stream.cc = row_cc(n)
         self.clock = clock
         self.size = size
         self.index = 0
@@ -101,6 +143,17 @@ class Bulk:
         if kind == 1:
             return pes_packet(stream, self.size, pts=stamp)
         return pes_packet(stream, self.size, pts=(stamp + 3000) % (1 << 33), dts=stamp)
+
+
+def row_cc(context):
+    """First continuity counter of a context
+
+    Two contexts whose bank rows differ in one bit start 2 to 9 counts
+    apart, so a row address fault that merges them shows as a continuity
+    error.
+    """
+    row = context >> 2
+    return sum((bit + 2) for bit in range(8) if row >> bit & 1) & 15
 
 
 def standard_setup(case, mb_overflow=False):
@@ -124,15 +177,26 @@ def standard_setup(case, mb_overflow=False):
     case.limits[REG_SWEEP_LAG] = 65535
 
 
-def start_data(case):
-    """Idle until the first marker, then eight null packets"""
+def start_data(case, stray=0):
+    """Idle until the first marker, then five null packets
+
+    The parser locks on the fifth sync byte, so the sixth packet is the
+    first it hands on, and it is the first matched one. Stray bytes move
+    the sync bytes as in resume_after_marker.
+    """
     case.link.idle_until_position(case.link.first_marker + 1)
-    case.link.nulls(8)
+    case.link.stray(stray)
+    case.link.nulls(5)
 
 
-def resume_after_marker(case, position):
-    """Idle to the marker at position, then eight null packets"""
+def resume_after_marker(case, position, stray=0):
+    """Idle to the marker at position, then eight null packets
+
+    Stray bytes before the nulls move the sync bytes off a four-byte
+    boundary; the link must then stay full up to the next gap or the end.
+    """
     case.link.idle_until_position(position + 1)
+    case.link.stray(stray)
     case.link.nulls(8)
 
 
@@ -213,6 +277,69 @@ class Errors:
         self.at(time + 200, plain_packet(stream, 20))
 
 
+PAIR_PID = 0x800
+EXACT_RULE_BASE = 6
+EXACT_CONTEXT_BASE = 760
+
+
+def every_profile(case):
+    """Fill every unused profile slot with its own harmless numbers"""
+    for number in range(16):
+        if number not in case.profiles:
+            case.profiles[number] = Profile(0.5 + number / 64.0, 0.6 + number / 64.0, 4096 + 64 * number,
+                                            (1 << 20) + 4096 * number)
+
+
+def exact_rules(case):
+    """Rules up to the last slot, each on all 13 PID bits with its own profile
+
+    The PIDs are at least two bits apart, so a PID one bit away from a rule
+    matches no rule at all.
+    """
+    if len(case.rules) != EXACT_RULE_BASE:
+        raise ValueError("%s: exact rules must start at rule %d" % (case.name, EXACT_RULE_BASE))
+    pids = []
+    candidate = 0x1001
+    while len(pids) < 32 - EXACT_RULE_BASE:
+        if all(bin(candidate ^ other).count("1") >= 2 for other in pids) and candidate != 0x1FFF:
+            pids.append(candidate)
+        candidate += 0x25
+    for index, pid in enumerate(pids):
+        number = EXACT_RULE_BASE + index
+        case.add_rule(pid, 0x1FFF, EXACT_CONTEXT_BASE + index, 4 + index % 28, number % 16)
+    return pids
+
+
+def exact_rule_traffic(case, pids, start):
+    """A continuity error on every exact rule, then a near miss of one bit"""
+    for index, pid in enumerate(pids):
+        number = EXACT_RULE_BASE + index
+        stream = Stream(pid)
+        case.link.enqueue(plain_packet(stream, 20), start + 3 * index)
+        packet = plain_packet(stream, 20)
+        packet.cc = (packet.cc + 1) & 15
+        case.link.enqueue(packet, start + 3 * index + 1)
+        case.link.enqueue(plain_packet(Stream(pid ^ (1 << (number % 12))), 20), start + 3 * index + 2)
+
+
+def row_pairs(case, start, rounds=3, spacing=190.0):
+    """Full packets on contexts whose bank rows differ from a hub row in one bit
+
+    Each partner follows its hub within ten ticks, and every context sees a
+    packet each 190 ticks, so TB empties in between. If a row address bit
+    fails, a hub and a partner share their state, the partner's time since
+    its last packet is a few ticks and TB overflows at its third packet.
+    """
+    streams = []
+    for bank in range(4):
+        hub = 992 + bank
+        group = [hub] + [hub ^ (4 << bit) for bit in range(8)]
+        streams += [Stream(PAIR_PID + context) for context in group]
+    for round_index in range(rounds):
+        for order, stream in enumerate(streams):
+            case.link.enqueue(plain_packet(stream), start + spacing * round_index + 0.01 * order)
+
+
 def section_packet(case):
     if not hasattr(case, "section_stream"):
         case.section_stream = Stream(SECTION_PID)
@@ -283,9 +410,25 @@ def check_margins(case):
     expect(case)
 
 
+def split_resync(stream, size=PACKET_BYTES):
+    """Cut a byte stream into packets, finding the sync again after stray bytes"""
+    packets = []
+    position = 0
+    while position < len(stream):
+        found = split_packets(stream[position:], size)
+        if not found:
+            break
+        start = stream.index(found[0], position)
+        while start + size <= len(stream) and stream[start] == 0x47:
+            packets.append(stream[start:start + size])
+            start += size
+        position = start + 1
+    return packets
+
+
 def verify_lanes(case):
     """Decode the lane files with the reference receiver and compare packets"""
-    decoded = split_packets(decode_lanes(case.lane_words))
+    decoded = split_resync(decode_lanes(case.lane_words))
     placed = [packet.to_bytes() for packet in case.link.packets]
     if not decoded:
         raise ValueError("%s: no packet decoded from the lanes" % case.name)
@@ -301,18 +444,34 @@ def case_nominal():
     """Full link at nominal clocks with no loss and a few deliberate errors
 
     Continuity, duplicate, TEI, discontinuity, TB and MB overflow on the
-    special contexts; TEI events are masked out of capture.
+    special contexts; TEI events are masked out of capture. The stream
+    starts one byte off a four-byte boundary, and its sixth packet carries
+    an event. Every rule and profile slot is in use: rules 6 to 31 match
+    all PID bits, each with a continuity error and a PID one bit away that
+    matches nothing, and the row pairs of every bank run side by side.
     """
     case = Case("nominal", 1)
     standard_setup(case, mb_overflow=True)
     case.capture_mask = 0xFFFF & ~(1 << 0x0B)
     program = ProgramClock(start=95_000_000_000)
-    bulk = Bulk(BULK_PID, 512, program)
+    bulk = Bulk(BULK_PID, 448, program)
     case.link.fill = bulk
     case.pcr_stream = Stream(PCR_PID)
-    start_data(case)
+    case.add_rule(PAIR_PID, 0x1C00, 0, 1, 0)
+    exact = exact_rules(case)
+    every_profile(case)
+
+    # one stray byte puts the sync bytes at offset 1, and the sixth packet
+    # after the bond is the first that the parser hands on
+    case.link.idle_until_position(case.link.first_marker + 1)
+    case.link.stray(1)
+    case.link.nulls(5)
+    first = Stream(SPECIAL_PID + 11)
+    case.link.place(plain_packet(first, 20, tei=True))
 
     errors = Errors(case, case.link.now_ticks())
+    row_pairs(case, errors.start + 10)
+    exact_rule_traffic(case, exact, errors.start + 50)
     errors.continuity(0, 20)
     errors.duplicate_allowed(1, 25)
     errors.transport_error(2, 30)
@@ -320,7 +479,7 @@ def case_nominal():
     errors.duplicate_twice(6, 45)
     errors.tb_overflow(4, 200)
     errors.mb_overflow(150)
-    traffic(case, program, 420)
+    traffic(case, program, 440)
     case.link.fill = "idle"
     finish(case)
     case.expect_packets = case.delivered
@@ -329,7 +488,7 @@ def case_nominal():
     return case
 
 
-def lane_reset_gap(case, program, lane, position):
+def lane_reset_gap(case, program, lane, position, stray=0):
     """Quiet the link, reset one lane at position, resume after the next marker"""
     link = case.link
     link.fill = "idle"
@@ -339,11 +498,11 @@ def lane_reset_gap(case, program, lane, position):
     marker = case.marker_position_after(position + 120)
     quiet(case, position - 100, marker + 40, "lane reset")
     case.link_events.append((ticks_of(position), "gap"))
-    resume_after_marker(case, marker)
+    resume_after_marker(case, marker, stray)
     return marker
 
 
-def case_skew(name, case_id, skews, ppm_signs):
+def case_skew(name, case_id, skews, ppm_signs, stray):
     """Skewed lanes at +-100 ppm, a stamp check, then a lane 1 reset"""
     periods = [int(round(6_400_000 / (1 + sign * 100e-6))) for sign in ppm_signs]
     case = Case(name, case_id, skews=skews, periods=periods)
@@ -352,7 +511,7 @@ def case_skew(name, case_id, skews, ppm_signs):
     bulk = Bulk(BULK_PID, 512, program)
     case.link.fill = bulk
     case.pcr_stream = Stream(PCR_PID)
-    start_data(case)
+    start_data(case, (stray + 1) % 8)
     case.at_word(case.word_of_position(case.link.position_now() + 200), casefiles.MARK, 2)
 
     errors = Errors(case, case.link.now_ticks())
@@ -364,7 +523,7 @@ def case_skew(name, case_id, skews, ppm_signs):
 
     # lane 1 reset, then context 645 continues with a jump that the new
     # epoch must accept
-    marker = lane_reset_gap(case, program, 1, case.link.position_now() + 120)
+    marker = lane_reset_gap(case, program, 1, case.link.position_now() + 120, stray)
     case.link.fill = bulk
     errors = Errors(case, case.link.now_ticks())
     errors.streams[5] = Stream(SPECIAL_PID + 5)
@@ -395,12 +554,21 @@ def relock_position(case, lane, after_word):
     raise ValueError("%s: lane %d never relocks" % (case.name, lane))
 
 
-def case_gap(name, case_id, skews, change):
-    """Lane 2 loses (change -1) or gains (+1) one bit in mid-stream
+RELOCK_MARGIN = 128
+RELOCK_MARGIN_LATE = 96
+LATE_SLIP_LEAD = 195
+
+
+def case_gap(name, case_id, skews, change, stray, lane=2, late=False):
+    """One lane loses (change -1) or gains (+1) one bit in mid-stream
 
     The link is idle from before the slip until the marker that follows the
     model's relock, so the gap costs no matched packet. Context 645 jumps
     its continuity counter across the gap, which the new epoch accepts.
+    With late set, the slip comes about 100 blocks more than the model's
+    relock time before that marker, so a lane that finds its new block
+    boundary a search round late rebonds one marker period later and the
+    packets after the gap are lost.
     """
     case = Case(name, case_id, skews=skews)
     standard_setup(case)
@@ -408,7 +576,7 @@ def case_gap(name, case_id, skews, change):
     bulk = Bulk(BULK_PID, 512, program)
     case.link.fill = bulk
     case.pcr_stream = Stream(PCR_PID)
-    start_data(case)
+    start_data(case, (stray + 1) % 8)
 
     errors = Errors(case, case.link.now_ticks())
     errors.continuity(0, 10)
@@ -416,17 +584,22 @@ def case_gap(name, case_id, skews, change):
     errors.at(50, errors.small(5))
     traffic(case, program, errors.start + 110)
 
-    # one bit lost or gained on lane 2 with the link idle around it
+    # one bit lost or gained on the lane with the link idle around it
+    # A late slip leaves the lane little more than its relock time before the
+    # marker that rebonds, so a relock that takes one search round longer
+    # misses that marker.
     case.link.fill = "idle"
     slip_position = case.link.position_now() + 120
-    case.link.idle_until_position(slip_position)
-    case.edits[2].append((slip_position + skews[2], change))
     marker = case.marker_position_after(slip_position + 900)
+    if late:
+        slip_position = marker - LATE_SLIP_LEAD
+    case.link.idle_until_position(slip_position)
+    case.edits[lane].append((slip_position + skews[lane], change))
     quiet(case, slip_position - 100, marker + 40, "lane slip")
     case.link_events.append((ticks_of(slip_position), "gap"))
     case.slip_position = slip_position
     case.rebond_marker = marker
-    resume_after_marker(case, marker)
+    resume_after_marker(case, marker, stray)
 
     case.link.fill = bulk
     errors = Errors(case, case.link.now_ticks())
@@ -441,8 +614,8 @@ def case_gap(name, case_id, skews, change):
     finish(case)
 
     # the model's lane must relock well before the marker that rebonds
-    relock, lost = relock_position(case, 2, case.word_of_position(slip_position) + skews[2] - skews[0])
-    if relock + 128 > marker:
+    relock, lost = relock_position(case, lane, case.word_of_position(slip_position) + skews[lane] - skews[0])
+    if relock + (RELOCK_MARGIN_LATE if late else RELOCK_MARGIN) > marker:
         raise ValueError("%s: relock at %d too close to marker %d" % (name, relock, marker))
     case.relock = (lost, relock)
     case.expect_packets = case.delivered
@@ -458,7 +631,7 @@ def case_resets():
     bulk = Bulk(BULK_PID, 512, program)
     case.link.fill = bulk
     case.pcr_stream = Stream(PCR_PID)
-    start_data(case)
+    start_data(case, 2)
     link = case.link
 
     errors = Errors(case, link.now_ticks())
@@ -506,7 +679,7 @@ def case_resets():
     traffic(case, program, link.now_ticks() + 80)
 
     # lane reset alone: one gap, and context 645 jumps without an event
-    lane_reset_gap(case, program, 2, link.position_now() + 120)
+    lane_reset_gap(case, program, 2, link.position_now() + 120, 7)
     link.fill = bulk
     errors = Errors(case, link.now_ticks())
     errors.streams[5] = Stream(SPECIAL_PID + 5)
@@ -531,7 +704,7 @@ def case_backpressure():
     bulk = Bulk(BULK_PID, 512, program)
     case.link.fill = bulk
     case.pcr_stream = Stream(PCR_PID)
-    start_data(case)
+    start_data(case, 3)
     link = case.link
 
     # every packet of a 3 us burst carries a continuity error; one payload
@@ -757,6 +930,11 @@ def case_eb():
     # context 914: a deadline 800 ticks ahead is over the 600-tick limit
     unit(4, 100, 900)
 
+    # contexts 916 to 923: the same with the PES header at each byte offset
+    # of a word
+    for index in range(8):
+        unit(6 + index, 110 + 2 * index, 900, size=40 + index)
+
     # context 915: bytes without a unit held from 30 to 740
     probe(5, 30, TS_PAYLOAD)
     probe(5, 400)
@@ -767,6 +945,21 @@ def case_eb():
     at(80, plain_packet(eb_stream))
     at(80, plain_packet(eb_stream))
     at(380, plain_packet(eb_stream, 20))
+
+    # programs 2 to 7: a PTS-only unit due 300 ticks ahead on each, chosen
+    # so that the multiply by 300 sets and clears each of its upper sum and
+    # carry bits, and a probe 5 ticks later while TB still holds the unit
+    stamp_times = [150 + 20 * index for index in range(6)]
+    starts = stamp_clock_starts(len(stamp_times), stamp_times)
+    for index, (start, time) in enumerate(zip(starts, stamp_times)):
+        number = 2 + index
+        stamp_clock = ProgramClock(start=start)
+        stream = Stream(0x220 + number)
+        case.add_rule(0x220 + number, 0x1FFF, 950 + number, number, 0)
+        for step in range(8):
+            at(24 + 45 * step + index, pcr_packet(stream, stamp_clock))
+        at(time, pes_packet(stream, 40, pts=dts_for(stamp_clock, time + 300)))
+        at(time + 5, plain_packet(stream, 20))
 
     link.fill = "idle"
     link.run(760)
@@ -780,12 +973,12 @@ def case_eb():
 CASES = [
     ("workload", case_workload),
     ("nominal", case_nominal),
-    ("skew_0", lambda: case_skew("skew_0", 2, (0, 0, 0, 0), (1, -1, 1, -1))),
-    ("skew_32", lambda: case_skew("skew_32", 3, (0, 11, 32, 20), (-1, 1, -1, 1))),
+    ("skew_0", lambda: case_skew("skew_0", 2, (0, 0, 0, 0), (1, -1, 1, -1), 2)),
+    ("skew_32", lambda: case_skew("skew_32", 3, (0, 11, 32, 20), (-1, 1, -1, 1), 3)),
     ("resets", case_resets),
     ("backpressure", case_backpressure),
-    ("gap_0", lambda: case_gap("gap_0", 6, (0, 0, 0, 0), -1)),
-    ("gap_32", lambda: case_gap("gap_32", 7, (0, 11, 32, 20), 1)),
+    ("gap_0", lambda: case_gap("gap_0", 6, (0, 0, 0, 0), -1, 5)),
+    ("gap_32", lambda: case_gap("gap_32", 7, (0, 11, 32, 20), 1, 6, lane=1, late=True)),
     ("pcr", case_pcr),
     ("eb", case_eb),
 ]
@@ -811,8 +1004,9 @@ from the reference model in ``model/``. Do not edit them by hand. Run the comman
 again after a change to the model, and it rebuilds this directory exactly.
 
 Each case directory holds the lane words, register writes, timed actions,
-expected event records and expected capture frames of one testbench run. The
-case descriptions are in the docstrings of ``model/generate_cases.py``.
+expected event records, their arrival times, profiles and values, and expected
+capture frames of one testbench run. The case descriptions are in the
+docstrings of ``model/generate_cases.py``.
 """
 
 

@@ -72,6 +72,16 @@ class Link:
     def align(self):
         if self.pending:
             self.place(null_packet(self.next_null_cc()))
+        if self.pending:
+            # a stream shifted by stray bytes never meets a block boundary, so pad it with zeros
+            self.pending += bytes(8 - len(self.pending) % 8)
+            while self.pending:
+                self.blocks.append(data_block(self.pending[:8]))
+                del self.pending[:8]
+
+    def stray(self, count):
+        """Put bytes that belong to no packet on the stream, so that later sync bytes sit at another offset"""
+        self.pending += bytes(count)
 
     def next_null_cc(self):
         value = self.null_cc

@@ -21,6 +21,9 @@ module axis_sink (
   int          hold_left = 0;
   int          beat_in_packet = 0;
 
+  // short stalls inside the first packets, so that every held word is used again
+  int          stall_packets = 0;
+
   longint      cycle = 0;
   int          errors = 0;
   longint      beats_total = 0;
@@ -72,6 +75,15 @@ module axis_sink (
         if (hold_at_beat >= 0 && beat_in_packet == hold_at_beat) begin
           hold_left = hold_length;
           hold_at_beat = -1;
+        end else if (packets_total < stall_packets) begin
+          case (beat_in_packet)
+            1: hold_left = 1;
+            2: hold_left = 2;
+            5: hold_left = 3;
+            9: hold_left = 1;
+            default: begin
+            end
+          endcase
         end
         beat_in_packet++;
         if (tlast === 1'b1) begin

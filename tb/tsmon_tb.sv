@@ -59,6 +59,11 @@ module tsmon_tb;
   localparam real LANE_RESET_NS = 64.0;
   localparam real RING_RESET_NS = 100.0;
 
+  // arrival time checks, ticks
+  localparam real TIME_TOLERANCE = 2.0;
+  localparam real TIME_ORIGIN_TOLERANCE = 4.0;
+  localparam real TIME_ORIGIN_DELAY = 2.0;
+
   // clocks and resets
 
   real         core_period = 0.8888;
@@ -523,6 +528,26 @@ module tsmon_tb;
     return record[223:208];
   endfunction
 
+  function automatic logic [3:0] record_profile(input logic [255:0] record);
+    return record[195:192];
+  endfunction
+
+  function automatic logic [3:0] record_epoch(input logic [255:0] record);
+    return record[207:204];
+  endfunction
+
+  function automatic logic [31:0] record_time(input logic [255:0] record);
+    return record[31:0];
+  endfunction
+
+  function automatic logic [31:0] record_value(input logic [255:0] record, input int index);
+    case (index)
+      0: return record[159:128];
+      1: return record[191:160];
+      default: return record[255:224];
+    endcase
+  endfunction
+
   // stream assembly and checks
 
   logic [255:0]  rcv_record [$];
@@ -633,6 +658,7 @@ module tsmon_tb;
   logic [47:0] regs [MAX_REGS];
   logic [95:0] schedule [MAX_SCHEDULE];
   logic [159:0] expected_events [MAX_EVENTS];
+  logic [255:0] expected_details [MAX_EVENTS];
   logic [63:0] expected_beats [MAX_BEATS];
   logic [65:0] lane_words0 [MAX_WORDS];
   logic [65:0] lane_words1 [MAX_WORDS];
@@ -648,6 +674,7 @@ module tsmon_tb;
   logic        exact_mode = 1'b0;
   logic        evt_pressure_mode = 1'b0;
   logic        cap_pressure_mode = 1'b0;
+  logic        detail_mode = 1'b0;
 
   task automatic load_case();
     string root;
@@ -677,6 +704,10 @@ module tsmon_tb;
     $readmemh({case_dir, "/schedule.hex"}, schedule);
     $readmemh({case_dir, "/events.hex"}, expected_events);
     $readmemh({case_dir, "/captures.hex"}, expected_beats);
+    detail_mode = params[11][0];
+    if (detail_mode) begin
+      $readmemh({case_dir, "/details.hex"}, expected_details);
+    end
     $readmemh({case_dir, "/lane0.hex"}, lane_words0);
     $readmemh({case_dir, "/lane1.hex"}, lane_words1);
     $readmemh({case_dir, "/lane2.hex"}, lane_words2);
@@ -970,7 +1001,7 @@ module tsmon_tb;
   endfunction
 
   task automatic compare_fields(input int e, input logic [255:0] record, input logic lost_before,
-                                input logic check_sequence);
+                                input logic check_sequence, input int epoch);
     logic [159:0] x;
     logic [7:0]   mask;
     logic [7:0]   flags;
@@ -997,6 +1028,100 @@ module tsmon_tb;
     if (x[159:128] != 32'hFFFF_FFFF && record_packet_count(record) != x[159:128]) begin
       fail($sformatf("%s: packet_count %0d, expected %0d", describe(e), record_packet_count(record), x[159:128]));
     end
+    if (detail_mode) begin
+      compare_details(e, record, epoch);
+    end
+  endtask
+
+  // arrival time, profile and gap epoch of a record
+  real    time_offset [$];
+  int     time_offset_epoch [$];
+  int     time_offset_event [$];
+
+  task automatic compare_details(input int e, input logic [255:0] record, input int epoch);
+    logic [255:0] d;
+    logic [63:0]  check;
+    int           difference;
+    string        names [3];
+    names = '{"value_a", "value_b", "value_c"};
+    d = expected_details[e];
+
+    // values: exact numbers, or times taken from the record's own time
+    for (int k = 0; k < 3; k++) begin
+      check = d[64 * (k + 1) +: 64];
+      if (check[35:32] == 4'd1) begin
+        difference = int'(record_value(record, k) - check[31:0]);
+      end else if (check[35:32] == 4'd2) begin
+        difference = int'(record_value(record, k) - record_time(record) - check[31:0]);
+      end else begin
+        continue;
+      end
+      if ((difference > int'(check[47:40]) || difference < -int'(check[47:40])) && check[35:32] == 4'd1) begin
+        fail($sformatf("%s: %s %08h, expected %08h within %0d", describe(e), names[k], record_value(record, k),
+                       check[31:0], check[47:40]));
+      end else if (difference > int'(check[47:40]) || difference < -int'(check[47:40])) begin
+        fail($sformatf("%s: %s %08h is %0d ticks from the record time, expected %0d within %0d", describe(e),
+                       names[k], record_value(record, k), int'(record_value(record, k) - record_time(record)),
+                       int'(check[31:0]), check[47:40]));
+      end
+    end
+
+    if (d[36] && record_profile(record) != d[35:32]) begin
+      fail($sformatf("%s: profile %0d, expected %0d", describe(e), record_profile(record), d[35:32]));
+    end
+    if (d[44] && record_epoch(record) != d[43:40]) begin
+      fail($sformatf("%s: gap_epoch %0d, expected %0d", describe(e), record_epoch(record), d[43:40]));
+    end
+    if (d[45]) begin
+      time_offset.push_back(real'(record_time(record)) - real'(d[31:0]) / 256.0);
+      time_offset_epoch.push_back(epoch);
+      time_offset_event.push_back(e);
+    end
+  endtask
+
+  // Arrival times agree with the model within the stamp rounding, and in the first epoch they count from the
+  // local time at which the lanes started.
+  real    lane_start_local = -1.0;
+
+  task automatic check_times();
+    real origin;
+    real reference;
+    int  reference_epoch;
+    real spread_low;
+    real spread_high;
+    spread_low = 0.0;
+    spread_high = 0.0;
+    reference_epoch = -1;
+    reference = 0.0;
+    foreach (time_offset[i]) begin
+      if (time_offset_epoch[i] != reference_epoch) begin
+        reference_epoch = time_offset_epoch[i];
+        reference = time_offset[i];
+        // The deskewed stamps count from the marker of the latest lane.
+        if (reference_epoch == 1 && lane_start_local >= 0.0) begin
+          origin = lane_start_local + TIME_ORIGIN_DELAY;
+          for (int n = 0; n < 4; n++) begin
+            if (real'(case_skew[n] - case_skew[0]) * 0.1728 + lane_start_local + TIME_ORIGIN_DELAY > origin) begin
+              origin = real'(case_skew[n] - case_skew[0]) * 0.1728 + lane_start_local + TIME_ORIGIN_DELAY;
+            end
+          end
+          $display("PROGRESS arrival times: %0.1f expected at the lane start, first record gives %0.1f", origin,
+                   reference);
+          if (reference > origin + TIME_ORIGIN_TOLERANCE || reference < origin - TIME_ORIGIN_TOLERANCE) begin
+            fail($sformatf("%s: arrival time %0.1f ticks from the lane start time", describe(time_offset_event[i]),
+                           reference - origin));
+          end
+        end
+      end
+      spread_low = (time_offset[i] - reference < spread_low) ? time_offset[i] - reference : spread_low;
+      spread_high = (time_offset[i] - reference > spread_high) ? time_offset[i] - reference : spread_high;
+      if (time_offset[i] > reference + TIME_TOLERANCE || time_offset[i] < reference - TIME_TOLERANCE) begin
+        fail($sformatf("%s: arrival time %0.1f ticks off the model", describe(time_offset_event[i]),
+                       time_offset[i] - reference));
+      end
+    end
+    $display("PROGRESS arrival times of %0d records checked, %0.2f to %0.2f ticks from the first of their epoch",
+             time_offset.size(), spread_low, spread_high);
   endtask
 
   // index of the capture frame of each expected event, -1 for none
@@ -1182,7 +1307,7 @@ module tsmon_tb;
         end
       end else begin
         exp_used[candidate] = 1'b1;
-        compare_fields(candidate, rcv_record[r], lost_pending, check_sequence);
+        compare_fields(candidate, rcv_record[r], lost_pending, check_sequence, rcv_epoch[r]);
         if (!is_unordered(candidate)) begin
           ordered_next = candidate + 1;
           last_matched = candidate;
@@ -1285,15 +1410,64 @@ module tsmon_tb;
     end
   endtask
 
+  // every configuration write reads back, within the fields of its register
+  function automatic logic [31:0] field_mask(input logic [11:0] address);
+    if (address >= 12'h040 && address < 12'h080) begin
+      return address[0] ? 32'h0F1F_03FF : 32'h9FFF_1FFF;
+    end
+    if (address >= 12'h080 && address < 12'h0C0) begin
+      case (address[1:0])
+        2'd0: return 32'hFFFF_FFFF;
+        2'd1: return 32'h000F_FFFF;
+        2'd2: return 32'h00FF_FFFF;
+        default: return 32'h0000_0001;
+      endcase
+    end
+    case (address)
+      REG_CONTROL: return 32'h0000_0003;
+      REG_CAPTURE_MASK, REG_SWEEP_LAG: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic read_back_registers();
+    logic [31:0] value;
+    logic [11:0] address;
+    int          checked;
+    checked = 0;
+    for (int k = 0; k < reg_count; k++) begin
+      address = regs[k][43:32];
+      if (address >= REG_COUNT_PACKETS && address <= REG_COUNT_CAPTURE_DROPS) begin
+        continue;
+      end
+      reg_read(address, value);
+      if (value !== (regs[k][31:0] & field_mask(address))) begin
+        fail($sformatf("register 0x%03h reads back %08h, wrote %08h", address, value, regs[k][31:0]));
+      end
+      checked++;
+    end
+    $display("PROGRESS %0.1f ns: %0d registers read back", $realtime, checked);
+  endtask
+
   // run a case from tests/cases
 
   task automatic run_case();
-    longint beats_seen;
-    real    figure;
+    longint      beats_seen;
+    real         figure;
+    logic [31:0] local_value;
+    realtime     local_read_time;
 
     // read the case, and the STATUS polling interval in words if asked
     load_case();
     if ($value$plusargs("watch_status=%d", watch_status)) begin
+    end
+
+    // short stalls in the first frames and records
+    if (!cap_pressure_mode) begin
+      cap_sink.stall_packets = 3;
+    end
+    if (!evt_pressure_mode) begin
+      evt_sink.stall_packets = 3;
     end
 
     // choose the stamp check point
@@ -1316,6 +1490,7 @@ module tsmon_tb;
       reg_write(regs[k][43:32], regs[k][31:0]);
     end
     $display("PROGRESS %0.1f ns: %0d register writes done", $realtime, reg_count);
+    read_back_registers();
     fork
       ring_worker();
     join_none
@@ -1323,9 +1498,12 @@ module tsmon_tb;
     // start the lanes
     // The lanes leave reset three words after they start, so block lock sees lane data from its first cycle and
     // finds the block boundary before the first marker.
+    reg_read(REG_LOCAL_TIME, local_value);
+    local_read_time = $realtime;
     @(posedge rx_clk[0]);
     use_case = 1'b1;
     case_running = 1'b1;
+    lane_start_local = real'(local_value) + ($realtime - local_read_time) * 0.027;
     $display("PROGRESS %0.1f ns: lanes started", $realtime);
     repeat (3) @(posedge rx_clk[0]);
     rx_rst_n = 4'hF;
@@ -1352,6 +1530,7 @@ module tsmon_tb;
     assemble_events();
     assemble_frames();
     check_events();
+    check_times();
     check_counters();
     $display("PROGRESS events received %0d of %0d expected, %0d missing under backpressure; frames %0d complete, %0d early, %0d dropped",
              rcv_record.size(), event_count, missing_total, frames_complete, frames_early, frames_dropped);
@@ -1799,6 +1978,81 @@ module tsmon_tb;
       fail($sformatf("%0d capture frames from null packets", rcv_frame_beats.size()));
     end
     $display("PROGRESS sweep done: %0d link gap records", rcv_record.size());
+    check_long_leak();
+  endtask
+
+  // TB leak after a long quiet time on one context
+  localparam logic [12:0] LEAK_PID = 13'h0123;
+  localparam logic [9:0]  LEAK_CONTEXT = 10'd77;
+  localparam logic [15:0] LEAK_TB_RATE = 16'h10FF;
+  localparam real         LEAK_QUIET_TICKS = 4200.0;
+
+  task automatic send_leak_packet(input logic [3:0] cc);
+    logic [7:0] packet [$];
+    logic [7:0] pid_high;
+    logic [7:0] control;
+    pid_high = {3'b000, LEAK_PID[12:8]};
+    control = {4'h1, cc};
+    packet = {8'h47, pid_high, LEAK_PID[7:0], control};
+    for (int k = 4; k < 188; k++) begin
+      packet.push_back(8'(k * 7 + 3));
+    end
+    link.send_bytes(packet);
+  endtask
+
+  // Two packets with a continuity jump fill TB to 368 bytes, and three more after about 4,200 ticks overflow it.
+  // The leak in between passes the high partial products of the rate multiply, so the overflow record's TB
+  // bytes tell the leak to the byte.
+  task automatic check_long_leak();
+    int           first_beat;
+    int           beats;
+    logic [255:0] record;
+    logic [31:0]  start_time;
+    logic [31:0]  end_time;
+    logic         have_start;
+    logic         have_end;
+    real          expected;
+    reg_write(REG_SWEEP_LAG, 32'd65535);
+    reg_write(12'h040, {1'b1, 2'b00, 13'h1FFF, 3'b000, LEAK_PID});
+    reg_write(12'h041, {4'd0, 4'd1, 3'd0, 5'd1, 6'd0, LEAK_CONTEXT});
+    reg_write(12'h084, {16'hFFBE, LEAK_TB_RATE});
+    reg_write(12'h085, 32'd8192);
+    reg_write(12'h086, 32'd1048576);
+    first_beat = evt_sink.beat_data.size();
+    send_leak_packet(4'd0);
+    send_leak_packet(4'd2);
+    #(LEAK_QUIET_TICKS / 0.027);
+    send_leak_packet(4'd3);
+    send_leak_packet(4'd4);
+    send_leak_packet(4'd5);
+    #(3000.0);
+
+    // find the continuity and overflow records of the context
+    have_start = 1'b0;
+    have_end = 1'b0;
+    beats = evt_sink.beat_data.size() - first_beat;
+    for (int i = first_beat; i + 3 < evt_sink.beat_data.size(); i += 4) begin
+      record = {evt_sink.beat_data[i + 3], evt_sink.beat_data[i + 2], evt_sink.beat_data[i + 1], evt_sink.beat_data[i]};
+      if (record_context(record) != LEAK_CONTEXT) begin
+        continue;
+      end
+      if (record_code(record) == 8'h06 && !have_start) begin
+        start_time = record_time(record);
+        have_start = 1'b1;
+      end else if (record_code(record) == 8'h01 && !have_end) begin
+        end_time = record_time(record);
+        have_end = 1'b1;
+        expected = 920.0 - real'(end_time - start_time) * real'(LEAK_TB_RATE) / 65536.0;
+        $display("PROGRESS %0.1f ns: TB overflow after %0d quiet ticks with %0d bytes, expected %0.1f", $realtime,
+                 end_time - start_time, record_value(record, 0), expected);
+        if (real'(record_value(record, 0)) > expected + 3.0 || real'(record_value(record, 0)) < expected - 3.0) begin
+          fail($sformatf("TB bytes %0d after a long quiet time, expected %0.1f", record_value(record, 0), expected));
+        end
+      end
+    end
+    if (!have_start || !have_end) begin
+      fail($sformatf("long leak: continuity record %b, overflow record %b in %0d beats", have_start, have_end, beats));
+    end
   endtask
 
 endmodule
