@@ -75,7 +75,7 @@ check: $(BUILD)/placed.odb
 
 # what CI runs on every landing
 ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
 	$(MAKE) place timing
 	$(SIGNOFF) --early $(BUILD)/placed.odb
 	$(MAKE) check
