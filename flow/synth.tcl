@@ -34,6 +34,10 @@ hierarchy -check -top $design
 
 # generic synthesis without ABC, so that the adders stay plain gates
 synth -top $design -noabc -run begin:fine
+
+# Map carries to a parallel-prefix tree: ABC keeps a ripple chain as it finds it, and a 32-bit
+# ripple add takes about 760 ps at the slow corner.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design -noabc -run fine:check
 chformal -remove
 

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is for
+``core_clk`` at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+26.7 ps of setup uncertainty, from placement estimates; the lane, ring and
+scan clocks met in every placed run. Hold, overflow and DRC are given from
+the stage that measures them on. A run that decided something has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 12 10 12 8 12 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow, DRC
+     - Area
+   * - r01
+     - 35c4f5a
+     - synthesis, placement failed (DPL-0033)
+     - 86,255 at synthesis
+     -
+     -
+     -
+     -
+     - 12,092 um2 of cells
+   * - r02
+     - 6717f07
+     - global placement
+     - 89,618 placed
+     - -844.3
+     - -409.3
+     - met
+     - not routed
+     -
+   * - r03
+     - 2a7adf5
+     - global placement
+     - 89,014 at synthesis, 91,378 placed
+     - -960.9
+     - -448.6
+     - met
+     - not routed
+     - 48.6% over the L
+   * - r04
+     - 2a7adf5 with the parallel-prefix adder map
+     - global placement
+     - 93,928 at synthesis, 95,952 placed
+     - -750.9
+     - -355.4
+     - met
+     - not routed
+     -
