@@ -403,6 +403,25 @@ module context_engine
     c3_table <= table_data;
   end
 
+  // C2 source select and the descriptor profile for C3
+  logic [4:0] c3_source;
+  logic [4:0] c3_source_state;
+  logic       c3_packet;
+  profile_t              c3_descriptor_profile;
+
+  // Register the one-hot source twice, one copy for the wide field select and one for the
+  // epoch and profile id, so that neither decision waits on a long select net in C3.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      c3_source[b] <= !front[2].forward && op[2].context_id[1:0] == 2'(b);
+      c3_source_state[b] <= !front[2].forward && op[2].context_id[1:0] == 2'(b);
+    end
+    c3_source[4] <= front[2].forward;
+    c3_source_state[4] <= front[2].forward;
+    c3_packet <= op[2].packet;
+    c3_descriptor_profile <= profiles[front[2].profile];
+  end
+
   // A forwarded operation takes the write data of the operation that was in C10 during its C1.
   always_ff @(posedge clk) begin
     c2_forward_fill <= write_fill;
@@ -455,14 +474,12 @@ module context_engine
 
   logic [127:0] c3_fill;
   logic [63:0]  c3_timing;
-  logic [3:0]   s_epoch;
   logic         restart;
   logic [11:0]  s_tb;
   logic [21:0]  s_mb;
   logic [23:0]  s_eb;
   logic [23:0]  s_size0;
   logic [27:0]  s_delta1;
-  logic [3:0]   s_profile;
   logic [3:0]   s_cc;
   logic [1:0]   s_cc_state;
   logic [2:0]   s_slots;
@@ -480,21 +497,35 @@ module context_engine
 
   assign c3_time = op[3].time_ticks;
 
+  // select the state by the one-hot source
   always_comb begin
-    if (front[3].forward) begin
-      c3_fill = c3_forward_fill;
-      c3_timing = c3_forward_timing;
-    end else begin
-      c3_fill = c3_bank_fill[op[3].context_id[1:0]];
-      c3_timing = c3_bank_timing[op[3].context_id[1:0]];
+    c3_fill = {128{c3_source[4]}} & c3_forward_fill;
+    c3_timing = {64{c3_source[4]}} & c3_forward_timing;
+    for (int b = 0; b < 4; b++) begin
+      c3_fill = c3_fill | ({128{c3_source[b]}} & c3_bank_fill[b]);
+      c3_timing = c3_timing | ({64{c3_source[b]}} & c3_bank_timing[b]);
     end
   end
 
-  assign s_epoch = c3_fill[127:124];
-  assign restart = s_epoch != op[3].epoch;
+  // compare the epoch and take the stored profile id of every source in parallel
+  logic [4:0] source_restart;
+  logic [3:0] stored_profile_id;
+  profile_t   c3_stored_profile;
+
+  always_comb begin
+    source_restart[4] = c3_forward_fill[127:124] != op[3].epoch;
+    stored_profile_id = {4{c3_source_state[4]}} & c3_forward_fill[113:110];
+    for (int b = 0; b < 4; b++) begin
+      source_restart[b] = c3_bank_fill[b][127:124] != op[3].epoch;
+      stored_profile_id = stored_profile_id | ({4{c3_source_state[b]}} & c3_bank_fill[b][113:110]);
+    end
+  end
+
+  assign restart = |(c3_source_state & source_restart);
   assign raw_last = c3_timing[31:0];
   assign raw_d0 = c3_timing[63:32];
   assign raw_delta1 = c3_fill[109:82];
+  assign c3_stored_profile = profiles[stored_profile_id];
 
   // clear the context fields on another gap epoch
   always_comb begin
@@ -504,7 +535,6 @@ module context_engine
       s_eb = '0;
       s_size0 = '0;
       s_delta1 = '0;
-      s_profile = '0;
       s_cc = '0;
       s_cc_state = '0;
       s_slots = '0;
@@ -515,7 +545,6 @@ module context_engine
       s_eb = c3_fill[57:34];
       s_size0 = c3_fill[81:58];
       s_delta1 = raw_delta1;
-      s_profile = c3_fill[113:110];
       s_cc = c3_fill[117:114];
       s_cc_state = c3_fill[119:118];
       s_slots = c3_fill[122:120];
@@ -523,8 +552,19 @@ module context_engine
     end
   end
 
-  assign profile_id = op[3].packet ? front[3].profile : s_profile;
-  assign c3_profile = profiles[profile_id];
+  // pick the descriptor, reset or stored profile
+  always_comb begin
+    if (c3_packet) begin
+      profile_id = front[3].profile;
+      c3_profile = c3_descriptor_profile;
+    end else if (restart) begin
+      profile_id = '0;
+      c3_profile = profiles[0];
+    end else begin
+      profile_id = stored_profile_id;
+      c3_profile = c3_stored_profile;
+    end
+  end
 
   // check the continuity counter
   always_comb begin

@@ -30,6 +30,7 @@ module elastic_buffer (
   logic [6:0] write_binary_synced;
   logic [6:0] write_count;
   logic       read_accept;
+  logic [5:0] kind_pointer;
 
   // write on the lane side
   assign full = write_gray == {~read_gray_synced[6:5], read_gray_synced[4:0]};
@@ -74,7 +75,7 @@ module elastic_buffer (
   end
 
   assign read_occupancy = write_count - read_pointer;
-  assign read_accept = read && read_occupancy != 7'd0;
+  assign read_accept = read && write_count != read_pointer;
   assign read_pointer_next = read_pointer + 7'd1;
 
   always_ff @(posedge read_clk) begin
@@ -82,21 +83,25 @@ module elastic_buffer (
       read_ready <= 1'b0;
       write_count <= '0;
       read_pointer <= '0;
+      kind_pointer <= '0;
       read_gray <= '0;
     end else begin
       read_ready <= 1'b1;
       write_count <= write_binary_synced;
       if (read_accept) begin
         read_pointer <= read_pointer_next;
+        kind_pointer <= read_pointer_next[5:0];
         read_gray <= read_pointer_next ^ {1'b0, read_pointer_next[6:1]};
       end
     end
   end
 
   // The kind array is read in the read clock at rows that the synchronized write pointer has passed.
+  // Its row address is a copy of the read pointer, which keeps the 64-way select off the pointer
+  // that also feeds the compare, the increment and the macro.
   always_ff @(posedge read_clk) begin
     if (read_accept) begin
-      read_kind <= kinds[read_pointer[5:0]];
+      read_kind <= kinds[kind_pointer];
     end
   end
 

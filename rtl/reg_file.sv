@@ -52,6 +52,7 @@ module reg_file
   logic              access_write;
   logic [11:0]       access_addr;
   logic [31:0]       access_wdata;
+  logic              select_valid;
   logic              read_valid;
   logic              answer_valid;
   logic              read_mapped;
@@ -65,7 +66,24 @@ module reg_file
   logic              hit_rule;
   logic              hit_profile;
   logic              mapped;
-  logic              write_enable;
+  logic              select_mapped;
+  logic              select_table;
+  logic              select_rule;
+  logic              select_counter;
+  logic              select_stamp;
+  logic [1:0]        select_quarter;
+  logic [31:0]       rule_part [4];
+  logic [31:0]       profile_part [4];
+  logic [31:0]       counter_word;
+  logic [31:0]       stamp_word;
+  logic [31:0]       status_word;
+  logic [3:0] rule_index;
+  logic [3:0] profile_index;
+  logic [3:0] misc_index;
+  logic [8:0]        config_write;
+  logic [7:0]        counter_write;
+  logic [63:0]       rule_write;
+  logic [63:0]       profile_write;
   logic [7:0]        counter_pulse;
   logic [31:0]       counter [8];
   logic [31:0]       rule_word;
@@ -87,6 +105,7 @@ module reg_file
       request_seen <= 1'b0;
       access_valid <= 1'b0;
       decode_valid <= 1'b0;
+      select_valid <= 1'b0;
       read_valid <= 1'b0;
       answer_valid <= 1'b0;
       ack_toggle <= 1'b0;
@@ -94,7 +113,8 @@ module reg_file
       request_seen <= request_sync;
       access_valid <= request_sync != request_seen;
       decode_valid <= access_valid;
-      read_valid <= decode_valid;
+      select_valid <= decode_valid;
+      read_valid <= select_valid;
       answer_valid <= read_valid;
       if (answer_valid) begin
         ack_toggle <= request_seen;
@@ -119,11 +139,36 @@ module reg_file
       hit_counter <= access_addr[11:3] == 9'h004;
       hit_rule <= access_addr[11:6] == 6'h01;
       hit_profile <= access_addr[11:6] == 6'h02;
+      rule_index <= access_addr[3:0];
+      profile_index <= access_addr[3:0];
+      misc_index <= access_addr[3:0];
     end
   end
 
   assign mapped = hit_misc || hit_stamp || hit_counter || hit_rule || hit_profile;
-  assign write_enable = decode_valid && access_write;
+
+  // Decode every write strobe into its own flip-flop, so that a clock gate enable or a register
+  // load does not wait on the address compare. The write takes effect two edges before the
+  // acknowledge toggles, as it did before the read path grew a stage.
+  always_ff @(posedge clk) begin
+    if (!if_rst_n) begin
+      config_write <= '0;
+      counter_write <= '0;
+      rule_write <= '0;
+      profile_write <= '0;
+    end else begin
+      for (int k = 0; k < 9; k++) begin
+        config_write[k] <= decode_valid && access_write && access_addr == 12'(k);
+      end
+      for (int k = 0; k < 8; k++) begin
+        counter_write[k] <= decode_valid && access_write && access_addr == 12'h020 + 12'(k);
+      end
+      for (int k = 0; k < 64; k++) begin
+        rule_write[k] <= decode_valid && access_write && access_addr == 12'h040 + 12'(k);
+        profile_write[k] <= decode_valid && access_write && access_addr == 12'h080 + 12'(k);
+      end
+    end
+  end
 
   // control registers
   always_ff @(posedge clk) begin
@@ -135,19 +180,26 @@ module reg_file
       cfg.interval_limit <= 32'd2_700_000;
       cfg.residence_limit <= 32'd27_000_000;
       cfg.sweep_lag <= 16'd32;
-    end else if (write_enable && hit_misc) begin
-      case (access_addr[3:0])
-        4'h1: begin
-          cfg.intake_enable <= access_wdata[0];
-          cfg.capture_enable <= access_wdata[1];
-        end
-        4'h2: cfg.capture_mask <= access_wdata[15:0];
-        4'h4: cfg.jitter_limit <= access_wdata;
-        4'h5: cfg.interval_limit <= access_wdata;
-        4'h6: cfg.residence_limit <= access_wdata;
-        4'h7: cfg.sweep_lag <= access_wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      if (config_write[1]) begin
+        cfg.intake_enable <= access_wdata[0];
+        cfg.capture_enable <= access_wdata[1];
+      end
+      if (config_write[2]) begin
+        cfg.capture_mask <= access_wdata[15:0];
+      end
+      if (config_write[4]) begin
+        cfg.jitter_limit <= access_wdata;
+      end
+      if (config_write[5]) begin
+        cfg.interval_limit <= access_wdata;
+      end
+      if (config_write[6]) begin
+        cfg.residence_limit <= access_wdata;
+      end
+      if (config_write[7]) begin
+        cfg.sweep_lag <= access_wdata[15:0];
+      end
     end
   end
 
@@ -159,7 +211,7 @@ module reg_file
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counter[i] <= 32'd0;
-      end else if (write_enable && hit_counter && access_addr[2:0] == i) begin
+      end else if (counter_write[i]) begin
         counter[i] <= access_wdata;
       end else if (counter_pulse[i]) begin
         counter[i] <= counter[i] + 32'd1;
@@ -182,8 +234,8 @@ module reg_file
     logic match_enable;
     logic target_enable;
 
-    assign match_enable = clear || (write_enable && hit_rule && access_addr[5:0] == 6'(2 * n));
-    assign target_enable = clear || (write_enable && hit_rule && access_addr[5:0] == 6'(2 * n + 1));
+    assign match_enable = clear || rule_write[2 * n];
+    assign target_enable = clear || rule_write[2 * n + 1];
 
     clock_gate u_match_gate (
       .clk         (clk),
@@ -236,9 +288,9 @@ module reg_file
     logic mb_enable;
     logic eb_enable;
 
-    assign rates_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p));
-    assign mb_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 1));
-    assign eb_enable = clear || (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 2));
+    assign rates_enable = clear || profile_write[4 * p];
+    assign mb_enable = clear || profile_write[4 * p + 1];
+    assign eb_enable = clear || profile_write[4 * p + 2];
 
     clock_gate u_rates_gate (
       .clk         (clk),
@@ -288,7 +340,7 @@ module reg_file
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         section <= 1'b0;
-      end else if (write_enable && hit_profile && access_addr[5:0] == 6'(4 * p + 3)) begin
+      end else if (profile_write[4 * p + 3]) begin
         section <= access_wdata[0];
       end
     end
@@ -300,57 +352,78 @@ module reg_file
     assign profiles[p].section = section;
   end
 
-  // select the table word
-  assign rule_selected = rules[access_addr[5:1]];
-  assign profile_selected = profiles[access_addr[5:2]];
-
+  // select the rule and profile words of each address quarter
   always_comb begin
-    if (access_addr[0]) begin
-      rule_word = {4'd0, rule_selected.profile, 3'd0, rule_selected.program_number, 6'd0, rule_selected.context_base};
-    end else begin
-      rule_word = {rule_selected.enable, 2'd0, rule_selected.mask, 3'd0, rule_selected.pid};
-    end
-  end
-
-  always_comb begin
-    case (access_addr[1:0])
-      2'd0: profile_word = {profile_selected.mb_rate, profile_selected.tb_rate};
-      2'd1: profile_word = {12'd0, profile_selected.mb_size};
-      2'd2: profile_word = {8'd0, profile_selected.eb_size};
-      default: profile_word = {31'd0, profile_selected.section};
-    endcase
-  end
-
-  // select the status, control and counter word
-  always_comb begin
-    misc_read = 32'd0;
-    if (hit_counter) begin
-      misc_read = counter[access_addr[2:0]];
-    end else if (hit_stamp) begin
-      misc_read = {lane_stamp_raw[access_addr[1:0]], lane_stamp[access_addr[1:0]]};
-    end else begin
-      case (access_addr[3:0])
-        4'h0: misc_read = ID_VALUE;
-        4'h1: misc_read = {30'd0, cfg.capture_enable, cfg.intake_enable};
-        4'h2: misc_read = {16'd0, cfg.capture_mask};
-        4'h3: misc_read = {24'd0, lane_locked, 1'b0, sync_locked, bonded, ready};
-        4'h4: misc_read = cfg.jitter_limit;
-        4'h5: misc_read = cfg.interval_limit;
-        4'h6: misc_read = cfg.residence_limit;
-        4'h7: misc_read = {16'd0, cfg.sweep_lag};
-        4'h8: misc_read = local_time;
-        default: misc_read = 32'd0;
+    for (int q = 0; q < 4; q++) begin
+      rule_selected = rules[8 * q + 32'(rule_index[3:1])];
+      if (rule_index[0]) begin
+        rule_part[q] = {4'd0, rule_selected.profile, 3'd0, rule_selected.program_number, 6'd0, rule_selected.context_base};
+      end else begin
+        rule_part[q] = {rule_selected.enable, 2'd0, rule_selected.mask, 3'd0, rule_selected.pid};
+      end
+      profile_selected = profiles[4 * q + 32'(profile_index[3:2])];
+      case (profile_index[1:0])
+        2'd0: profile_part[q] = {profile_selected.mb_rate, profile_selected.tb_rate};
+        2'd1: profile_part[q] = {12'd0, profile_selected.mb_size};
+        2'd2: profile_part[q] = {8'd0, profile_selected.eb_size};
+        default: profile_part[q] = {31'd0, profile_selected.section};
       endcase
     end
   end
 
-  // register the read in two steps
+  // select the status and control word
+  always_comb begin
+    case (misc_index)
+      4'h0: misc_read = ID_VALUE;
+      4'h1: misc_read = {30'd0, cfg.capture_enable, cfg.intake_enable};
+      4'h2: misc_read = {16'd0, cfg.capture_mask};
+      4'h3: misc_read = {24'd0, lane_locked, 1'b0, sync_locked, bonded, ready};
+      4'h4: misc_read = cfg.jitter_limit;
+      4'h5: misc_read = cfg.interval_limit;
+      4'h6: misc_read = cfg.residence_limit;
+      4'h7: misc_read = {16'd0, cfg.sweep_lag};
+      4'h8: misc_read = local_time;
+      default: misc_read = 32'd0;
+    endcase
+  end
+
+  // Register the read in three steps: the word of each address quarter, then the quarter,
+  // then the answer. The ring access takes far longer, so the extra cycles are free.
+  logic [31:0] rule_quarter [4];
+  logic [31:0] profile_quarter [4];
+
   always_ff @(posedge clk) begin
     if (decode_valid) begin
-      read_mapped <= mapped;
-      read_table <= hit_rule || hit_profile;
-      table_word <= hit_rule ? rule_word : profile_word;
-      misc_word <= misc_read;
+      select_mapped <= mapped;
+      select_table <= hit_rule || hit_profile;
+      select_rule <= hit_rule;
+      select_counter <= hit_counter;
+      select_stamp <= hit_stamp;
+      select_quarter <= access_addr[5:4];
+      rule_quarter <= rule_part;
+      profile_quarter <= profile_part;
+      counter_word <= counter[misc_index[2:0]];
+      stamp_word <= {lane_stamp_raw[misc_index[1:0]], lane_stamp[misc_index[1:0]]};
+      status_word <= misc_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      read_mapped <= select_mapped;
+      read_table <= select_table;
+      if (select_rule) begin
+        table_word <= rule_quarter[select_quarter];
+      end else begin
+        table_word <= profile_quarter[select_quarter];
+      end
+      if (select_counter) begin
+        misc_word <= counter_word;
+      end else if (select_stamp) begin
+        misc_word <= stamp_word;
+      end else begin
+        misc_word <= status_word;
+      end
     end
   end
 

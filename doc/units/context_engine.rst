@@ -344,14 +344,15 @@ operation in C9 and ``c(X)`` its context.
      - X valid
      - Register the outputs of all four banks and of the program table at
        the macros. Finish ``m``, scale the interval, first drift multiply
-       step.
+       step. Look up the descriptor's profile and register the one-hot
+       source (bank or forward) of ``c(X)``.
      - The read data of ``c(X)`` is held in registers.
    * - C3
      - X valid
      - Select the bank of ``c(X)``, or for a forwarded X the write data that
        ``Y`` wrote in its C10. Restart on another epoch, continuity check,
-       profile select, full interval ``i``, lower halves of the time, offset
-       and deadline differences.
+       stored profile lookup and profile select, full interval ``i``, lower
+       halves of the time, offset and deadline differences.
      - X holds the state left by every older operation on ``c(X)``. The
        continuity result is known.
    * - C4
@@ -392,11 +393,15 @@ operation in C9 and ``c(X)`` its context.
        the drift step and write the drift register.
      - ``c(X)`` holds the result of X.
 
-The profile of an operation is read once, in C3, and that copy gives the
-rates, the section flag and both sizes. The TB and MB multiplies start in C4
-on the lower half of ``t - last`` and their product is replaced in C6 by 0 or
-by 65,535 times the rate when ``e`` was clamped, which gives the same leak as
-the rule above.
+The profile of an operation is read once and that copy gives the rates, the
+section flag and both sizes. A packet takes the profile named by its
+descriptor, read in C2. A sweep takes the profile stored with the context,
+read in C3 from every source in parallel, or profile 0 on another epoch. The
+choice among these three is the last step of C3. A packet therefore samples
+the profile registers one cycle earlier than a sweep. The TB and MB multiplies
+start in C4 on the lower half of ``t - last`` and their product is replaced in
+C6 by 0 or by 65,535 times the rate when ``e`` was clamped, which gives the
+same leak as the rule above.
 
 A forwarded operation issues in the cycle in which ``Y`` is in C9. Its C1
 coincides with ``Y``'s C10, so it leaves its bank idle that cycle while ``Y``

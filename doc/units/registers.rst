@@ -249,7 +249,7 @@ from the edge that samples w0:
      - w0 to w3 are sampled and the request registers are loaded
    * - 5
      - ``req_toggle`` changes, one cycle after the request data
-   * - 5 + 8 core cycles at most
+   * - 5 + 9 core cycles at most
      - the core has synchronized the toggle (two ``core_clk`` edges), captured
        and decoded the request, written the register or selected the read
        data, and changed ``ack_toggle`` one cycle after ``ack_rdata``
@@ -266,7 +266,7 @@ At the nominal clocks an access to an idle ring is answered after nine
 w0 was sampled. Traffic passing through the node delays the answer until four
 free output slots line up, and never delays forwarded words.
 
-In the core, the register is written at the fourth ``core_clk`` edge after the
+In the core, the register is written at the fifth ``core_clk`` edge after the
 edge that first samples the new ``req_toggle`` value, and ``ack_toggle``
 changes two edges after the write.
 
