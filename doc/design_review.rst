@@ -152,8 +152,8 @@ marked planned does not exist yet.
      - High
      - The update is split over C7 and C8, and write-back moves to C10. The
        priority rule of R1 keeps the verdict within its deadline.
-     - Placement run, placed timing at the slow corner with the worst engine
-       paths listed (planned)
+     - Placement runs r03 and r04 (``runs/``), placed timing at the slow
+       corner with the engine's failing path groups listed; not yet met
    * - R13
      - Capture at a fixed offset used none of the 84 spare staging words as
        slack against back-to-back captures or a port stall.
@@ -172,8 +172,8 @@ marked planned does not exist yet.
        around two logic channels, with room for hold buffers at every macro pin
        edge. EVENT_DEPTH is set from the projected instance count and confirmed
        at placement.
-     - Placement run, utilization over the L measured by the project script
-       (planned)
+     - Placement run r03, 48.6% over the L from ``make check``; the instance
+       count (95,952 in r04) misses the plan, see ``runs/r01-first-synthesis.rst``
    * - R15
      - From the ``core_clk`` pin to the read clocks of the west elastic
        buffers, a mux, a long trunk, two branch levels, a leaf and ICGx1 gates

@@ -21,6 +21,13 @@ module capture
   output logic        count_capture_drop
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   localparam int QUEUE_DEPTH = 4;
   localparam logic [6:0] PACKET_WORDS = 7'd24;
   localparam logic [6:0] LATE_WORDS = 7'd48;
@@ -29,7 +36,7 @@ module capture
   logic [6:0] write_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       write_next <= 7'd0;
     end else if (stage_write) begin
       write_next <= stage_write_addr + 7'd1;
@@ -80,7 +87,7 @@ module capture
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       queue_read <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
@@ -162,7 +169,7 @@ module capture
   assign reuse = head_half & held_next_current & (held_next_addr == head_addr);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       frame_active <= 1'b0;
       overrun <= 1'b0;
       held_current <= 1'b0;
@@ -220,7 +227,7 @@ module capture
   trailer_t token2_trailer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       token1_valid <= 1'b0;
       token2_valid <= 1'b0;
     end else if (advance) begin
@@ -272,7 +279,7 @@ module capture
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= token2_valid & token2_beat;
@@ -303,7 +310,7 @@ module capture
   assign drop_total = drop_backlog + 3'(drop_events);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       count_capture <= 1'b0;
       count_capture_drop <= 1'b0;
       drop_backlog <= 3'd0;

@@ -25,6 +25,13 @@ module context_engine
   output logic            count_event_drop
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   // fields that travel with an operation to C10
   typedef struct packed {
     logic        packet;
@@ -233,7 +240,7 @@ module context_engine
 
   // hold a packet that must wait
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       held_valid <= 1'b0;
     end else if (candidate_valid && !issue_packet) begin
       held_valid <= 1'b1;
@@ -250,7 +257,7 @@ module context_engine
 
   // advance the sweep
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       sweep_pointer <= 10'd0;
       sweep_timer <= 6'd0;
       current_epoch <= 4'd0;
@@ -276,7 +283,7 @@ module context_engine
 
   // move operations down the pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[LAST-1:1], issue_valid};
@@ -1363,6 +1370,22 @@ module context_engine
   logic [3:0]  c9_drift_shift;
   logic [18:0] c9_step_low;
   logic [18:0] c9_step_high;
+  logic        c9_tb_over;
+  logic        c9_tb_zero;
+  logic        c9_mb_upstream_zero;
+  logic        c9_mb_final_zero;
+  logic        c9_eb_final_zero;
+  logic        c9_static_tb;
+  logic        c9_static_mb;
+  logic        c9_static_unit;
+  logic        c9_static_cc;
+  logic        c9_static_jitter;
+  logic        c9_static_interval;
+  logic        c9_static_gap;
+  logic        c9_static_tei;
+  logic        operation8;
+
+  assign operation8 = op[8].sweep | op[8].packet;
 
   always_ff @(posedge clk) begin
     c9_tb <= c8_tb_after;
@@ -1415,6 +1438,23 @@ module context_engine
     c9_step_high <= 19'($signed(c8_error_clamped) * $signed({1'b0, c8_reciprocal[11:6]}));
   end
 
+  // settle the error flags and zero tests that do not wait for the removals
+  always_ff @(posedge clk) begin
+    c9_tb_over <= tb_with_payload > 13'd2048;
+    c9_tb_zero <= c8_tb_after == 12'd0;
+    c9_mb_upstream_zero <= mb_after[22:2] == 21'd0;
+    c9_mb_final_zero <= mb_over ? (c8_mb_size == 20'd0) : (mb_after[21:2] == 20'd0);
+    c9_eb_final_zero <= (eb_after_leak == 25'd0) | (c8_eb_size == 24'd0);
+    c9_static_tb <= operation8 & (tb_with_payload > 13'd2048);
+    c9_static_mb <= operation8 & mb_over;
+    c9_static_unit <= operation8 & c8_unit_open & residence_over;
+    c9_static_cc <= op[8].packet & c8_cc_error;
+    c9_static_jitter <= operation8 & jitter_error;
+    c9_static_interval <= operation8 & c8_pcr_do & ~pcr_seed & c8_interval_over;
+    c9_static_gap <= op[8].gap;
+    c9_static_tei <= op[8].packet & op[8].tei;
+  end
+
   // C9 removals, errors and verdict
 
   logic        pes;
@@ -1455,7 +1495,7 @@ module context_engine
   assign merged0 = c9_slots[1];
   assign merged1 = c9_slots[2] & c9_slots[0];
   assign operation = op[9].sweep | op[9].packet;
-  assign buffers_empty_upstream = (c9_tb == 12'd0) & (c9_mb[22:2] == 21'd0);
+  assign buffers_empty_upstream = c9_tb_zero & c9_mb_upstream_zero;
 
   // take the EB comparisons made in C8
   assign eb_less_size0 = c9_eb_less_size0;
@@ -1491,7 +1531,7 @@ module context_engine
   // clamp the buffers that overflow
   assign eb_final = eb_over ? c9_eb_size : eb_removed[23:0];
   assign mb_final = c9_mb_over ? {c9_mb_size, 2'b00} : c9_mb[21:0];
-  assign tb_over = c9_tb_with_payload > 13'd2048;
+  assign tb_over = c9_tb_over;
   assign tb_final = tb_over ? 12'd2048 : c9_tb_with_payload[11:0];
 
   // sum the new slot 0 from the EB fill candidates, so that the write word is complete in C9
@@ -1512,7 +1552,7 @@ module context_engine
   assign size0_final = size0_opens ? ((|size0_candidate[25:24]) ? 24'hFFFFFF : size0_candidate[23:0]) : c9_size0;
 
   // Without a removal and with no unit pending, the EB fill is the whole fill after the leak.
-  assign eb_final_zero = (c9_eb == 25'd0) | (c9_eb_size == 24'd0);
+  assign eb_final_zero = c9_eb_final_zero;
 
   always_comb begin
     slots_final = slots_removed;
@@ -1523,7 +1563,7 @@ module context_engine
     limit_event = 1'b0;
     hold_delay = 1'b0;
     if (pes && operation && slots_removed == 3'd0) begin
-      if (c9_remove0 || (eb_final_zero && c9_tb == 12'd0 && mb_final[21:2] == 20'd0)) begin
+      if (c9_remove0 || (eb_final_zero && c9_tb_zero && c9_mb_final_zero)) begin
         d0_final = c9_time_eff;
       end else if (c9_hold_over) begin
         hold_delay = 1'b1;
@@ -1556,102 +1596,118 @@ module context_engine
   assign trained_final = c9_program_flags[1] | c9_drift_update;
   assign write_table = {2'd0, op[9].time_ticks[31:22], trained_final, 1'b1, offset_final};
 
-  // collect the errors, the late EB flags last
+  // merge the late EB flags into the flags settled in C8
   logic [15:0] error_bits;
-  logic [15:0] early_bits;
-  logic [7:0]  early_code;
+  logic        late_eb_over;
+  logic        late_underflow;
+  logic        late_limit;
+  logic        static_high;
+  logic        static_middle;
+  logic        below_high;
+  logic        below_eb;
+  logic        below_delay;
+  logic        pick_tb;
+  logic        pick_mb;
+  logic        pick_eb_over;
+  logic        pick_underflow;
+  logic        pick_unit;
+  logic        pick_hold;
+  logic        pick_cc;
+  logic        pick_jitter;
+  logic        pick_interval;
+  logic        pick_gap;
+  logic        pick_limit;
+  logic        pick_tei;
+  logic        pick_delay;
+  logic        mask_hit;
   logic [7:0]  code;
-  logic [31:0] early_a;
-  logic [31:0] early_b;
-  logic [31:0] early_c;
   logic [31:0] value_a;
   logic [31:0] value_b;
   logic [31:0] value_c;
 
+  assign late_eb_over = operation & eb_over;
+  assign late_underflow = operation & (underflow0 | underflow1);
+  assign late_limit = operation & limit_event;
+
   always_comb begin
-    early_bits = 16'd0;
-    if (operation) begin
-      early_bits[EVT_TB_OVERFLOW[3:0]] = tb_over;
-      early_bits[EVT_MB_OVERFLOW[3:0]] = c9_mb_over;
-      early_bits[EVT_DELAY[3:0]] = hold_delay | unit_delay;
-      early_bits[EVT_CONTINUITY[3:0]] = op[9].packet & c9_cc_error;
-      early_bits[EVT_PCR_JITTER[3:0]] = c9_jitter_error;
-      early_bits[EVT_PCR_INTERVAL[3:0]] = c9_interval_error;
-      early_bits[EVT_EB_MODEL_LIMIT[3:0]] = limit_event;
-      early_bits[EVT_TRANSPORT_ERROR[3:0]] = op[9].packet & op[9].tei;
-    end
-    if (op[9].gap) begin
-      early_bits[EVT_LINK_GAP[3:0]] = 1'b1;
-    end
-    error_bits = early_bits;
-    if (operation) begin
-      error_bits[EVT_EB_OVERFLOW[3:0]] = eb_over;
-      error_bits[EVT_EB_UNDERFLOW[3:0]] = underflow0 | underflow1;
-    end
+    error_bits = 16'd0;
+    error_bits[EVT_TB_OVERFLOW[3:0]] = c9_static_tb;
+    error_bits[EVT_MB_OVERFLOW[3:0]] = c9_static_mb;
+    error_bits[EVT_EB_OVERFLOW[3:0]] = late_eb_over;
+    error_bits[EVT_EB_UNDERFLOW[3:0]] = late_underflow;
+    error_bits[EVT_DELAY[3:0]] = c9_static_unit | hold_delay;
+    error_bits[EVT_CONTINUITY[3:0]] = c9_static_cc;
+    error_bits[EVT_PCR_JITTER[3:0]] = c9_static_jitter;
+    error_bits[EVT_PCR_INTERVAL[3:0]] = c9_static_interval;
+    error_bits[EVT_LINK_GAP[3:0]] = c9_static_gap;
+    error_bits[EVT_EB_MODEL_LIMIT[3:0]] = late_limit;
+    error_bits[EVT_TRANSPORT_ERROR[3:0]] = c9_static_tei;
   end
 
-  // pick the lowest error and its values
-  always_comb begin
-    early_code = EVT_NONE;
-    for (int n = 15; n >= 5; n--) begin
-      if (early_bits[n]) begin
-        early_code = 8'(n);
-      end
-    end
-    early_a = 32'd0;
-    early_b = 32'd0;
-    early_c = 32'd0;
-    case (early_code)
-      EVT_DELAY: begin
-        early_a = unit_delay ? c9_residence : c9_age0;
-        early_b = cfg.residence_limit;
-        early_c = unit_delay ? c9_deadline : c9_d0;
-      end
-      EVT_PCR_JITTER: begin
-        early_a = c9_error;
-        early_b = c9_measured;
-        early_c = c9_predicted;
-      end
-      EVT_PCR_INTERVAL: begin
-        early_a = c9_interval;
-        early_b = cfg.interval_limit;
-        early_c = c9_pcr;
-      end
-      EVT_EB_MODEL_LIMIT: begin
-        early_a = c9_deadline;
-        early_b = c9_d1;
-        early_c = {7'd0, c9_eb};
-      end
-      default: begin
-      end
-    endcase
-    if (early_bits[EVT_TB_OVERFLOW[3:0]]) begin
-      code = EVT_TB_OVERFLOW;
-      value_a = {21'd0, c9_tb_with_payload[12:2]};
-      value_b = 32'd512;
-      value_c = {24'd0, op[9].payload_bytes};
-    end else if (early_bits[EVT_MB_OVERFLOW[3:0]]) begin
-      code = EVT_MB_OVERFLOW;
-      value_a = {11'd0, c9_mb[22:2]};
-      value_b = {12'd0, c9_mb_size};
-      value_c = 32'd0;
-    end else if (error_bits[EVT_EB_OVERFLOW[3:0]]) begin
-      code = EVT_EB_OVERFLOW;
-      value_a = {7'd0, eb_removed};
-      value_b = {8'd0, c9_eb_size};
-      value_c = 32'd0;
-    end else if (error_bits[EVT_EB_UNDERFLOW[3:0]]) begin
-      code = EVT_EB_UNDERFLOW;
-      value_a = underflow0 ? c9_d0 : c9_d1;
-      value_b = {7'd0, c9_eb};
-      value_c = (underflow0 && slot1_used) ? {8'd0, c9_size0} : 32'd0;
-    end else begin
-      code = early_code;
-      value_a = early_a;
-      value_b = early_b;
-      value_c = early_c;
-    end
-  end
+  // pick the lowest error as one-hot selects
+  assign static_high = c9_static_tb | c9_static_mb;
+  assign static_middle = c9_static_cc | c9_static_jitter | c9_static_interval | c9_static_gap;
+  assign below_high = ~static_high;
+  assign below_eb = below_high & ~late_eb_over & ~late_underflow;
+  assign below_delay = below_eb & ~c9_static_unit & ~hold_delay;
+  assign pick_tb = c9_static_tb;
+  assign pick_mb = ~c9_static_tb & c9_static_mb;
+  assign pick_eb_over = below_high & late_eb_over;
+  assign pick_underflow = below_high & ~late_eb_over & late_underflow;
+  assign pick_unit = below_eb & c9_static_unit;
+  assign pick_hold = below_eb & ~c9_static_unit & hold_delay;
+  assign pick_delay = pick_unit | pick_hold;
+  assign pick_cc = below_delay & c9_static_cc;
+  assign pick_jitter = below_delay & ~c9_static_cc & c9_static_jitter;
+  assign pick_interval = below_delay & ~c9_static_cc & ~c9_static_jitter & c9_static_interval;
+  assign pick_gap = below_delay & ~c9_static_cc & ~c9_static_jitter & ~c9_static_interval & c9_static_gap;
+  assign pick_limit = below_delay & ~static_middle & late_limit;
+  assign pick_tei = below_delay & ~static_middle & ~late_limit & c9_static_tei;
+
+  // encode codes 1 to 11 from the selects
+  assign code = {4'd0,
+                 pick_interval | pick_gap | pick_limit | pick_tei,
+                 pick_underflow | pick_delay | pick_cc | pick_jitter,
+                 pick_mb | pick_eb_over | pick_cc | pick_jitter | pick_limit | pick_tei,
+                 pick_tb | pick_eb_over | pick_delay | pick_jitter | pick_gap | pick_tei};
+
+  assign mask_hit = (pick_tb & cfg.capture_mask[EVT_TB_OVERFLOW[3:0]])
+                  | (pick_mb & cfg.capture_mask[EVT_MB_OVERFLOW[3:0]])
+                  | (pick_eb_over & cfg.capture_mask[EVT_EB_OVERFLOW[3:0]])
+                  | (pick_underflow & cfg.capture_mask[EVT_EB_UNDERFLOW[3:0]])
+                  | (pick_delay & cfg.capture_mask[EVT_DELAY[3:0]])
+                  | (pick_cc & cfg.capture_mask[EVT_CONTINUITY[3:0]])
+                  | (pick_jitter & cfg.capture_mask[EVT_PCR_JITTER[3:0]])
+                  | (pick_interval & cfg.capture_mask[EVT_PCR_INTERVAL[3:0]])
+                  | (pick_gap & cfg.capture_mask[EVT_LINK_GAP[3:0]])
+                  | (pick_limit & cfg.capture_mask[EVT_EB_MODEL_LIMIT[3:0]])
+                  | (pick_tei & cfg.capture_mask[EVT_TRANSPORT_ERROR[3:0]]);
+
+  // select the record values
+  assign value_a = ({32{pick_tb}} & {21'd0, c9_tb_with_payload[12:2]})
+                 | ({32{pick_mb}} & {11'd0, c9_mb[22:2]})
+                 | ({32{pick_eb_over}} & {7'd0, eb_removed})
+                 | ({32{pick_underflow}} & (underflow0 ? c9_d0 : c9_d1))
+                 | ({32{pick_unit}} & c9_residence)
+                 | ({32{pick_hold}} & c9_age0)
+                 | ({32{pick_jitter}} & c9_error)
+                 | ({32{pick_interval}} & c9_interval)
+                 | ({32{pick_limit}} & c9_deadline);
+  assign value_b = ({32{pick_tb}} & 32'd512)
+                 | ({32{pick_mb}} & {12'd0, c9_mb_size})
+                 | ({32{pick_eb_over}} & {8'd0, c9_eb_size})
+                 | ({32{pick_underflow}} & {7'd0, c9_eb})
+                 | ({32{pick_delay}} & cfg.residence_limit)
+                 | ({32{pick_jitter}} & c9_measured)
+                 | ({32{pick_interval}} & cfg.interval_limit)
+                 | ({32{pick_limit}} & c9_d1);
+  assign value_c = ({32{pick_tb}} & {24'd0, op[9].payload_bytes})
+                 | ({32{pick_underflow & underflow0 & slot1_used}} & {8'd0, c9_size0})
+                 | ({32{pick_unit}} & c9_deadline)
+                 | ({32{pick_hold}} & c9_d0)
+                 | ({32{pick_jitter}} & c9_predicted)
+                 | ({32{pick_interval}} & c9_pcr)
+                 | ({32{pick_limit}} & {7'd0, c9_eb});
 
   // push, reserve or drop the record
   logic        events_lost;
@@ -1659,21 +1715,23 @@ module context_engine
   logic [31:0] sequence_behind;
   logic [31:0] packet_count;
   logic        record_wanted;
-  logic        record_pushed;
   logic        record_dropped;
-  logic        capture;
+  logic        capture_wanted;
+  logic        capture_stored;
+  logic [15:0] sequence_stored;
   logic [31:0] packet_count_next;
+  verdict_t    verdict_stored;
+  event_record_t record_stored;
 
-  assign record_wanted = stage_valid[9] & (code != EVT_NONE);
-  assign record_pushed = record_wanted & (op[9].sweep | event_space);
+  assign record_wanted = stage_valid[9] & (|error_bits);
   assign record_dropped = record_wanted & ~op[9].sweep & ~event_space;
-  assign capture = record_pushed & op[9].packet & cfg.capture_enable & cfg.capture_mask[code[3:0]];
+  assign capture_wanted = record_wanted & op[9].packet & cfg.capture_enable & mask_hit;
   // The count lags by one push, so that the late push decision only reaches event_push.
   assign sequence_count = sequence_behind + (event_push ? 32'd1 : 32'd0);
   assign packet_count_next = packet_count + ((stage_valid[9] && op[9].packet) ? 32'd1 : 32'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       events_lost <= 1'b0;
       sequence_behind <= 32'd0;
       packet_count <= 32'd0;
@@ -1684,46 +1742,55 @@ module context_engine
       verdict_valid <= 1'b0;
     end else begin
       packet_count <= packet_count_next;
-      event_push <= record_pushed;
-      event_push_reserved <= record_pushed & op[9].sweep;
+      event_push <= record_wanted & (op[9].sweep | event_space);
+      event_push_reserved <= record_wanted & op[9].sweep;
       event_release <= stage_valid[9] & op[9].sweep & ~record_wanted;
       count_event_drop <= record_dropped;
       verdict_valid <= stage_valid[9] & op[9].packet;
       sequence_behind <= sequence_count;
-      if (record_pushed) begin
-        events_lost <= 1'b0;
-      end else if (record_dropped) begin
-        events_lost <= 1'b1;
+      if (record_wanted) begin
+        events_lost <= ~op[9].sweep & ~event_space;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    event_record.value_c <= value_c;
-    event_record.error_bits <= error_bits;
-    event_record.gap_epoch <= op[9].epoch;
-    event_record.cc_received <= op[9].cc;
-    event_record.cc_expected <= c9_cc_expected;
-    event_record.profile <= c9_profile_id;
-    event_record.value_b <= value_b;
-    event_record.value_a <= value_a;
-    event_record.packet_count <= packet_count_next;
-    event_record.sequence_number <= sequence_count;
-    event_record.code <= code;
-    event_record.flags <= 8'd0;
-    event_record.flags[FLAG_EVENTS_LOST] <= events_lost;
-    event_record.flags[FLAG_CAPTURED] <= capture;
-    event_record.flags[FLAG_SWEEP] <= op[9].sweep;
-    event_record.context_id <= op[9].context_id;
-    event_record.program_number <= op[9].program_number;
-    event_record.reserved <= 1'b0;
-    event_record.time_ticks <= op[9].time_ticks;
-    verdict.capture <= capture;
-    verdict.stage_addr <= op[9].stage_addr;
-    verdict.stage_half <= op[9].stage_half;
-    verdict.reason <= code;
-    verdict.sequence_number <= record_pushed ? sequence_count[15:0] : 16'd0;
-    verdict.events_lost <= events_lost;
+    capture_stored <= capture_wanted;
+    sequence_stored <= sequence_count[15:0];
+    record_stored.value_c <= value_c;
+    record_stored.error_bits <= error_bits;
+    record_stored.gap_epoch <= op[9].epoch;
+    record_stored.cc_received <= op[9].cc;
+    record_stored.cc_expected <= c9_cc_expected;
+    record_stored.profile <= c9_profile_id;
+    record_stored.value_b <= value_b;
+    record_stored.value_a <= value_a;
+    record_stored.packet_count <= packet_count_next;
+    record_stored.sequence_number <= sequence_count;
+    record_stored.code <= code;
+    record_stored.flags <= 8'd0;
+    record_stored.flags[FLAG_EVENTS_LOST] <= events_lost;
+    record_stored.flags[FLAG_SWEEP] <= op[9].sweep;
+    record_stored.context_id <= op[9].context_id;
+    record_stored.program_number <= op[9].program_number;
+    record_stored.reserved <= 1'b0;
+    record_stored.time_ticks <= op[9].time_ticks;
+    verdict_stored.capture <= 1'b0;
+    verdict_stored.stage_addr <= op[9].stage_addr;
+    verdict_stored.stage_half <= op[9].stage_half;
+    verdict_stored.reason <= code;
+    verdict_stored.sequence_number <= 16'd0;
+    verdict_stored.events_lost <= events_lost;
+  end
+
+  // Apply the queue space after the register, because event_space arrives late in C9. A packet
+  // record is pushed exactly when event_push is high, which then stands for the space.
+  always_comb begin
+    event_record = record_stored;
+    event_record.flags[FLAG_CAPTURED] = capture_stored & event_push;
+    verdict = verdict_stored;
+    verdict.capture = capture_stored & event_push;
+    verdict.sequence_number = sequence_stored & {16{event_push}};
   end
 
   // C9 registers for the write-back

@@ -24,6 +24,13 @@ module deskew
   output logic [3:0][15:0] lane_stamp_raw
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   typedef enum logic [2:0] {
     ALIGN,
     MARK,
@@ -79,7 +86,7 @@ module deskew
   // synchronize lane lock
   sync_2ff #(.WIDTH(4)) lock_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_local_n),
     .d(rx_locked),
     .q(lane_locked)
   );
@@ -123,7 +130,7 @@ module deskew
 
   // track reads in flight
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       valid_s1 <= 1'b0;
     end else begin
       valid_s1 <= issue && !fail;
@@ -138,7 +145,7 @@ module deskew
   // Step the bond state. SETUP steps 0 to 3 find the latest lane, step 4 takes the leads
   // and local time, step 5 applies the stamp age, and step 8 enters RUN.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       state <= ALIGN;
       bonded <= 1'b0;
       gap <= 1'b0;
@@ -206,7 +213,7 @@ module deskew
 
   // capture raw marker stamps
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       lane_stamp_raw <= '0;
     end else if (valid_s1 && marker_s1 && !restart) begin
       if (state == ALIGN || expected_s1) begin
@@ -275,7 +282,7 @@ module deskew
   assign correction = 5'((product + 15'd256) >> 9);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       multiply_active <= 1'b0;
       multiply_lane <= '0;
       multiply_bit <= '0;
@@ -306,7 +313,7 @@ module deskew
 
   // register output words
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= valid_s1 && !fail && in_bond && (kind_s1 == KIND_DATA || kind_s1 == KIND_ERRORED);

@@ -42,6 +42,13 @@ module reg_file
   output profile_t [15:0]       profiles
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   localparam logic [31:0] ID_VALUE = 32'h54534D01;
 
   logic              clear;
@@ -172,7 +179,7 @@ module reg_file
 
   // control registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       cfg.intake_enable <= 1'b1;
       cfg.capture_enable <= 1'b1;
       cfg.capture_mask <= 16'hFFFF;
@@ -209,7 +216,7 @@ module reg_file
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         counter[i] <= 32'd0;
       end else if (counter_write[i]) begin
         counter[i] <= access_wdata;
@@ -338,7 +345,7 @@ module reg_file
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         section <= 1'b0;
       end else if (profile_write[4 * p + 3]) begin
         section <= access_wdata[0];

@@ -7,6 +7,13 @@ module timebase (
   output logic [15:0] tick_gray
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   logic [6:0] phase;
   logic       tick;
 
@@ -14,7 +21,7 @@ module timebase (
   assign tick = phase >= 7'd122;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       phase <= '0;
       local_time <= '0;
       tick_gray <= '0;

@@ -28,6 +28,13 @@ module ts_parser
   output logic                       sync_locked
 );
 
+  // copy the core reset for this unit
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   localparam logic [7:0] SYNC_BYTE = 8'h47;
   localparam logic [3:0] GAP_DELAY = 4'd9;
   localparam logic [4:0] NEAR_END_WORD = 5'd19;
@@ -45,7 +52,7 @@ module ts_parser
 
   sync_align u_sync_align (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_local_n),
     .take(ready & cfg.intake_enable),
     .word_valid(word_valid),
     .word_data(word_data),
@@ -91,7 +98,7 @@ module ts_parser
 
   // count consecutive bad sync bytes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       bad_count <= 2'd0;
     end else if (r0_flush | loss) begin
       bad_count <= 2'd0;
@@ -118,7 +125,7 @@ module ts_parser
   assign end_errored = head_errored | r0_errored_low | (head_high & r0_errored_high);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       head_active <= 1'b0;
       write_pointer <= 7'd0;
     end else begin
@@ -193,7 +200,7 @@ module ts_parser
   assign front_event = (start_a & !loss) | (head_owns & head_high & (head_word == 5'd1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       filter_start <= 1'b0;
       front_ready <= 1'b0;
       full_ready <= 1'b0;
@@ -274,7 +281,7 @@ module ts_parser
 
   pid_filter u_pid_filter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_local_n),
     .rules(rules),
     .in_valid(filter_start),
     .in_pid({header[1][4:0], header[2]}),
@@ -286,7 +293,7 @@ module ts_parser
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       head_filtered <= 1'b0;
     end else if (packet_start) begin
       head_filtered <= 1'b0;
@@ -325,7 +332,7 @@ module ts_parser
   logic        r5_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       tail_pending <= 1'b0;
     end else if (head_end) begin
       tail_pending <= 1'b1;
@@ -377,7 +384,7 @@ module ts_parser
   logic [11:0] r3_position;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
@@ -487,7 +494,7 @@ module ts_parser
   logic [7:0] section [3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       pointer_taken <= 1'b0;
     end else begin
       pointer_taken <= payload_take[0];
@@ -618,7 +625,7 @@ module ts_parser
   assign gap_emit = gap_pending & (gap_timer == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       gap_pending <= 1'b0;
       gap_timer <= 4'd0;
       gap_epoch <= 4'd0;
@@ -639,7 +646,7 @@ module ts_parser
   assign pass = r5_done & !tail_errored & tail_matched;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       desc_valid <= 1'b0;
       count_packet <= 1'b0;
       count_errored_drop <= 1'b0;

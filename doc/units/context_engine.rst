@@ -378,7 +378,7 @@ operation in C9 and ``c(X)`` its context.
      - MB leak into EB, MB overflow, comparison of the EB fill with
        ``size0`` and ``eb_size``, TB fill with the payload, TB and MB bytes
        after the clamps, jitter and residence checks, drift step partial
-       products.
+       products, the error flags that do not wait for the removals.
      - ``mb'`` and ``eb'`` before removals are known.
    * - C9
      - X valid
@@ -386,7 +386,8 @@ operation in C9 and ``c(X)`` its context.
        size of a newly split slot 0, record, push or drop, verdict, drift
        step product. Register the write words of both banks and the program
        table.
-     - Record, verdict and write words are registered.
+     - Record, verdict and write words are registered. The queue space
+       reaches only ``event_push``, ``count_event_drop`` and the lost flag.
    * - C10
      - X valid
      - Write both banks and the program table word from registers, scale
@@ -549,3 +550,8 @@ banks in parallel, one row a cycle, and to the 32 program table rows and drift
 registers in the first 32 of those cycles. ``ready`` rises in the cycle after
 the last row is written (cycle 256 after reset, counting the first cycle out
 of reset as 0), and descriptors are taken from then on.
+
+The clear counter, ``ready`` and the bank write data take ``rst_n`` directly.
+Every other register of the engine is reset from a copy of ``rst_n`` registered
+in the engine, so it enters and leaves reset one cycle later. This is long
+before ``ready`` rises, and the copy keeps the reset net small.
