@@ -31,6 +31,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 detailed_placement
+
+# Repair setup at the slow corner on placed wires: ABC's buffer ladders and gate sizes are chosen
+# without wires, and resizing them here is what the placed timing is judged on.
+estimate_parasitics -placement
+repair_timing -setup -max_passes $repair_passes
+detailed_placement
 check_placement -verbose
 
 # supplies of every cell, including any that placement added

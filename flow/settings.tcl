@@ -125,6 +125,7 @@ set min_clock_routing_layer M4
 
 # global placement
 set place_density 0.60
+set repair_passes 10
 
 # placed timing
 set timing_corner SS

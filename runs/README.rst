@@ -57,3 +57,21 @@ beside this file.
      - met
      - not routed
      -
+   * - r05
+     - ba6cda1
+     - global placement
+     - 98,381 at synthesis
+     - -497.4
+     - -199.2
+     - met
+     - not routed
+     -
+   * - r05, repaired
+     - ba6cda1 with ``repair_timing``
+     - global placement and setup repair
+     - 100,812 placed
+     - 0.0 (worst +0.1)
+     - 0
+     - met
+     - not routed
+     - 0.8% SLVT
