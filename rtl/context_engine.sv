@@ -410,23 +410,27 @@ module context_engine
     c3_table <= table_data;
   end
 
-  // C2 source select and the descriptor profile for C3
-  logic [4:0] c3_source;
-  logic [4:0] c3_source_state;
-  logic       c3_packet;
-  profile_t              c3_descriptor_profile;
+  // C2 source select and the descriptor rates for C3
+  logic [4:0]  c3_source;
+  logic [4:0]  c3_source_state;
+  logic [4:0]  c3_source_state_n;
+  logic        c3_packet;
+  logic [15:0] c3_descriptor_tb_rate;
+  logic [15:0] c3_descriptor_mb_rate;
 
   // Register the one-hot source twice, one copy for the wide field select and one for the
-  // epoch and profile id, so that neither decision waits on a long select net in C3.
+  // epoch and profile id, so that neither decision waits on a long select net in C3. The
+  // second copy is stored inverted, so that synthesis cannot merge the two.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       c3_source[b] <= !front[2].forward && op[2].context_id[1:0] == 2'(b);
-      c3_source_state[b] <= !front[2].forward && op[2].context_id[1:0] == 2'(b);
+      c3_source_state_n[b] <= front[2].forward || op[2].context_id[1:0] != 2'(b);
     end
     c3_source[4] <= front[2].forward;
-    c3_source_state[4] <= front[2].forward;
+    c3_source_state_n[4] <= !front[2].forward;
     c3_packet <= op[2].packet;
-    c3_descriptor_profile <= profiles[front[2].profile];
+    c3_descriptor_tb_rate <= profiles[front[2].profile].tb_rate;
+    c3_descriptor_mb_rate <= profiles[front[2].profile].mb_rate;
   end
 
   // A forwarded operation takes the write data of the operation that was in C10 during its C1.
@@ -500,9 +504,12 @@ module context_engine
   logic         cc_error;
   logic         duplicate;
   logic [3:0]   profile_id;
-  profile_t     c3_profile;
+  logic [3:0]   size_profile_id;
+  logic [15:0]  c3_tb_rate;
+  logic [15:0]  c3_mb_rate;
 
   assign c3_time = op[3].time_ticks;
+  assign c3_source_state = ~c3_source_state_n;
 
   // select the state by the one-hot source
   always_comb begin
@@ -517,7 +524,6 @@ module context_engine
   // compare the epoch and take the stored profile id of every source in parallel
   logic [4:0] source_restart;
   logic [3:0] stored_profile_id;
-  profile_t   c3_stored_profile;
 
   always_comb begin
     source_restart[4] = c3_forward_fill[127:124] != op[3].epoch;
@@ -532,7 +538,6 @@ module context_engine
   assign raw_last = c3_timing[31:0];
   assign raw_d0 = c3_timing[63:32];
   assign raw_delta1 = c3_fill[109:82];
-  assign c3_stored_profile = profiles[stored_profile_id];
 
   // clear the context fields on another gap epoch
   always_comb begin
@@ -560,16 +565,25 @@ module context_engine
   end
 
   // pick the descriptor, reset or stored profile
+  // Only the rates are looked up here, because the TB and MB multiplies take them at the
+  // start of C4. The sizes and the section flag are looked up in C4 through a second copy
+  // of the profile id, formed from the wide field select so that it is not merged.
   always_comb begin
     if (c3_packet) begin
       profile_id = front[3].profile;
-      c3_profile = c3_descriptor_profile;
+      size_profile_id = front[3].profile;
+      c3_tb_rate = c3_descriptor_tb_rate;
+      c3_mb_rate = c3_descriptor_mb_rate;
     end else if (restart) begin
       profile_id = '0;
-      c3_profile = profiles[0];
+      size_profile_id = '0;
+      c3_tb_rate = profiles[0].tb_rate;
+      c3_mb_rate = profiles[0].mb_rate;
     end else begin
       profile_id = stored_profile_id;
-      c3_profile = c3_stored_profile;
+      size_profile_id = c3_fill[113:110];
+      c3_tb_rate = profiles[stored_profile_id].tb_rate;
+      c3_mb_rate = profiles[stored_profile_id].mb_rate;
     end
   end
 
@@ -605,11 +619,9 @@ module context_engine
   logic [2:0]  c4_slots;
   logic        c4_limit;
   logic [3:0]  c4_profile_id;
+  logic [3:0]  c4_size_profile_id;
   logic [15:0] c4_tb_rate;
   logic [15:0] c4_mb_rate;
-  logic        c4_section;
-  logic [19:0] c4_mb_size;
-  logic [23:0] c4_eb_size;
   logic [3:0]  c4_cc_next;
   logic [1:0]  c4_cc_state_next;
   logic [3:0]  c4_cc_expected;
@@ -641,11 +653,9 @@ module context_engine
     c4_slots <= s_slots;
     c4_limit <= s_limit;
     c4_profile_id <= profile_id;
-    c4_tb_rate <= c3_profile.tb_rate;
-    c4_mb_rate <= c3_profile.mb_rate;
-    c4_section <= c3_profile.section;
-    c4_mb_size <= c3_profile.mb_size;
-    c4_eb_size <= c3_profile.eb_size;
+    c4_size_profile_id <= size_profile_id;
+    c4_tb_rate <= c3_tb_rate;
+    c4_mb_rate <= c3_mb_rate;
     c4_cc_next <= cc_next;
     c4_cc_state_next <= cc_state_next;
     c4_cc_expected <= s_cc + 4'd1;
@@ -667,6 +677,15 @@ module context_engine
     c4_interval_msb <= c3_interval_msb;
     c4_mantissa <= c3_mantissa;
   end
+
+  // C4 sizes and section flag of the profile
+  logic        c4_section;
+  logic [19:0] c4_mb_size;
+  logic [23:0] c4_eb_size;
+
+  assign c4_section = profiles[c4_size_profile_id].section;
+  assign c4_mb_size = profiles[c4_size_profile_id].mb_size;
+  assign c4_eb_size = profiles[c4_size_profile_id].eb_size;
 
   // C4 upper halves
 
@@ -1829,7 +1848,9 @@ module context_engine
     .read(issue_valid & issue_op.packet),
     .read_program(issue_op.program_number),
     .table_data(table_data),
-    .state_program(candidate.program_number),
+    .candidate_program(candidate.program_number),
+    .state_held(held_valid),
+    .arriving_program(desc.program_number),
     .drift(drift_data),
     .arrival_low(arrival_low_data),
     .write(stage_valid[9] & c9_pcr_do),

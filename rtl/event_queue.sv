@@ -85,13 +85,22 @@ module event_queue
     assign entry[i] = data;
   end
 
-  // move the pointers
+  // copy the core reset for this unit
+  logic rst_local_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_index <= '0;
+    rst_local_n <= rst_n;
+  end
+
+  // move the pointers
+  // The copy releases a cycle after rst_n. A push in that first cycle must still be stored
+  // and counted, so the reset branch takes it whenever rst_n is already high.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      write_index <= INDEX_BITS'(rst_n & accept);
       beat <= 2'd0;
       record_count <= 32'd0;
-      counted <= 1'b0;
+      counted <= rst_n & accept;
       lost <= 1'b0;
     end else begin
       record_count <= sequence_number;
@@ -131,21 +140,29 @@ module event_queue
     end
   end
 
+  // The occupancy and the space take rst_n directly, so that in_valid and event_space
+  // are low from the first edge of a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
-      reserved <= '0;
       event_space <= 1'b0;
     end else begin
       used <= used_next;
-      reserved <= reserved_next;
       event_space <= (COUNT_BITS + 1)'(used_next) + (COUNT_BITS + 1)'(reserved_next) < FULL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_next;
     end
   end
 
   // step a one-hot beat select through the entries
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       slot <= (4 * DEPTH)'(1);
     end else if (in_valid && in_ready) begin
       slot <= {slot[4*DEPTH-2:0], slot[4*DEPTH-1]};

@@ -7,7 +7,9 @@ module program_table (
   input  logic        read,
   input  logic [4:0]  read_program,
   output logic [45:0] table_data,
-  input  logic [4:0]  state_program,
+  input  logic [4:0]  candidate_program,
+  input  logic        state_held,
+  input  logic [4:0]  arriving_program,
   output logic [15:0] drift,
   output logic [21:0] arrival_low,
   input  logic        write,
@@ -56,7 +58,28 @@ module program_table (
     end
   end
 
-  assign drift = drift_array[state_program];
-  assign arrival_low = arrival_array[state_program];
+  // The one-hot select follows the candidate in every cycle, so that it names the
+  // held program whenever state_held is high.
+  logic [31:0] held_pick;
+  logic [15:0] held_drift;
+  logic [21:0] held_arrival_low;
+
+  always_ff @(posedge clk) begin
+    held_pick <= 32'd1 << candidate_program;
+  end
+
+  // Read the held and the arriving program in parallel, so that only the last
+  // multiplexer waits on the hold flag.
+  always_comb begin
+    held_drift = 16'd0;
+    held_arrival_low = 22'd0;
+    for (int n = 0; n < 32; n++) begin
+      held_drift = held_drift | ({16{held_pick[n]}} & drift_array[n]);
+      held_arrival_low = held_arrival_low | ({22{held_pick[n]}} & arrival_array[n]);
+    end
+  end
+
+  assign drift = state_held ? held_drift : drift_array[arriving_program];
+  assign arrival_low = state_held ? held_arrival_low : arrival_array[arriving_program];
 
 endmodule

@@ -84,9 +84,11 @@ module reg_file
   logic [31:0]       counter_word;
   logic [31:0]       stamp_word;
   logic [31:0]       status_word;
-  logic [3:0] rule_index;
-  logic [3:0] profile_index;
-  logic [3:0] misc_index;
+  logic [7:0]        rule_pick [4];
+  logic [1:0]        rule_half [4];
+  logic [3:0]        profile_pick [4];
+  logic [3:0]        profile_field [4];
+  logic [3:0]        misc_index;
   logic [8:0]        config_write;
   logic [7:0]        counter_write;
   logic [63:0]       rule_write;
@@ -146,9 +148,26 @@ module reg_file
       hit_counter <= access_addr[11:3] == 9'h004;
       hit_rule <= access_addr[11:6] == 6'h01;
       hit_profile <= access_addr[11:6] == 6'h02;
-      rule_index <= access_addr[3:0];
-      profile_index <= access_addr[3:0];
       misc_index <= access_addr[3:0];
+    end
+  end
+
+  // Give every table quarter its own one-hot select, loaded only by an access to that
+  // quarter, so that each select line reaches one rule or profile and not the whole table.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (access_valid && access_addr[11:6] == 6'h01 && access_addr[5:4] == 2'(q)) begin
+        for (int n = 0; n < 8; n++) begin
+          rule_pick[q][n] <= access_addr[3:1] == 3'(n);
+        end
+        rule_half[q] <= {access_addr[0], !access_addr[0]};
+      end
+      if (access_valid && access_addr[11:6] == 6'h02 && access_addr[5:4] == 2'(q)) begin
+        for (int n = 0; n < 4; n++) begin
+          profile_pick[q][n] <= access_addr[3:2] == 2'(n);
+          profile_field[q][n] <= access_addr[1:0] == 2'(n);
+        end
+      end
     end
   end
 
@@ -362,19 +381,22 @@ module reg_file
   // select the rule and profile words of each address quarter
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      rule_selected = rules[8 * q + 32'(rule_index[3:1])];
-      if (rule_index[0]) begin
-        rule_part[q] = {4'd0, rule_selected.profile, 3'd0, rule_selected.program_number, 6'd0, rule_selected.context_base};
-      end else begin
-        rule_part[q] = {rule_selected.enable, 2'd0, rule_selected.mask, 3'd0, rule_selected.pid};
+      rule_part[q] = 32'd0;
+      for (int n = 0; n < 8; n++) begin
+        rule_selected = rules[8 * q + n];
+        rule_part[q] = rule_part[q]
+          | ({32{rule_pick[q][n] & rule_half[q][1]}} & {4'd0, rule_selected.profile, 3'd0, rule_selected.program_number, 6'd0, rule_selected.context_base})
+          | ({32{rule_pick[q][n] & rule_half[q][0]}} & {rule_selected.enable, 2'd0, rule_selected.mask, 3'd0, rule_selected.pid});
       end
-      profile_selected = profiles[4 * q + 32'(profile_index[3:2])];
-      case (profile_index[1:0])
-        2'd0: profile_part[q] = {profile_selected.mb_rate, profile_selected.tb_rate};
-        2'd1: profile_part[q] = {12'd0, profile_selected.mb_size};
-        2'd2: profile_part[q] = {8'd0, profile_selected.eb_size};
-        default: profile_part[q] = {31'd0, profile_selected.section};
-      endcase
+      profile_part[q] = 32'd0;
+      for (int n = 0; n < 4; n++) begin
+        profile_selected = profiles[4 * q + n];
+        profile_part[q] = profile_part[q]
+          | ({32{profile_pick[q][n] & profile_field[q][0]}} & {profile_selected.mb_rate, profile_selected.tb_rate})
+          | ({32{profile_pick[q][n] & profile_field[q][1]}} & {12'd0, profile_selected.mb_size})
+          | ({32{profile_pick[q][n] & profile_field[q][2]}} & {8'd0, profile_selected.eb_size})
+          | ({32{profile_pick[q][n] & profile_field[q][3]}} & {31'd0, profile_selected.section});
+      end
     end
   end
 

@@ -330,9 +330,10 @@ operation in C9 and ``c(X)`` its context.
        sweep also needs the rules of the next table.
      - Select the held packet, else the arriving descriptor, else the sweep.
        Take the sweep time less its upper borrow. Read the drift register
-       and the lower arrival bits of the candidate's program. Mark a forward
-       when ``Y`` has ``c(X)``. Register the port controls of every bank and
-       of the program table for C1.
+       and the lower arrival bits of both the held and the arriving program,
+       and keep those of the candidate. Mark a forward when ``Y`` has
+       ``c(X)``. Register the port controls of every bank and of the program
+       table for C1.
      - X is in C1. The sweep pointer has advanced.
    * - C1
      - X valid
@@ -344,22 +345,23 @@ operation in C9 and ``c(X)`` its context.
      - X valid
      - Register the outputs of all four banks and of the program table at
        the macros. Finish ``m``, scale the interval, first drift multiply
-       step. Look up the descriptor's profile and register the one-hot
-       source (bank or forward) of ``c(X)``.
+       step. Look up the rates of the descriptor's profile and register the
+       one-hot source (bank or forward) of ``c(X)``.
      - The read data of ``c(X)`` is held in registers.
    * - C3
      - X valid
      - Select the bank of ``c(X)``, or for a forwarded X the write data that
        ``Y`` wrote in its C10. Restart on another epoch, continuity check,
-       stored profile lookup and profile select, full interval ``i``, lower
-       halves of the time, offset and deadline differences.
+       profile id and rates of the stored profile, profile select, full
+       interval ``i``, lower halves of the time, offset and deadline
+       differences.
      - X holds the state left by every older operation on ``c(X)``. The
        continuity result is known.
    * - C4
      - X valid
      - Upper halves of the differences, ``t_eff``, clamp of ``e``, age of
-       slot 0, ``d1``, offset in force and new deadline. First TB and MB
-       multiply step.
+       slot 0, ``d1``, offset in force and new deadline. Section flag and
+       sizes of the profile. First TB and MB multiply step.
      - ``e``, ``t_eff`` and the new deadline are known.
    * - C5 and C6
      - X valid
@@ -394,15 +396,16 @@ operation in C9 and ``c(X)`` its context.
        the drift step and write the drift register.
      - ``c(X)`` holds the result of X.
 
-The profile of an operation is read once and that copy gives the rates, the
-section flag and both sizes. A packet takes the profile named by its
-descriptor, read in C2. A sweep takes the profile stored with the context,
-read in C3 from every source in parallel, or profile 0 on another epoch. The
-choice among these three is the last step of C3. A packet therefore samples
-the profile registers one cycle earlier than a sweep. The TB and MB multiplies
-start in C4 on the lower half of ``t - last`` and their product is replaced in
-C6 by 0 or by 65,535 times the rate when ``e`` was clamped, which gives the
-same leak as the rule above.
+A packet takes the profile named by its descriptor. A sweep takes the profile
+stored with the context, or profile 0 on another epoch. The choice of the
+profile id among these three is the last step of C3. The rates are read with
+the choice, in C2 for a packet and in C3 for a sweep, because the multiplies
+take them at the start of C4. The section flag and both sizes are read in C4
+by the chosen id, for every operation. A profile write that takes effect
+between those cycles therefore reaches the sizes of an operation but not its
+rates. The TB and MB multiplies start in C4 on the lower half of ``t - last``
+and their product is replaced in C6 by 0 or by 65,535 times the rate when
+``e`` was clamped, which gives the same leak as the rule above.
 
 A forwarded operation issues in the cycle in which ``Y`` is in C9. Its C1
 coincides with ``Y``'s C10, so it leaves its bank idle that cycle while ``Y``

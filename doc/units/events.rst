@@ -158,6 +158,14 @@ sequence count at 0. The port's ``in_valid`` is low from the first
 the first cycle after it, and a push in that first cycle is still stored
 because the queue is empty.
 
+The queue registers the core reset once and resets its pointers, the
+sequence count, the lost flag and the reservations from that copy, which
+keeps the reset net small. The copy releases one cycle after the core reset,
+and in that first cycle the write pointer and the push count still take a
+push as if they were already running. The occupancy and ``event_space`` take
+the core reset directly. This behaviour needs a reset of at least two
+cycles, which the minimum core reset length always gives.
+
 EVENT_DEPTH
 -----------
 
