@@ -30,7 +30,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place timing check ci clean FORCE
+.PHONY: all synth floorplan place timing check reset_check ci clean FORCE
 all: timing
 
 # synthesis
@@ -72,6 +72,10 @@ $(REPORTS)/placed_timing_%.txt: $(BUILD)/timing.sha
 # the project's floorplan and scan checks on the placed database
 check: $(BUILD)/placed.odb
 	ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check|checking)"
+
+# no control output unknown after reset, four-state simulation in Icarus
+reset_check:
+	tests/reset/run.sh
 
 # what CI runs on every landing
 ci:

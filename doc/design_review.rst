@@ -101,7 +101,9 @@ marked planned does not exist yet.
        The ready time is specified, and the DMA stream inputs must be reset
        with ``core_rst_n``.
      - Bench run ``resets`` with a core reset in mid-traffic, and
-       ``tests/unit/engine``. The four-state reset simulation is planned.
+       ``tests/unit/engine``, and the four-state reset simulation
+       ``tests/reset/run.sh`` (Icarus, from an all-X start with unwritten
+       SRAM rows reading X).
    * - R8
      - Capture at a fixed offset behind the writer fails in three cases. At
        link rate a packet's words are spread over about 40 cycles, input that
@@ -152,8 +154,9 @@ marked planned does not exist yet.
      - High
      - The update is split over C7 and C8, and write-back moves to C10. The
        priority rule of R1 keeps the verdict within its deadline.
-     - Placement runs r03 and r04 (``runs/``), placed timing at the slow
-       corner with the engine's failing path groups listed; not yet met
+     - Placement runs r03 to r07 (``runs/``), placed timing at the slow
+       corner with the failing path groups listed; met after setup repair in
+       r07, with 0.6 ps to spare
    * - R13
      - Capture at a fixed offset used none of the 84 spare staging words as
        slack against back-to-back captures or a port stall.
@@ -172,8 +175,8 @@ marked planned does not exist yet.
        around two logic channels, with room for hold buffers at every macro pin
        edge. EVENT_DEPTH is set from the projected instance count and confirmed
        at placement.
-     - Placement run r03, 48.6% over the L from ``make check``; the instance
-       count (95,952 in r04) misses the plan, see ``runs/r01-first-synthesis.rst``
+     - Placement run r07, 50.8% over the L from ``make check``; the instance
+       count (101,110) misses the plan, see ``runs/r01-first-synthesis.rst``
    * - R15
      - From the ``core_clk`` pin to the read clocks of the west elastic
        buffers, a mux, a long trunk, two branch levels, a leaf and ICGx1 gates

@@ -46,7 +46,7 @@ module capture
   // queue verdicts
   logic [6:0] queue_addr [QUEUE_DEPTH];
   logic       queue_half [QUEUE_DEPTH];
-  trailer_t   queue_trailer [QUEUE_DEPTH];
+  trailer_t [0:QUEUE_DEPTH-1] queue_trailer;
   logic       queue_stale [QUEUE_DEPTH];
   logic [1:0] queue_read;
   logic [1:0] queue_write;

@@ -84,8 +84,8 @@ module context_engine
 
   localparam int LAST = 10;
 
-  operation_t    op [1:LAST];
-  front_t        front [1:4];
+  operation_t [1:LAST] op;
+  front_t [1:4] front;
   logic [LAST:1] stage_valid;
   logic [LAST:1] stage_bank;
   logic [LAST:1] stage_unreserved;

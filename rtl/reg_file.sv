@@ -79,8 +79,8 @@ module reg_file
   logic              select_counter;
   logic              select_stamp;
   logic [1:0]        select_quarter;
-  logic [31:0]       rule_part [4];
-  logic [31:0]       profile_part [4];
+  logic [0:3][31:0] rule_part;
+  logic [0:3][31:0] profile_part;
   logic [31:0]       counter_word;
   logic [31:0]       stamp_word;
   logic [31:0]       status_word;
@@ -418,8 +418,8 @@ module reg_file
 
   // Register the read in three steps: the word of each address quarter, then the quarter,
   // then the answer. The ring access takes far longer, so the extra cycles are free.
-  logic [31:0] rule_quarter [4];
-  logic [31:0] profile_quarter [4];
+  logic [0:3][31:0] rule_quarter;
+  logic [0:3][31:0] profile_quarter;
 
   always_ff @(posedge clk) begin
     if (decode_valid) begin

@@ -75,3 +75,21 @@ beside this file.
      - met
      - not routed
      - 0.8% SLVT
+   * - r06
+     - 52908db
+     - stopped in placement (the placement script was edited while it ran)
+     - 98,641 at synthesis
+     -
+     -
+     -
+     -
+     -
+   * - r07
+     - 76d8439
+     - global placement and setup repair
+     - 101,110 placed
+     - -548.0 before repair, met after (worst +0.6)
+     - 0 after repair
+     - met
+     - not routed
+     - 50.8% over the L, 0.8% SLVT

@@ -47,8 +47,9 @@ read-back multiplexers.
 Action. EVENT_DEPTH was set to 8, the lowest value the specification
 accepts and the nearest to the planned size (3,614 cells for the queue
 against 7,343 at 16). The engine was then made faster rather than smaller
-(see r04), which brought the synthesized design to 93,928 cells. The planned
-size of about 50,000 placed instances is missed by roughly a factor of two;
+(see r04 to r07), which brought the synthesized design to 98,641 cells and
+101,110 placed instances (r07). The planned size of about 50,000 placed
+instances is missed by a factor of two;
 the design is still inside the locked ceiling of 100,000 cells. The miss
 stands in ``signoff/pending``.
 

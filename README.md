@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Placed tsmon, run r04](doc/layout.png)
+![Placed tsmon, run r07](doc/layout.png)
 
-The picture shows run r04 after global placement: macros in dark grey, the
+The picture shows run r07 after placement and setup repair: macros in dark grey, the
 PLL notch in sand, and cells coloured by unit where synthesis kept their
 names (lanes green, context engine red, parser blue, capture teal, event
 queue orange, register file purple). Cells whose names synthesis did not
@@ -28,19 +28,20 @@ The open items and their figures are in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps, placed WNS of -44 ps or better | WNS -750.9 ps, TNS -355.4 ns at global placement | r04, 2a7adf5 |
-| Lane, ring and scan clocks | met | met at global placement | r04, 2a7adf5 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps, placed WNS of -44 ps or better | met after placement and setup repair, worst slack +0.6 ps (-548.0 ps before repair) | r07, 76d8439 |
+| Lane, ring and scan clocks | met | met after placement, both modes | r07, 76d8439 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, c8bef40 |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in every run | bench skew_0 and skew_32, lane unit bench, 93aaf81 |
-| Placed instances | about 50,000 | 95,952 | r04, 2a7adf5 |
-| Utilization over the L | 53% | 48.6% | r03, 2a7adf5 |
-| SLVT share | at most 35% of cells | 45 of 95,952 (0.05%), before timing repair | r04, 2a7adf5 |
+| Placed instances | about 50,000 | 101,110 | r07, 76d8439 |
+| Utilization over the L | 53% | 50.8% | r07, 76d8439 |
+| SLVT share | at most 35% of cells | 826 of 101,110 (0.8%) | r07, 76d8439 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | CI, 6d707ed |
 | Coverage | 90% of lines and branches | 97.9% of lines, 95.6% of branches | CI, 6d707ed |
 | Clock skew and insertion, Gray-bus skew, hold at FF, IR drop, DRC, LVS | see the specification | not measured yet | |
 
-The size is about twice the plan. The context engine alone maps to about
-38,000 cells, because it carries every operation's fields through its eleven
+Placed timing is met with almost no margin, which the clock tree and routing
+will take; the RTL work on the engine's longest paths goes on. The size is
+about twice the plan. The context engine alone maps to about 40,000 cells, because it carries every operation's fields through its eleven
 stages, and the register file keeps 32 PID rules and 16 profiles in
 flip-flops. Run record `runs/r01-first-synthesis.rst` has the breakdown.
 
