@@ -93,3 +93,21 @@ beside this file.
      - met
      - not routed
      - 50.8% over the L, 0.8% SLVT
+   * - r08
+     - 6ef56b9 (CI run from a clean clone)
+     - global placement and setup repair
+     - 97,635 at synthesis, 100,001 placed
+     - met (worst +0.3)
+     - 0
+     - met
+     - not routed
+     - 0.5% SLVT
+   * - r09
+     - b6a1ac7 (CI run from a clean clone)
+     - global placement and setup repair
+     - 97,741 at synthesis, 100,024 placed
+     - met (worst +0.3)
+     - 0
+     - met
+     - not routed
+     - 50.5% over the L, 0.3% SLVT

@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Placed tsmon, run r07](doc/layout.png)
+![Placed tsmon, run r09](doc/layout.png)
 
-The picture shows run r07 after placement and setup repair: macros in dark grey, the
+The picture shows run r09 after placement and setup repair: macros in dark grey, the
 PLL notch in sand, and cells coloured by unit where synthesis kept their
 names (lanes green, context engine red, parser blue, capture teal, event
 queue orange, register file purple). Cells whose names synthesis did not
@@ -28,15 +28,15 @@ The open items and their figures are in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps, placed WNS of -44 ps or better | met after placement and setup repair, worst slack +0.6 ps (-548.0 ps before repair) | r07, 76d8439 |
-| Lane, ring and scan clocks | met | met after placement, both modes | r07, 76d8439 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps, placed WNS of -44 ps or better | met after placement and setup repair, worst slack +0.3 ps | r09, b6a1ac7 |
+| Lane, ring and scan clocks | met | met after placement, both modes | r09, b6a1ac7 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, c8bef40 |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in every run | bench skew_0 and skew_32, lane unit bench, 93aaf81 |
-| Placed instances | about 50,000 | 101,110 | r07, 76d8439 |
-| Utilization over the L | 53% | 50.8% | r07, 76d8439 |
-| SLVT share | at most 35% of cells | 826 of 101,110 (0.8%) | r07, 76d8439 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | CI, 6d707ed |
-| Coverage | 90% of lines and branches | 97.9% of lines, 95.6% of branches | CI, 6d707ed |
+| Placed instances | about 50,000 | 100,024 (97,741 at synthesis) | r09, b6a1ac7 |
+| Utilization over the L | 53% | 50.5% | r09, b6a1ac7 |
+| SLVT share | at most 35% of cells | 311 of 100,024 (0.3%) | r09, b6a1ac7 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), 17 of 20 | CI, b6a1ac7 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI, b6a1ac7 |
 | Clock skew and insertion, Gray-bus skew, hold at FF, IR drop, DRC, LVS | see the specification | not measured yet | |
 
 Placed timing is met with almost no margin, which the clock tree and routing
@@ -70,6 +70,7 @@ settings to the floorplan targets.
 | `make place` | timing-driven global placement, port buffers, electrical repair, detailed placement |
 | `make timing` | placed timing of both modes into `build/flow/reports/` |
 | `make check` | floorplan and scan targets on the placed database |
+| `make reset_check` | four-state simulation in Icarus: no control output unknown after reset |
 | `make ci` | what CI runs |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
