@@ -176,7 +176,7 @@ marked planned does not exist yet.
        edge. EVENT_DEPTH is set from the projected instance count and confirmed
        at placement.
      - Placement run r07, 50.8% over the L from ``make check``; the instance
-       count (101,110) misses the plan, see ``runs/r01-first-synthesis.rst``
+       count (101,110) misses the specification's estimate, see ``runs/r01-first-synthesis.rst``
    * - R15
      - From the ``core_clk`` pin to the read clocks of the west elastic
        buffers, a mux, a long trunk, two branch levels, a leaf and ICGx1 gates

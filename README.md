@@ -39,10 +39,11 @@ The open items and their figures are in `signoff/pending`.
 | Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI, b6a1ac7 |
 | Clock skew and insertion, Gray-bus skew, hold at FF, IR drop, DRC, LVS | see the specification | not measured yet | |
 
-Placed timing is met with almost no margin, which the clock tree and routing
-will take; the RTL work on the engine's longest paths goes on. The size is
-about twice the plan. The context engine alone maps to about 40,000 cells, because it carries every operation's fields through its eleven
-stages, and the register file keeps 32 PID rules and 16 profiles in
+Placed timing is met with almost no margin, and the clock tree and routing
+will need more, so the engine's longest paths still need work in the RTL.
+The size is about twice the specification's estimate. The context engine
+alone maps to about 40,000 cells, because it carries every operation's fields
+through its eleven stages, and the register file keeps 32 PID rules and 16 profiles in
 flip-flops. Run record `runs/r01-first-synthesis.rst` has the breakdown.
 
 ## Using the repository
