@@ -33,9 +33,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 
 # Repair setup at the slow corner on placed wires: ABC's buffer ladders and gate sizes are chosen
-# without wires. Repair to a margin that the clock tree and routing can use.
+# without wires, and resizing them here is what the placed timing is judged on.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $repair_margin -max_passes $repair_passes
+repair_timing -setup -max_passes $repair_passes
 detailed_placement
 check_placement -verbose
 

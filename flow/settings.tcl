@@ -126,7 +126,6 @@ set min_clock_routing_layer M4
 # global placement
 set place_density 0.60
 set repair_passes 10
-set repair_margin 40
 
 # placed timing
 set timing_corner SS
