@@ -56,3 +56,9 @@ and routing, so the RTL work on the remaining groups goes on (r07).
 
 The earlier attempt in r04 ran ``repair_timing`` with a 10 ps margin and
 without pin swapping and printed no progress in 15 minutes; it was stopped.
+
+A later run from a clean clone (864c708) asked ``repair_timing`` for 40 ps of
+margin. Placement ended at -291 ps, and the repair printed nothing after its
+first line for seven minutes, as in r04 with a 10 ps margin. The run was
+stopped and the margin taken out again; the flow repairs to zero slack, and
+the margin for the clock tree is left to that stage.
