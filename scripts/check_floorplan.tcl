@@ -55,6 +55,8 @@ proc run_checks {} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       lappend macros $inst
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
       lappend cells $inst
@@ -82,6 +84,21 @@ proc run_checks {} {
   report utilization [expr {$used <= $utilization}] \
     [format "%.1f%% of the L (%.0f um2 of cells and taps, %.0f um2 of macros, %.0f um2 of L), at most %.0f%%" \
       [expr {100 * $used}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$l_area / $dbu / $dbu}] [expr {100 * $utilization}]]
+
+  # SLVT share of the standard cells
+  set slvt 0
+  set logic 0
+  foreach inst $cells {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr logic
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  report slvt_share [expr {$slvt <= $slvt_share_max * $logic}] \
+    [format "%d of %d cells in SLVT (%.1f%%), at most %.0f%%" $slvt $logic [expr {100.0 * $slvt / max($logic, 1)}] [expr {100 * $slvt_share_max}]]
 
   # keep-outs: the notch
   set hard 0

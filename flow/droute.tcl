@@ -1,0 +1,20 @@
+# tsmon detailed routing
+
+source flow/settings.tcl
+source flow/load.tcl
+# Detailed routing takes most of the run, so it gets eight threads.
+set_thread_count 8
+
+read_kit_libs $timing_corner
+read_db $build_dir/groute.odb
+set_kit_rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+write_db $build_dir/routed.odb

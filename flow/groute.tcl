@@ -1,0 +1,39 @@
+# tsmon global routing and repair on routed estimates
+
+source flow/settings.tcl
+source flow/load.tcl
+source flow/corners.tcl
+set_thread_count $threads
+
+read_kit_corners
+read_db $build_dir/cts.odb
+set_kit_rules
+read_built_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# Leave a quarter of each layer for the detailed router's spacing and pin access.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# route and report the overflow
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# repair slew, setup and hold on the routed estimates, rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -max_passes $repair_passes
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
+estimate_parasitics -global_routing
+report_corner_slack "global route after repair"
+
+global_connect
+check_supplies
+write_db $build_dir/groute.odb
