@@ -156,7 +156,7 @@ scan_shift: $(BUILD)/final.odb
 
 # Gray buses and clock trees at each corner on the extracted layout
 gray_bus clock_tree: $(BUILD)/final.odb
-	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef scripts/own_checks.sh $@
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef REPORT_DIR=$(REPORTS) scripts/own_checks.sh $@
 
 # utilization over the L and the SLVT share of the final layout
 final_layout: $(BUILD)/final.odb

@@ -153,6 +153,29 @@ from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 3 hold lanes 0 to 3, chain
 reset inputs reach the flip-flops without synchronization, so the tester
 controls them directly.
 
+The scan flops have only an inverting output, so each flop inverts the bit
+that it passes on, and a chain of odd length delivers the pattern inverted.
+The chain list, with each flop's position, is written by the scan stage to
+``build/flow/reports/scan_chains.txt``. The flip-flops with an asynchronous
+reset (the reset synchronizers) are not on any chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20
+
+   * - Chain
+     - Domain
+     - Flip-flops
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``
+     - 396 each
+   * - 4
+     - ``ring_clk``
+     - 149
+   * - 5 to 7
+     - ``core_clk``
+     - 5,722 each
+
 Timing model assumptions
 ========================
 
@@ -188,3 +211,14 @@ block pin.
 
 The clock domains are asynchronous to each other, and the block constrains its
 own crossings. Treat the clocks as asynchronous at the chip level too.
+
+Hand-off views
+==============
+
+``make views`` writes the block's views into ``build/flow/views/``: the
+abstract (``tsmon.lef``), a timing model for each corner
+(``tsmon_SS.lib``, ``tsmon_TT.lib``, ``tsmon_FF.lib``, each written in a
+session of its own so that one corner's delays never leak into another's),
+the final netlist, the extracted parasitics, the GDS and both SDC files. The
+timing models are written with the functional SDC, whose input drivers are
+counted into each input arc.

@@ -11,8 +11,6 @@ set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -56,9 +56,10 @@ from = ["test_mode", "scan_en"]
 reason = "held by the tester, low in operation"
 
 # elastic buffer pointers, Gray coded, each way for each lane
+# Synthesis merges the read pointer's top Gray bit with the equal binary bit, which then launches it.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_buffer.write_gray*", "g_lane*.u_buffer.read_gray*"]
+from = ["g_lane*.u_buffer.write_gray*", "g_lane*.u_buffer.read_gray*", "g_lane*.u_buffer.read_pointer?6?*"]
 reason = "Gray pointers of the elastic buffers, one bit changes per write or read"
 
 # tick count into each lane

@@ -70,8 +70,17 @@ settings to the floorplan targets.
 | `make floorplan` | L outline, scan flops, pins, macros, taps and power grid |
 | `make place` | timing-driven global placement, port buffers, electrical repair, detailed placement |
 | `make timing` | placed timing of both modes into `build/flow/reports/` |
-| `make check` | floorplan and scan targets on the placed database |
+| `make scan` | eight scan chains stitched by location |
+| `make cts` | clock trees, constraints read again with the tree, setup repair at SS and hold repair at FF |
+| `make groute` | global routing on M2 to M7 with repair on its estimates |
+| `make droute` | detailed routing |
+| `make finish` | fill, final database, DEF, netlist and extracted parasitics |
+| `make gds` | GDS from the final DEF and the kit's cell layouts |
+| `make views` | hand-off views: abstract, timing models by corner, netlist, parasitics, SDC |
+| `make check` | floorplan targets on the placed database |
+| `make chains` | the scan chains as stitched |
 | `make reset_check` | four-state simulation in Icarus: no control output unknown after reset |
+| `make signoff` | the full `signoff run`, then the project's own checks (`make own_checks`) |
 | `make ci` | what CI runs |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
