@@ -8,8 +8,9 @@ read_kit_libs $timing_corner
 read_db $build_dir/routed.odb
 set_kit_rules
 
-# fill the rows
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows with plain fillers of each threshold voltage, since the filler next to a cell must
+# carry its implant. Decap cells would bring first-metal shapes among the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
