@@ -24,9 +24,11 @@ proc place_macro_at {inst x y orient} {
   set grid [expr {round($manufacturing_grid * $dbu)}]
   set x [expr {round($x * $dbu / $grid) * $grid}]
   set y [expr {round($y * $dbu / $grid) * $grid}]
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  # Let place_macro snap the outline so that the pins lie on the routing tracks of their layer. Off
+  # the tracks the detailed router reaches some pins only off grid, and others not at all (DRT-0255).
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient
   $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
   puts [format "macro %-40s %-20s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orient \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
