@@ -111,3 +111,13 @@ beside this file.
      - met
      - not routed
      - 50.5% over the L, 0.3% SLVT
+   * - r10
+     - 999d52e, without scan stitching
+     - tree and global route, detailed route stopped (DRT-0255)
+     - about 104,700 after the tree
+     - +0.1 after the tree and after global-route repair (-134.0 before)
+     - 0 after repair
+     - +10.0 ps at FF after repair, 2,779 hold buffers
+     - 0 overflow, not detail routed
+     -
+
