@@ -101,7 +101,7 @@ droute: $(BUILD)/routed.odb
 $(BUILD)/droute.sha: $(BUILD)/groute.odb FORCE
 	$(call hashes,$(BUILD)/groute.odb $(FLOW_COMMON) flow/droute.tcl,openroad -version)
 $(BUILD)/routed.odb: $(BUILD)/droute.sha
-	openroad -exit -no_splash -threads 8 flow/droute.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/droute.log || (tail -20 $(BUILD)/droute.log; exit 1)
+	openroad -exit -no_splash -threads 12 flow/droute.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/droute.log || (tail -20 $(BUILD)/droute.log; exit 1)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(BUILD)/droute.log | tail -4
 
 # fill, final database, netlist and parasitics
@@ -137,7 +137,7 @@ $(BUILD)/views/tsmon_%.lib: $(BUILD)/final.odb flow/views.tcl
 
 # the full sign-off run, then the project's own checks of what it doesn't measure
 signoff: gds
-	$(SIGNOFF) -j 8 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own_checks
 
 OWN_CHECKS := reset_check skew_runs scan_check scan_shift gray_bus clock_tree final_layout

@@ -2,8 +2,8 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-# Detailed routing takes most of the run, so it gets eight threads.
-set_thread_count 8
+# Detailed routing takes most of the run, so it gets twelve threads.
+set_thread_count 12
 
 read_kit_libs $timing_corner
 read_db $build_dir/groute.odb

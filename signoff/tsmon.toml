@@ -1,6 +1,9 @@
 include = "signoff/tsmon.limits.toml"
 design = "design.json"
 
+# 100,000 cells flat: give every tool four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
