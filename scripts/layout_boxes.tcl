@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isEndCap] || [string match "TAP*" [[$inst getMaster] getName]]} {
     set kind tap
   }
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[string match clkbuf* $name] || [string match clkload* $name]} {
+    set kind clock
+  }
   regexp {^([^.]+)} $name -> unit
   puts $out "$kind $unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }

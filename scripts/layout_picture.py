@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture: placed cells coloured by unit, macros, outline and notch."""
+"""Layout picture: placed cells coloured by unit, clock tree buffers, macros, outline and notch."""
 
 import re
 import struct
@@ -24,6 +24,7 @@ OTHER = (150, 150, 150)
 MACRO = (70, 70, 70)
 BACKGROUND = (250, 250, 250)
 NOTCH = (215, 205, 180)
+CLOCK = (20, 20, 20)
 
 
 def unit_colour(unit):
@@ -72,6 +73,9 @@ def main():
     for record in records:
         if record[0] == "cell":
             fill(list(map(float, record[2:6])), unit_colour(record[1]))
+    for record in records:
+        if record[0] == "clock":
+            fill(list(map(float, record[2:6])), CLOCK)
     for record in records:
         if record[0] == "macro":
             fill(list(map(float, record[2:6])), MACRO)

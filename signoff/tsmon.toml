@@ -60,9 +60,10 @@ reason = "held by the tester, low in operation"
 
 # elastic buffer pointers, Gray coded, each way for each lane
 # Synthesis merges the read pointer's top Gray bit with the equal binary bit, which then launches it.
+# Only that bit of the binary pointer leaves the core domain.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_buffer.write_gray*", "g_lane*.u_buffer.read_gray*", "g_lane*.u_buffer.read_pointer?6?*"]
+from = ["g_lane*.u_buffer.write_gray*", "g_lane*.u_buffer.read_gray*", "g_lane*.u_buffer.read_pointer"]
 reason = "Gray pointers of the elastic buffers, one bit changes per write or read"
 
 # tick count into each lane

@@ -9,13 +9,14 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Placed tsmon, run r09](doc/layout.png)
+![Routed tsmon, run r11](doc/layout.png)
 
-The picture shows run r09 after placement and setup repair: macros in dark grey, the
-PLL notch in sand, and cells coloured by unit where synthesis kept their
-names (lanes green, context engine red, parser blue, capture teal, event
-queue orange, register file purple). Cells whose names synthesis did not
-keep are light grey.
+The picture shows the routed layout of run r11: macros in dark grey, the
+PLL notch in sand, clock tree buffers in black, and cells coloured by unit
+where synthesis kept their names (lanes green, context engine red, parser
+blue, capture teal, event queue orange, register file purple). Cells whose
+names synthesis did not keep, and the buffers that repair added, are light
+grey. Fill is left out.
 
 ## Status
 
@@ -45,6 +46,12 @@ The size is about twice the specification's estimate. The context engine
 alone maps to about 40,000 cells, because it carries every operation's fields
 through its eleven stages, and the register file keeps 32 PID rules and 16 profiles in
 flip-flops. Run record `runs/r01-first-synthesis.rst` has the breakdown.
+
+## RTL freeze
+
+The RTL is frozen at commit b6a1ac7, the last commit that changed `rtl/` or
+`macros/`. A later change to the RTL must name its reason in its commit
+message: a report of a run, a review finding or a failing test.
 
 ## Using the repository
 
