@@ -20,31 +20,39 @@ grey. Fill is left out.
 
 ## Status
 
-The block is **not signed off**. This revision is the trial netlist: the
-specification, the reference model, the full RTL, the testbench, the
-constraints of both modes and the flow through global placement. Clock
-trees, routing, GDS and the full `signoff run` have not been run yet, so
-every layout, timing and power check of the sign-off command is still open.
-The open items and their figures are in `signoff/pending`.
+The block is **not signed off**. Run r11 took the full-size design through
+scan stitching, clock trees, global and detailed routing, fill and GDS, and
+the full `signoff run` in both modes was started on its result. The checks
+that it fails and the project's own checks that miss are listed with their
+figures in `signoff/pending`, and `runs/r11-first-full-pass.rst` describes
+them.
 
 | Target (specification) | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps, placed WNS of -44 ps or better | met after placement and setup repair, worst slack +0.3 ps | r09, b6a1ac7 |
-| Lane, ring and scan clocks | met | met after placement, both modes | r09, b6a1ac7 |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, c8bef40 |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in every run | bench skew_0 and skew_32, lane unit bench, 93aaf81 |
-| Placed instances | about 50,000 | 100,024 (97,741 at synthesis) | r09, b6a1ac7 |
-| Utilization over the L | 53% | 50.5% | r09, b6a1ac7 |
-| SLVT share | at most 35% of cells | 311 of 100,024 (0.3%) | r09, b6a1ac7 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), 17 of 20 | CI, b6a1ac7 |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI, b6a1ac7 |
-| Clock skew and insertion, Gray-bus skew, hold at FF, IR drop, DRC, LVS | see the specification | not measured yet | |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | met at global route after repair but one endpoint (-8.1 ps, flow estimate); sign-off slack in `signoff/pending` | r11, 386bb75 |
+| Hold at FF | met | met at global route after repair (+10 ps margin, flow estimate) | r11, 386bb75 |
+| Routing | no overflow, no DRC marker | 0 overflow at global route, 0 violations after detailed route | r11, 386bb75 |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in every run; `make skew_runs` passes | r11 sign-off bench, 386bb75 |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 238.9 ps and worst bus 147.8 ps (SS); 164.0 and 100.4 (TT); 122.2 and 73.8 (FF) | r11, `make gray_bus` |
+| Clock skew, every domain | 80 ps | lanes at most 42.1 ps, ring 3.6 ps; core 91.1 ps (SS), 83.5 (TT), 82.3 (FF): missed; `scan_clk` 300.4 ps (SS): missed | r11, `make clock_tree` |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | lanes at most 171.8 ps, ring 126.7 ps; core 418.6 ps (SS): missed, 330.7 (TT), 286.3 (FF); `scan_clk` 571.6 ps (SS): missed | r11, `make clock_tree` |
+| Instances | about 50,000 | 110,775 standard cells in the final layout (97,741 at synthesis) | r11, 386bb75 |
+| Utilization over the L | 53% | 52.9% of the L in the final layout, without fill | r11, 386bb75 |
+| SLVT share | at most 35% of cells | 2,361 of 110,775 (2.1%) | r11, 386bb75 |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r11, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), 17 of 20 | CI |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI |
 
-Placed timing is met with almost no margin, and the clock tree and routing
-will need more, so the engine's longest paths still need work in the RTL.
-The size is about twice the specification's estimate. The context engine
-alone maps to about 40,000 cells, because it carries every operation's fields
-through its eleven stages, and the register file keeps 32 PID rules and 16 profiles in
+The clock trees are built by OpenROAD's tree builder in SLVT buffers, not
+yet to the level-by-level budget of the specification with its M7 trunk, so
+the core tree misses its skew and insertion bounds at the slow corner. The
+registers behind the 120 clock gates arrive last. In shift mode `scan_clk`
+reaches the short lane and ring trees and the long core tree from one pin, so
+its skew is the difference between them. The size is about twice the
+specification's estimate: the context engine alone maps to about 40,000
+cells, because it carries every operation's fields through its eleven
+stages, and the register file keeps 32 PID rules and 16 profiles in
 flip-flops. Run record `runs/r01-first-synthesis.rst` has the breakdown.
 
 ## RTL freeze
