@@ -120,4 +120,13 @@ beside this file.
      - +10.0 ps at FF after repair, 2,779 hold buffers
      - 0 overflow, not detail routed
      -
+   * - r11
+     - 386bb75
+     - GDS and full sign-off (SIGNOFF FAIL, 22 checks passed)
+     - 110,775 standard cells routed
+     - -15.8 (sign-off, SS)
+     - -0.10
+     - -0.9 ps at FF in func, -191.8 ps in shift
+     - 0 overflow, 0 router violations, DRC passed
+     - 52.9% over the L, 2.1% SLVT
 

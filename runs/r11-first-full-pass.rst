@@ -76,3 +76,63 @@ The wire is 196,399 um on M2, 337,174 on M3, 157,435 on M4, 76,193 on M5,
 cells besides fill and taps, 52.9% of the L (limit 53%) with the macros, and
 2,361 of them (2.1%) are SLVT. Extraction with the kit's rules annotated
 111,848 nets.
+
+Full sign-off
+-------------
+
+``signoff run signoff/tsmon.toml -j 8 --record`` ran every check in both
+modes at SS, TT and FF on this layout in 55 minutes and ended with
+
+.. code-block:: text
+
+   SIGNOFF FAIL tsmon (not signed off): 22 passed; failed: rtl, crossings, slack, clocks, electrical, constrained
+
+Passed: lock, design, size, bench, structure, coverage, equiv, placement,
+grid, lvs, gatesim, power (113.3 mW), parasitics, corners, mutants, drc,
+sdc, ir (2.43%, 17.0 mV), macros, exceptions, routing (no router marker) and
+goals. Antenna, frozen, rebuilt, levels and faults had nothing to judge, and
+record wrote ``runs/signoff.csv``. The misses fall in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Figure
+     - Cause as read from the reports
+   * - functional setup at SS
+     - -15.8 ps, 15 of 39,229 endpoints
+     - register file status paths, left at -8.1 ps by the global-route
+       repair; no ECO round yet
+   * - functional hold at FF
+     - -0.9 ps, one endpoint
+     - parser data into the staging SRAM's write data
+   * - shift-mode hold and removal
+     - -191.8 ps hold (85 to 89 endpoints), -62.0 ps removal, -38.2 ps
+       output hold
+     - in shift ``scan_clk`` clocks the ring, lane and core trees, whose
+       insertions differ by up to 300 ps, and the functional D pins between
+       domains and the bypassed resets are timed against it
+   * - signal slew
+     - 12.06 ns against 0.32 ns on 211 pins at SS
+     - one tie-high cell drives the set and data pins of the reset
+       synchronizers across the die
+   * - clock-pin slew at TT
+     - 75.0 ps against 60 ps on 5 of 18,931 clock pins
+     - leaves of the tree builder's clusters
+   * - constraints
+     - ``scan_in`` and ``scan_out`` unconstrained in ``func``
+     - the ports were tied off when the functional SDC was written
+   * - RTL match
+     - 36 of 19,287 registers in the register file differ from the RTL or
+       have no partner
+     - not yet diagnosed; equiv and gatesim pass
+   * - crossings
+     - the merged read-pointer bit unlisted
+     - the entry named it with a bit index; listed by register name it
+       passes 10 of 10 (``--only crossings`` on the same layout)
+
+Each is a row of ``signoff/pending``. The project's own checks
+(``make own_checks``) passed the reset check, both lane-skew runs, the chain
+check and the scan shift of all eight chains on the final netlist, the Gray
+buses at every corner and the utilization and SLVT share, and missed the core
+and ``scan_clk`` tree bounds (see the README).

@@ -22,16 +22,19 @@ grey. Fill is left out.
 
 The block is **not signed off**. Run r11 took the full-size design through
 scan stitching, clock trees, global and detailed routing, fill and GDS, and
-the full `signoff run` in both modes was started on its result. The checks
-that it fails and the project's own checks that miss are listed with their
-figures in `signoff/pending`, and `runs/r11-first-full-pass.rst` describes
-them.
+the full `signoff run` in both modes at SS, TT and FF ended with SIGNOFF FAIL:
+22 checks passed (among them bench, gatesim, equiv, structure, placement,
+routing, drc, lvs, power and ir), and rtl, crossings, slack, clocks,
+electrical and constrained failed. The crossing entry has since been mended.
+Every miss is listed with its figure in `signoff/pending`, and
+`runs/r11-first-full-pass.rst` describes the classes.
 
 | Target (specification) | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | met at global route after repair but one endpoint (-8.1 ps, flow estimate); sign-off slack in `signoff/pending` | r11, 386bb75 |
-| Hold at FF | met | met at global route after repair (+10 ps margin, flow estimate) | r11, 386bb75 |
-| Routing | no overflow, no DRC marker | 0 overflow at global route, 0 violations after detailed route | r11, 386bb75 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup -15.8 ps on 15 endpoints (sign-off); +113.8 ps at TT | r11, 386bb75 |
+| Hold, every mode and corner | met | -0.9 ps on one endpoint at FF in func; -191.8 ps on 85 endpoints in shift | r11, 386bb75 |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations, DRC and LVS passed | r11, 386bb75 |
+| Power and IR drop | IR drop 3% | 113.3 mW on the workload, 2.43% drop (17.0 mV); SRAM power is an estimate | r11, 386bb75 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in every run; `make skew_runs` passes | r11 sign-off bench, 386bb75 |
 | Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 238.9 ps and worst bus 147.8 ps (SS); 164.0 and 100.4 (TT); 122.2 and 73.8 (FF) | r11, `make gray_bus` |
@@ -133,5 +136,9 @@ checks the model itself.
   estimate, so only the engine unit bench covers it, not the top-level bench.
 - Mutant survivors that no short test reaches are listed in the mutation
   report of each CI run.
+- `make views` (abstract and timing models) has not been run on the r11
+  layout yet.
+- The SDC sets no clock-path slew limit, so the project has no clock-pin slew
+  script of its own; the sign-off command's limit of 60 ps at TT applies.
 - The block is flat, so the specification's flat timing across a hierarchy
   does not apply.
