@@ -26,9 +26,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
+# repair_timing opens and closes the router's incremental mode itself when the parasitics come from
+# global routing. Opened here around it as well, every net that the repair changed was ripped up
+# twice, and the edge usage wrapped below zero (GRT-0228, usage 65535, runs r12 and r12b).
 repair_timing -setup -max_passes $repair_passes
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
 estimate_parasitics -global_routing
