@@ -161,79 +161,84 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 step_done "global route"
 
-# Route every signal net again from its guides. An incremental detailed route of the changed nets
-# alone took more memory than a full one (45 GB at a fifth of its first pass, run r11e), so the
-# kept wires are destroyed too and the router does a full route at the stage's twelve threads.
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+# Leave the routed wires alone when the repair changed no net.
+if {$rerouted == 0} {
+  puts "eco: no net changed, the routed wires stand"
+} else {
+  # Route every signal net again from its guides. An incremental detailed route of the changed nets
+  # alone took more memory than a full one (45 GB at a fifth of its first pass, run r11e), so the
+  # kept wires are destroyed too and the router does a full route at the stage's twelve threads.
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr kept
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr kept
-  }
-}
-puts "eco: $kept more nets to route again from their guides"
-set_thread_count 12
+  puts "eco: $kept more nets to route again from their guides"
+  set_thread_count 12
 
-# A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
-# destroy the wires of the nets named in that message as well and route again.
-set route_drc $build_dir/reports/eco_route_drc.rpt
-file delete $route_drc
-set route_attempt 0
-while 1 {
-  incr route_attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $route_attempt > 3} {
-    error $message
-  }
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-    foreach word [split $line " \t'\"()"] {
-      set inst [$block findInst [file dirname $word]]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          lappend nets [$iterm getNet]
+  # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
+  # destroy the wires of the nets named in that message as well and route again.
+  set route_drc $build_dir/reports/eco_route_drc.rpt
+  file delete $route_drc
+  set route_attempt 0
+  while 1 {
+    incr route_attempt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $route_attempt > 3} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+      foreach word [split $line " \t'\"()"] {
+        set inst [$block findInst [file dirname $word]]
+        if {$inst ne "NULL"} {
+          foreach iterm [$inst getITerms] {
+            lappend nets [$iterm getNet]
+          }
+        }
+        set net [$block findNet $word]
+        if {$net ne "NULL"} {
+          lappend nets $net
         }
       }
-      set net [$block findNet $word]
-      if {$net ne "NULL"} {
-        lappend nets $net
+    }
+    set destroyed 0
+    foreach net [lsort -unique $nets] {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
-  }
-  set destroyed 0
-  foreach net [lsort -unique $nets] {
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    if {$destroyed == 0} {
+      error "eco: DRT-1231 named no routed net"
     }
+    puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
   }
-  if {$destroyed == 0} {
-    error "eco: DRT-1231 named no routed net"
-  }
-  puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
-}
-step_done "detailed route"
+  step_done "detailed route"
 
-# Stop on any violation that the router left.
-if {![file exists $route_drc]} {
-  error "eco: the router wrote no violation report $route_drc"
-}
-set report [open $route_drc]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "eco: $violations routing violations"
-if {$violations > 0} {
-  error "eco: detailed route left $violations violations, see $route_drc"
+  # Stop on any violation that the router left.
+  if {![file exists $route_drc]} {
+    error "eco: the router wrote no violation report $route_drc"
+  }
+  set report [open $route_drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "eco: $violations routing violations"
+  if {$violations > 0} {
+    error "eco: detailed route left $violations violations, see $route_drc"
+  }
 }
 
 global_connect
