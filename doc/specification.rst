@@ -198,9 +198,10 @@ Lane receivers and deskew
 
 The lanes carry the transport stream as 64b/66b blocks, distributed round-robin
 from lane 0, with an alignment marker on all four lanes every 2,048 blocks of
-each lane. Deskew tolerates up to 32 blocks of skew between lanes. When any
-lane leaves the bond, deskew stops reading and sends a gap mark to the parser,
-which drops the packet in flight.
+each lane. Deskew tolerates up to 32 blocks of skew between lanes. The
+corrected stamps of the four lanes agree within one 27 MHz tick at up to 32
+blocks of skew and ±100 ppm. When any lane leaves the bond, deskew stops
+reading and sends a gap mark to the parser, which drops the packet in flight.
 
 .. include:: units/lanes.rst
 
@@ -809,13 +810,3 @@ These limitations are known and kept, each for the reason given.
        millisecond and never trains a program. The engine unit testbench
        drives the engine alone through PCRs 40 ms and 100 ms apart and with
        600 ns of jitter.
-   * - Two corrected lane stamps can lie two ticks apart.
-     - This happens when two lanes lead the latest lane by fractions of a tick
-       just either side of one half, their measured leads round in opposite
-       directions, and a tick edge falls between their samples. The lane unit
-       testbench constructs it at 0 ppm and 26 blocks of skew, at the 50th
-       alignment of scenario ``two_tick``, and keeps it as a listed miss
-       against the one-tick target. The top-level lane-skew runs cannot
-       construct it, because their lane clocks have fixed phases and they read
-       the stamps once per run, while the case needs lane phases set within
-       about 40 ps and 650 us of traffic.

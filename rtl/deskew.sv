@@ -81,6 +81,7 @@ module deskew
   logic [11:0] minimum_sum;
   logic [1:0]  reference_lane;
   logic [15:0] stamp_age;
+  logic [3:0][2:0] tick_age;
 
   logic [47:0] time_current;
   logic [16:0] fraction_next;
@@ -92,8 +93,13 @@ module deskew
   logic [14:0] product;
   logic [14:0] product_sum;
   logic [4:0]  correction;
-  logic [11:0] multiply_lead;
+  logic [15:0] multiply_lead;
+  logic [15:0] multiply_age;
   logic        lead_bit;
+  logic        age_bit;
+  logic        sum_bit;
+  logic        sum_carry;
+  logic        sum_held;
 
   // synchronize lane lock
   sync_2ff #(.WIDTH(4)) lock_sync (
@@ -153,7 +159,7 @@ module deskew
       for (int n = 0; n < 4; n++) begin
         if (state == ALIGN || written[n]) begin
           still_count[n] <= '0;
-        end else if (!still_count[n][5]) begin
+        end else if (!stopped[n]) begin
           still_count[n] <= still_count[n] + 6'd1;
         end
       end
@@ -161,11 +167,7 @@ module deskew
   end
 
   // flag a stopped or full lane
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      stopped[n] = still_count[n][5];
-    end
-  end
+  assign stopped = {still_count[3][5], still_count[2][5], still_count[1][5], still_count[0][5]};
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -284,13 +286,15 @@ module deskew
     end
   end
 
-  // capture raw marker stamps
+  // capture raw marker stamps and their tick ages
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       lane_stamp_raw <= '0;
+      tick_age <= '0;
     end else if (valid_s1 && marker_s1 && !restart) begin
       if (state == ALIGN || expected_s1) begin
         lane_stamp_raw[lane_s1] <= data_s1[31:16];
+        tick_age[lane_s1] <= data_s1[34:32];
       end
     end
   end
@@ -347,11 +351,20 @@ module deskew
     integer_next <= time_current[47:16] + 32'(fraction_next[16]);
   end
 
-  // Multiply each lead (1/32 block) by 11325 / 2^21, least significant bit first.
-  // Halving after each add keeps floor(lead * 11325 / 2^12) in 15 bits.
-  assign multiply_lead = occupancy_sum[multiply_lane];
+  // Add the tick age in whole blocks to the lead, one bit per cycle, so that a single rounding
+  // covers both. The sum stays below 64 blocks plus 7, which fits 12 bits in 1/32 block. Both
+  // terms are widened to 16 bits so that the select reads zero past bit 11.
+  assign multiply_lead = 16'(occupancy_sum[multiply_lane]);
+  assign multiply_age = {8'd0, tick_age[multiply_lane], 5'd0};
   assign lead_bit = multiply_lead[multiply_bit];
-  assign product_sum = product + (lead_bit ? 15'(TICKS_PER_BLOCK_Q16) : 15'd0);
+  assign age_bit = multiply_age[multiply_bit];
+  assign sum_bit = lead_bit ^ age_bit ^ sum_carry;
+
+  // Multiply each sum (1/32 block) by 11325 / 2^21, least significant bit first.
+  // Halving after each add keeps floor(sum * 11325 / 2^12) in 15 bits. Each sum bit is
+  // registered before its add to keep the bit select out of the adder path, so the
+  // first add of a lane adds zero.
+  assign product_sum = product + (sum_held ? 15'(TICKS_PER_BLOCK_Q16) : 15'd0);
   assign correction = 5'((product + 15'd256) >> 9);
 
   always_ff @(posedge clk) begin
@@ -360,6 +373,8 @@ module deskew
       multiply_lane <= '0;
       multiply_bit <= '0;
       product <= '0;
+      sum_carry <= 1'b0;
+      sum_held <= 1'b0;
       lane_stamp <= '0;
     end else if (state == SAMPLE) begin
       multiply_active <= 1'b0;
@@ -368,18 +383,24 @@ module deskew
       multiply_lane <= '0;
       multiply_bit <= '0;
       product <= '0;
+      sum_carry <= 1'b0;
+      sum_held <= 1'b0;
     end else if (multiply_active) begin
-      if (multiply_bit == 4'd12) begin
+      if (multiply_bit == 4'd13) begin
         lane_stamp[multiply_lane] <= lane_stamp_raw[multiply_lane] + 16'(correction);
         multiply_lane <= multiply_lane + 2'd1;
         multiply_bit <= '0;
         product <= '0;
+        sum_carry <= 1'b0;
+        sum_held <= 1'b0;
         if (multiply_lane == 2'd3) begin
           multiply_active <= 1'b0;
         end
       end else begin
         multiply_bit <= multiply_bit + 4'd1;
         product <= product_sum >> 1;
+        sum_held <= sum_bit;
+        sum_carry <= (lead_bit & age_bit) | (sum_carry & (lead_bit ^ age_bit));
       end
     end
   end

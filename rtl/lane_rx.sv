@@ -42,6 +42,10 @@ module lane_rx
   logic         is_marker;
   logic [15:0]  tick_synced;
   logic [15:0]  stamp;
+  logic         tick_parity;
+  logic         tick_changed;
+  logic [2:0]   tick_age_count;
+  logic [2:0]   tick_age;
 
   // register lane input
   always_ff @(posedge clk) begin
@@ -122,6 +126,26 @@ module lane_rx
     end
   end
 
+  // Count lane cycles since the synchronized count last stepped, which places the stamp within its
+  // tick to 0.17 tick. Bit 0 of the count toggles at every step. The age stops at 7, which only the
+  // first tick after a reset reaches.
+  assign tick_changed = stamp[0] != tick_parity;
+  assign tick_age = tick_changed ? 3'd0 : tick_age_count;
+
+  always_ff @(posedge clk) begin
+    if (!if_rst_n) begin
+      tick_parity <= 1'b0;
+      tick_age_count <= 3'd7;
+    end else begin
+      tick_parity <= stamp[0];
+      if (tick_changed) begin
+        tick_age_count <= 3'd1;
+      end else if (tick_age_count != 3'd7) begin
+        tick_age_count <= tick_age_count + 3'd1;
+      end
+    end
+  end
+
   // classify block
   assign is_data = block[1:0] == 2'b10;
   assign is_control = block[1:0] == 2'b01;
@@ -133,7 +157,7 @@ module lane_rx
 
   always_comb begin
     if (is_control && is_marker) begin
-      buffer_data = {32'd0, stamp, LANE_NUMBER, BLOCK_MARKER};
+      buffer_data = {29'd0, tick_age, stamp, LANE_NUMBER, BLOCK_MARKER};
     end else begin
       buffer_data = payload;
     end

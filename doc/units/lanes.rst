@@ -96,10 +96,18 @@ Marker stamps
 -------------
 
 Each lane passes ``tick_gray`` through a 16-bit two-stage synchronizer on its
-own clock and converts the result to binary. When a marker is written, bytes 2
-and 3 of the word are replaced by this count, the marker's raw stamp. The word
-in the buffer is then 0x4B in bits [7:0], the lane number in bits [15:8], the
-stamp in bits [31:16] and zero above.
+own clock and converts the result to binary. The count is a whole number of
+ticks, so on its own it places a marker only to within one tick. The lane
+therefore also counts its own cycles since the synchronized count last stepped,
+which it sees as a change of bit 0. This tick age is 0 in the cycle in which a
+new count appears and stops at 7. A tick lasts 5.79 lane cycles, so the age
+runs from 0 to 5 in operation, and 7 is seen only in the first tick after an
+interface reset.
+
+When a marker is written, bytes 2 to 4 of the word are replaced by the count,
+the marker's raw stamp, and the tick age. The word in the buffer is then 0x4B in
+bits [7:0], the lane number in bits [15:8], the stamp in bits [31:16], the tick
+age in bits [34:32] and zero above.
 
 .. list-table:: Lane receiver ports (parameter ``LANE``, 0 to 3)
    :header-rows: 1
@@ -207,11 +215,11 @@ The bond state machine decides which lane is read.
      - The lanes are visited in turn, one per cycle. A lane whose marker has
        not been found is read and its words are discarded until a MARKER comes
        out. That lane is then held with its read pointer just past the marker,
-       and its raw stamp is kept. When all four are held, deskew moves to
-       SAMPLE. Nothing is found while ``ready`` is low or any lane is unlocked
-       or in reset. If a held lane reaches 48 words, because another lane's
-       marker is too far behind, every lane is released and the search starts
-       again.
+       and its raw stamp and tick age are kept. When all four are held,
+       deskew moves to SAMPLE. Nothing is found while ``ready`` is low or any
+       lane is unlocked or in reset. If a held lane reaches 48 words, because
+       another lane's marker is too far behind, every lane is released and the
+       search starts again.
    * - SAMPLE
      - No reads for 32 cycles. The occupancy of every lane is summed over these
        cycles.
@@ -226,9 +234,9 @@ The bond state machine decides which lane is read.
        After its lane 3 read is issued, deskew goes to MARK.
    * - MARK
      - No reads until the marker group has been checked. The new raw stamps
-       are kept, the group time and corrected stamps are set again from the
-       leads measured at alignment, and deskew returns to RUN about 6 cycles
-       after the last marker read.
+       and tick ages are kept, the group time and corrected stamps are set
+       again from the leads measured at alignment, and deskew returns to RUN
+       about 6 cycles after the last marker read.
 
 In RUN and MARK every word is checked against its group position. A MARKER in
 a data group, or any other kind in the marker group, is a marker out of place.
@@ -358,15 +366,20 @@ Stamp correction
 ----------------
 
 A block lasts 6.4 ns and a tick 37.04 ns, so a block is 0.1728 tick (11,325 in
-Q0.16). Deskew moves every stamp to the time of the latest lane's marker. The
-corrected stamp of lane n is::
+Q0.16). Deskew moves every stamp to the time of the latest lane's marker. A raw
+stamp alone places its marker only to the tick below it, so deskew first adds
+the marker's tick age and the lane's lead, both in blocks, and then rounds once.
+The corrected stamp of lane n is::
 
-   lane_stamp[n] = raw[n] + floor(lead[n] × 11,325 / 2^21 + 1/2)
+   lane_stamp[n] = raw[n] + floor((lead[n] + 32 × age[n]) × 11,325 / 2^21 + 1/2)
 
-where ``lead[n]`` is in 1/32 block. A serial multiplier takes 13 cycles per
-lane, so all four corrected stamps are ready 52 cycles after SETUP. The latest
-lane has a lead of 0 and keeps its raw stamp. You can read both stamps of
-lane n in LANE_STAMP n.
+where ``lead[n]`` is in 1/32 block and ``age[n]`` is the tick age of the lane's
+marker. The sum is below 71 blocks and fits 12 bits. A serial multiplier forms
+the sum one bit per cycle as it multiplies, registers each bit before its add,
+and takes 14 cycles per lane, so all four corrected stamps are ready 56 cycles
+after SETUP. The latest lane has a lead of 0, and its corrected stamp is its
+raw stamp rounded with its own tick age. You can read both stamps of lane n in
+LANE_STAMP n.
 
 The error budget of the continuous (unrounded) corrected times is as follows.
 
@@ -381,6 +394,10 @@ The error budget of the continuous (unrounded) corrected times is as follows.
      - about 0.03
      - Each sample is off by up to one block at the lane's phase, and the
        core cycles sample the phase at many points
+   * - Tick age
+     - below 0.173
+     - A lane sees a step of the count at its first clock edge after the
+       step, up to one lane cycle late
    * - Synchronizer latency
      - below 0.01
      - The same in every lane, apart from the setup window of the sampling
@@ -392,16 +409,15 @@ The error budget of the continuous (unrounded) corrected times is as follows.
      - below 0.001
      - 11,325 / 2^16 is 0.1728 within 6 × 10^-6
 
-The continuous corrected times therefore agree within about 0.04 tick. The
-stamps themselves are whole tick counts. Let A be the raw stamp of the latest
-lane, f the fraction of a tick at which that lane sampled the count, f_n the
-fraction for lane n and e_n the error of lane n's lead in ticks. The corrected
-stamp of lane n is then A + round(f - f_n + e_n), which is A - 1, A or A + 1.
-Two lanes can differ by two only if one sampled more than half a tick before
-f and the other more than half a tick after it, which needs f_n and f_m almost
-a full tick apart and lead errors that push them further apart. With errors
-near 0.04 tick this is rare, and the testbench checks the one-tick bound at
-every alignment of its skew runs.
+The continuous corrected times therefore agree within about 0.21 tick. Each
+lane rounds its own continuous time once, and values that lie less than one
+tick apart round to whole ticks at most one apart, so the four corrected stamps
+agree within one tick with 0.79 tick to spare.
+
+Note that the tick age is what makes this hold. Without it each lane would
+round its lead alone and add it to a count that is already up to one tick
+low, and two lanes could then come out two ticks apart (see Lane phases near a
+rounding edge).
 
 Word arrival time
 -----------------
@@ -544,6 +560,17 @@ stamp budget.
    * - Corrected stamps
      - At every alignment and marker group, the four corrected stamps lie
        within one tick.
+   * - Marker placement
+     - For every marker written, the raw stamp plus the tick age in ticks lies
+       between one core cycle (3/125 tick) above and one lane cycle plus two
+       core cycles below the local time at which the lane sampled the count,
+       two lane cycles before the write. The lane sees a step up to one lane
+       cycle and one core cycle late, and the testbench reads the local time
+       up to one core cycle old.
+   * - Corrected stamps against the markers
+     - At every alignment and marker group, each corrected stamp lies within
+       one tick of the local time at which the latest lane wrote its marker,
+       less the two lane cycles by which the stamp was sampled earlier.
 
 .. list-table:: Scenarios
    :header-rows: 1
@@ -554,8 +581,7 @@ stamp budget.
      - Purpose
    * - ``two_tick``
      - 32, 29, 6, 16, nominal
-     - Lane phases that give two stamps two ticks apart, for 51 marker
-       periods (see below)
+     - Lane phases near a rounding edge, for 51 marker periods (see below)
    * - ``aligned``
      - 0, 0, 0, 0, nominal
      - Bond without skew, one errored block
@@ -584,35 +610,43 @@ stamp budget.
 check that passes, and when the bench ends without its summary line. You can
 point it at a changed copy of the RTL with ``RTL_DIR``.
 
-Two stamps two ticks apart
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lane phases near a rounding edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The case described under Stamp correction can be constructed, and the
-``two_tick`` scenario does so. It is a listed miss against the one-tick
-target. Lane 0 is the latest lane. Lane 1 leads it by 0.5000 tick and deskew
-measures 0.4968, so its correction rounds down. Lane 2 leads by 4.4989 ticks
-and deskew measures 4.5036, so its correction rounds up. While a tick edge
-falls between the sampling instants of lanes 1 and 2, lane 1's stamp comes
-out one tick low and lane 2's one tick high. Each marker period moves the
-tick phase by 0.106 tick, and at 0 ppm the leads keep their values, so the
-window of about 0.001 tick is met only at some alignments. In the scenario it
-is the 50th:
+The ``two_tick`` scenario sets the lane phases so that two leads lie just
+either side of half a tick. Lane 0 is the latest lane. Lane 1 leads it by
+0.5000 tick and deskew measures 0.4968. Lane 2 leads by 4.4989 ticks and
+deskew measures 4.5036. Each marker period moves the tick phase by 0.106 tick,
+and at 0 ppm the leads keep their values, so over 51 marker periods a tick
+edge falls between the sampling instants of lanes 1 and 2 at some alignments.
+The 50th is one of them. If the leads were rounded alone and added to the
+whole-tick counts, lane 1's stamp would come out one tick low and lane 2's one
+tick high. The unit testbench run on a copy of the RTL without the tick age
+(``RTL_DIR``) gives exactly that:
 
 .. code-block:: text
 
    646476242000 alignment: raw 17447 17446 17443 17444 corrected 17447 17446 17448 17447 spread 2
 
-In a search over lane phases in steps of 100 ps, the lead errors lay between
--0.0081 and +0.0054 tick, well inside the budget above. A run of the same
-lanes over 400 marker periods showed the case at two alignments. The lane
-phases hold only from time zero, so ``two_tick`` is the first scenario.
+With the tick age each lane rounds its continuous time once, and the same
+alignment of the unit testbench on this RTL gives:
 
-The top-level lane-skew runs (``tests/skew/run.sh``) cannot construct the
-case. The top-level testbench places every lane clock edge at a fixed phase
-from time zero, a case sets only lane periods and skews, and the stamps are
-read once per run. The case needs the phases of three lanes and the core
-clock set to within about 40 ps of each other and then 50 marker periods
-(650 us) of traffic, far longer than a top-level run.
+.. code-block:: text
+
+   646479798000 alignment: raw 17447 17446 17443 17444 corrected 17447 17447 17448 17447 spread 1, latest marker 17447.880
+
+In the same run, every alignment of the nominal and ±100 ppm scenarios puts
+the corrected stamps between -0.69 and +0.47 tick from the latest marker write
+less two lane cycles, and every marker's raw stamp plus tick age lies 0.013 to
+0.200 tick below the time at which its lane sampled the count. The copy without
+the tick age gives -1.53 tick at worst in ``two_tick`` and -0.96 tick in
+``wrong_marker``. The lane phases hold only
+from time zero, so ``two_tick`` is the first scenario.
+
+The top-level lane-skew runs (``tests/skew/run.sh``) cannot set these phases.
+The top-level testbench places every lane clock edge at a fixed phase from
+time zero, a case sets only lane periods and skews, and the stamps are read
+once per run.
 
 Mutants
 ~~~~~~~

@@ -425,9 +425,48 @@ module lanes_tb;
     end
   end
 
+  // record the local time of each lane's marker write, in ticks
+  real marker_time [4];
+  int  marker_lag_errors;
+  real marker_lag_low;
+  real marker_lag_high;
+
+  for (genvar n = 0; n < 4; n++) begin : marker_clock
+    always @(posedge rx_clk[n]) begin
+      real lane_cycle;
+      real estimate;
+      real lag;
+      if (buffer_write[n] && buffer_write_kind[n] == KIND_MARKER) begin
+        marker_time[n] = real'(local_time) + real'(time_source.phase) / 125.0;
+
+        // Place the marker from its stamp and tick age. The count was sampled two lane cycles before
+        // the write, the lane sees each step up to one lane cycle and one core cycle late, and the
+        // local time read here can be one core cycle (3/125 tick) old.
+        lane_cycle = 2.0 * lane_half * 27.0e-6;
+        estimate = real'(buffer_write_data[n][31:16]) + real'(buffer_write_data[n][34:32]) * lane_cycle;
+        lag = marker_time[n] - 2.0 * lane_cycle - estimate;
+        lag -= 65536.0 * $floor((lag + 32768.0) / 65536.0);
+        if (checking) begin
+          if (lag < marker_lag_low) begin
+            marker_lag_low = lag;
+          end
+          if (lag > marker_lag_high) begin
+            marker_lag_high = lag;
+          end
+          if (lag < -0.024 || lag > lane_cycle + 0.048) begin
+            marker_lag_errors++;
+          end
+        end
+      end
+    end
+  end
+
   // stamp checker, after every correction
   int alignments;
   int stamp_errors;
+  int stamp_time_errors;
+  real stamp_offset_low;
+  real stamp_offset_high;
   logic multiply_was_active = 1'b0;
 
   always @(posedge core_clk) begin
@@ -436,6 +475,9 @@ module lanes_tb;
       int low;
       int high;
       int relative;
+      real latest;
+      real reference;
+      real offset;
       low = 0;
       high = 0;
       for (int n = 1; n < 4; n++) begin
@@ -451,9 +493,36 @@ module lanes_tb;
       if (high - low > 1) begin
         stamp_errors++;
       end
-      $display("  %0t alignment: raw %0d %0d %0d %0d corrected %0d %0d %0d %0d spread %0d",
+
+      // Compare with the latest marker write. The stamp was sampled two lane cycles before it.
+      latest = marker_time[0];
+      for (int n = 1; n < 4; n++) begin
+        if (marker_time[n] > latest) begin
+          latest = marker_time[n];
+        end
+      end
+      reference = latest - 4.0 * lane_half * 27.0e-6;
+      for (int n = 0; n < 4; n++) begin
+        offset = real'(lane_stamp[n]) - (reference - 65536.0 * $floor(reference / 65536.0));
+        if (offset > 32768.0) begin
+          offset -= 65536.0;
+        end else if (offset < -32768.0) begin
+          offset += 65536.0;
+        end
+        if (offset < stamp_offset_low) begin
+          stamp_offset_low = offset;
+        end
+        if (offset > stamp_offset_high) begin
+          stamp_offset_high = offset;
+        end
+        if (offset <= -1.0 || offset >= 1.0) begin
+          stamp_time_errors++;
+        end
+      end
+
+      $display("  %0t alignment: raw %0d %0d %0d %0d corrected %0d %0d %0d %0d spread %0d, latest marker %0.3f",
                $time, lane_stamp_raw[0], lane_stamp_raw[1], lane_stamp_raw[2], lane_stamp_raw[3],
-               lane_stamp[0], lane_stamp[1], lane_stamp[2], lane_stamp[3], high - low);
+               lane_stamp[0], lane_stamp[1], lane_stamp[2], lane_stamp[3], high - low, latest);
     end
   end
 
@@ -506,6 +575,12 @@ module lanes_tb;
     repeated_reads = '{0, 0, 0, 0};
     alignments = 0;
     stamp_errors = 0;
+    stamp_time_errors = 0;
+    stamp_offset_low = 0.0;
+    stamp_offset_high = 0.0;
+    marker_lag_errors = 0;
+    marker_lag_low = 1.0e9;
+    marker_lag_high = -1.0e9;
 
     #100ns;
     rx_rst_n = '1;
@@ -530,6 +605,8 @@ module lanes_tb;
   task automatic finish(string name, int minimum_words, int expected_gaps, bit expect_errored, bit nominal);
     $display("  %0d words, time offset %0d..%0d ticks, %0d alignments, %0d gaps, peak occupancy %0d",
              words_checked, time_low, time_high, alignments, gaps, peak_occupancy);
+    $display("  stamp offset %0.3f..%0.3f ticks from the latest marker, marker lag %0.3f..%0.3f ticks",
+             stamp_offset_low, stamp_offset_high, marker_lag_low, marker_lag_high);
     check(words_checked >= minimum_words && word_mismatches == 0, {name, ": byte stream in order"});
     check(period_start_errors == 0 && resyncs == expected_gaps + 1, {name, ": bond starts at a marker period"});
     check(gaps == expected_gaps && gap_with_word == 0, {name, ": gap pulses"});
@@ -540,16 +617,19 @@ module lanes_tb;
     if (nominal) begin
       check(time_errors == 0, {name, ": word time within 2 ticks of arrival"});
       check(alignments >= 2 && stamp_errors == 0, {name, ": corrected stamps agree within one tick"});
+      check(alignments >= 2 && stamp_time_errors == 0,
+            {name, ": corrected stamps within one tick of the latest marker"});
+      check(alignments >= 2 && marker_lag_errors == 0, {name, ": marker stamp and tick age place the marker"});
     end
   endtask
 
   initial begin
     bit in_time;
 
-    // Lane phases chosen so that lane 2's lead rounds up from just below half a tick and lane 1's
-    // rounds down from just above it. At the 50th alignment a tick edge falls between their
-    // samples, and their corrected stamps lie two ticks apart. The phases hold only
-    // as the first scenario, from time zero.
+    // Lane phases chosen so that lane 2's measured lead lies just above half a tick and lane 1's
+    // just below it. At the 50th alignment a tick edge falls between their samples, where leads
+    // rounded alone onto whole-tick stamps would put the two lanes two ticks apart. The phases
+    // hold only as the first scenario, from time zero.
     chosen_shift = '{2500.0, 2180.0, 275.0, 700.0};
     start("two_tick", 32, 29, 6, 16, 0.0, -1);
     chosen_shift = '{0.0, 0.0, 0.0, 0.0};

@@ -30,7 +30,7 @@ echo "running"
 grep -q "^[0-9]* passed, [0-9]* failed" "$build/run.log" || { echo "FAIL no summary line"; exit 1; }
 
 # compare the failed checks with the listed misses
-listed=$(grep -v "^#" "$root/tests/unit/lanes/misses.txt" | cut -f1)
+listed=$(grep -v "^#" "$root/tests/unit/lanes/misses.txt" | cut -f1 || true)
 failures=$(sed -n "s/^FAIL //p" "$build/run.log")
 status=0
 while read -r name; do
