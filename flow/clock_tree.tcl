@@ -338,10 +338,13 @@ foreach prefix {clock_tap clock_gate_tap clock_branch clock_leaf} {
   puts "clock_tree: $count $prefix buffers"
 }
 
-# Route the trunk with double width and spacing.
+# Route the trunk with double spacing, and with double width on the layers without the rule that
+# shapes be rectangles. On M2 to M6 a wider wire's joints with its vias are no rectangle, and run
+# r13's router ended with 36 such markers on the trunk nets.
 set tech [ord::get_db_tech]
 set ndr_widths {}
 set ndr_spacings {}
+set wide_layers {M7}
 # Give the rule every routing layer, so that the trunk keeps it on whichever layer the router takes.
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -353,7 +356,8 @@ foreach tech_layer [$tech getLayers] {
   }
 }
 foreach layer $ndr_layers {
-  lappend ndr_widths $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / $dbu}]
+  set width_factor [expr {$layer in $wide_layers ? 2.0 : 1.0}]
+  lappend ndr_widths $layer [expr {$width_factor * [[$tech findLayer $layer] getWidth] / $dbu}]
   lappend ndr_spacings $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
