@@ -468,8 +468,12 @@ at most 60 ps, and the trees are built for that limit at SS. Clock gates are
 ``clock_gate`` instances, and they take ``scan_en`` on their test enable.
 
 Every clock mux is fixed on the row site next to its clock pin and mapped to
-the SLVT AO22x2, so that no port drives a long wire. Each lane and ring mux
-drives one SLVT BUFx16f fixed beside it. All trees are built from the
+the SLVT AO22x2, so that no port drives a long wire. The mux select
+(``test_mode``) is buffered beside each mux by an SLVT BUFx4, and the select
+inverter is moved there too. The select is static, but the timer gives the mux
+output the slew of every input arc, and ``test_mode`` reaches the muxes
+straight from its port with an edge of over a nanosecond. Each lane and ring
+mux drives one SLVT BUFx16f fixed beside it. All trees are built from the
 floorplan by ``flow/clock_tree.tcl``, which finds the muxes, clock gates and
 sinks by query. OpenROAD's tree builder is not used.
 
@@ -479,14 +483,18 @@ Core tree
 ``core_clk`` enters at the inner corner of the L, so every core sink lies to
 the west or the south of the root. The root buffer, an SLVT BUFx24, sits
 beside the mux. The sinks are split by weight, where a clock gate weighs as
-many registers as it clocks. Each split cuts the longer side of a group at its
-weighted median. Two trunk levels of BUFx24 follow, one at the weighted centre
-of each half and one at the centre of each quarter. A trunk segment longer
-than 90 um gets a BUFx24 repeater halfway. The trunk nets carry a non-default
-rule of double width and spacing on every routing layer (``clock_trunk``).
+many registers as it clocks and stands at the centre of its registers. Each
+split cuts the longer side of a group at its weighted median. Three trunk
+levels of BUFx24 follow, one at the weighted centre of each half, quarter and
+eighth. A trunk segment longer than 90 um gets a BUFx24 repeater halfway. The
+trunk nets carry a non-default rule of double width and spacing on every
+routing layer (``clock_trunk``).
 
-Below each quarter, the sinks are split again into groups, and each group gets
-a buffer at its centre. The levels are listed below.
+Below each eighth, the sinks are split again into groups, and each group gets
+a buffer at its centre. The levels are listed below. The span of a group is
+the width plus the height of its sinks. The span limits keep each tap and
+branch net short, because an estimated M5 wire of 19 ohm/um slows the far end
+of a long net more than any driver can make up.
 
 .. list-table:: Levels below the trunk
    :header-rows: 1
@@ -497,39 +505,46 @@ a buffer at its centre. The levels are listed below.
      - Group
    * - Tap
      - BUFx24 SLVT
-     - at most 1,100 registers
+     - at most 1,100 registers within 100 um
    * - Branch
      - BUFx24 SLVT
-     - at most 150 registers
+     - at most 100 registers within 60 um
    * - Leaf
      - BUFx16f SLVT
-     - at most 24 registers within 24 um (width plus height)
+     - at most 24 registers within 24 um
+
+A tap, a gate tap or a gate that hangs on a trunk net is a head. A head that
+lies more than 50 um from the buffer that drives it is fed through evenly
+spaced BUFx24 repeaters, since a trunk net with several far heads gives them
+slow edges. In the lane and ring trees the limit is 70 um.
 
 The 120 clock gates are mapped to the SLVT ICGx8DC and moved to the centre of
 the registers that they clock. A gate takes the place of the buffer whose
 level its registers need, so that a gated register sees as many stages as an
 ungated one:
 
-* A gate of more than 150 registers (the eight event queue entries, 241
-  registers each) takes the place of a tap. Its registers get branches and
-  leaves.
+* A gate of more than 100 registers, or spread over more than 60 um (the
+  eight event queue entries, 241 registers each), takes the place of a tap.
+  Its registers get branches and leaves.
 * A gate of at most 24 registers within 24 um takes the place of a leaf and
   drives its registers directly.
 * Every other gate drives leaf buffers. These gates are collected into gate
-  taps (BUFx24, at most 200 registers each) on the quarter's trunk net. Where
-  a quarter has more than two gate taps, they hang on a BUFx24 of their own
-  that is fed from the half's trunk net, so that the trunk net of the quarter
-  keeps a small load.
+  taps (BUFx24, at most 200 registers each) on the eighth's trunk net. Where
+  an eighth has more than two gate taps, they hang on a BUFx24 of their own
+  that is fed from the quarter's trunk net, so that the trunk net of the
+  eighth keeps a small load.
 
-The SRAM clock pins are taken off for the build and then put on the leaf net
-of their nearest register, so that each macro is clocked with the registers
-that it talks to. The lane and ring trees are built the same way below their
-root buffer, with branches and leaves only.
+Each SRAM clock pin gets a BUFx16f leaf of its own beside the pin, on the
+branch of its nearest register, so that each macro is clocked with the
+registers that it talks to. The pin loads a leaf as much as 50 registers
+(25 fF), so it never shares one. The lane and ring trees are built the same
+way below their root buffer, with branches and leaves only.
 
 The branches are balanced last, with the parasitics estimated on M5. A branch
-is the tree below a tap, a gate tap or a gate that hangs on the trunk. The
-latest branch sets the target. Each branch that arrives 25 ps or more before
-it gets an SLVT BUFx4 ahead of its head, once per pass for up to four passes.
+is the tree below a head. The latest branch sets the target. Each branch that
+arrives 35 ps or more before it gets an SLVT BUFx4 ahead of its head, once per
+pass for up to four passes. A smaller step lets a BUFx4 on a slow net carry
+the padded branch past the target.
 
 .. list-table:: Core tree budget at SS, along the latest path
    :header-rows: 1
@@ -545,51 +560,96 @@ it gets an SLVT BUFx4 ahead of its head, once per pass for up to four passes.
      - 30 ps
    * - Root buffer
      - BUFx24 SLVT
-     - 32.2 ps
-     - 35 ps
-   * - Repeater on a segment over 90 um
+     - 27.1 ps
+     - 30 ps
+   * - Repeater on a trunk segment over 90 um
      - BUFx24 SLVT
-     - 40.1 ps
+     - 39.9 ps
      - 40 ps
    * - Trunk, halves
      - BUFx24 SLVT
-     - 37.4 ps
+     - 37.1 ps
      - 40 ps
    * - Trunk, quarters
      - BUFx24 SLVT
-     - 49.3 ps
-     - 45 ps
+     - 43.0 ps
+     - 40 ps
+   * - Trunk, eighths
+     - BUFx24 SLVT
+     - 33.5 ps
+     - 35 ps
+   * - Repeater ahead of a head
+     - BUFx24 SLVT
+     - 36.7 ps
+     - 35 ps
    * - Tap or gate tap
      - BUFx24 SLVT
-     - 47.5 ps
-     - 40 ps
+     - 33.1 ps
+     - 35 ps
    * - Branch or clock gate
      - BUFx24 SLVT, ICGx8DC SLVT
-     - 59.1 ps
-     - 40 ps
+     - 45.8 ps
+     - 35 ps
    * - Leaf
      - BUFx16f SLVT
-     - 41.9 ps
-     - 40 ps
+     - 24.1 ps
+     - 25 ps
    * - Wire to the clock pins
      -
-     - 5.8 ps
-     - 10 ps
-   * - Balance reserve
-     - BUFx4 SLVT
-     -
-     - 30 ps
+     - 0.7 ps
+     - 5 ps
    * - Insertion delay
      -
-     - 340.9 ps
+     - 348.8 ps
      - 350 ps
 
 A level's delay runs from the output of the level before it, so it holds the
-wire into the level. The delays are those of the tree built alone on run r12's
-placement, with wires estimated on M5, along the path to the latest sink (an
-SRAM clock pin). The quarter, tap and branch levels on that path exceed their
-budgets because their nets are long, and the balance reserve is spent on the
-nearer branches, which carry balance delays in place of the repeater.
+wire into the level. The delays are those of the trial ``cts.odb`` built with
+``flow/cts.tcl`` on run r12b's placement, after repair, with wires estimated
+on M5, along the path to the latest sink (a context engine register in the
+south arm). That path carries both kinds of repeater and no balance delay, so
+the tree keeps no balance reserve. The quarter, head repeater and branch
+levels exceed their budgets because their nets are long, and the levels above
+and below make up for them.
+
+.. list-table:: Clock trees on estimated wires, trial on run r12b's placement
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Clock, corner
+     - Insertion min / max (ps)
+     - Skew (ps)
+     - Pins over 60 ps (worst)
+   * - ``core_clk``, SS
+     - 292.6 / 348.8
+     - 56.2
+     - 7 (65.3 ps)
+   * - ``core_clk``, TT
+     - 233.6 / 283.2
+     - 49.6
+     - 2 (63.0 ps)
+   * - ``core_clk``, FF
+     - 202.6 / 249.8
+     - 47.2
+     - 5 (64.6 ps)
+   * - lanes, SS (worst lane)
+     - 106.6 / 130.8
+     - 24.1
+     - 0 (41.4 ps)
+   * - ``ring_clk``, SS
+     - 142.9 / 145.5
+     - 2.6
+     - 0 (31.3 ps)
+   * - ``scan_clk`` in shift, SS
+     - 297.7 / 353.8
+     - 56.2
+     - 7 (65.3 ps)
+
+The pins still over 60 ps are five branch inputs on the net of one tap, which
+has ten loads over 81 um, and two inputs on the trunk net of the eighth beside
+the notch, which has ten loads over 135 um. In shift mode the core tree sets
+the insertion, since ``scan_clk`` reaches the core mux through its test input
+5.1 ps later than ``core_clk`` does.
 
 In shift mode the core mux takes ``scan_clk`` straight from its port, which
 sits beside it, as ``core_clk`` does. ``flow/scan_clock.tcl`` removes the
@@ -597,9 +657,12 @@ buffers that placement put on the ``scan_clk`` net and routes the port's input
 buffer (BUFx24) to the lane and ring muxes through BUFx24 buffers. The muxes
 are split at the widest gap between them, each pair is joined at the point of
 its bounding box nearest to the source, and a segment longer than 70 um gets
-a repeater. Every lane and ring mux then gets BUFx4 stages on its test input,
-at least one, so that the slew of the route stays off the mux output, and as
-many as centre its domain on the core tree.
+a repeater. A domain whose sinks arrive more than 20 ps before those of the
+core tree then gets BUFx4 stages on its mux's test input, as many as centre it
+on the core tree. The lane muxes lie about 280 um of wire from the port, which
+takes about 220 ps at SS, so they get no stage. Their route ends within 70 um
+of each mux, which keeps the slew at the test input low enough for the mux
+output in both modes.
 
 ``make clock_tree`` prints, for each corner, the delay of every level on the
 paths to the latest and the earliest core sink, together with the worst slew

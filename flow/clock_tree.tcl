@@ -83,6 +83,24 @@ proc sink_centre {sinks} {
   return [list [expr {$x / $total}] [expr {$y / $total}]]
 }
 
+# Return the net that a head at x y hangs on: input_net, or the last repeater of a feed longer
+# than the head span. A long feed on a net with many heads would slow the far heads' edges.
+proc head_feed {name input_net x y {span ""}} {
+  global dbu
+  lassign [[[$input_net getFirstOutput] getInst] getLocation] from_x from_y
+  set from_x [expr {$from_x / double($dbu)}]
+  set from_y [expr {$from_y / double($dbu)}]
+  set span [expr {$span eq "" ? $::clock_head_span : $span}]
+  set count [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $span)) - 1}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set net [add_clock_buffer clock_repeater_${name}_$step $::clock_trunk_cell [expr {$from_x + ($x - $from_x) * $share}] [expr {$from_y + ($y - $from_y) * $share}] $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
 # Take the SRAM clock pins off their nets for the tree build. The builder would put them on a
 # macro tree of their own and clock them well ahead of the registers that they talk to.
 set macro_clock_pins {}
@@ -126,6 +144,7 @@ puts "clock_tree: [llength $macro_clock_pins] SRAM clock pins taken off for the 
 # Place each domain's clock mux just inside its clock pin, so that the port drives no long wire.
 set core_box [$block getCoreArea]
 set root_spots [dict create]
+set clock_select_cell BUFx4_ASAP7_75t_SL
 foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   set mux [[[clock_mux_net $port] getFirstOutput] getInst]
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -141,6 +160,23 @@ foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   }
   $mux swapMaster [[ord::get_db] findMaster $clock_root_mux_cell]
   place_on_row $mux $x $y
+
+  # Buffer the select beside the mux and move its inverter there. test_mode reaches every mux
+  # straight from its port, and the timer gives the mux output the slew of the static select too.
+  set select_net [[$mux findITerm B2] getNet]
+  set inverter [[[[$mux findITerm A2] getNet] getFirstOutput] getInst]
+  set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_select_cell] clock_select_$port]
+  set buffered_net [odb::dbNet_create $block clock_select_${port}_net]
+  [$select_buffer findITerm A] connect $select_net
+  [$select_buffer findITerm Y] connect $buffered_net
+  foreach iterm [list [$mux findITerm B2] [$inverter findITerm A]] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  foreach inst [list $select_buffer $inverter] {
+    $inst setLocation {*}[$mux getLocation]
+    $inst setPlacementStatus PLACED
+  }
   dict set root_spots $port [list [expr {$x + $step_x * $clock_root_inset}] [expr {$y + $step_y * $clock_root_inset}]]
   puts [format "clock_tree: %s mux %s at %.1f %.1f" $port [$mux getName] $x $y]
 }
@@ -170,6 +206,10 @@ foreach iterm [$core_net getITerms] {
     set weight [llength $xs]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     incr gate_count
+
+    # Group a gate where it will stand, at the centre of its registers.
+    lappend core_sinks [list $iterm [expr {[tcl::mathop::+ {*}$xs] / $weight}] [expr {[tcl::mathop::+ {*}$ys] / $weight}] $weight $span]
+    continue
   }
   lassign [$iterm getAvgXY] found x y
   lappend core_sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $weight $span]
@@ -238,13 +278,11 @@ proc group_sinks {sinks limit span next_limit next_span} {
   return $groups
 }
 
-# Move a clock gate to the centre of its registers, feed it from input_net and build the given
-# levels below it.
-proc hang_gate {path sink input_net levels} {
+# Move a clock gate to the centre of its registers, feed it from input_net, through repeaters if
+# it is a head, and build the given levels below it.
+proc hang_gate {path sink input_net levels {head 0}} {
   global dbu
   set gate [[lindex $sink 0] getInst]
-  [lindex $sink 0] disconnect
-  [lindex $sink 0] connect $input_net
   set gated_net [[$gate findITerm GCLK] getNet]
   set registers {}
   foreach iterm [$gated_net getITerms] {
@@ -254,6 +292,11 @@ proc hang_gate {path sink input_net levels} {
     }
   }
   lassign [sink_centre $registers] x y
+  if {$head} {
+    set input_net [head_feed $path $input_net $x $y]
+  }
+  [lindex $sink 0] disconnect
+  [lindex $sink 0] connect $input_net
   $gate swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   build_levels $path $registers $gated_net $levels
@@ -261,8 +304,8 @@ proc hang_gate {path sink input_net levels} {
 
 # Hang the sinks on input_net through the levels below the trunk, a buffer at the centre of each
 # group. A clock gate that makes a group of its own takes the place of that group's buffer, and
-# its registers get the levels that are left.
-proc build_levels {path sinks input_net levels} {
+# its registers get the levels that are left. The groups of the first level are heads.
+proc build_levels {path sinks input_net levels {head 0}} {
   global dbu
   if {$levels eq {}} {
     foreach sink $sinks {
@@ -280,10 +323,11 @@ proc build_levels {path sinks input_net levels} {
   foreach group [group_sinks $sinks $limit $span $next_limit $next_span] {
     set sink [lindex $group 0]
     if {[llength $group] == 1 && [is_gate $sink]} {
-      hang_gate ${path}_${index}g $sink $input_net [lrange $levels 1 end]
+      hang_gate ${path}_${index}g $sink $input_net [lrange $levels 1 end] $head
     } else {
       lassign [sink_centre $group] x y
-      set net [add_clock_buffer ${prefix}_${path}_$index $master $x $y $input_net]
+      set feed_net [expr {$head ? [head_feed ${path}_$index $input_net $x $y] : $input_net}]
+      set net [add_clock_buffer ${prefix}_${path}_$index $master $x $y $feed_net]
       build_levels ${path}_$index $group $net [lrange $levels 1 end]
     }
     incr index
@@ -291,13 +335,18 @@ proc build_levels {path sinks input_net levels} {
 }
 
 # levels below the trunk: prefix, cell, weight limit and span limit of a group
+# The span limits keep each tap and branch net short enough for the slew limit at SS.
 set clock_levels {
-  {clock_tap BUFx24_ASAP7_75t_SL 1100 1000}
-  {clock_branch BUFx24_ASAP7_75t_SL 150 1000}
+  {clock_tap BUFx24_ASAP7_75t_SL 1100 100}
+  {clock_branch BUFx24_ASAP7_75t_SL 100 60}
   {clock_leaf BUFx16f_ASAP7_75t_SL 24 24}
 }
-lassign [lindex $clock_levels 1] branch_prefix branch_master branch_limit
+lassign [lindex $clock_levels 1] branch_prefix branch_master branch_limit branch_span
 lassign [lindex $clock_levels end] leaf_prefix leaf_master leaf_limit leaf_span
+
+# A head further than this from its driver gets repeaters.
+set clock_head_span 50.0
+
 set gate_tap_limit 200
 foreach part $parts {
   lassign $part path sinks input_net
@@ -308,7 +357,8 @@ foreach part $parts {
   set leaf_gates {}
   set others {}
   foreach sink $sinks {
-    if {[is_gate $sink] && [lindex $sink 3] <= $branch_limit && ([lindex $sink 3] > $leaf_limit || [lindex $sink 4] > $leaf_span)} {
+    lassign $sink iterm sink_x sink_y weight span
+    if {[is_gate $sink] && $weight <= $branch_limit && $span <= $branch_span && ($weight > $leaf_limit || $span > $leaf_span)} {
       lappend leaf_gates $sink
     } else {
       lappend others $sink
@@ -319,19 +369,20 @@ foreach part $parts {
   if {[llength $groups] > 2} {
     set upper_net [[[[$input_net getFirstOutput] getInst] findITerm A] getNet]
     lassign [sink_centre $leaf_gates] x y
-    set feed_net [add_clock_buffer clock_trunk_${path}g $clock_trunk_cell $x $y $upper_net]
+    set feed_net [add_clock_buffer clock_trunk_${path}g $clock_trunk_cell $x $y [head_feed ${path}g $upper_net $x $y $clock_trunk_span]]
     lappend trunk_nets $feed_net
   }
   set index 0
   foreach group $groups {
     lassign [sink_centre $group] x y
-    set net [add_clock_buffer clock_gate_tap_${path}_$index $clock_trunk_cell $x $y $feed_net]
+    set tap_feed [expr {$feed_net eq $input_net ? [head_feed gate_tap_${path}_$index $feed_net $x $y] : $feed_net}]
+    set net [add_clock_buffer clock_gate_tap_${path}_$index $clock_trunk_cell $x $y $tap_feed]
     foreach sink $group {
       hang_gate ${path}_t${index}_[lsearch -exact $group $sink] $sink $net [lrange $clock_levels end end]
     }
     incr index
   }
-  build_levels $path $others $input_net $clock_levels
+  build_levels $path $others $input_net $clock_levels 1
 }
 foreach prefix {clock_tap clock_gate_tap clock_branch clock_leaf} {
   set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
@@ -366,7 +417,9 @@ foreach net $trunk_nets {
 }
 
 # Give the lane and ring trees a root buffer beside their mux, since the mux sits at the pin, and
-# build their branches and leaves as in the core.
+# build their branches and leaves as in the core. A root drives a few branches only, so its heads
+# may lie further off before they get repeaters.
+set clock_head_span 70.0
 foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   set mux_net [clock_mux_net $port]
   lassign [dict get $root_spots $port] x y
@@ -379,14 +432,20 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   }
   set net [add_clock_buffer clock_root_$port $clock_tap_cell $x $y $mux_net]
   place_on_row [[$net getFirstOutput] getInst] $x $y
-  build_levels $port $sinks $net [lrange $clock_levels 1 end]
+  build_levels $port $sinks $net [lrange $clock_levels 1 end] 1
 }
 
-# Hang each SRAM clock pin on the leaf net of its nearest register, so that the macro is
-# clocked with the registers around it.
+# Give each SRAM clock pin a leaf of its own beside the pin, on the branch of its nearest
+# register, so that the macro is clocked with the registers around it. The pin loads a leaf as
+# much as 50 registers, so it never shares one.
+set macro_index 0
 foreach pair $macro_clock_pins {
   lassign $pair iterm register
-  $iterm connect [$register getNet]
+  set leaf [[[$register getNet] getFirstOutput] getInst]
+  lassign [$iterm getAvgXY] found x y
+  set branch_net [[$leaf findITerm A] getNet]
+  $iterm connect [add_clock_buffer clock_leaf_macro_$macro_index $leaf_master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $branch_net]
+  incr macro_index
 }
 set_propagated_clock [all_clocks]
 

@@ -256,10 +256,13 @@ proc scan_add_stage {mux} {
   dict incr ::stage_count $mux
 }
 
-# Give every mux one stage, so that the slew of the long route does not reach the mux output. In
-# func the route is a data path into the mux, and its slew shows at the clock root too.
+# Give each domain that arrives more than a stage early a first stage, from which its chain is
+# sized. A late domain is fed by the route alone, whose last repeater is within 70 um of the mux.
+set stage_margin 20.0
 foreach mux [dict keys $stage_count] {
-  scan_add_stage $mux
+  if {$target_mid - [dict get $mid_before $mux] > $stage_margin} {
+    scan_add_stage $mux
+  }
 }
 estimate_parasitics -placement
 

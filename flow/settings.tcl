@@ -127,13 +127,13 @@ set min_clock_routing_layer M4
 set clock_root_mux_cell AO22x2_ASAP7_75t_SL
 set clock_root_inset 2.0
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
-set clock_trunk_levels 3
+set clock_trunk_levels 4
 set clock_trunk_span 90.0
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 # The strongest ICG, since a gate of up to 24 registers drives them without a leaf buffer.
 set clock_gate_cell ICGx8DC_ASAP7_75t_SL
 set clock_delay_cell BUFx4_ASAP7_75t_SL
-set clock_balance_step 25.0
+set clock_balance_step 35.0
 set clock_balance_passes 4
 
 # global placement
