@@ -92,8 +92,9 @@ marked planned does not exist yet.
      - The queue hands out credits. A sweep operation waits for a credit. A
        packet event that finds none is dropped and counted, the next record
        carries a flag, and the packet is not captured.
-     - Bench run ``backpressure`` with ``evt_tready`` low for 2 us, and
-       ``tests/unit/events`` at EVENT_DEPTH 8 and 24
+     - Bench run ``backpressure`` with ``evt_tready`` low for 2 us, the
+       credit trials of bench run ``sweep``, and ``tests/unit/events`` at
+       EVENT_DEPTH 8 and 24
    * - R7
      - The banks and the program table keep update times and offsets across a
        core reset, and hold random values after power-up. The first updates and

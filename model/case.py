@@ -83,6 +83,7 @@ class Case:
         self.capture_mask = 0xFFFF
         self.schedule = []
         self.edits = {0: [], 1: [], 2: [], 3: []}
+        self.replaced = {0: [], 1: [], 2: [], 3: []}
         self.mode = casefiles.MODE_EXACT
         self.expect_packets = casefiles.NO_CHECK
         self.expect_gaps = casefiles.NO_CHECK
@@ -163,6 +164,9 @@ class Case:
         end_group = len(link.blocks) // 4 + -(-TAIL_FS // self.clock.changes[-1][1])
         link.idle_until_group(end_group)
         lanes = distribute(link.blocks, link.first_marker, self.skews, SCRAMBLER_SEEDS)
+        for number, lane in enumerate(lanes):
+            for position, block in self.replaced[number]:
+                lane.blocks[self.skews[number] + position] = block
         words = []
         for number, lane in enumerate(lanes):
             words.append(serialize(lane.scrambled(), self.slips[number], self.edits[number]))

@@ -27,7 +27,7 @@ from case import (Case, Profile, Window, expect, REG_INTERVAL_LIMIT, REG_RESIDEN
 from link import TICKS_PER_GROUP  # noqa: E402
 from streams import (PACKET_BYTES, ProgramClock, Stream, filler, pes_header,  # noqa: E402
                      section_bytes)
-from transmitter import decode_lanes, receive, split_packets  # noqa: E402
+from transmitter import decode_lanes, marker_block, receive, split_packets  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORE_RESET_NS = 100
@@ -502,8 +502,34 @@ def lane_reset_gap(case, program, lane, position, stray=0):
     return marker
 
 
-def case_skew(name, case_id, skews, ppm_signs, stray):
-    """Skewed lanes at +-100 ppm, a stamp check, then a lane 1 reset"""
+def early_marker_gap(case, program, lane, stray=0):
+    """Bulk traffic to near the next marker, then one lane sends its marker a group early
+
+    The marker takes the lane's block in the last group before a marker group,
+    with the link idle around it. Deskew drops the bond at that block and
+    bonds again on the marker group that follows, whose stamps are checked.
+    """
+    link = case.link
+    marker = case.marker_position_after(link.position_now() + 240)
+    traffic(case, program, ticks_of(marker - 120))
+    link.fill = "idle"
+    position = marker - 1
+    case.replaced[lane].append((position, marker_block(lane)))
+    quiet(case, position - 100, marker + 40, "early marker")
+    case.link_events.append((ticks_of(position), "gap"))
+    resume_after_marker(case, marker, stray)
+    case.at_word(case.word_of_position(marker + 200), casefiles.MARK, 2)
+    return marker
+
+
+def case_skew(name, case_id, skews, ppm_signs, stray, early_marker=False):
+    """Skewed lanes at +-100 ppm, a stamp check, then a lane 1 reset
+
+    With early_marker set, lane 0 then sends a marker one group early, and the
+    stamps are checked again after the bond returns. Deskew reads lane 1 in
+    the cycle in which the bond fails and again in the first ALIGN cycle, the
+    second time its marker, since lane 1 leads the latest lane.
+    """
     periods = [int(round(6_400_000 / (1 + sign * 100e-6))) for sign in ppm_signs]
     case = Case(name, case_id, skews=skews, periods=periods)
     standard_setup(case)
@@ -533,10 +559,18 @@ def case_skew(name, case_id, skews, ppm_signs, stray):
     errors.at(45, errors.small(5))
     errors.continuity(7, 10)
     traffic(case, program, case.link.now_ticks() + 150)
+    gaps = 1
+    if early_marker:
+        early_marker_gap(case, program, 0, stray)
+        case.link.fill = bulk
+        errors = Errors(case, case.link.now_ticks())
+        errors.continuity(9, 10)
+        traffic(case, program, case.link.now_ticks() + 110)
+        gaps = 2
     case.link.fill = "idle"
     finish(case)
     case.expect_packets = case.delivered
-    case.expect_gaps = 1
+    case.expect_gaps = gaps
     return case
 
 
@@ -1087,7 +1121,7 @@ CASES = [
     ("workload", case_workload),
     ("nominal", case_nominal),
     ("skew_0", lambda: case_skew("skew_0", 2, (0, 0, 0, 0), (1, -1, 1, -1), 2)),
-    ("skew_32", lambda: case_skew("skew_32", 3, (0, 11, 32, 20), (-1, 1, -1, 1), 3)),
+    ("skew_32", lambda: case_skew("skew_32", 3, (0, 11, 32, 20), (-1, 1, -1, 1), 3, early_marker=True)),
     ("resets", case_resets),
     ("backpressure", case_backpressure),
     ("gap_0", lambda: case_gap("gap_0", 6, (0, 0, 0, 0), -1, 5)),

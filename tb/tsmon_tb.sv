@@ -12,6 +12,7 @@ module tsmon_tb;
   // event record and trailer flags
   localparam int FLAG_EVENTS_LOST = 0;
   localparam int FLAG_CAPTURED = 1;
+  localparam int FLAG_SWEEP = 2;
   localparam int TRAILER_OVERRUN = 0;
 
   // register addresses
@@ -1956,6 +1957,8 @@ module tsmon_tb;
     reg_expect(REG_COUNT_ERRORED_DROPS, 32'd0, {what, ", null packets only"});
   endtask
 
+  longint core_release_cycle = 0;
+
   // every reset at once in mid-traffic, each at its minimum length
   task automatic all_resets_in_traffic();
     logic bonded;
@@ -1976,6 +1979,7 @@ module tsmon_tb;
         ring_rst_n = 1'b1;
       end
     join
+    core_release_cycle = evt_sink.cycle;
     access_after_ring_reset("all resets in traffic", 1'b0);
     wait_ready();
     check_reset_values("after all resets in traffic", 1'b1);
@@ -2026,7 +2030,220 @@ module tsmon_tb;
       fail($sformatf("%0d capture frames from null packets", rcv_frame_beats.size()));
     end
     $display("PROGRESS sweep done: %0d link gap records", rcv_record.size());
+    check_sweep_credit();
+    evt_sink.ready_level = 1'b1;
+    feed_link = 1'b1;
     check_long_leak();
+  endtask
+
+  // last free queue entry, wanted by a waiting sweep and a packet record
+  // The port stalls with the queue full of sweep DELAY records. Each trial frees one entry at an offset from a
+  // packet with a record, from before the packet's record is decided to after it. A sweep waits for its own entry,
+  // so every swept context gives one DELAY record, in order, and every packet record is queued or counted.
+  localparam logic [12:0] CREDIT_FILL_PID = 13'h0A00;
+  localparam logic [12:0] CREDIT_PACKET_PID = 13'h0B00;
+  localparam logic [9:0]  CREDIT_PACKET_CONTEXT = 10'd1023;
+  localparam int          CREDIT_CONTEXTS = 96;
+  localparam int          CREDIT_FIRST_OFFSET = -20;
+  localparam int          CREDIT_OFFSETS = 25;
+  localparam int          CREDIT_ROUNDS = 2;
+  localparam int          CREDIT_SPACING = 160;
+
+  longint credit_sent_cycles [$];
+
+  // one payload-only packet
+  task automatic send_credit_packet(input logic [12:0] pid, input logic tei, input logic [3:0] cc);
+    logic [7:0] packet [$];
+    logic [7:0] pid_high;
+    logic [7:0] control;
+    pid_high = {tei, 2'b00, pid[12:8]};
+    control = {4'h1, cc};
+    packet = {8'h47, pid_high, pid[7:0], control};
+    for (int k = 4; k < 188; k++) begin
+      packet.push_back(8'(k * 5 + 1));
+    end
+    link.send_bytes(packet);
+  endtask
+
+  // the packet with a record, and a null packet that ends its last block, at a fixed lane 0 phase
+  task automatic send_credit_probe(input logic [3:0] cc, output longint sent_cycle);
+    logic [7:0] null_packet [$];
+    null_packet = {8'h47, 8'h1F, 8'hFF, 8'h10};
+    for (int k = 4; k < 188; k++) begin
+      null_packet.push_back(8'hFF);
+    end
+    @(posedge rx_clk[0]);
+    sent_cycle = evt_sink.cycle;
+    send_credit_packet(CREDIT_PACKET_PID, 1'b1, cc);
+    link.send_bytes(null_packet);
+  endtask
+
+  // records received from a beat on
+  task automatic credit_records(input int first_beat, output logic [255:0] records [$]);
+    records.delete();
+    for (int i = first_beat; i + 3 < evt_sink.beat_data.size(); i += 4) begin
+      records.push_back({evt_sink.beat_data[i + 3], evt_sink.beat_data[i + 2], evt_sink.beat_data[i + 1],
+                         evt_sink.beat_data[i]});
+    end
+  endtask
+
+  task automatic check_sweep_credit();
+    logic [255:0] records [$];
+    logic [31:0]  drops_before;
+    logic [31:0]  drops_after;
+    longint       sent_cycle;
+    longint       anchor;
+    longint       target;
+    int           first_beat;
+    int           fill_base;
+    int           probes;
+    int           probe_records;
+    int           delays;
+    int           last_context;
+    int           beats;
+    logic         found;
+    logic [7:0]   flags;
+
+    // Quiet the link on a block boundary, so that no packet waits for its last bytes with desc_soon high.
+    feed_link = 1'b0;
+    #(200.0);
+    if (link.pending_bytes.size() != 0) begin
+      send_credit_packet(13'h1FFF, 1'b0, 4'd0);
+    end
+    if (link.pending_bytes.size() != 0) begin
+      fail($sformatf("credit trials: %0d link bytes left over", link.pending_bytes.size()));
+      return;
+    end
+    while (link.aggregate.size() != 0) begin
+      #(100.0);
+    end
+    #(1000.0);
+    if (evt_sink.beat_data.size() % 4 != 0) begin
+      fail("event stream stopped inside a record before the credit trials");
+      return;
+    end
+    reg_write(REG_RESIDENCE_LIMIT, 32'd1);
+    reg_write(12'h088, {16'h4000, 16'h4000});
+    reg_write(12'h089, 32'd8192);
+    reg_write(12'h08A, 32'd1048576);
+    reg_write(12'h044, {1'b1, 2'b00, 13'h1FFF, 3'b000, CREDIT_PACKET_PID});
+    reg_write(12'h045, {4'd0, 4'd2, 3'd0, 5'd1, 6'd0, CREDIT_PACKET_CONTEXT});
+    reg_read(REG_COUNT_EVENT_DROPS, drops_before);
+
+    // time the packet record with the queue empty
+    first_beat = evt_sink.beat_data.size();
+    send_credit_probe(4'd0, sent_cycle);
+    #(1000.0);
+    credit_records(first_beat, records);
+    if (records.size() != 1 || record_context(records[0]) != CREDIT_PACKET_CONTEXT) begin
+      fail($sformatf("credit trials: %0d records for the timing packet, expected one of context %0d", records.size(),
+                     CREDIT_PACKET_CONTEXT));
+      return;
+    end
+    anchor = evt_sink.beat_cycle[first_beat] - sent_cycle;
+    $display("PROGRESS %0.1f ns: packet record %0d core cycles after its packet", $realtime, anchor);
+
+    // Fill contexts ahead of the sweep, which has moved at most one context every 64 cycles since the reset.
+    fill_base = int'((evt_sink.cycle - core_release_cycle) / 64) + 48;
+    if (fill_base + CREDIT_CONTEXTS > 1000) begin
+      fail($sformatf("credit trials: sweep may be past context %0d", fill_base));
+      return;
+    end
+    reg_write(12'h042, {1'b1, 2'b00, 13'h1F00, 3'b000, CREDIT_FILL_PID});
+    reg_write(12'h043, {4'd0, 4'd2, 3'd0, 5'd1, 6'd0, 10'(fill_base)});
+    first_beat = evt_sink.beat_data.size();
+    for (int k = 0; k < CREDIT_CONTEXTS; k++) begin
+      send_credit_packet(CREDIT_FILL_PID + 13'(k), 1'b0, 4'd0);
+    end
+
+    // stall the port at a record boundary once the sweep finds the filled contexts
+    found = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 40000 && !found; wait_cycles++) begin
+      @(posedge core_clk);
+      credit_records(first_beat, records);
+      found = records.size() != 0 && evt_sink.beat_data.size() % 4 == 0;
+    end
+    if (!found) begin
+      fail("credit trials: no sweep record from the filled contexts");
+      return;
+    end
+    evt_sink.ready_level = 1'b0;
+    $display("PROGRESS %0.1f ns: sweep at context %0d, contexts %0d to %0d filled, port stalled", $realtime,
+             record_context(records[0]), fill_base, fill_base + CREDIT_CONTEXTS - 1);
+    repeat (1500) @(posedge core_clk);
+
+    // Send a packet every CREDIT_SPACING cycles, and take one record off the port at each offset from its
+    // timed record.
+    probes = CREDIT_ROUNDS * CREDIT_OFFSETS;
+    credit_sent_cycles.delete();
+    fork
+      begin
+        longint sent;
+        for (int k = 0; k < CREDIT_ROUNDS * CREDIT_OFFSETS; k++) begin
+          send_credit_probe(4'(k + 1), sent);
+          credit_sent_cycles.push_back(sent);
+          repeat (CREDIT_SPACING) @(posedge core_clk);
+        end
+      end
+    join_none
+    for (int k = 0; k < probes; k++) begin
+      while (credit_sent_cycles.size() <= k) begin
+        @(posedge core_clk);
+      end
+      target = credit_sent_cycles[k] + anchor + longint'(CREDIT_FIRST_OFFSET + k % CREDIT_OFFSETS);
+      while (evt_sink.cycle < target) begin
+        @(posedge core_clk);
+      end
+      beats = evt_sink.beat_data.size();
+      evt_sink.ready_level = 1'b1;
+      repeat (4) @(posedge core_clk);
+      evt_sink.ready_level = 1'b0;
+      @(posedge core_clk);
+      if (evt_sink.beat_data.size() - beats != 4) begin
+        fail($sformatf("credit trial %0d: port took %0d beats, expected 4", k, evt_sink.beat_data.size() - beats));
+      end
+    end
+    repeat (400) @(posedge core_clk);
+
+    // drain the queue, stop further DELAY records and read the drop count
+    evt_sink.ready_level = 1'b1;
+    reg_write(REG_RESIDENCE_LIMIT, 32'd27000000);
+    beats = -1;
+    while (beats != evt_sink.beat_data.size()) begin
+      beats = evt_sink.beat_data.size();
+      #(2000.0);
+    end
+    reg_read(REG_COUNT_EVENT_DROPS, drops_after);
+    reg_write(12'h042, 32'd0);
+    reg_write(12'h044, 32'd0);
+
+    // every swept filled context once and in order, every packet record queued or counted
+    credit_records(first_beat, records);
+    delays = 0;
+    probe_records = 0;
+    last_context = -1;
+    foreach (records[i]) begin
+      flags = record_flags(records[i]);
+      if (record_context(records[i]) == CREDIT_PACKET_CONTEXT && !flags[FLAG_SWEEP]) begin
+        probe_records++;
+      end else if (record_code(records[i]) == 8'h05 && flags[FLAG_SWEEP]) begin
+        if (last_context >= 0 && int'(record_context(records[i])) != last_context + 1) begin
+          fail($sformatf("sweep DELAY record of context %0d follows context %0d", record_context(records[i]),
+                         last_context));
+        end
+        last_context = int'(record_context(records[i]));
+        delays++;
+      end else begin
+        fail($sformatf("credit trials: record of code %0d context %0d flags %02h", record_code(records[i]),
+                       record_context(records[i]), record_flags(records[i])));
+      end
+    end
+    if (probe_records + int'(drops_after - drops_before) != probes) begin
+      fail($sformatf("credit trials: %0d packet records and %0d counted drops for %0d packets", probe_records,
+                     drops_after - drops_before, probes));
+    end
+    $display("PROGRESS %0.1f ns: credit trials: %0d DELAY records, %0d of %0d packet records queued, %0d counted drops",
+             $realtime, delays, probe_records, probes, drops_after - drops_before);
   endtask
 
   // TB leak after a long quiet time on one context

@@ -304,4 +304,14 @@ was run on a copy of ``capture.sv`` with each of them.
        the overwrite frame has 9 beats instead of 8. In the top-level and
        parser testbenches the writer reached a frame's next word only while
        the port was stalled, when ``emit`` is low in any case, and the
-       mutant passed both.
+       mutant passed both. A top-level run that meets the case cannot judge
+       it. The mutant reads the old content of the word, which the macro
+       model returns, so its frame still holds only the packet's own
+       bytes, one more of them before the overrun beat. On the frame's last
+       word it gives a complete frame where the design ends the frame with
+       the overrun beat. The port rules allow both frames. Which one is right
+       depends on the core cycle in which the writer reaches the word, and
+       that cycle follows the lane crossings, which the ports do not show, so
+       the top-level testbench cannot expect either. The capture testbench
+       drives the writer and ``out_ready`` itself and expects the exact
+       count.

@@ -578,10 +578,11 @@ Verification
 
 The unit testbench ``tests/unit/engine/run.sh`` drives the engine alone with
 descriptors, the sweep controls and a model of the event queue, and watches
-every bank write. It ends with a k-induction proof (SBY, smtbmc with z3) that
-a sweep never issues while a packet or sweep is in C9. The runs below cover
-the bank and program-clock cases and the descriptor spacings that the parser
-never produces.
+every bank write. It ends with two k-induction proofs (SBY, smtbmc with z3):
+a sweep never issues while a packet or sweep is in C9, and no packet is ever
+held while the descriptors keep the parser's lead and spacing. The runs below
+cover the bank and program-clock cases and the descriptor spacings that the
+parser never produces.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +622,13 @@ never produces.
    * - ``sweep_issue.sby``
      - Proves that ``issue_sweep`` is never high while a bank operation is
        in C9.
+   * - ``no_hold.sby``
+     - Proves that ``held_valid`` never rises when ``desc_soon`` is high in
+       the 10 cycles before each packet descriptor and packet descriptors are
+       at least 23 cycles apart. ``descriptor_lead.sby`` under
+       ``tests/unit/parser`` proves both bounds for the parser, so in the
+       block no packet waits in C0 and the held path of the program table is
+       never read.
 
 Each check was seen to fail on a changed copy of ``context_engine.sv``. With
 the C0 wait of a packet on another context of the bank removed, the second
@@ -630,41 +638,60 @@ With the DTS always converted by the stored offset, the jump unit fell due
 about 49 s before its arrival, and the next packet, 1,000 ticks later,
 removed it and raised an event. With the sweep free to issue while a packet
 is in C8 to C10, the proof's induction step failed and SBY ended UNKNOWN,
-which ``run.sh`` reports as a failure.
+which ``run.sh`` reports as a failure. ``no_hold.sby`` likewise failed its
+induction step when the assumed lead was cut to 8 cycles or the spacing to 9,
+the cases in which a sweep or a packet of the same bank is still in C9.
 
 Mutants
 ~~~~~~~
 
 The sign-off mutant check runs the top-level testbench only, and there the
-parser's 23-cycle spacing hides the engine's hold and reservation logic. On
-the RTL of commit 772ad58 the check passed with four engine survivors, three
-of them in control. The unit testbench was run on a copy of the RTL with each
-of them.
+parser's 23-cycle spacing hides the engine's hold logic. On the RTL of commit
+772ad58 the check passed with four engine survivors, three of them in
+control, and the CI run of d750b9e left the same four. The unit testbench was
+run on a copy of the RTL with each of them, and the top-level testbench on a
+copy with the second.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 18 46
+   :widths: 28 12 12 48
 
    * - Mutant
      - Unit testbench
+     - Top-level testbench
      - Reason
    * - ``op[k].context_id == candidate.context_id`` stuck at 0 in
        ``packet_blocked``
      - caught
+     - equivalent in the block
      - Pairs of one context 1 to 8 cycles apart read the old state.
-       ``test_close_packets`` and the sweep-then-packet pairs fail.
-   * - ``op[k].packet | op[k].gap`` inverted in ``stage_unreserved``
+       ``test_close_packets`` and the sweep-then-packet pairs fail. In the
+       block ``packet_blocked`` is low in every cycle with a descriptor
+       (``no_hold.sby`` with ``descriptor_lead.sby``), and the mutant only
+       removes terms from it, so no issue decision changes.
+   * - ``op[k].packet | op[k].gap`` inverted in ``stage_unreserved``, in
+       the C9 term
      - caught
-     - The sweep issues while the packet is in C8 to C10, and
-       ``test_bank_sweep`` finds the queue committed to 2 records in 1 entry.
+     - caught
+     - The sweep issues while a packet is in C9, and ``test_bank_sweep``
+       finds the queue committed to 2 records in 1 entry. The sweep's
+       reservation is granted on the count of the cycle before the packet's
+       push, so its own record can find the queue full at C10 and is lost.
+       The top-level run ``sweep`` stalls the event port with the queue full
+       of sweep DELAY records and frees one entry at each offset around a
+       packet's C9. With the mutant the DELAY records skipped contexts 330,
+       353 and 354, whose sweeps issued beside a packet in C9.
    * - bit 16 of ``held_arrival_low`` stuck at 1 in ``program_table``
      - caught
+     - equivalent in the block
      - Only a held packet reads this path. ``test_held_pcr`` loses its
-       interval event. An earlier sign-off run proved the mutant equivalent
-       in the full design, where no packet is held, and this run left the
+       interval event. No packet is held in the block (``no_hold.sby`` with
+       ``descriptor_lead.sby``). An earlier sign-off run proved the mutant
+       equivalent in the full design, and the CI run of d750b9e left the
        proof undecided.
    * - ``op[9].context_id == sweep_pointer`` stuck at 1 in ``sweep_forward``
      - not caught, equivalent
+     - equivalent
      - A sweep never issues with a bank operation in C9 (``sweep_issue.sby``),
        so ``sweep_forward`` is 0 in every cycle in which a sweep issues. In
        other cycles it only sets the forward flag of an empty stage, which

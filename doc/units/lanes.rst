@@ -651,31 +651,51 @@ once per run.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check runs the top-level testbench only, where two
-mutants of these units survive. The unit testbench was run on a copy of the
-RTL with each of them, limited to the named instance.
+The sign-off mutant check runs the top-level testbench only. Two mutants of
+these units have survived there. The unit testbench was run on a copy of the
+RTL with each of them, limited to the named instance, and the top-level run
+``skew_32`` now catches the second.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 28 12 12 48
 
    * - Mutant
      - Unit testbench
+     - Top-level testbench
      - Reason
    * - Bit 4 of the reset value of ``meta`` in lane 0's
        ``write_pointer_sync`` set
      - caught
+     - not caught
      - For one cycle after the read side leaves reset, it sees Gray code
        0010000 and reports 31 words with none written. Every scenario fails
-       "occupancy never above the words written". At the top level this
-       matters only when deskew, in ALIGN, visits lane 0 in that one cycle.
+       "occupancy never above the words written". Only a read in that cycle
+       changes the buffer: the read pointer then passes the write pointer by
+       one, and the buffer shows 127 stale words. After a core reset deskew
+       cannot make that read, because its own reset copy releases one cycle
+       after the buffer's read side, and in the cycle that follows it selects
+       lane 1. After a lane 0 reset it reads the stale words in ALIGN, one in
+       four cycles, while lane 0 is unlocked and the search restarts in every
+       cycle. The 127 reads take 508 cycles, and the lane needs at least 64
+       blocks (460 cycles) to lock again before it writes, after which the
+       pointers agree with no written word lost. The result can differ only
+       when a marker from before the reset is among the last few stale words
+       and the lane's reset ends within about 48 blocks of the next marker
+       group, so that the bond forms on that marker. The row of that marker
+       follows from the write pointer's count since the lane's previous reset,
+       which the ports do not show, so no top-level run aims at it.
    * - ``ren_in`` of lane 1's buffer macro inverted
+     - caught
      - caught
      - The macro then loads in idle cycles and holds on a read, which gives
        the same word unless one buffer is read in two cycles running. Deskew
        does that only when the bond fails in RUN, since the failing cycle can
        read a lane and the first ALIGN cycle reads the same lane again. For
-       lane 1 this follows a failure on a lane 0 word. In
-       ``early_marker`` the second read is lane 1's marker, whose raw stamp
-       the mutant takes from the word before it, and the corrected stamps lie
-       22,364 ticks apart.
+       lane 1 this follows a failure on a lane 0 word while lane 1 holds at
+       least two words. In ``early_marker`` the second read is lane 1's
+       marker, whose raw stamp the mutant takes from the word before it, and
+       the corrected stamps lie 22,364 ticks apart. The top-level run
+       ``skew_32`` sends lane 0's marker one group early while lane 1 leads
+       the latest lane by 21 blocks. After the bond returns, the mutant gives
+       lane 1 a corrected stamp 999 ticks from lane 0's.

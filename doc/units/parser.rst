@@ -272,6 +272,12 @@ least one cycle, every descriptor is preceded by ten cycles of ``desc_soon``.
 It can also be high with no descriptor to follow, for instance for a packet
 that is then dropped.
 
+The proof ``tests/unit/parser/descriptor_lead.sby`` (abc pdr) shows both
+bounds for any input words, rules and resets: ``desc_soon`` is high in the
+ten cycles before every packet descriptor, and packet descriptors are at
+least 23 cycles apart. It fails with a trace when either bound is raised by
+one cycle. ``tests/unit/parser/run.sh`` runs it after the testbenches.
+
 ``parser_ctx`` shows the context of a complete packet from its last word until
 its descriptor is sent, and otherwise the context of the packet in progress
 from the cycle its filter result is in. ``parser_ctx_valid`` is low when that

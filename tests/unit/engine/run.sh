@@ -26,3 +26,9 @@ cd "$root/tests/unit/engine"
 sby -f -d "$build/sweep_issue" sweep_issue.sby > "$build/sweep_issue.log" 2>&1 || { tail -20 "$build/sweep_issue.log"; echo "PROOF FAIL sweep_issue"; exit 1; }
 grep -q "DONE (PASS" "$build/sweep_issue.log" || { tail -20 "$build/sweep_issue.log"; echo "PROOF FAIL sweep_issue"; exit 1; }
 echo "PROOF PASS sweep_issue"
+
+# prove that no packet is held while the parser keeps its lead and spacing
+echo "proving no_hold"
+sby -f -d "$build/no_hold" no_hold.sby > "$build/no_hold.log" 2>&1 || { tail -20 "$build/no_hold.log"; echo "PROOF FAIL no_hold"; exit 1; }
+grep -q "DONE (PASS" "$build/no_hold.log" || { tail -20 "$build/no_hold.log"; echo "PROOF FAIL no_hold"; exit 1; }
+echo "PROOF PASS no_hold"

@@ -56,3 +56,18 @@ if grep -q "^BENCH FAIL" "$build/capture_run.log" || ! grep -q "^BENCH PASS" "$b
   exit 1
 fi
 echo "capture_tb passed"
+
+# prove the descriptor lead and spacing that the engine's no_hold proof assumes
+echo "proving descriptor_lead"
+cd "$root/tests/unit/parser"
+if ! sby -f -d "$build/descriptor_lead" descriptor_lead.sby > "$build/descriptor_lead.log" 2>&1; then
+  tail -20 "$build/descriptor_lead.log"
+  echo "PROOF FAIL descriptor_lead"
+  exit 1
+fi
+if ! grep -q "DONE (PASS" "$build/descriptor_lead.log"; then
+  tail -20 "$build/descriptor_lead.log"
+  echo "PROOF FAIL descriptor_lead"
+  exit 1
+fi
+echo "PROOF PASS descriptor_lead"
