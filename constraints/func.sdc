@@ -67,13 +67,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_val
 # scan data, one chain per port pair
 # In operation scan_en is low, so scan_in reaches only the unselected SI pin of the first flop and
 # scan_out follows the last flop of its chain, which the chip does not read. Each pair is timed
-# against its chain's clock with no delay outside the pin, which gives the block the whole cycle
-# and asks no budget of the chip.
+# against its chain's clock with 100 ps outside the pin, since a port budget must be above zero,
+# which leaves the block nearly the whole cycle.
 foreach {chain chain_clock} {0 rx_clk0 1 rx_clk1 2 rx_clk2 3 rx_clk3 4 ring_clk 5 core_clk 6 core_clk 7 core_clk} {
   set chain_outside [at_mean_arrival $chain_clock]
-  set_input_delay {*}$chain_outside -max 0 [get_ports scan_in\[$chain\]]
+  set_input_delay {*}$chain_outside -max 100 [get_ports scan_in\[$chain\]]
   set_input_delay {*}$chain_outside -min 0 [get_ports scan_in\[$chain\]]
-  set_output_delay {*}$chain_outside -max 0 [get_ports scan_out\[$chain\]]
+  set_output_delay {*}$chain_outside -max 100 [get_ports scan_out\[$chain\]]
   set_output_delay {*}$chain_outside -min 0 [get_ports scan_out\[$chain\]]
 }
 

@@ -68,6 +68,9 @@ step_done "extraction"
 # functional constraints with the tree, then the parasitics at both corners
 read_built_constraints
 set_case_analysis 0 [get_ports scan_en]
+# Estimate every net from placement first, so that the nets that the repair changes get placement
+# estimates. The extracted parasitics then stand for every other net.
+estimate_parasitics -placement
 read_spef -corner SS $build_dir/eco_routed.spef
 read_spef -corner FF $build_dir/eco_routed.spef
 step_done "constraints and parasitics"
@@ -79,13 +82,19 @@ set shift_before [shift_classes $build_dir/routed.odb $build_dir/eco_routed.spef
 report_slack shift $shift_before
 step_done "slack before"
 
-# Free scan_en for the repair, as the earlier stages do, so that it also sees the shift paths into
-# the scan inputs.
-unset_case_analysis [get_ports scan_en]
 lassign [layout_signatures] insts_before nets_before
-global_route -start_incremental
 
-# Repair with 5 ps of margin at each check, because the rerouted nets move slack by a few ps.
+# Repair slew and capacitance with test_mode and scan_en free, since the timer skips the nets of a
+# constant and sign-off does not (run r13: 0.74 ns at the clock mux selects).
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+step_done "electrical repair"
+
+# Repair with 5 ps of margin at each check, because the rerouted nets move slack by a few ps. The
+# global router holds no routes in this session, so the repair estimates the nets that it changes
+# from placement. Read back from a routed database, the routes were incomplete for some nets and
+# stopped the repair (RSZ-0074, run r13).
 set setup_margin 5
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
@@ -113,16 +122,33 @@ while {[llength $leftovers] > 0 && $delay_round < 3} {
 }
 puts "eco: [llength $leftovers] hold endpoints left after $delay_round rounds of delay cells"
 
-# Legalize with every unchanged cell locked, so that only new and resized cells move.
+# Keep the row under the notch empty, as the floorplan does since run r13, whose cells there sat on
+# a ground rail without a strap. Its cells are left free to move out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set notch_row [list $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y]
+create_blockage -region $notch_row
+set notch_row_bottom [expr {round([lindex $notch_row 1] * $dbu)}]
+set notch_row_left [expr {round($notch_x * $dbu)}]
+
+# Legalize with every other unchanged cell locked, so that only new, resized and evicted cells move.
 lassign [layout_signatures] insts_repaired
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+set evicted 0
+foreach inst [$block getInsts] {
   set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box yMin] >= $notch_row_bottom && [$box yMax] <= round($notch_y * $dbu) && [$box xMax] > $notch_row_left && [$inst getPlacementStatus] eq "PLACED"} {
+    incr evicted
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_repaired $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: $evicted cells to move out of the row under the notch"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -158,25 +184,34 @@ foreach net [[ord::get_db_block] getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# Route globally for the new guides, with the global-route stage's layer adjustment. The detailed
+# router keeps the wires of the unchanged nets.
+if {$rerouted > 0} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt
+}
 step_done "global route"
 
 # Leave the routed wires alone when the repair changed no net.
 if {$rerouted == 0} {
   puts "eco: no net changed, the routed wires stand"
 } else {
-  # Route every signal net again from its guides. An incremental detailed route of the changed nets
-  # alone took more memory than a full one (45 GB at a fifth of its first pass, run r11e), so the
-  # kept wires are destroyed too and the router does a full route at the stage's twelve threads.
+  # Route a small change incrementally, around the kept wires. On run r11e an incremental route of
+  # a large change took more memory than a full one (45 GB at a fifth of its first pass), so above
+  # the limit every wire is destroyed and the router does a full route from the guides.
+  set incremental_limit 2000
   set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr kept
+  if {$rerouted > $incremental_limit} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr kept
+      }
     }
   }
   puts "eco: $kept more nets to route again from their guides"

@@ -43,6 +43,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
 }
 
+# Keep cells out of the row under the notch. Its upper ground rail lies on the notch's edge, where
+# the straps end without a via, so a cell there drew its current along 84 um of rail (157 mV, a
+# 22% drop, run r13).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+create_blockage -region [list $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y]
+
 # record the L for the abstract view
 odb::dbStringProperty_create $block outline_polygon [format "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f" \
   $die_width $die_width $notch_y $notch_x $notch_y $notch_x $die_height $die_height]

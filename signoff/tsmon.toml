@@ -38,13 +38,6 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-# In shift the reset synchronizers pass the raw resets through, since test_mode bypasses them.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3", "ring_rst_n"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
-
 # raw resets reach only reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -90,13 +83,13 @@ scheme = "qualified"
 from = ["g_lane*.u_buffer.kinds*", "u_ring.req_write*", "u_ring.address_word*", "u_ring.req_wdata*", "u_reg_file.ack_rdata*", "u_reg_file.ack_error*"]
 reason = "held while the request or buffer entry is open, read only after its toggle or pointer has passed a synchronizer"
 
-# scan data in operation: scan_en is low and the chip does not read scan_out, so the block takes the
-# whole cycle and asks no budget of the chip
+# scan data in operation: scan_en is low and the chip does not read scan_out, so the block asks the
+# chip for the least budget, 100 ps outside the pin
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # scan is inserted in layout
 [[inserted]]
