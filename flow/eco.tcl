@@ -185,8 +185,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-# Route globally for the new guides, with the global-route stage's layer adjustment. The detailed
-# router keeps the wires of the unchanged nets.
+# Route globally for the new guides, with the global-route stage's layer adjustment.
 if {$rerouted > 0} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt
@@ -197,21 +196,18 @@ step_done "global route"
 if {$rerouted == 0} {
   puts "eco: no net changed, the routed wires stand"
 } else {
-  # Route a small change incrementally, around the kept wires. On run r11e an incremental route of
-  # a large change took more memory than a full one (45 GB at a fifth of its first pass), so above
-  # the limit every wire is destroyed and the router does a full route from the guides.
-  set incremental_limit 2000
+  # Route every signal net again from its guides. An incremental route of the changed nets alone
+  # took more memory than a full one: 45 GB a fifth into its first pass on run r11e (66 cells),
+  # and 22 GB after 90 s on r13 (157 nets), where the full route peaked at 19.5 GB.
   set kept 0
-  if {$rerouted > $incremental_limit} {
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr kept
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr kept
     }
   }
   puts "eco: $kept more nets to route again from their guides"
