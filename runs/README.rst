@@ -156,3 +156,12 @@ beside this file.
      - +7.1 ps in func (RSZ-0064), +10.0 ps in shift, 3,903 hold buffers
      - 0 overflow, not detail routed
      - 52.1% over the L after the tree, 2.3% SLVT
+   * - r13
+     - 73f6a58 (r12b's placement, by-level tree)
+     - tree, global and detailed route, sign-off without ECO (SIGNOFF FAIL, 19 checks passed); ECO trials
+     - 106,527 routed
+     - -46.3 at global route before repair, +0.2 after; -25.6 at sign-off (SS)
+     - -0.20 at sign-off
+     - -4.3 ps at FF in func and shift (sign-off)
+     - 0 overflow; 12 router violations (Rect Only on the trunk rule), 20 DRC markers of the same cause
+     - 22.4% VSS drop under the notch

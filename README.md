@@ -20,37 +20,36 @@ grey. Fill is left out.
 
 ## Status
 
-The block is **not signed off**. The last full sign-off run is r11's (SIGNOFF
-FAIL: 22 checks passed, among them bench, gatesim, equiv, structure,
-placement, routing, drc, lvs, power and ir). Since then the RTL took the
-register-file path fix, the rtl-check fix and the stopped-lane bond rule, the
-flow got a clock tree designed from the floorplan, a balanced scan clock, a
-shift-mode hold repair, one tie cell per load and an ECO stage, and the hand-off
-views are built by make. Runs r12 and r12b took the new RTL through placement and
-the trees, and both stopped in the global-route setup repair with GRT-0228, an
-edge usage of the incremental global router that went below zero
-(`runs/r12-designed-tree.rst`). No routed layout of the current design exists
-yet, and the tree has since been rebuilt by level (e82c258), which was
-measured on estimated wires only. Every miss is listed
-with its figure in `signoff/pending`.
+The block is **not signed off**. The last full sign-off run is r13's, on the
+routed database of commit 73f6a58 without the ECO stage (SIGNOFF FAIL, 19 checks
+passed, among them bench, gatesim, equiv, placement, lvs, power, corners and
+rtl; `runs/r13-first-routed-tree.rst`). It missed setup by 25.6 ps at SS and
+hold by 4.3 ps at FF, the slew limit at the clock mux selects, IR drop under
+the notch (22.4% on VSS), the DRC rules on the trunk's double width, and the
+scan ports' budget in func. Each cause has a fix in the flow or the
+constraints since then, and the RTL took the lane-stamp change (bc393c1).
+Those fixes have not yet been through a routed layout: run r14 (current RTL,
+the tree of 17c280d) was routing when this was written, and no layout of the
+current commit has been signed off. Every miss is listed with its figure in
+`signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r11 sign-off: setup -15.8 ps on 15 endpoints. r12 after the tree: -0.5 ps (estimate), -116.8 ps at global route before repair | r11, r12 |
-| Hold, every mode and corner | met | r11 sign-off: -0.9 ps at FF in func, -191.8 ps in shift. r12 after the tree: +9.2 ps func, +10.0 ps shift (estimates) | r11, r12 |
-| Routing, DRC, LVS | no overflow, no marker | r11: 0 overflow, 0 router violations, DRC and LVS passed. r12: 0 overflow at global route | r11, r12 |
-| Power and IR drop | IR drop 3% | 113.3 mW on the workload, 2.43% drop (17.0 mV); SRAM power is an estimate | r11 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r13 sign-off (no ECO): setup -25.6 ps on 21 endpoints; +0.2 ps after global-route repair | r13 |
+| Hold, every mode and corner | met | r13 sign-off (no ECO): -4.3 ps at FF in func and in shift; shift removal and output hold met | r13 |
+| Routing, DRC, LVS | no overflow, no marker | r13: 0 overflow; 12 router and 20 DRC markers from the trunk's double width on M2 to M6 (since doubled on M7 only); LVS passed | r13 |
+| Power and IR drop | IR drop 3% | r13: 118.3 mW on the workload; VSS drop 22.4% under the notch (floorplan since blocks that row); SRAM power is an estimate | r13 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`); two ticks in a constructed case of the lanes unit bench (`two_tick`, listed miss) | r11, unit bench |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, skew_32 corrected 0128 on every lane) and in the lanes unit bench's constructed case `two_tick` | bc393c1, 4e19a7e |
 | Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 238.9 ps and worst bus 147.8 ps (SS) | r11, `make gray_bus` |
-| Clock skew, every domain | 80 ps | tree of e82c258, estimated wires after repair: core 49.7 ps (SS), 45.3 (TT), 45.4 (FF); lanes at most 30, ring 1.7; `scan_clk` 92.0 (SS): missed | trial on r12's placement, `make clock_tree` |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | tree of e82c258, estimated: core 340.9 ps (SS), 276.4 (TT), 244.5 (FF); lanes at most 146, ring 140.7; `scan_clk` 388.3 (SS): missed | trial on r12's placement, `make clock_tree` |
-| Clock-pin slew | 60 ps | tree of e82c258, estimated: 62 core pins over at SS, worst 116.7 ps; lane roots up to 73 ps at SS, ring branch 74 ps: missed | trial on r12's placement, `make clock_tree` |
+| Clock skew, every domain | 80 ps | r13 sign-off: 76.4 ps worst (e82c258's tree, routed). Tree of 17c280d, estimated: core 56.2 ps (SS), 49.6 (TT), 47.2 (FF); lanes at most 24.1; `scan_clk` 56.2 (SS) | r13; trial on r12b's placement |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | tree of 17c280d, estimated: core 348.8 ps (SS), 283.2 (TT), 249.8 (FF); lanes at most 130.8, ring 145.5; `scan_clk` 353.8 (SS): missed by 3.8 ps | trial on r12b's placement, `make clock_tree` |
+| Clock-pin slew | 60 ps | r13 sign-off: 3 core pins at 65.5 ps at TT. Tree of 17c280d, estimated: 7 core pins over at SS (worst 65.3 ps), 2 at TT, 5 at FF; lanes and ring none: missed | r13; trial on r12b's placement |
 | Instances | about 50,000 | 100,709 placed (98,301 at synthesis), 106,530 after the tree with the chains reordered | r12b |
 | Utilization over the L | 53% | 52.1% after the tree | r12b |
 | SLVT share | at most 35% of cells | 2.3% after the tree | r12b |
 | Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r11, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI of d750b9e |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the tree of 4e19a7e |
 | Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI of d750b9e |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
@@ -58,8 +57,8 @@ on every bus, and the lane-skew runs pass. Sign-off has not passed (the last
 full run, r11, ended SIGNOFF FAIL). The Gray-bus report met its bounds on
 every bus at SS, TT and FF on r11's layout (`make gray_bus`), and has not been
 run on a layout of the current RTL. The lane-skew runs `skew_0` and `skew_32`
-pass on the current RTL (`make skew_runs` at 58406c0: stamps within one tick,
-0 errors).
+pass on the current RTL (`make skew_runs` on the tree of 4e19a7e: stamps within
+one tick, 0 errors).
 
 The size is about twice the specification's estimate: the context engine
 alone maps to about 40,000 cells, because it carries every operation's fields
@@ -69,11 +68,13 @@ breakdown.
 
 ## RTL freeze
 
-The RTL was frozen at commit b6a1ac7. Three later changes name their reason
+The RTL was frozen at commit b6a1ac7. Four later changes name their reason
 in the commit message: the register file's status select and select arrays
 (567c1f3, from r11's sign-off setup path and rtl check), and the bond rules
 for a stopped lane clock (4b4663e, from a review case and the failing
-`lane_stop` bench run). Any further change to `rtl/` must do the same.
+`lane_stop` bench run), and the lane stamps' single rounding (bc393c1, from
+the lanes unit bench's `two_tick` case, two ticks apart). Any further change to
+`rtl/` must do the same.
 
 ## Using the repository
 
@@ -146,10 +147,6 @@ checks the model itself.
 
 ## Known weaknesses
 
-- Two corrected lane stamps can differ by two ticks when the lead measurement
-  rounds two lanes on either side of a tick edge. The lanes unit bench builds
-  the case (`two_tick`) and keeps it as a listed miss; the specification's
-  Limitations section gives the reason.
 - The EB leak is not split at a removal deadline, so an EB error can be
   missed in the interval, never falsely reported.
 - The PCR jitter check needs milliseconds of traffic to train the drift
@@ -157,8 +154,11 @@ checks the model itself.
 - The engine has no interlock on the program table for descriptors closer
   than the parser sends them; the context engine document states the input
   rule for faster sources.
-- Mutant survivors that only the unit benches kill still count as survivors
-  in sign-off, which runs the top-level testbench alone.
+- Two mutants survive the top-level bench: the reset value of lane 0's
+  write-pointer synchronizer and capture's read in the cycle of an overwrite.
+  Neither can be aimed at from the ports; the lanes and capture unit benches
+  kill them, and the unit documents give the reasons. Sign-off runs the
+  top-level testbench alone, so they count as survivors.
 - A stop of a lane clock shorter than four blocks is only seen at the next
   marker.
 - The block is flat, so the specification's flat timing across a hierarchy
