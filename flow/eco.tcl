@@ -122,33 +122,16 @@ while {[llength $leftovers] > 0 && $delay_round < 3} {
 }
 puts "eco: [llength $leftovers] hold endpoints left after $delay_round rounds of delay cells"
 
-# Keep the row under the notch empty, as the floorplan does since run r13, whose cells there sat on
-# a ground rail without a strap. Its cells are left free to move out.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set notch_row [list $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y]
-create_blockage -region $notch_row
-set notch_row_bottom [expr {round([lindex $notch_row 1] * $dbu)}]
-set notch_row_left [expr {round($notch_x * $dbu)}]
-
-# Legalize with every other unchanged cell locked, so that only new, resized and evicted cells move.
+# Legalize with every unchanged cell locked, so that only new and resized cells move.
 lassign [layout_signatures] insts_repaired
 set locked {}
-set evicted 0
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$box yMin] >= $notch_row_bottom && [$box yMax] <= round($notch_y * $dbu) && [$box xMax] > $notch_row_left && [$inst getPlacementStatus] eq "PLACED"} {
-    incr evicted
-    continue
-  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_repaired $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: $evicted cells to move out of the row under the notch"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

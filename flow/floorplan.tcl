@@ -18,13 +18,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "outline: %.3f x %.3f um, notch from %.3f %.3f" $die_width $die_height $notch_x $notch_y]
 
-# end the rows at the notch's west face
+# End the rows at the notch's west face, and the row under the notch as well. That row's upper
+# ground rail would lie on the notch's edge, where the straps end without a via, and its cells drew
+# their current along 84 um of rail (157 mV, a 22% drop, run r13).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] <= [lindex $notch_box 1]} {
+  if {[[$row getBBox] yMax] < [lindex $notch_box 1]} {
     continue
   }
   set name [$row getName]
@@ -42,12 +44,6 @@ set tech [[ord::get_db] getTech]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
 }
-
-# Keep cells out of the row under the notch. Its upper ground rail lies on the notch's edge, where
-# the straps end without a via, so a cell there drew its current along 84 um of rail (157 mV, a
-# 22% drop, run r13).
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-create_blockage -region [list $notch_x [expr {$notch_y - $row_height}] $die_width $notch_y]
 
 # record the L for the abstract view
 odb::dbStringProperty_create $block outline_polygon [format "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f" \
