@@ -70,8 +70,8 @@ exceptions and rtl. The failures, each with its cause and what now answers it:
    * - ir
      - VSS 22.4% (157 mV) at a buffer in the row under the notch
      - that row's upper ground rail lies on the notch's edge, where the M5
-       straps end without a via; the floorplan now blocks the row and the ECO
-       moves the cells of older databases out
+       straps end without a via; the floorplan now ends that row at the
+       notch's west face (a5cad5a)
    * - sdc
      - scan_in and scan_out budgets in func of 0 ns
      - a budget must be above zero: 100 ps outside the pin

@@ -38,7 +38,7 @@ current commit has been signed off. Every miss is listed with its figure in
 | Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r13 sign-off (no ECO): setup -25.6 ps on 21 endpoints; +0.2 ps after global-route repair | r13 |
 | Hold, every mode and corner | met | r13 sign-off (no ECO): -4.3 ps at FF in func and in shift; shift removal and output hold met | r13 |
 | Routing, DRC, LVS | no overflow, no marker | r13: 0 overflow; 12 router and 20 DRC markers from the trunk's double width on M2 to M6 (since doubled on M7 only); LVS passed | r13 |
-| Power and IR drop | IR drop 3% | r13: 118.3 mW on the workload; VSS drop 22.4% under the notch (floorplan since blocks that row); SRAM power is an estimate | r13 |
+| Power and IR drop | IR drop 3% | r13: 118.3 mW on the workload; VSS drop 22.4% under the notch (the floorplan now ends that row at the notch); SRAM power is an estimate | r13 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, skew_32 corrected 0128 on every lane) and in the lanes unit bench's constructed case `two_tick` | bc393c1, 4e19a7e |
 | Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 238.9 ps and worst bus 147.8 ps (SS) | r11, `make gray_bus` |
@@ -106,7 +106,7 @@ with other jobs running.
 | `make cts` | clock trees, scan clock balance, chains reordered by clock leaf, setup repair at SS and hold repair at FF, then hold repair in shift |
 | `make groute` | global routing on M2 to M7 with repair on its estimates |
 | `make droute` | detailed routing |
-| `make eco` | timing ECO on the routed database: repair, incremental global and detailed routing |
+| `make eco` | ECO on the routed database: slew, capacitance, setup and hold repair, then global and detailed routing again |
 | `make finish` | fill, final database, DEF, netlist and extracted parasitics |
 | `make gds` | GDS from the final DEF and the kit's cell layouts |
 | `make views` | hand-off views: LEF abstract, pin order, SS and FF timing models, stand-alone SDCs, netlist, SPEF and GDS, each read back |
