@@ -249,22 +249,24 @@ foreach clock_name [dict get $expected_clocks $mode] {
 # holds the wire into the level. These lines are for reading only.
 set level_budget [dict create \
   "port and root mux" 30 \
-  "root buffer" 35 \
+  "root buffer" 30 \
   "repeater" 40 \
-  "trunk" 45 \
-  "tap" 25 \
-  "gate tap" 45 \
-  "clock gate" 30 \
-  "leaf tree" 35 \
-  "balance delay" 30 \
-  "wire to pin" 10]
+  "trunk" 40 \
+  "tap" 35 \
+  "gate tap" 35 \
+  "branch" 35 \
+  "clock gate" 35 \
+  "leaf" 25 \
+  "leaf tree" 25 \
+  "balance delay" 35 \
+  "wire to pin" 5]
 proc clock_level {cell} {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[string match *clock_mux* $name]} {
     return "port and root mux"
   }
-  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_delay_* "balance delay"} {
+  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_branch_* branch clock_leaf_* leaf clock_delay_* "balance delay"} {
     if {[string match $pattern $name]} {
       return $level
     }
