@@ -20,45 +20,45 @@ grey. Fill is left out.
 
 ## Status
 
-The block is **not signed off**. The last full sign-off run is r13's, on the
-routed database of commit 73f6a58 without the ECO stage (SIGNOFF FAIL, 19 checks
-passed, among them bench, gatesim, equiv, placement, lvs, power, corners and
-rtl; `runs/r13-first-routed-tree.rst`). It missed setup by 25.6 ps at SS and
-hold by 4.3 ps at FF, the slew limit at the clock mux selects, IR drop under
-the notch (22.4% on VSS), the DRC rules on the trunk's double width, and the
-scan ports' budget in func. Each cause has a fix in the flow or the
-constraints since then, and the RTL took the lane-stamp change (bc393c1).
-Those fixes have not yet been through a routed layout: run r14 (current RTL,
-the tree of 17c280d) was routing when this was written, and no layout of the
-current commit has been signed off. Every miss is listed with its figure in
+The block is **not signed off**. Run r14 took the current RTL (bc393c1) with the
+tree of 17c280d to a routed layout with no router violation
+(`runs/r14-current-rtl-routed.rst`). Sign-off of its routed database without
+the ECO stage ended SIGNOFF FAIL with 24 checks passed, among them bench, equiv,
+crossings, placement, lvs, drc, gatesim, power, sdc, rtl and clocks (skew 60.1
+ps). It missed setup by 38.3 ps at SS, shift hold by 8.8 ps at FF on the ring
+inputs, the slew limit at 72 pins (worst at the clock mux selects' buffers on
+test_mode), and IR drop under the notch (VSS 4.36%; the floorplan of a5cad5a
+ends that row, after r14's floorplan). The ECO stage then brought setup to
+-3.7 ps on its own extracted timing, and left the shift hold on the ring
+inputs, which it does not repair. Every miss is listed with its figure in
 `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r13 sign-off (no ECO): setup -25.6 ps on 21 endpoints; +0.2 ps after global-route repair | r13 |
-| Hold, every mode and corner | met | r13 sign-off (no ECO): -4.3 ps at FF in func and in shift; shift removal and output hold met | r13 |
-| Routing, DRC, LVS | no overflow, no marker | r13: 0 overflow; 12 router and 20 DRC markers from the trunk's double width on M2 to M6 (since doubled on M7 only); LVS passed | r13 |
-| Power and IR drop | IR drop 3% | r13: 118.3 mW on the workload; VSS drop 22.4% under the notch (the floorplan now ends that row at the notch); SRAM power is an estimate | r13 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r14 sign-off without ECO: setup -38.3 ps on 26 endpoints; after the ECO -3.7 ps on 6 (the ECO's extracted timing) | r14 |
+| Hold, every mode and corner | met | r14 sign-off without ECO: func met at every corner (+5.1 ps at FF); shift -8.8 ps at FF on the ring inputs | r14 |
+| Routing, DRC, LVS | no overflow, no marker | r14: 0 overflow, 0 router violations; DRC and LVS passed (sign-off without ECO) | r14 |
+| Power and IR drop | IR drop 3% | r14: 120.7 mW on the workload (77.4 mW of it the SRAMs' estimate); VSS drop 4.36% under the notch, whose row the floorplan now ends | r14 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, skew_32 corrected 0128 on every lane) and in the lanes unit bench's constructed case `two_tick` | bc393c1, 4e19a7e |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 238.9 ps and worst bus 147.8 ps (SS) | r11, `make gray_bus` |
-| Clock skew, every domain | 80 ps | r13 sign-off: 76.4 ps worst (e82c258's tree, routed). Tree of 17c280d, estimated: core 56.2 ps (SS), 49.6 (TT), 47.2 (FF); lanes at most 24.1; `scan_clk` 56.2 (SS) | r13; trial on r12b's placement |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | tree of 17c280d, estimated: core 348.8 ps (SS), 283.2 (TT), 249.8 (FF); lanes at most 130.8, ring 145.5; `scan_clk` 353.8 (SS): missed by 3.8 ps | trial on r12b's placement, `make clock_tree` |
-| Clock-pin slew | 60 ps | r13 sign-off: 3 core pins at 65.5 ps at TT. Tree of 17c280d, estimated: 7 core pins over at SS (worst 65.3 ps), 2 at TT, 5 at FF; lanes and ring none: missed | r13; trial on r12b's placement |
-| Instances | about 50,000 | 100,709 placed (98,301 at synthesis), 106,530 after the tree with the chains reordered | r12b |
-| Utilization over the L | 53% | 52.1% after the tree | r12b |
-| SLVT share | at most 35% of cells | 2.3% after the tree | r12b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 263.7 ps and worst bus 154.1 ps at SS, every bus met at SS, TT and FF | r14 after ECO, `make gray_bus` |
+| Clock skew, every domain | 80 ps | after ECO: core 57.2 ps (SS), 52.7 (TT), 51.4 (FF); lanes at most 29.4, ring 5.6; `scan_clk` 65.7 (SS); sign-off 60.1 ps | r14, `make clock_tree` |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | after ECO: core 342.6 ps (SS), 280.2 (TT), 249.0 (FF); lanes at most 135.7, ring 144.4; `scan_clk` 347.4 (SS) | r14, `make clock_tree` |
+| Clock-pin slew | 60 ps | after ECO: 11 core pins over at SS, 4 at TT, 5 at FF, worst 82.5 ps (branch inputs on one tap's net); lanes and ring none; sign-off's clock-slew item passed: missed | r14, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 102,856 standard cells in the final layout after ECO, without taps and fill | r14 |
+| Utilization over the L | 53% | 51.9% after ECO | r14 |
+| SLVT share | at most 35% of cells | 3.4% after ECO | r14 |
 | Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r11, `make scan_shift` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the tree of 4e19a7e |
 | Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI of d750b9e |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (the last
-full run, r11, ended SIGNOFF FAIL). The Gray-bus report met its bounds on
-every bus at SS, TT and FF on r11's layout (`make gray_bus`), and has not been
-run on a layout of the current RTL. The lane-skew runs `skew_0` and `skew_32`
-pass on the current RTL (`make skew_runs` on the tree of 4e19a7e: stamps within
-one tick, 0 errors).
+on every bus, and the lane-skew runs pass. Sign-off has not passed (run r14's
+routed database ended SIGNOFF FAIL). The Gray-bus report met its bounds on
+every bus at SS, TT and FF on r14's layout after ECO (`make gray_bus` on
+`build/r14e`). The lane-skew runs `skew_0` and `skew_32` pass on the current
+RTL (`make skew_runs` on the tree of 4e19a7e: stamps within one tick, 0
+errors).
 
 The size is about twice the specification's estimate: the context engine
 alone maps to about 40,000 cells, because it carries every operation's fields
