@@ -10,9 +10,10 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The block is not signed off. The measured figures below come from run r11
-(commit 386bb75), the last layout taken through routing and the full sign-off
-run, and every open miss is listed under `Known misses`_.
+The block is not signed off. The measured figures below come from run r14,
+the current RTL (bc393c1) taken through routing, its ECO and sign-off, unless
+a figure names another run, and every open miss is listed under
+`Known misses`_.
 
 Outline and notch
 =================
@@ -97,7 +98,7 @@ pins on the south and north edges on M5.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - East of the south arm
      - 16
-     - Half a period of the chain's clock in and out (see `Scan`_)
+     - 100 ps outside the pin in and out on the chain's clock (see `Scan`_)
      - 3.0 ns in and out on ``scan_clk``
 
 Route each lane from its PHY as a group, with the clock beside its data,
@@ -137,38 +138,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r11 (``make clock_tree``, late arrivals). These are run r11's figures,
-and they will change with the next clock tree. The bound is 80 ps of skew and
-350 ps of insertion in every domain, and the lane trees must stay under
-250 ps. The stream and ring budgets count from the mean arrival at the port
+of run r14 after its ECO (``make clock_tree``, late arrivals). Every domain
+meets the bound of 80 ps of skew and 350 ps of insertion at every corner, and
+the lane trees stay under 250 ps. The stream and ring budgets count from the mean arrival at the port
 registers, which lies within the domain's range below, and the hand-off SDC
 names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r11
+.. csv-table:: Clock insertion and skew, run r14 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 327.5, 366.7, 418.6, 91.1
-   "``core_clk``", TT, 247.1, 277.5, 330.7, 83.5
-   "``core_clk``", FF, 204.1, 230.3, 286.3, 82.3
-   "``rx_clk0``", SS, 132.8, 137.1, 150.0, 17.2
-   "``rx_clk0``", TT, 99.4, 103.7, 113.3, 13.9
-   "``rx_clk0``", FF, 82.1, 86.4, 94.3, 12.2
-   "``rx_clk1``", SS, 127.8, 132.7, 152.6, 24.7
-   "``rx_clk1``", TT, 95.9, 100.6, 117.9, 21.9
-   "``rx_clk1``", FF, 79.6, 84.3, 100.3, 20.7
-   "``rx_clk2``", SS, 129.7, 134.6, 171.8, 42.1
-   "``rx_clk2``", TT, 97.2, 102.0, 136.7, 39.5
-   "``rx_clk2``", FF, 80.5, 85.5, 118.7, 38.2
-   "``rx_clk3``", SS, 128.3, 133.6, 156.3, 28.0
-   "``rx_clk3``", TT, 96.0, 101.0, 120.6, 24.6
-   "``rx_clk3``", FF, 79.4, 84.4, 102.4, 23.1
-   "``ring_clk``", SS, 123.1, 125.3, 126.7, 3.6
-   "``ring_clk``", TT, 90.9, 92.9, 94.4, 3.5
-   "``ring_clk``", FF, 74.2, 76.0, 77.6, 3.4
-   "``scan_clk`` in ``shift``", SS, 271.2, 500.7, 571.6, 300.4
-   "``scan_clk`` in ``shift``", TT, 202.6, 380.8, 448.5, 245.9
-   "``scan_clk`` in ``shift``", FF, 163.0, 314.1, 382.2, 219.2
+   "``core_clk``", SS, 285.4, 312.6, 342.6, 57.2
+   "``core_clk``", TT, 227.5, 248.7, 280.2, 52.7
+   "``core_clk``", FF, 197.7, 215.7, 249.0, 51.4
+   "``rx_clk0``", SS, 106.0, 111.6, 124.7, 18.7
+   "``rx_clk0``", TT, 81.2, 86.6, 97.6, 16.4
+   "``rx_clk0``", FF, 68.6, 74.1, 83.9, 15.3
+   "``rx_clk1``", SS, 106.7, 119.2, 135.7, 29.0
+   "``rx_clk1``", TT, 82.1, 94.7, 108.9, 26.8
+   "``rx_clk1``", FF, 69.8, 82.6, 95.4, 25.6
+   "``rx_clk2``", SS, 105.2, 111.4, 125.5, 20.3
+   "``rx_clk2``", TT, 80.2, 86.2, 97.5, 17.4
+   "``rx_clk2``", FF, 67.4, 73.4, 83.2, 15.8
+   "``rx_clk3``", SS, 101.5, 117.2, 130.9, 29.4
+   "``rx_clk3``", TT, 76.9, 92.6, 104.5, 27.6
+   "``rx_clk3``", FF, 64.4, 80.5, 91.2, 26.7
+   "``ring_clk``", SS, 138.8, 141.5, 144.4, 5.5
+   "``ring_clk``", TT, 110.2, 112.9, 115.6, 5.4
+   "``ring_clk``", FF, 95.6, 98.4, 101.2, 5.6
+   "``scan_clk`` in ``shift``", SS, 281.7, 316.0, 347.4, 65.7
+   "``scan_clk`` in ``shift``", TT, 220.6, 250.5, 282.9, 62.2
+   "``scan_clk`` in ``shift``", FF, 189.6, 216.8, 250.9, 61.3
 
 Resets
 ======
@@ -259,6 +259,11 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
      - 2.31% (16.2 mV)
      - 0.5% (3.5 mV)
 
+Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
+whose upper ground rail lies on the notch's edge where the M5 straps end
+without a via. The floorplan now ends that row at the notch's west face. No
+layout has yet confirmed the share on that floorplan.
+
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
 and the macro power of the specification, and the worst point is at the
 program table macro. Because the macro figures are not from a model of the
@@ -272,7 +277,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r11 (``make chains``).
+lengths are those of run r14, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +289,20 @@ lengths are those of run r11 (``make chains``).
      - At ``scan_out``
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``
-     - 396 each
+     - 400 each
      - True
    * - 4
      - ``ring_clk``
      - 149
      - Inverted
-   * - 5 to 7
+   * - 5 and 6
      - ``core_clk``
-     - 5,722 each
+     - 5,760 each
      - True
+   * - 7
+     - ``core_clk``
+     - 5,761
+     - Inverted
 
 To shift, the tester must hold these for the whole shift:
 
@@ -309,10 +318,9 @@ final netlist of run r11 passed (``make scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
 flop of its chain, and ``scan_out`` shows the last flop, so neither carries
-functional data. Each pair is still timed against
-its chain's clock with half its period either side of the pin (3.2 ns for the
-lanes, 5.0 ns for the ring and 444 ps for the core), so that you can keep them
-on static test nets.
+functional data. Each pair is still timed against its chain's clock with
+100 ps outside the pin in and out, so the block takes nearly the whole cycle
+and you can keep them on static test nets.
 
 Hand-off views
 ==============
@@ -356,60 +364,38 @@ estimates.
 Known misses
 ============
 
-Each miss below is open in the block's sign-off and was measured on run r11.
+Each miss below is open in the block's sign-off and was measured on run r14,
+on its routed database before the ECO unless the figure says otherwise.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r11)
+     - Figure (run r14)
      - What it means for you
-   * - Core tree skew and insertion
-     - Skew 91.1 ps at SS, 83.5 ps at TT and 82.3 ps at FF against 80 ps.
-       Insertion 418.6 ps at SS against 350 ps.
-     - The insertion figures under `Clocks`_ will change with the next
-       tree.
-   * - ``scan_clk`` tree in ``shift``
-     - Skew 300.4 ps and insertion 571.6 ps at SS
-     - One pin feeds the short lane and ring trees and the long core tree.
    * - Functional setup at SS
-     - -15.8 ps on 15 of 39,229 endpoints, in the register file
+     - -38.3 ps on 26 of 39,498 endpoints before the ECO, -3.7 ps on 6 after
+       it (the ECO's own extracted timing), in the context engine
      - Internal paths, no port involved.
-   * - Functional hold at FF
-     - -0.9 ps on one endpoint, parser data into the staging SRAM
-     - Internal path.
-   * - Hold in ``shift``
-     - -191.8 ps at SS on 85 to 89 endpoints between the ring and core
-       domains
-     - Not yet fixed. The shift of all eight chains passed on r11's netlist
-       in a simulation without delays.
-   * - Reset removal in ``shift``
-     - -62.0 ps at SS on 10 to 12 of 32 endpoints, raw lane resets into the
-       bypassed synchronizers
-     - Keep every reset high during shift, as under `Scan`_.
-   * - Output hold in ``shift``
-     - -20.1 ps at SS and -38.2 ps at FF on 5 to 17 ``ring_out_data`` ports
-       against the tester's zero hold
-     - Allow ``ring_out_data`` to change up to 38.2 ps before the tester's
-       zero hold.
+   * - Hold in ``shift`` on the ring inputs
+     - -8.8 ps at FF, -3.6 ps at TT and -0.6 ps at SS on up to 14
+       ``ring_in_data`` inputs into the ring node's input register
+     - Hold ``ring_in_data`` 8.8 ps past the tester's zero hold while you
+       shift.
    * - Signal slew
-     - 211 pins over at SS and 64 at TT and FF, worst 12.06 ns against
-       0.32 ns at the reset synchronizers' set and data pins, driven by one
-       tie-high cell
-     - Internal, on a constant net.
-   * - Clock pin slew at TT
-     - 75.0 ps against 60 ps on 5 of 18,931 clock pins
+     - 72 pins over 0.32 ns at SS, 4 at TT and 3 at FF, worst 0.46 ns at the
+       clock mux select buffers, which ``test_mode`` reaches unbuffered
+     - Internal, on a static net.
+   * - Clock pin slew
+     - 11 clock pins over 60 ps at SS, 4 at TT and 5 at FF after the ECO,
+       worst 82.5 ps, all branch inputs on one tap's net
+       (``make clock_tree``); sign-off's clock slew item passed
      - Internal.
-   * - ``scan_in`` and ``scan_out`` in ``func``
-     - No input or output delay, because the chains were stitched after the
-       constraints were written
-     - The functional constraints now bound them as under `Scan`_.
-   * - Registers against the RTL
-     - 36 of 19,287 registers, all in the register file, differ from the RTL
-       or have no partner there, while equivalence and gate-level simulation
-       pass
-     - Not yet diagnosed.
+   * - IR drop on VSS
+     - 4.36% (30.5 mV) at a cell in the row under the notch
+     - See `Power`_; the floorplan now ends that row.
    * - Size
-     - 110,775 standard cells against about 50,000 planned
-     - The outline above already holds them, at 52.9% of the L.
+     - 102,856 standard cells after the ECO, without taps and fill, against
+       about 50,000 planned
+     - The outline above already holds them, at 51.9% of the L.
