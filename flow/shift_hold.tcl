@@ -24,10 +24,11 @@ estimate_parasitics -placement
 report_clock_skew -hold -corner FF -digits 1
 report_corner_slack "shift before repair"
 
-# Repair hold in shift at both corners with the margin of the functional repair. After the scan
-# clock balance most misses are tester inputs into lane and ring registers, which now clock close to
-# the mean arrival that the tester's budget counts from.
-set hold_margin 10
+# Repair hold in shift at both corners. After the scan clock balance most misses are tester inputs
+# into lane and ring registers, which now clock close to the mean arrival that the tester's budget
+# counts from. The margin is 30 ps, because the ring inputs lost 19 ps from these estimates to the
+# routed layout (run r14: +10.0 ps here, -8.8 ps at FF in sign-off).
+set hold_margin 30
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
