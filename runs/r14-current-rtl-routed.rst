@@ -96,3 +96,38 @@ route from them (47 min, no violation, 22.3 GB in the session).
 The ECO repairs in the functional mode only, so the shift hold misses on the
 ring inputs stay; they need a repair pass with the shift constraints ahead of
 the route. Setup is repaired without a second pass after the reroute.
+
+Own checks and views on the final layout after ECO
+--------------------------------------------------
+
+``finish.tcl`` and ``gds.sh`` ran on the ECO's database in ``build/r14e``, and
+the own checks ran there by their scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock_tree``
+     - FAIL on slew only: 11 core clock pins over 60 ps at SS, 4 at TT, 5 at
+       FF, worst 82.5 ps at the input of ``clock_branch_011_1_5``, all branch
+       inputs on one tap's net. Insertion max 342.6 / 280.2 / 249.0 ps and
+       skew 57.2 / 52.7 / 51.4 ps (SS / TT / FF); lanes at most 135.7 ps, ring
+       144.4 ps; ``scan_clk`` 347.4 ps and 65.7 ps at SS
+   * - ``gray_bus``
+     - PASS at SS, TT and FF: worst bit 263.7 ps, worst bus 154.1 ps at SS
+   * - ``scan_check``, ``scan_shift``
+     - PASS: chains match the list in order and inversion, 8 chains shifted
+       from two random states on the final netlist
+   * - ``final_layout``
+     - PASS: 51.9% of the L, 3.4% SLVT (3,479 of 102,856 cells)
+   * - ``reset_check``, ``skew_runs``
+     - PASS (48 of 48; skew_0 and skew_32)
+
+``make views VIEWS_INPUT=build/r14e`` wrote the abstract (272 pins west, 134
+south, 36 north, 5 on the notch's west face, 16 east, 24 VDD and 24 VSS
+straps on M7), SS and FF timing models (the SS session's worst slack -3.7 ps
+setup, +22.0 ps hold), the stand-alone SDCs, the pin order, netlist, SPEF and
+GDS, and read each back: the abstract and models as a macro in OpenROAD, each
+SDC alone on the netlist, the GDS in KLayout. The SPEF was read only at SS,
+and the models were not compared with flat timing of the block.
