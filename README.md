@@ -21,23 +21,22 @@ grey. Fill is left out.
 ## Status
 
 The block is **not signed off**. Run r14 took the current RTL (bc393c1) with the
-tree of 17c280d to a routed layout with no router violation
-(`runs/r14-current-rtl-routed.rst`). Sign-off of its routed database without
-the ECO stage ended SIGNOFF FAIL with 24 checks passed, among them bench, equiv,
-crossings, placement, lvs, drc, gatesim, power, sdc, rtl and clocks (skew 60.1
-ps). It missed setup by 38.3 ps at SS, shift hold by 8.8 ps at FF on the ring
-inputs, the slew limit at 72 pins (worst at the clock mux selects' buffers on
-test_mode), and IR drop under the notch (VSS 4.36%; the floorplan of a5cad5a
-ends that row, after r14's floorplan). The ECO stage then brought setup to
--3.7 ps on its own extracted timing, and left the shift hold on the ring
-inputs, which it does not repair. Every miss is listed with its figure in
-`signoff/pending`.
+tree of 17c280d to a routed layout with no router violation, and through the
+ECO stage (`runs/r14-current-rtl-routed.rst`). Sign-off of its final layout
+after the ECO (build `r14e`) passed, among others, bench, equiv, crossings,
+placement, lvs, drc, gatesim, power, mutants, rtl and corners, and it misses:
+setup by 3.7 ps at SS on 6 endpoints, shift hold by 8.0 ps at FF on 13 ring
+inputs, the slew limit at 39 pins at SS (worst 0.365 ns; none at TT and FF),
+and IR drop on VSS (4.35%) in the row under the notch, which the floorplan of
+a5cad5a no longer has. Before the ECO the same layout had passed clocks, sdc
+and constrained and missed setup by 38.3 ps. Every miss is listed with its
+figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r14 sign-off without ECO: setup -38.3 ps on 26 endpoints; after the ECO -3.7 ps on 6 (the ECO's extracted timing) | r14 |
-| Hold, every mode and corner | met | r14 sign-off without ECO: func met at every corner (+5.1 ps at FF); shift -8.8 ps at FF on the ring inputs | r14 |
-| Routing, DRC, LVS | no overflow, no marker | r14: 0 overflow, 0 router violations; DRC and LVS passed (sign-off without ECO) | r14 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r14 sign-off after ECO: setup -3.7 ps on 6 endpoints (-38.3 ps on 26 before the ECO) | r14 |
+| Hold, every mode and corner | met | r14 sign-off after ECO: func met at every corner; shift -8.0 ps at FF on 13 ring inputs | r14 |
+| Routing, DRC, LVS | no overflow, no marker | r14: 0 overflow, 0 router violations before and after the ECO; DRC and LVS passed after it | r14 |
 | Power and IR drop | IR drop 3% | r14: 120.7 mW on the workload (77.4 mW of it the SRAMs' estimate); VSS drop 4.36% under the notch, whose row the floorplan now ends | r14 |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, skew_32 corrected 0128 on every lane) and in the lanes unit bench's constructed case `two_tick` | bc393c1, 4e19a7e |
