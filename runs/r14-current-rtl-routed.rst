@@ -131,3 +131,28 @@ setup, +22.0 ps hold), the stand-alone SDCs, the pin order, netlist, SPEF and
 GDS, and read each back: the abstract and models as a macro in OpenROAD, each
 SDC alone on the netlist, the GDS in KLayout. The SPEF was read only at SS,
 and the models were not compared with flat timing of the block.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run --record`` on a copy of ``signoff/tsmon.toml`` that names
+``build/r14e``, from the checkout at a5cad5a's content for the design and
+bench. Results as reported when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, equiv, coverage, placement,
+       crossings, grid, lvs, gatesim, mutants, drc, power, rtl, parasitics,
+       corners
+     - PASS
+   * - slack
+     - setup -3.7 ps at SS on 6 endpoints (``u_engine.c9_tb_zero`` to
+       ``u_engine.record_stored``); shift hold -8.0 ps at FF on 13 ring
+       inputs, -3.7 at TT, -2.0 at SS; func hold met
+   * - electrical
+     - 39 pins over the slew limit at SS, worst 0.365 ns; TT and FF met
+   * - ir
+     - VSS 4.35% (30.5 mV) in the row under the notch
