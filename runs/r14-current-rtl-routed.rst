@@ -136,8 +136,8 @@ Sign-off after the ECO
 ----------------------
 
 ``signoff run --record`` on a copy of ``signoff/tsmon.toml`` that names
-``build/r14e``, from the checkout at a5cad5a's content for the design and
-bench. Results as reported when this record was written:
+``build/r14e``, from the main checkout at d991ded. Results as reported when
+this record was written:
 
 .. list-table::
    :header-rows: 1
