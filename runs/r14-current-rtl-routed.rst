@@ -136,8 +136,8 @@ Sign-off after the ECO
 ----------------------
 
 ``signoff run --record`` on a copy of ``signoff/tsmon.toml`` that names
-``build/r14e``, from the main checkout at d991ded. Results as reported when
-this record was written:
+``build/r14e``, from the main checkout at d991ded: SIGNOFF FAIL with 24 checks
+passed, failed ir, slack and clocks, open electrical.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +146,11 @@ this record was written:
      - Result
    * - lock, design, size, structure, bench, equiv, coverage, placement,
        crossings, grid, lvs, gatesim, mutants, drc, power, rtl, parasitics,
-       corners
+       corners, exceptions, constrained, sdc, macros, routing, goals
      - PASS
+   * - clocks
+     - every item met; failed only on the pending row for clock slew, which
+       that checkout still carried (removed since)
    * - slack
      - setup -3.7 ps at SS on 6 endpoints (``u_engine.c9_tb_zero`` to
        ``u_engine.record_stored``); shift hold -8.0 ps at FF on 13 ring
@@ -156,3 +159,7 @@ this record was written:
      - 39 pins over the slew limit at SS, worst 0.365 ns; TT and FF met
    * - ir
      - VSS 4.35% (30.5 mV) in the row under the notch
+   * - record
+     - 16 figures written to ``runs/signoff.csv`` (``--record``): setup -3.7
+       ps, hold -8.0 ps, 120.7 mW, 833,151 um of wire, 95,418 cells at
+       synthesis, 15,336 um2 of cells

@@ -23,14 +23,16 @@ grey. Fill is left out.
 The block is **not signed off**. Run r14 took the current RTL (bc393c1) with the
 tree of 17c280d to a routed layout with no router violation, and through the
 ECO stage (`runs/r14-current-rtl-routed.rst`). Sign-off of its final layout
-after the ECO (build `r14e`) passed, among others, bench, equiv, crossings,
-placement, lvs, drc, gatesim, power, mutants, rtl and corners, and it misses:
+after the ECO (build `r14e`) ended SIGNOFF FAIL with 24 checks passed, among
+them bench, equiv, crossings, placement, lvs, drc, routing, gatesim, power,
+mutants, rtl, sdc, constrained and corners; clocks met every item and failed
+only on a pending row since removed. It misses:
 setup by 3.7 ps at SS on 6 endpoints, shift hold by 8.0 ps at FF on 13 ring
 inputs, the slew limit at 39 pins at SS (worst 0.365 ns; none at TT and FF),
 and IR drop on VSS (4.35%) in the row under the notch, which the floorplan of
-a5cad5a no longer has. Before the ECO the same layout had passed clocks, sdc
-and constrained and missed setup by 38.3 ps. Every miss is listed with its
-figure in `signoff/pending`.
+a5cad5a no longer has. Before the ECO the same layout missed setup by 38.3 ps.
+Every miss is listed with its figure in `signoff/pending`, and
+`runs/signoff.csv` holds that run's figures (`signoff run --record`).
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
