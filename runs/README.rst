@@ -165,3 +165,12 @@ beside this file.
      - -4.3 ps at FF in func and shift (sign-off)
      - 0 overflow; 12 router violations (Rect Only on the trunk rule), 20 DRC markers of the same cause
      - 22.4% VSS drop under the notch
+   * - r14
+     - bc393c1 (synthesis, placement), 17c280d (tree, global route), ECO of 4cb77ab
+     - GDS, sign-off before and after ECO (SIGNOFF FAIL, 24 checks passed each), views
+     - 95,418 at synthesis, 102,856 standard cells after ECO
+     - -38.3 before ECO, -3.7 after (sign-off, SS)
+     - -0.21 before, -0.01 after
+     - func met; shift -8.0 ps at FF on the ring inputs after ECO
+     - 0 overflow, 0 router violations, DRC and LVS passed
+     - 51.9% over the L, 3.4% SLVT; VSS drop 4.35% under the notch
