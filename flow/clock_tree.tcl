@@ -249,35 +249,8 @@ proc is_gate {sink} {
   return [string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]
 }
 
-# The SRAM outlines with their halos, where no row lies: the gap between two back-to-back SRAMs
-# lies inside them.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
-      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
-  }
-}
-
-# Return true if a group's centre lies on an SRAM or its halo. Its buffer would then be legalized
-# into a channel beside it and drive the sinks in the other channel through one long wire over
-# the SRAMs: in run r14 the branch inputs at the far end of two such taps' nets, whose centres lay
-# in the gap between two back-to-back SRAMs, reached 82.5 ps of slew at SS.
-proc centre_on_macro {group} {
-  lassign [sink_centre $group] x y
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Split sinks into groups of at most limit weight and span microns of width plus height, and with
-# the centre off the SRAMs. A clock gate whose registers need the level below makes a group of its
-# own.
+# Split sinks into groups of at most limit weight and span microns of width plus height. A clock
+# gate whose registers need the level below makes a group of its own.
 proc group_sinks {sinks limit span next_limit next_span} {
   set groups {}
   set rest {}
@@ -296,7 +269,7 @@ proc group_sinks {sinks limit span next_limit next_span} {
     set xs [lmap sink $group {lindex $sink 1}]
     set ys [lmap sink $group {lindex $sink 2}]
     set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {($weight <= $limit && $size <= $span && ![centre_on_macro $group]) || [llength $group] == 1} {
+    if {($weight <= $limit && $size <= $span) || [llength $group] == 1} {
       lappend groups $group
     } else {
       lappend pending {*}[split_sinks $group]
