@@ -38,14 +38,23 @@ proc layout_signatures {} {
   return [list $insts $nets]
 }
 
-# Run a shift-mode session on a database and its parasitics, and return its slack classes.
-proc shift_classes {db spef label} {
+# Run a shift-mode session on a database and its parasitics, and return its slack classes. With a
+# hold target, the session also writes the register pins that miss it to
+# reports/eco_shift_hold_LABEL.txt.
+proc shift_classes {db spef label {hold_target ""}} {
   global build_dir threads
   set slack_file $build_dir/reports/eco_shift_$label.txt
-  file delete $slack_file
+  set pins_file $build_dir/reports/eco_shift_hold_$label.txt
+  file delete $slack_file $pins_file
   set ::env(ECO_DB) $db
   set ::env(ECO_SPEF) $spef
   set ::env(ECO_SLACK) $slack_file
+  if {$hold_target ne ""} {
+    set ::env(ECO_HOLD_PINS) $pins_file
+    set ::env(ECO_HOLD_TARGET) $hold_target
+  } else {
+    unset -nocomplain ::env(ECO_HOLD_PINS) ::env(ECO_HOLD_TARGET)
+  }
   exec openroad -exit -no_splash -threads $threads flow/eco_shift.tcl > $build_dir/eco_shift_$label.log 2>@1
   set in [open $slack_file]
   set classes [read $in]
@@ -78,24 +87,55 @@ step_done "constraints and parasitics"
 # slack before, functional here and shift in a session of its own
 set func_before [slack_classes]
 report_slack func $func_before
-set shift_before [shift_classes $build_dir/routed.odb $build_dir/eco_routed.spef before]
+set shift_hold_target 3.0
+set shift_before [shift_classes $build_dir/routed.odb $build_dir/eco_routed.spef before $shift_hold_target]
 report_slack shift $shift_before
 step_done "slack before"
 
 lassign [layout_signatures] insts_before nets_before
 
+# Hold in shift. This session holds the functional constraints, so the register pins that the shift
+# session found under the target get delay cells at the pin, kept from the repairs that follow:
+# one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load. In
+# run r14 the ECO repaired hold with the functional constraints alone, and the ring inputs kept
+# -11.1 ps at FF in shift.
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_cell_ps 14.0
+set shift_cells 0
+set in [open $build_dir/reports/eco_shift_hold_before.txt]
+set shift_pins [split [string trim [read $in]] \n]
+close $in
+foreach line $shift_pins {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line pin slack
+  set count [expr {int(ceil(($shift_hold_target - $slack) / $delay_cell_ps))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set name eco_shift_hold_[incr shift_cells]
+    # insert_buffer appends a number to the names, and returns the instance.
+    set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+  }
+  puts "eco: shift hold at $pin, [format %+.1f $slack] ps, $count delay cells"
+}
+puts "eco: $shift_cells delay cells for hold in shift"
+step_done "shift hold"
+
 # Repair slew and capacitance with test_mode and scan_en free, since the timer skips the nets of a
 # constant and sign-off does not (run r13: 0.74 ns at the clock mux selects).
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+# The margins leave room for the rerouted nets: in run r14, 39 pins at SS ended up to 45 ps over the
+# 320 ps limit after this repair.
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 step_done "electrical repair"
 
-# Repair with 5 ps of margin at each check, because the rerouted nets move slack by a few ps. The
+# Repair with a margin at each check, because the rerouted nets move slack: in run r14, 5 ps of
+# setup margin here left -3.7 ps after the route. The
 # global router holds no routes in this session, so the repair estimates the nets that it changes
 # from placement. Read back from a routed database, the routes were incomplete for some nets and
 # stopped the repair (RSZ-0074, run r13).
-set setup_margin 5
+set setup_margin 15
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 step_done "setup repair"
@@ -104,7 +144,6 @@ step_done "hold repair"
 
 # Delay the endpoints that hold repair left (RSZ-0064) by a delay cell at the pin. The platform
 # bars the HB cells from repair, but they give the most delay for their area.
-set delay_cell HB1xp67_ASAP7_75t_R
 set delay_round 0
 set delay_cells 0
 set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]

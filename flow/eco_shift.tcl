@@ -29,3 +29,30 @@ set out [open $::env(ECO_SLACK) w]
 puts $out $classes
 close $out
 puts "eco shift: [dict size $classes] checks written to $::env(ECO_SLACK)"
+
+# Write each register pin that misses the hold target in shift, with its worst slack over SS and FF,
+# for the ECO session, which holds the functional constraints. Output ports are not listed: a delay
+# at a port's pin would need the tester's budget, and output hold in shift is read in the classes.
+if {[info exists ::env(ECO_HOLD_PINS)]} {
+  set target $::env(ECO_HOLD_TARGET)
+  set worst {}
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+      set pin [$path pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+  }
+  set out [open $::env(ECO_HOLD_PINS) w]
+  dict for {name slack} $worst {
+    puts $out [list $name $slack]
+  }
+  close $out
+  puts "eco shift: [dict size $worst] pins under the hold target of $target ps written to $::env(ECO_HOLD_PINS)"
+}

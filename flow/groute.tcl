@@ -20,8 +20,9 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global route"
 
-# repair slew, setup and hold on the routed estimates, rerouting what moved
-repair_design
+# repair slew, setup and hold on the routed estimates, rerouting what moved. The slew margin leaves
+# room for the extracted wires (run r14: 72 pins at SS over the 320 ps limit after detailed route).
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
@@ -29,7 +30,9 @@ estimate_parasitics -global_routing
 # repair_timing opens and closes the router's incremental mode itself when the parasitics come from
 # global routing. Opened here around it as well, every net that the repair changed was ripped up
 # twice, and the edge usage wrapped below zero (GRT-0228, usage 65535, runs r12 and r12b).
-repair_timing -setup -max_passes $repair_passes
+# The setup margin stands for what detailed routing takes: in run r14 setup went from -0.5 ps
+# here to -38.3 ps on the extracted wires.
+repair_timing -setup -setup_margin 20 -max_passes $repair_passes
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
