@@ -94,6 +94,58 @@ step_done "slack before"
 
 lassign [layout_signatures] insts_before nets_before
 
+# Clock-pin slew. A tap whose group of branches straddles back-to-back SRAMs is legalized into the
+# channel on one side and drives the other channel's branches through one long wire over the SRAMs:
+# in run r14, four branch inputs at the far end of clock_tap_011_1's net reached 82.5 ps at SS
+# against 60 ps. On each tap's net, the inputs over the target move onto a repeater at their
+# centre, whose small input is then the long wire's only load there. Its delay takes the place of
+# the slow edge's in the branch (59.9 ps against a budget of 35 ps at SS in r14).
+set clock_slew_target 55.0
+set clock_repeater_cell BUFx12_ASAP7_75t_SL
+set clock_repeaters 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  # Only the taps' nets span up to 100 um. On r14's routed database the only other nets over the
+  # target were two lane roots, at 55 to 57 ps, which met the limit after the ECO's reroute, and
+  # whose new repeater's input read 83 ps on the placement estimate.
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clock*tap_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set slow {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_target} {
+      lassign [$iterm getAvgXY] found x y
+      lappend slow [get_full_name $pin]
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set sum_y [expr {$sum_y + $y / double($dbu)}]
+      puts [format "eco: clock slew %.1f ps at %s on %s" $slew [get_full_name $pin] [$net getName]]
+    }
+  }
+  if {$slow eq {}} {
+    continue
+  }
+  set name eco_clock_repeater_[incr clock_repeaters]
+  set repeater [insert_buffer -buffer_cell $clock_repeater_cell -load_pins $slow -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]]]
+  set repeater_inst [$block findInst [get_full_name $repeater]]
+  [[$repeater_inst findITerm Y] getNet] setSigType CLOCK
+  puts "eco: [get_full_name $repeater] drives [llength $slow] clock inputs of [$net getName]"
+}
+puts "eco: $clock_repeaters clock repeaters"
+step_done "clock slew"
+
 # Hold in shift. This session holds the functional constraints, so the register pins that the shift
 # session found under the target get delay cells at the pin, kept from the repairs that follow:
 # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load. In

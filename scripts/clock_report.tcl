@@ -266,7 +266,7 @@ proc clock_level {cell} {
   if {[string match *clock_mux* $name]} {
     return "port and root mux"
   }
-  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_branch_* branch clock_leaf_* leaf clock_delay_* "balance delay"} {
+  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_branch_* branch clock_leaf_* leaf clock_delay_* "balance delay" eco_clock_repeater_* "ECO tap repeater"} {
     if {[string match $pattern $name]} {
       return $level
     }
@@ -306,7 +306,9 @@ if {[dict exists $extremes $level_clock]} {
     set previous 0.0
     foreach stage [lreverse $stages] {
       lassign $stage level instance master arrival
-      lappend level_lines [format "  %-18s %-24s %8.1f %8.0f  %s" $level $master [expr {$arrival - $previous}] [dict get $level_budget $level] $instance]
+      # The ECO's repeaters on a tap's net have no budget of their own in the specification.
+      set budget [expr {[dict exists $level_budget $level] ? [format %8.0f [dict get $level_budget $level]] : [format %8s none]}]
+      lappend level_lines [format "  %-18s %-24s %8.1f %s  %s" $level $master [expr {$arrival - $previous}] $budget $instance]
       set previous $arrival
     }
     lappend level_lines [format "  %-18s %-24s %8.1f %8.0f" "wire to pin" "" [expr {$arrival_at_sink - $previous}] [dict get $level_budget "wire to pin"]]
