@@ -26,9 +26,10 @@ report_corner_slack "shift before repair"
 
 # Repair hold in shift at both corners. After the scan clock balance most misses are tester inputs
 # into lane and ring registers, which now clock close to the mean arrival that the tester's budget
-# counts from. The margin is 30 ps, because the ring inputs lost 19 ps from these estimates to the
-# routed layout (run r14: +10.0 ps here, -8.8 ps at FF in sign-off).
-set hold_margin 30
+# counts from. The margin is that of the functional repair. With 30 ps, run r16 found 23,605
+# endpoints under it and stopped after 22,021 buffers (RSZ-0060); what routing takes from the ring
+# inputs (19 ps in run r14) the ECO repairs on the extracted wires.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
