@@ -154,6 +154,7 @@ step_done "clock slew"
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_cell_ps 14.0
 set shift_cells 0
+set shift_hold_cells {}
 set in [open $build_dir/reports/eco_shift_hold_before.txt]
 set shift_pins [split [string trim [read $in]] \n]
 close $in
@@ -166,7 +167,9 @@ foreach line $shift_pins {
   for {set step 1} {$step <= $count} {incr step} {
     set name eco_shift_hold_[incr shift_cells]
     # insert_buffer appends a number to the names, and returns the instance.
-    set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $cell
+    lappend shift_hold_cells $cell
   }
   puts "eco: shift hold at $pin, [format %+.1f $slack] ps, $count delay cells"
 }
@@ -212,6 +215,12 @@ while {[llength $leftovers] > 0 && $delay_round < 3} {
   set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
 }
 puts "eco: [llength $leftovers] hold endpoints left after $delay_round rounds of delay cells"
+
+# The delay cells were kept only from the repairs. global_connect skips a dont_touch instance, and
+# run r16's ECO stopped at check_supplies with their 908 supply pins unconnected.
+foreach cell $shift_hold_cells {
+  unset_dont_touch $cell
+}
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move.
 lassign [layout_signatures] insts_repaired
@@ -332,6 +341,8 @@ if {$rerouted == 0} {
     puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
   }
   step_done "detailed route"
+  # Keep the routed work before the checks below, which can stop the session.
+  write_db $build_dir/eco_route.odb
 
   # Stop on any violation that the router left.
   if {![file exists $route_drc]} {
