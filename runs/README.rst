@@ -174,3 +174,12 @@ beside this file.
      - func met; shift -8.0 ps at FF on the ring inputs after ECO
      - 0 overflow, 0 router violations, DRC and LVS passed
      - 51.9% over the L, 3.4% SLVT; VSS drop 4.35% under the notch
+   * - r16
+     - a5cad5a (synthesis, placement, as r15), 4b1a67f (tree to detailed route), ECO of 638b8be
+     - detailed route; first ECO attempt stopped at its supply check after the reroute (see the record)
+     - 95,418 at synthesis
+     - -73.9 after the tree before repair; +15.9 at global route after repair; -31.8 after detailed route (ECO's extraction)
+     -
+     - func -0.4 ps at FF, shift -39.3 ps at FF on 319 endpoints after detailed route
+     - 0 overflow, 0 router violations
+     -

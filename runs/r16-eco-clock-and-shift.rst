@@ -1,0 +1,94 @@
+r16: the row cut under the notch, ECO repairs for clock slew and shift hold
+==========================================================================
+
+Synthesis and placement ran at a5cad5a (the floorplan that ends the row under
+the notch) in ``build/r15``; their inputs are unchanged at every later commit:
+``build/r16`` is a copy of it, whose floorplan stage ran again at 07e25d8 and
+gave a database with the same SHA-256 as r15's. The tree and every later
+stage ran with ``make BUILD=build/r16 gds`` from a checkout of 4b1a67f.
+
+Tree stage: three attempts
+--------------------------
+
+The tree stage ran three times before the one that stands; the first two were
+stopped there, and the third failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Outcome
+   * - 07e25d8
+     - split every level's group whose centre lies on an SRAM or its halo
+     - 80 taps and 314 branches (32 and 250 without it); latest branch 372.5 ps
+       against 357.2 ps, ``scan_clk`` insertion 363.8 ps against 354.2 ps
+       (estimates): rejected, reverted in 70b8bf0
+   * - the same, taps only, when the group straddles an SRAM
+     - run beside the next one, not committed
+     - 78 taps, latest branch 372.5 ps, ``scan_clk`` 363.8 ps: rejected
+   * - 59c5931 (shift hold margin 30 ps of 1947249)
+     - the tree of 17c280d; shift hold repair with 30 ps of margin
+     - the shift repair found 23,605 endpoints under 30 ps and stopped with
+       RSZ-0060 after 22,021 buffers; the margin went back to 10 ps (4b1a67f)
+   * - 4b1a67f
+     - the tree of 17c280d, shift margin 10 ps
+     - 32 taps, 18 gate taps, 250 branches, 1,317 leaves; 61 branches, 323.0
+       to 350.6 ps after balancing against the latest at 357.2 ps;
+       ``scan_clk`` skew 50.2 ps and insertion 354.2 ps (estimates); setup
+       -73.9 ps before repair, 0.0 after; shift repair 712 hold buffers for
+       347 endpoints, to +10.0 ps
+
+The far-channel clock slew of r14 is instead repaired by the ECO (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold (ps)
+     - Notes
+   * - tree, before and after repair (estimates)
+     - -73.9, 0.0
+     - -48.4, +7.9
+     - shift hold -28.0 to +10.0
+   * - global route, before and after repair
+     - -204.1, +15.9
+     - -31.8, +9.7
+     - 0 overflow, 1,029,365 um; 20 ps setup margin and 20% slew margin in the
+       repair (r14: -0.5 after repair)
+   * - detailed route
+     - -31.8 (2 endpoints; the ECO's extracted timing)
+     - func -0.4 at FF (2 endpoints); shift -39.3 at FF (319 endpoints),
+       -35.8 at SS (33)
+     - 0 violations, 838,329 um, 1,131,941 vias; 35 min 54 s at 12 threads,
+       peak 18.8 GB
+
+First ECO attempt
+-----------------
+
+``flow/eco.tcl`` of 4b1a67f: before its repairs it found slow clock inputs on
+four taps' nets (up to 117.0 ps at SS on ``clock_tap_011_1``'s far branches,
+101.9 ps on ``clock_tap_001_3``'s) and put a repeater on each; it found 365
+register pins under 3 ps of hold slack in shift (253 ``rx_current`` lane
+inputs, 20 lane read-pointer synchronizer inputs, 51 ring inputs, 39 SE pins
+in the context engine, one SI pin and one SRAM data pin) and put 454 delay
+cells on them. Repair added 571 cells in all and resized 42; the full reroute
+took 43 min and ended with no violation. The session then stopped at
+``check_supplies``: ``global_connect`` skips a dont_touch instance, and the
+delay cells' 908 supply pins were unconnected. It had written no database, so
+the route was lost. 638b8be releases the cells after the repairs and writes
+``eco_route.odb`` right after the route; the ECO ran again from the same routed
+database.
+
+Why shift hold got worse than in r14
+------------------------------------
+
+Read on the routed databases of r14 and r16 with their extracted wires, in a
+shift-mode session (``report_checks -path_delay min -corner FF``): on the path
+from ``rx_data1[57]`` to ``g_lane[1].u_lane.rx_current[57]``, the scan clock's
+route to lane 1 took 49.9 ps at ``scan_clock_route_5`` in r16 against 27.3 ps
+in r14, with the same buffers, so lane 1's registers clock 25 ps later; and
+the hold repair after the tree left one hold buffer on that input where r14's
+left two. Slack went from +23.4 ps (r14) to -17.4 ps (r16). The ring inputs
+lose in the same way.
