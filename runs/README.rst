@@ -176,10 +176,10 @@ beside this file.
      - 51.9% over the L, 3.4% SLVT; VSS drop 4.35% under the notch
    * - r16
      - a5cad5a (synthesis, placement, as r15), 4b1a67f (tree to detailed route), ECO of 638b8be
-     - detailed route; first ECO attempt stopped at its supply check after the reroute (see the record)
+     - GDS after a second ECO attempt (the first stopped at its supply check); sign-off after ECO
      - 95,418 at synthesis
-     - -73.9 after the tree before repair; +15.9 at global route after repair; -31.8 after detailed route (ECO's extraction)
+     - +15.9 at global route after repair; -31.8 after detailed route, -32.5 on 1 endpoint after ECO (ECO's extraction)
      -
-     - func -0.4 ps at FF, shift -39.3 ps at FF on 319 endpoints after detailed route
-     - 0 overflow, 0 router violations
+     - after ECO: func met; shift -2.6 ps at FF on 11 endpoints (319 before)
+     - 0 overflow, 0 router violations before and after the ECO
      -

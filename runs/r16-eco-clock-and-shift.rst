@@ -92,3 +92,33 @@ in r14, with the same buffers, so lane 1's registers clock 25 ps later; and
 the hold repair after the tree left one hold buffer on that input where r14's
 left two. Slack went from +23.4 ps (r14) to -17.4 ps (r16). The ring inputs
 lose in the same way.
+
+The ECO
+-------
+
+``make BUILD=build/r16 gds`` at 638b8be ran the ECO again on the same routed
+database: the same four tap repeaters and 454 shift delay cells, 571 cells
+added and 42 resized in all, a full reroute of 48 min with no violation, and a
+peak of 21.6 GB in the session. Its own extracted timing:
+
+::
+
+  eco: hold func FF before -0.4 after +2.1 ps, 2 -> 0 endpoints, fixed
+  eco: hold func SS before +23.4 after +27.0 ps, 0 -> 0 endpoints, met
+  eco: output_hold func FF before +59.4 after +60.3 ps, 0 -> 0 endpoints, met
+  eco: output_setup func SS before +39.5 after +18.8 ps, 0 -> 0 endpoints, met
+  eco: setup func SS before -31.8 after -32.5 ps, 2 -> 1 endpoints, still failing
+  eco: hold shift FF before -39.3 after -2.6 ps, 319 -> 11 endpoints, still failing
+  eco: hold shift SS before -35.8 after +10.5 ps, 33 -> 0 endpoints, fixed
+  eco: output_hold shift FF before +57.7 after +60.3 ps, 0 -> 0 endpoints, met
+
+The setup miss that stays, read on the ECO's database with its extracted
+wires (``report_checks`` at SS): ``u_engine.c4_size_profile_id[1]`` to
+``u_engine.c5_mb_size[7]``, -32.5 ps (the next endpoint has +10.9 ps), where an AO32x1 drives
+16.7 fF with a slew of 261.8 ps (172.2 ps of delay), after a BUFx2 and an
+INVx1 that each drive nine or ten loads. The repair left the AO32x1 as it
+was. At global route after repair every path had at least +15.9 ps on the
+estimates, so this one lost at least 48 ps to the extracted wires. The ECO's single
+repair pass estimates the nets that it changes from placement, so a second
+ECO round, or a repair of this cone before routing, is what remains to try.
+Finish and GDS followed (709,345 fill cells, 105,531 nets extracted).
