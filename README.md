@@ -20,19 +20,18 @@ grey. Fill is left out.
 
 ## Status
 
-The block is **not signed off**. Run r14 took the current RTL (bc393c1) with the
-tree of 17c280d to a routed layout with no router violation, and through the
-ECO stage (`runs/r14-current-rtl-routed.rst`). Sign-off of its final layout
-after the ECO (build `r14e`) ended SIGNOFF FAIL with 24 checks passed, among
-them bench, equiv, crossings, placement, lvs, drc, routing, gatesim, power,
-mutants, rtl, sdc, constrained and corners; clocks met every item and failed
-only on a pending row since removed. It misses:
-setup by 3.7 ps at SS on 6 endpoints, shift hold by 8.0 ps at FF on 13 ring
-inputs, the slew limit at 39 pins at SS (worst 0.365 ns; none at TT and FF),
-and IR drop on VSS (4.35%) in the row under the notch, which the floorplan of
-a5cad5a no longer has. Before the ECO the same layout missed setup by 38.3 ps.
-Every miss is listed with its figure in `signoff/pending`, and
-`runs/signoff.csv` holds that run's figures (`signoff run --record`).
+The block is **not signed off**. The latest run, r16 (`runs/r16-eco-clock-and-shift.rst`),
+took the current flow from the floorplan that ends the row under the notch
+through routing, an ECO that repairs clock slew on the taps' nets and hold in
+shift, and GDS. Its ECO's extracted timing misses setup by 32.5 ps at SS on
+one endpoint and shift hold by 2.6 ps at FF on 11; functional hold is met. Its
+own checks pass except the clock tree: `core_clk` reaches 370.0 ps of
+insertion and 89.8 ps of skew at SS (bounds 350 and 80 ps), and five clock
+pins are over the 60 ps slew limit, because r16's routed clock nets came out
+slower than r14's on the same tree. The table below still gives run r14's
+sign-off figures, the last full sign-off run (`runs/r14-current-rtl-routed.rst`),
+which ended SIGNOFF FAIL with 24 checks passed. Every miss is listed with its
+figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
