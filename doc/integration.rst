@@ -138,37 +138,41 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r14 after its ECO (``make clock_tree``, late arrivals). Every domain
-meets the bound of 80 ps of skew and 350 ps of insertion at every corner, and
-the lane trees stay under 250 ps. The stream and ring budgets count from the mean arrival at the port
+of run r16 after its ECO (``make clock_tree``, late arrivals). The lane and
+ring trees meet 80 ps of skew and their insertion bounds at every corner.
+``core_clk`` and ``scan_clk`` meet 350 ps and 80 ps at TT and FF, and miss at
+SS: 370.0 ps of insertion and 89.8 ps of skew in ``core_clk``. The latest
+sink hangs on a leaf buffer (``clock_leaf_011_1_7_2``) whose input edge is
+slow (77.8 ps), behind one of the ECO's tap repeaters; run r14 met both on the
+same tree design (342.6 ps and 57.2 ps). The stream and ring budgets count from the mean arrival at the port
 registers, which lies within the domain's range below, and the hand-off SDC
 names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r14 after ECO
+.. csv-table:: Clock insertion and skew, run r16 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 285.4, 312.6, 342.6, 57.2
-   "``core_clk``", TT, 227.5, 248.7, 280.2, 52.7
-   "``core_clk``", FF, 197.7, 215.7, 249.0, 51.4
-   "``rx_clk0``", SS, 106.0, 111.6, 124.7, 18.7
-   "``rx_clk0``", TT, 81.2, 86.6, 97.6, 16.4
-   "``rx_clk0``", FF, 68.6, 74.1, 83.9, 15.3
-   "``rx_clk1``", SS, 106.7, 119.2, 135.7, 29.0
-   "``rx_clk1``", TT, 82.1, 94.7, 108.9, 26.8
-   "``rx_clk1``", FF, 69.8, 82.6, 95.4, 25.6
-   "``rx_clk2``", SS, 105.2, 111.4, 125.5, 20.3
-   "``rx_clk2``", TT, 80.2, 86.2, 97.5, 17.4
-   "``rx_clk2``", FF, 67.4, 73.4, 83.2, 15.8
-   "``rx_clk3``", SS, 101.5, 117.2, 130.9, 29.4
-   "``rx_clk3``", TT, 76.9, 92.6, 104.5, 27.6
-   "``rx_clk3``", FF, 64.4, 80.5, 91.2, 26.7
-   "``ring_clk``", SS, 138.8, 141.5, 144.4, 5.5
-   "``ring_clk``", TT, 110.2, 112.9, 115.6, 5.4
-   "``ring_clk``", FF, 95.6, 98.4, 101.2, 5.6
-   "``scan_clk`` in ``shift``", SS, 281.7, 316.0, 347.4, 65.7
-   "``scan_clk`` in ``shift``", TT, 220.6, 250.5, 282.9, 62.2
-   "``scan_clk`` in ``shift``", FF, 189.6, 216.8, 250.9, 61.3
+   "``core_clk``", SS, 280.2, 311.7, 370.0, 89.8
+   "``core_clk``", TT, 224.5, 247.8, 301.3, 76.8
+   "``core_clk``", FF, 195.9, 214.8, 265.7, 69.8
+   "``rx_clk0``", SS, 105.1, 111.1, 124.0, 18.8
+   "``rx_clk0``", TT, 80.6, 86.4, 97.2, 16.6
+   "``rx_clk0``", FF, 68.1, 74.0, 83.6, 15.5
+   "``rx_clk1``", SS, 106.7, 118.4, 135.2, 28.5
+   "``rx_clk1``", TT, 82.1, 93.9, 108.3, 26.3
+   "``rx_clk1``", FF, 69.9, 81.8, 94.9, 25.0
+   "``rx_clk2``", SS, 105.2, 112.7, 126.5, 21.4
+   "``rx_clk2``", TT, 80.1, 87.2, 98.4, 18.4
+   "``rx_clk2``", FF, 67.3, 74.4, 84.1, 16.8
+   "``rx_clk3``", SS, 102.1, 119.3, 133.6, 31.5
+   "``rx_clk3``", TT, 77.3, 94.5, 107.0, 29.8
+   "``rx_clk3``", FF, 64.7, 82.3, 93.7, 29.0
+   "``ring_clk``", SS, 141.5, 143.0, 146.0, 4.5
+   "``ring_clk``", TT, 112.7, 114.2, 117.1, 4.4
+   "``ring_clk``", FF, 97.9, 99.6, 102.5, 4.6
+   "``scan_clk`` in ``shift``", SS, 285.5, 318.1, 375.3, 89.8
+   "``scan_clk`` in ``shift``", TT, 227.5, 252.4, 304.4, 76.8
+   "``scan_clk`` in ``shift``", FF, 198.0, 218.5, 267.8, 69.8
 
 Resets
 ======
