@@ -10,8 +10,8 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The block is not signed off. The measured figures below come from run r14,
-the current RTL (bc393c1) taken through routing, its ECO and sign-off, unless
+The block is not signed off. The measured figures below come from run r16,
+the current RTL and flow taken through routing, its ECO and sign-off, unless
 a figure names another run, and every open miss is listed under
 `Known misses`_.
 
@@ -265,8 +265,9 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
-without a via. The floorplan now ends that row at the notch's west face. No
-layout has yet confirmed the share on that floorplan.
+without a via. The floorplan now ends that row at the notch's west face, and
+run r16 on it measured 2.44% (17.1 mV) on the worse rail in sign-off, inside
+the block's share.
 
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
 and the macro power of the specification, and the worst point is at the
@@ -281,7 +282,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r14, as reordered after the clock tree.
+lengths are those of run r16, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -368,38 +369,36 @@ estimates.
 Known misses
 ============
 
-Each miss below is open in the block's sign-off and was measured on run r14,
-on its routed database before the ECO unless the figure says otherwise.
+Each miss below is open in the block's sign-off or in the project's own
+checks, measured on run r16's final layout after its ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r14)
+     - Figure (run r16)
      - What it means for you
    * - Functional setup at SS
-     - -38.3 ps on 26 of 39,498 endpoints before the ECO, -3.7 ps on 6 after
-       it (the ECO's own extracted timing), in the context engine
-     - Internal paths, no port involved.
-   * - Hold in ``shift`` on the ring inputs
-     - -8.8 ps at FF, -3.6 ps at TT and -0.6 ps at SS on up to 14
-       ``ring_in_data`` inputs into the ring node's input register
-     - Hold ``ring_in_data`` 8.8 ps past the tester's zero hold while you
-       shift.
-   * - Signal slew
-     - 72 pins over 0.32 ns at SS, 4 at TT and 3 at FF, worst 0.46 ns at the
-       clock mux select buffers, which ``test_mode`` reaches unbuffered
-     - Internal, on a static net.
-   * - Clock pin slew
-     - 11 clock pins over 60 ps at SS, 4 at TT and 5 at FF after the ECO,
-       worst 82.5 ps, all branch inputs on one tap's net
-       (``make clock_tree``); sign-off's clock slew item passed
-     - Internal.
-   * - IR drop on VSS
-     - 4.36% (30.5 mV) at a cell in the row under the notch
-     - See `Power`_; the floorplan now ends that row.
+     - -32.5 ps on 1 of 39,498 endpoints, in the context engine
+       (``u_engine.c4_size_profile_id[1]`` to ``u_engine.c5_mb_size[7]``)
+     - Internal path, no port involved.
+   * - Hold in ``shift`` on lane inputs
+     - -2.5 ps at FF on 5 ``rx_data`` inputs into the lane input registers;
+       met at SS and TT
+     - Hold ``rx_data`` 2.5 ps past the tester's zero hold while you shift.
+   * - Port skew of ``core_clk``
+     - 55.5 ps at SS (50.7 TT, 48.2 FF) against 44.4 ps at one port register,
+       ``u_parser.u_pid_filter.out_context[6]``
+     - The stream budgets count from the mean arrival; that register clocks
+       55.5 ps after it at SS.
+   * - Clock insertion, skew and pin slew at SS
+     - ``core_clk`` 370.0 ps and 89.8 ps, ``scan_clk`` 375.3 ps and 89.8 ps
+       (``make clock_tree``), set by one leaf whose input edge is 77.8 ps;
+       ``rx_clk3`` 3 pins up to 63.4 ps and ``scan_clk`` 5 pins up to 79.2 ps
+       of slew
+     - Allow for 375 ps of ``scan_clk`` insertion at SS when you balance
+       the tester's clock.
    * - Size
-     - 102,856 standard cells after the ECO, without taps and fill, against
-       about 50,000 planned
-     - The outline above already holds them, at 51.9% of the L.
+     - 104,091 placed cells, against about 50,000 planned
+     - The outline above already holds them, at 52.1% of the L.

@@ -176,10 +176,10 @@ beside this file.
      - 51.9% over the L, 3.4% SLVT; VSS drop 4.35% under the notch
    * - r16
      - a5cad5a (synthesis, placement, as r15), 4b1a67f (tree to detailed route), ECO of 638b8be
-     - GDS after a second ECO attempt (the first stopped at its supply check); sign-off after ECO
-     - 95,418 at synthesis
-     - +15.9 at global route after repair; -31.8 after detailed route, -32.5 on 1 endpoint after ECO (ECO's extraction)
-     -
-     - after ECO: func met; shift -2.6 ps at FF on 11 endpoints (319 before)
-     - 0 overflow, 0 router violations before and after the ECO
-     -
+     - GDS after a second ECO attempt (the first stopped at its supply check); sign-off after ECO (SIGNOFF FAIL, 24 checks passed), views
+     - 95,418 at synthesis, 104,091 placed after ECO
+     - +15.9 at global route after repair; -31.8 after detailed route; -32.5 on 1 endpoint after ECO (sign-off, SS)
+     - -0.03 after ECO
+     - func met; shift -2.5 ps at FF on 5 lane inputs after ECO (sign-off)
+     - 0 overflow, 0 router violations, DRC and LVS passed
+     - 52.1% over the L, 3.4% SLVT; IR drop 2.44%

@@ -1,5 +1,5 @@
 r16: the row cut under the notch, ECO repairs for clock slew and shift hold
-==========================================================================
+===========================================================================
 
 Synthesis and placement ran at a5cad5a (the floorplan that ends the row under
 the notch) in ``build/r15``; their inputs are unchanged at every later commit:
@@ -122,3 +122,81 @@ estimates, so this one lost at least 48 ps to the extracted wires. The ECO's sin
 repair pass estimates the nets that it changes from placement, so a second
 ECO round, or a repair of this cone before routing, is what remains to try.
 Finish and GDS followed (709,345 fill cells, 105,531 nets extracted).
+
+Own checks and views on the final layout
+----------------------------------------
+
+``make -k own_checks BUILD=build/r16`` from the run's checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock_tree``
+     - FAIL at SS: ``core_clk`` insertion 370.0 ps and skew 89.8 ps,
+       ``scan_clk`` 375.3 ps and 89.8 ps, at
+       ``u_parser.u_pid_filter.out_context[6]``, whose leaf
+       ``clock_leaf_011_1_7_2`` hangs on branch ``clock_branch_011_1_7``
+       behind the ECO's repeater on ``clock_tap_011_1`` and has a 77.8 ps
+       input edge (leaf delay 51.0 ps against a budget of 25 ps). Slew over
+       60 ps at 1 core pin, 3 ``rx_clk3`` pins (up to 64.1 ps) and 5
+       ``scan_clk`` pins (up to 79.2 ps, at the input of the scan clock's
+       route buffer to the lanes) at each corner. TT and FF meet insertion
+       and skew (``core_clk`` 301.3 / 76.8 ps and 265.7 / 69.8 ps)
+   * - ``gray_bus``
+     - PASS at SS, TT and FF: worst bit 282.7 ps, worst bus 163.0 ps at SS
+   * - ``scan_check``, ``scan_shift``
+     - PASS: 8 chains as listed, shifted from two random states
+   * - ``final_layout``
+     - PASS: 52.1% of the L, 3.4% SLVT (3,488 of 103,721 cells)
+   * - ``reset_check``, ``skew_runs``
+     - PASS (skew_0 and skew_32 with 0 errors)
+
+``make views BUILD=build/r16v VIEWS_INPUT=build/r16`` wrote every view and
+read each back (``views: every view read back``): the abstract with 465 pins
+and 24 VDD and 24 VSS straps on M7, SS and FF timing models, the stand-alone
+SDCs, pin order, netlist, SPEF and GDS.
+
+Sign-off
+--------
+
+``signoff run build/r16/tsmon.toml -j 8 --record`` (a copy of
+``signoff/tsmon.toml`` that names ``build/r16``), from the main checkout at
+09759ab: SIGNOFF FAIL with 24 checks passed, in 93 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, equiv, placement, lvs,
+       gatesim, mutants, drc, power, crossings, rtl, grid, parasitics,
+       corners, exceptions, constrained, sdc, macros, routing, goals
+     - PASS
+   * - electrical
+     - every limit met; failed only on r14's pending row, since removed
+   * - ir
+     - 2.44% (17.1 mV); failed only on r14's pending row for VSS, since removed
+   * - slack
+     - setup -32.5 ps at SS on 1 endpoint; shift hold -2.5 ps at FF on 5
+       endpoints (``rx_data0[51]`` to ``g_lane[0].u_lane.rx_current[51]``);
+       func hold met (+2.1 ps at FF); open on the pending rows
+   * - clocks
+     - port skew of ``core_clk`` 55.5 / 50.7 / 48.2 ps (SS / TT / FF)
+       against 44.4 ps at ``u_parser.u_pid_filter.out_context[6]``; now a
+       pending row
+   * - record
+     - 16 figures written to ``runs/signoff.csv``: setup -32.5 ps, hold
+       -2.5 ps, 120.9 mW, 838,258 um of wire, 15,417 um2 of cells
+
+What r16 decided
+----------------
+
+The row cut ended the IR miss and the ECO's margins ended the slew misses.
+The ECO's shift delay cells repair what routing takes from shift hold, to
+within 2.5 ps. The ECO's tap repeaters cut the tap nets' slow edges, but this
+run's routed clock nets were slower than r14's, and the clock targets that
+r14 met are missed at SS. What remains to try: a second ECO round for the
+setup endpoint and the last shift hold endpoints, a repeater or resizing at
+the slow leaf, and a routing rule for the scan clock's route to the lanes.

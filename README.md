@@ -20,45 +20,46 @@ grey. Fill is left out.
 
 ## Status
 
-The block is **not signed off**. The latest run, r16 (`runs/r16-eco-clock-and-shift.rst`),
-took the current flow from the floorplan that ends the row under the notch
-through routing, an ECO that repairs clock slew on the taps' nets and hold in
-shift, and GDS. Its ECO's extracted timing misses setup by 32.5 ps at SS on
-one endpoint and shift hold by 2.6 ps at FF on 11; functional hold is met. Its
-own checks pass except the clock tree: `core_clk` reaches 370.0 ps of
-insertion and 89.8 ps of skew at SS (bounds 350 and 80 ps), and five clock
-pins are over the 60 ps slew limit, because r16's routed clock nets came out
-slower than r14's on the same tree. The table below still gives run r14's
-sign-off figures, the last full sign-off run (`runs/r14-current-rtl-routed.rst`),
-which ended SIGNOFF FAIL with 24 checks passed. Every miss is listed with its
-figure in `signoff/pending`.
+Release 1.0 (`doc/release-1.0.rst`) is **not signed off**. It comes from run
+r16 (`runs/r16-eco-clock-and-shift.rst`): the current flow from the floorplan
+that ends the row under the notch through routing, an ECO that repairs clock
+slew on the taps' nets and hold in shift, and GDS. Sign-off of its final
+layout (`signoff run --record` on `build/r16`, from the checkout of 09759ab)
+ended SIGNOFF FAIL with 24 checks passed. IR drop (2.44%) and the slew limit
+now pass, and failed only on the pending rows of r14's misses, since removed.
+It misses setup by 32.5 ps at SS on one endpoint, shift hold by 2.5 ps at FF
+on five lane inputs, and the port skew of `core_clk` at one port register
+(55.5 ps against 44.4 ps). The project's own clock-tree check misses
+insertion and skew at SS and clock-pin slew, all at one slow leaf and the
+scan clock's route to the lanes. Every miss is listed with its figure in
+`signoff/pending`, and `runs/signoff.csv` holds r16's figures. Run r14 had
+met the clock targets and missed setup by only 3.7 ps, on an older floorplan
+and ECO (`runs/r14-current-rtl-routed.rst`).
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | r14 sign-off after ECO: setup -3.7 ps on 6 endpoints (-38.3 ps on 26 before the ECO) | r14 |
-| Hold, every mode and corner | met | r14 sign-off after ECO: func met at every corner; shift -8.0 ps at FF on 13 ring inputs | r14 |
-| Routing, DRC, LVS | no overflow, no marker | r14: 0 overflow, 0 router violations before and after the ECO; DRC and LVS passed after it | r14 |
-| Power and IR drop | IR drop 3% | r14: 120.7 mW on the workload (77.4 mW of it the SRAMs' estimate); VSS drop 4.36% under the notch, whose row the floorplan now ends | r14 |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, CI |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, skew_32 corrected 0128 on every lane) and in the lanes unit bench's constructed case `two_tick` | bc393c1, 4e19a7e |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 263.7 ps and worst bus 154.1 ps at SS, every bus met at SS, TT and FF | r14 after ECO, `make gray_bus` |
-| Clock skew, every domain | 80 ps | after ECO: core 57.2 ps (SS), 52.7 (TT), 51.4 (FF); lanes at most 29.4, ring 5.6; `scan_clk` 65.7 (SS); sign-off 60.1 ps | r14, `make clock_tree` |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | after ECO: core 342.6 ps (SS), 280.2 (TT), 249.0 (FF); lanes at most 135.7, ring 144.4; `scan_clk` 347.4 (SS) | r14, `make clock_tree` |
-| Clock-pin slew | 60 ps | after ECO: 11 core pins over at SS, 4 at TT, 5 at FF, worst 82.5 ps (branch inputs on one tap's net); lanes and ring none; sign-off's clock-slew item passed: missed | r14, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 102,856 standard cells in the final layout after ECO, without taps and fill | r14 |
-| Utilization over the L | 53% | 51.9% after ECO | r14 |
-| SLVT share | at most 35% of cells | 3.4% after ECO | r14 |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r11, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the tree of 4e19a7e |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.5% of branches | CI of d750b9e |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup -32.5 ps on 1 of 39,498 endpoints; +113.3 ps at TT, +161.9 ps at FF | r16 sign-off |
+| Hold, every mode and corner | met | func met at every corner (+2.1 ps at FF); shift -2.5 ps at FF on 5 lane inputs, met at SS and TT | r16 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations before and after the ECO; DRC and LVS passed | r16 sign-off |
+| Power and IR drop | IR drop 3% | 120.9 mW on the workload (77.4 mW of it the SRAMs' estimate); IR drop 2.44% (17.1 mV) | r16 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r16 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r16 own checks, 4e19a7e |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 282.7 ps and worst bus 163.0 ps at SS; every bus met at SS, TT and FF | r16, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 89.8 ps at SS (missed), 76.8 (TT), 69.8 (FF); lanes at most 31.5, ring 4.6; `scan_clk` 89.8 at SS (missed); sign-off's port skew 55.5 ps against 44.4 at one port register (missed) | r16, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 370.0 ps at SS (missed), 301.3 (TT), 265.7 (FF); lanes at most 135.2, ring 146.0; `scan_clk` 375.3 at SS (missed) | r16, `make clock_tree` |
+| Clock-pin slew | 60 ps | core 1 pin at 77.8 ps, rx_clk3 3 pins up to 63.4 ps, `scan_clk` 5 pins up to 79.2 ps at SS: missed | r16, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 104,091 placed cells in the final layout | r16 sign-off |
+| Utilization over the L | 53% | 52.1% | r16, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.4% (3,488 of 103,721) | r16, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r16, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r16 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r16 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (run r14's
-routed database ended SIGNOFF FAIL). The Gray-bus report met its bounds on
-every bus at SS, TT and FF on r14's layout after ECO (`make gray_bus` on
-`build/r14e`). The lane-skew runs `skew_0` and `skew_32` pass on the current
-RTL (`make skew_runs` on the tree of 4e19a7e: stamps within one tick, 0
-errors).
+on every bus, and the lane-skew runs pass. Sign-off has not passed (run r16,
+SIGNOFF FAIL). The Gray-bus report met its bounds on every bus at SS, TT and
+FF on r16's final layout (`make gray_bus`), and the lane-skew runs `skew_0`
+and `skew_32` passed with 0 errors in r16's own checks (`make skew_runs`).
 
 The size is about twice the specification's estimate: the context engine
 alone maps to about 40,000 cells, because it carries every operation's fields
