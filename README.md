@@ -94,9 +94,9 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply) and the scan stitching, then
 `signoff run --early` on the placed database, and `make check chains`, which
 hold the placed design and the flow settings to the floorplan and scan
-targets. From a clean clone with an empty HOME it took 22 min at 9f8c583 on
-this machine, niced beside a full sign-off run (16 min 54 s at e82c258 beside
-lighter jobs).
+targets. From a clean clone with an empty HOME it took 23 min 48 s at 00f8a16
+on this machine, beside an ECO run at low priority (16 min 54 s at e82c258
+beside lighter jobs).
 
 | Target | What it does |
 |---|---|
