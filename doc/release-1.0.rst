@@ -1,10 +1,11 @@
-=======================
-tsmon 1.0 release notes
-=======================
+===============================
+tsmon 1.0 release notes (draft)
+===============================
 
-Release 1.0 is **not signed off**. It is released from the routed database of
-run r16, the last run of the flow as committed, whose sign-off ended
-SIGNOFF FAIL with 24 checks passed. The README gives the targets against that run's figures, and
+These notes are a draft, and no release has been made. Release 1.0 will be
+the commit whose ``make signoff`` from a clean checkout ends SIGNOFF PASS.
+The draft is written from the routed database of run r16, which is **not
+signed off**: its sign-off ended SIGNOFF FAIL with 24 checks passed. The README gives the targets against that run's figures, and
 ``runs/r16-eco-clock-and-shift.rst`` the run itself.
 
 What 1.0 contains

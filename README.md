@@ -20,7 +20,9 @@ grey. Fill is left out.
 
 ## Status
 
-Release 1.0 (`doc/release-1.0.rst`) is **not signed off**. It comes from run
+No release has been made. Release 1.0 will be the commit whose `make signoff`
+from a clean checkout passes; `doc/release-1.0.rst` is a draft of its notes,
+written from run r16, which is **not signed off**. Run
 r16 (`runs/r16-eco-clock-and-shift.rst`): the current flow from the floorplan
 that ends the row under the notch through routing, an ECO that repairs clock
 slew on the taps' nets and hold in shift, and GDS. Sign-off of its final
@@ -61,7 +63,9 @@ SIGNOFF FAIL). The Gray-bus report met its bounds on every bus at SS, TT and
 FF on r16's final layout (`make gray_bus`), and the lane-skew runs `skew_0`
 and `skew_32` passed with 0 errors in r16's own checks (`make skew_runs`).
 
-The size is about twice the specification's estimate: the context engine
+The size is about twice the requirements' estimate of about 50,000 placed
+instances, and close to the specification's corrected estimate of about
+100,000 (specification, Area and power). The context engine
 alone maps to about 40,000 cells, because it carries every operation's fields
 through its eleven stages, and the register file keeps 32 PID rules and 16
 profiles in flip-flops. Run record `runs/r01-first-synthesis.rst` has the
