@@ -81,7 +81,7 @@ $(BUILD)/scanned.odb: $(BUILD)/scan.sha
 # clock trees, then setup repair at SS and hold at FF
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.sha: $(BUILD)/scanned.odb FORCE
-	$(call hashes,$(BUILD)/scanned.odb $(FLOW_COMMON) flow/corners.tcl $(wildcard flow/clock_tree.tcl) flow/cts.tcl flow/scan_clock.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
+	$(call hashes,$(BUILD)/scanned.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl $(wildcard flow/clock_tree.tcl) flow/cts.tcl flow/scan_clock.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/cts.log || (rm -f $@; tail -20 $(BUILD)/cts.log; exit 1)
 	$(call no_unmatched,$(BUILD)/cts.log)
@@ -93,7 +93,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sha
 # global routing and repair on its estimates
 groute: $(BUILD)/groute.odb
 $(BUILD)/groute.sha: $(BUILD)/cts.odb FORCE
-	$(call hashes,$(BUILD)/cts.odb $(FLOW_COMMON) flow/corners.tcl flow/groute.tcl constraints/func.sdc,openroad -version)
+	$(call hashes,$(BUILD)/cts.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/groute.tcl constraints/func.sdc,openroad -version)
 $(BUILD)/groute.odb: $(BUILD)/groute.sha
 	$(OPENROAD) flow/groute.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/groute.log || (tail -20 $(BUILD)/groute.log; exit 1)
 	$(call no_unmatched,$(BUILD)/groute.log)
@@ -110,7 +110,7 @@ $(BUILD)/routed.odb: $(BUILD)/droute.sha
 # timing ECO on the routed database
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.sha: $(BUILD)/routed.odb FORCE
-	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
+	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco.log || (tail -20 $(BUILD)/eco.log; exit 1)
 	$(call no_unmatched,$(BUILD)/eco.log)

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
+source flow/layers.tcl
 set_thread_count $threads
 set input_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "scanned.odb"}]
 
@@ -12,8 +13,8 @@ set_kit_rules
 read_sdc constraints/func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
-# Estimate clock wires on M5, where the tree is routed, instead of the kit's 51 ohm/um average.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on the layer where they are routed, instead of the kit's 51 ohm/um average.
+set_wire_rc -clock -layer $clock_estimate_layer
 
 # clock trees
 source flow/clock_tree.tcl

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
+source flow/layers.tcl
 set_thread_count $threads
 
 read_kit_corners
@@ -16,16 +17,16 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # route and report the overflow
 pin_access
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+global_route {*}$global_route_flags -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global route"
 
 # repair slew, setup and hold on the routed estimates, rerouting what moved. The slew margin leaves
 # room for the extracted wires (run r14: 72 pins at SS over the 320 ps limit after detailed route).
 repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
+global_route {*}$global_route_flags -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 # repair_timing opens and closes the router's incremental mode itself when the parasitics come from
 # global routing. Opened here around it as well, every net that the repair changed was ripped up
@@ -34,9 +35,9 @@ estimate_parasitics -global_routing
 # here to -38.3 ps on the extracted wires.
 repair_timing -setup -setup_margin 20 -max_passes $repair_passes
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
+global_route {*}$global_route_flags -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
+global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route after repair"
 

@@ -159,15 +159,24 @@ foreach mux [dict keys $mux_clock] {
 }
 estimate_parasitics -placement
 
+# Mark a route net as a clock net under the trunk rule. As signal nets, run r16's routes to the lanes
+# went on M3 (263 um of 36 ohm/um) and took 49.9 ps against 27.3 ps in run r14.
+proc scan_clock_net {net} {
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+scan_clock_net $feed_net
+
 # Place a route buffer at x y that drives the given pins, and return its input pin.
 set scan_route_cell BUFx24_ASAP7_75t_SL
-set scan_route_span 70.0
+set scan_route_span 100.0
 set scan_route_count 0
 proc scan_route_buffer {pins x y} {
   set name scan_clock_route_$::scan_route_count
   incr ::scan_route_count
   set buffer [insert_buffer -buffer_cell $::scan_route_cell -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
+  scan_clock_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
   return [get_pins -of_objects $buffer -filter "direction == input"]
 }
 
@@ -257,7 +266,7 @@ proc scan_add_stage {mux} {
 }
 
 # Give each domain that arrives more than a stage early a first stage, from which its chain is
-# sized. A late domain is fed by the route alone, whose last repeater is within 70 um of the mux.
+# sized. A late domain is fed by the route alone, whose last repeater is within 100 um of the mux.
 set stage_margin 20.0
 foreach mux [dict keys $stage_count] {
   if {$target_mid - [dict get $mid_before $mux] > $stage_margin} {

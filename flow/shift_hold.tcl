@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
+source flow/layers.tcl
 set_thread_count $threads
 set input_db [expr {[info exists ::env(SHIFT_INPUT)] ? $::env(SHIFT_INPUT) : "cts.odb"}]
 set output_db [expr {[info exists ::env(SHIFT_OUTPUT)] ? $::env(SHIFT_OUTPUT) : "cts.odb"}]
@@ -14,7 +15,7 @@ set_kit_rules
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 
 # Free scan_en, since OpenSTA passes no clock edge through a gate whose SE is held at 1 and would
 # leave the gated registers out of the repair. check_setup is not run here, because it then finds

@@ -1,6 +1,7 @@
 # Clock insertion and skew report
 
 source flow/settings.tcl
+source flow/layers.tcl
 source flow/load.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
@@ -48,7 +49,7 @@ if {$mode eq "shift"} {
 # The estimate only serves development on a placed database without a SPEF.
 if {$estimate} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_estimate_layer
   estimate_parasitics -placement
   set parasitics "ESTIMATE from placement, not a sign-off figure"
 } else {
