@@ -345,7 +345,7 @@ lassign [lindex $clock_levels 1] branch_prefix branch_master branch_limit branch
 lassign [lindex $clock_levels end] leaf_prefix leaf_master leaf_limit leaf_span
 
 # A head further than this from its driver gets repeaters.
-set clock_head_span 50.0
+set clock_head_span 70.0
 
 set gate_tap_limit 200
 foreach part $parts {
@@ -417,9 +417,7 @@ foreach net $trunk_nets {
 }
 
 # Give the lane and ring trees a root buffer beside their mux, since the mux sits at the pin, and
-# build their branches and leaves as in the core. A root drives a few branches only, so its heads
-# may lie further off before they get repeaters.
-set clock_head_span 70.0
+# build their branches and leaves as in the core.
 foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   set mux_net [clock_mux_net $port]
   lassign [dict get $root_spots $port] x y
