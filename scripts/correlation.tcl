@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
+source flow/layers.tcl
 set_thread_count $threads
 set routed_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/routed.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/eco_routed.spef"}]
@@ -39,8 +40,8 @@ if {$guided == 0} {
 }
 puts "correlation: $guided nets with global-route guides in $routed_db"
 
-# placement estimates, clock wires on M5 as after the tree
-set_wire_rc -clock -layer M5
+# placement estimates, clock wires as while the tree is built
+set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 set placement [endpoint_slacks]
 puts "correlation: placement estimates read"
