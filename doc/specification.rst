@@ -486,15 +486,20 @@ beside the mux. The sinks are split by weight, where a clock gate weighs as
 many registers as it clocks and stands at the centre of its registers. Each
 split cuts the longer side of a group at its weighted median. Three trunk
 levels of BUFx24 follow, one at the weighted centre of each half, quarter and
-eighth. A trunk segment longer than 90 um gets a BUFx24 repeater halfway. The
-trunk nets carry a non-default rule of double width and spacing on every
-routing layer (``clock_trunk``).
+eighth. A trunk segment longer than 100 um gets a BUFx24 repeater halfway.
+The trunk nets carry a non-default rule of double spacing on every routing
+layer and double width on M7 (``clock_trunk``).
 
 Below each eighth, the sinks are split again into groups, and each group gets
 a buffer at its centre. The levels are listed below. The span of a group is
 the width plus the height of its sinks. The span limits keep each tap and
-branch net short, because an estimated M5 wire of 19 ohm/um slows the far end
-of a long net more than any driver can make up.
+branch net short, because the wire's resistance slows the far end of a long
+net more than any driver can make up.
+
+Global routing assigns layers by resistance (``-resistance_aware``), which
+takes the clock nets and the most critical tenth of the signal nets to M6 and
+M7. The tree is therefore built with its wires estimated on M6 (11.9 ohm/um),
+not on M5 (19.3 ohm/um).
 
 .. list-table:: Levels below the trunk
    :header-rows: 1
@@ -514,9 +519,9 @@ of a long net more than any driver can make up.
      - at most 24 registers within 24 um
 
 A tap, a gate tap or a gate that hangs on a trunk net is a head. A head that
-lies more than 50 um from the buffer that drives it is fed through evenly
+lies more than 70 um from the buffer that drives it is fed through evenly
 spaced BUFx24 repeaters, since a trunk net with several far heads gives them
-slow edges. In the lane and ring trees the limit is 70 um.
+slow edges. The lane and ring trees use the same limit.
 
 The 120 clock gates are mapped to the SLVT ICGx8DC and moved to the centre of
 the registers that they clock. A gate takes the place of the buffer whose
@@ -540,7 +545,7 @@ registers that it talks to. The pin loads a leaf as much as 50 registers
 (25 fF), so it never shares one. The lane and ring trees are built the same
 way below their root buffer, with branches and leaves only.
 
-The branches are balanced last, with the parasitics estimated on M5. A branch
+The branches are balanced last, with the parasitics estimated on M6. A branch
 is the tree below a head. The latest branch sets the target. Each branch that
 arrives 35 ps or more before it gets an SLVT BUFx4 ahead of its head, once per
 pass for up to four passes. A smaller step lets a BUFx4 on a slow net carry
@@ -557,112 +562,107 @@ the padded branch past the target.
    * - Port driver and root mux
      - AO22x2 SLVT
      - 27.7 ps
-     - 30 ps
+     - 28 ps
    * - Root buffer
      - BUFx24 SLVT
-     - 27.1 ps
-     - 30 ps
-   * - Repeater on a trunk segment over 90 um
+     - 27.8 ps
+     - 28 ps
+   * - Repeater on a trunk segment over 100 um
      - BUFx24 SLVT
-     - 39.9 ps
-     - 40 ps
+     - 36.3 ps
+     - 37 ps
    * - Trunk, halves
      - BUFx24 SLVT
-     - 37.1 ps
-     - 40 ps
+     - 35.0 ps
+     - 37 ps
    * - Trunk, quarters
      - BUFx24 SLVT
-     - 43.0 ps
-     - 40 ps
+     - 39.5 ps
+     - 37 ps
    * - Trunk, eighths
      - BUFx24 SLVT
-     - 33.5 ps
-     - 35 ps
-   * - Repeater ahead of a head
-     - BUFx24 SLVT
-     - 36.7 ps
-     - 35 ps
+     - 34.7 ps
+     - 37 ps
    * - Tap or gate tap
      - BUFx24 SLVT
-     - 33.1 ps
-     - 35 ps
+     - 43.3 ps
+     - 44 ps
    * - Branch or clock gate
      - BUFx24 SLVT, ICGx8DC SLVT
-     - 45.8 ps
-     - 35 ps
+     - 41.9 ps
+     - 42 ps
    * - Leaf
      - BUFx16f SLVT
-     - 24.1 ps
-     - 25 ps
+     - 35.3 ps
+     - 36 ps
    * - Wire to the clock pins
      -
-     - 0.7 ps
-     - 5 ps
+     - 3.4 ps
+     - 4 ps
    * - Insertion delay
      -
-     - 348.8 ps
-     - 350 ps
+     - 324.9 ps
+     - 330 ps
 
 A level's delay runs from the output of the level before it, so it holds the
-wire into the level. The delays are those of the trial ``cts.odb`` built with
-``flow/cts.tcl`` on run r12b's placement, after repair, with wires estimated
-on M5, along the path to the latest sink (a context engine register in the
-south arm). That path carries both kinds of repeater and no balance delay, so
-the tree keeps no balance reserve. The quarter, head repeater and branch
-levels exceed their budgets because their nets are long, and the levels above
-and below make up for them.
+wire into the level. The delays are those of a trial tree built by
+``flow/clock_tree.tcl`` on run r15's placement, before timing repair, with the
+wires estimated on M6, along the path to the latest sink (the clock pin of a
+timing bank SRAM, behind its own leaf). The budgets add up to 330 ps, which
+leaves 20 ps of the 350 ps limit for what routing adds. The quarter level
+exceeds its budget by 2.5 ps, and the levels below make up for it. The latest
+path carries no head repeater and no balance delay. In shift mode the core
+mux adds 5.1 ps, since ``scan_clk`` reaches it through its test input.
 
-.. list-table:: Clock trees on estimated wires, trial on run r12b's placement
+.. list-table:: Clock trees on estimated wires, trial on run r15's placement
    :header-rows: 1
    :widths: 22 26 18 34
 
    * - Clock, corner
      - Insertion min / max (ps)
      - Skew (ps)
-     - Pins over 60 ps (worst)
+     - Worst pin slew (ps)
    * - ``core_clk``, SS
-     - 292.6 / 348.8
-     - 56.2
-     - 7 (65.3 ps)
+     - 277.5 / 324.9
+     - 47.4
+     - 56.5
    * - ``core_clk``, TT
-     - 233.6 / 283.2
-     - 49.6
-     - 2 (63.0 ps)
+     - 218.7 / 259.0
+     - 40.3
+     - 50.5
    * - ``core_clk``, FF
-     - 202.6 / 249.8
-     - 47.2
-     - 5 (64.6 ps)
-   * - lanes, SS (worst lane)
-     - 106.6 / 130.8
-     - 24.1
-     - 0 (41.4 ps)
+     - 188.0 / 225.1
+     - 37.1
+     - 49.6
+   * - lanes, SS (all four)
+     - 107.2 / 131.0
+     - 22.1
+     - 48.6
    * - ``ring_clk``, SS
-     - 142.9 / 145.5
-     - 2.6
-     - 0 (31.3 ps)
+     - 136.7 / 140.1
+     - 3.4
+     - 25.1
    * - ``scan_clk`` in shift, SS
-     - 297.7 / 353.8
-     - 56.2
-     - 7 (65.3 ps)
+     - 282.6 / 330.0
+     - 47.4
+     - 56.5
 
-The pins still over 60 ps are five branch inputs on the net of one tap, which
-has ten loads over 81 um, and two inputs on the trunk net of the eighth beside
-the notch, which has ten loads over 135 um. In shift mode the core tree sets
-the insertion, since ``scan_clk`` reaches the core mux through its test input
-5.1 ps later than ``core_clk`` does.
+The worst pin slew at SS is at the clock input of a register file clock gate.
+No clock pin is over 60 ps at any corner.
 
 In shift mode the core mux takes ``scan_clk`` straight from its port, which
 sits beside it, as ``core_clk`` does. ``flow/scan_clock.tcl`` removes the
 buffers that placement put on the ``scan_clk`` net and routes the port's input
 buffer (BUFx24) to the lane and ring muxes through BUFx24 buffers. The muxes
 are split at the widest gap between them, each pair is joined at the point of
-its bounding box nearest to the source, and a segment longer than 70 um gets
-a repeater. A domain whose sinks arrive more than 20 ps before those of the
-core tree then gets BUFx4 stages on its mux's test input, as many as centre it
-on the core tree. The lane muxes lie about 280 um of wire from the port, which
-takes about 220 ps at SS, so they get no stage. Their route ends within 70 um
-of each mux, which keeps the slew at the test input low enough for the mux
-output in both modes.
+its bounding box nearest to the source, and a segment longer than 100 um gets
+a repeater. The route nets are clock nets under the ``clock_trunk`` rule, so
+that global routing takes them to M6 and M7 with the tree. A domain whose
+sinks arrive more than 20 ps before those of the core tree then gets BUFx4
+stages on its mux's test input, as many as centre it on the core tree. The
+lane muxes lie about 280 um of wire from the port, which takes about 150 to
+200 ps at SS. Each route ends within 100 um of its mux, which keeps the slew
+at the test input low enough for the mux output in both modes.
 
 ``make clock_tree`` prints, for each corner, the delay of every level on the
 paths to the latest and the earliest core sink, together with the worst slew

@@ -249,25 +249,25 @@ foreach clock_name [dict get $expected_clocks $mode] {
 # the earliest sink. Each level's delay runs from the output of the level before it, so it
 # holds the wire into the level. These lines are for reading only.
 set level_budget [dict create \
-  "port and root mux" 30 \
-  "root buffer" 30 \
-  "repeater" 40 \
-  "trunk" 40 \
-  "tap" 35 \
-  "gate tap" 35 \
-  "branch" 35 \
-  "clock gate" 35 \
-  "leaf" 25 \
-  "leaf tree" 25 \
+  "port and root mux" 28 \
+  "root buffer" 28 \
+  "repeater" 37 \
+  "trunk" 37 \
+  "tap" 44 \
+  "gate tap" 44 \
+  "branch" 42 \
+  "clock gate" 42 \
+  "leaf" 36 \
+  "leaf tree" 36 \
   "balance delay" 35 \
-  "wire to pin" 5]
+  "wire to pin" 4]
 proc clock_level {cell} {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[string match *clock_mux* $name]} {
     return "port and root mux"
   }
-  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_branch_* branch clock_leaf_* leaf clock_delay_* "balance delay" eco_clock_repeater_* "ECO tap repeater"} {
+  foreach {pattern level} {clock_root "root buffer" clock_repeater_* repeater clock_trunk_* trunk clock_tap_* tap clock_gate_tap_* "gate tap" clock_branch_* branch clock_leaf_* leaf clock_delay_* "balance delay"} {
     if {[string match $pattern $name]} {
       return $level
     }
@@ -307,7 +307,6 @@ if {[dict exists $extremes $level_clock]} {
     set previous 0.0
     foreach stage [lreverse $stages] {
       lassign $stage level instance master arrival
-      # The ECO's repeaters on a tap's net have no budget of their own in the specification.
       set budget [expr {[dict exists $level_budget $level] ? [format %8.0f [dict get $level_budget $level]] : [format %8s none]}]
       lappend level_lines [format "  %-18s %-24s %8.1f %s  %s" $level $master [expr {$arrival - $previous}] $budget $instance]
       set previous $arrival
