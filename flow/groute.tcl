@@ -4,7 +4,8 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
 source flow/layers.tcl
-set_thread_count $threads
+# Pin access and global routing take most of this stage, so it gets eight threads.
+set_thread_count 8
 
 read_kit_corners
 read_db $build_dir/cts.odb
