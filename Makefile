@@ -114,8 +114,7 @@ $(BUILD)/eco.sha: $(BUILD)/routed.odb FORCE
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco.log || (tail -20 $(BUILD)/eco.log; exit 1)
 	$(call no_unmatched,$(BUILD)/eco.log)
-	$(call no_unmatched,$(BUILD)/eco_shift_before.log)
-	$(call no_unmatched,$(BUILD)/eco_shift_after.log)
+	$(call no_unmatched,$(BUILD)/eco_shift_*.log)
 	@grep -E "^eco:" $(BUILD)/eco.log
 
 # fill, final database, netlist and parasitics

@@ -38,22 +38,37 @@ proc layout_signatures {} {
   return [list $insts $nets]
 }
 
-# Run a shift-mode session on a database and its parasitics, and return its slack classes. With a
-# hold target, the session also writes the register pins that miss it to
-# reports/eco_shift_hold_LABEL.txt.
-proc shift_classes {db spef label {hold_target ""}} {
+# Extract the routed wires, write them to SPEF and time with them at both corners.
+proc extract_and_read {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  # Estimate every net from placement first: the estimator then marks no net as stale, so the
+  # repair re-estimates only the nets that it changes. The SPEF stands for every other net.
+  estimate_parasitics -placement
+  read_spef $spef
+  report_parasitic_annotation
+}
+
+# Run a shift-mode session on a database and its parasitics, and return its slack classes. The
+# session also writes the register pins under the hold target to reports/eco_shift_hold_LABEL.txt,
+# and with a slew limit the scan clock's network slew to reports/eco_shift_clock_LABEL.txt.
+proc shift_classes {db spef label hold_target {slew_limit ""}} {
   global build_dir threads
   set slack_file $build_dir/reports/eco_shift_$label.txt
   set pins_file $build_dir/reports/eco_shift_hold_$label.txt
-  file delete $slack_file $pins_file
+  set clock_file $build_dir/reports/eco_shift_clock_$label.txt
+  file delete $slack_file $pins_file $clock_file
   set ::env(ECO_DB) $db
   set ::env(ECO_SPEF) $spef
   set ::env(ECO_SLACK) $slack_file
-  if {$hold_target ne ""} {
-    set ::env(ECO_HOLD_PINS) $pins_file
-    set ::env(ECO_HOLD_TARGET) $hold_target
+  set ::env(ECO_HOLD_PINS) $pins_file
+  set ::env(ECO_HOLD_TARGET) $hold_target
+  if {$slew_limit ne ""} {
+    set ::env(ECO_CLOCK_SLEW) $clock_file
+    set ::env(ECO_CLOCK_SLEW_LIMIT) $slew_limit
   } else {
-    unset -nocomplain ::env(ECO_HOLD_PINS) ::env(ECO_HOLD_TARGET)
+    unset -nocomplain ::env(ECO_CLOCK_SLEW) ::env(ECO_CLOCK_SLEW_LIMIT)
   }
   exec openroad -exit -no_splash -threads $threads flow/eco_shift.tcl > $build_dir/eco_shift_$label.log 2>@1
   set in [open $slack_file]
@@ -62,319 +77,428 @@ proc shift_classes {db spef label {hold_target ""}} {
   return $classes
 }
 
+# Read the pins that a shift session wrote, each with its slack.
+proc shift_hold_pins {label} {
+  global build_dir
+  set in [open $build_dir/reports/eco_shift_hold_$label.txt]
+  set pins [split [string trim [read $in]] \n]
+  close $in
+  return [lsearch -all -inline -not -exact $pins ""]
+}
+
 # routed database
 read_kit_corners
 read_db $build_dir/routed.odb
 set_kit_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+file mkdir $build_dir/reports
+file delete {*}[glob -nocomplain $build_dir/eco_shift_*.log]
 step_done "reading"
 
-# extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-step_done "extraction"
-
-# functional constraints with the tree, then the parasitics at both corners
+# functional constraints with the tree, then the extracted wires
 read_built_constraints
 set_case_analysis 0 [get_ports scan_en]
-# Estimate every net from placement first, so that the nets that the repair changes get placement
-# estimates. The extracted parasitics then stand for every other net.
-estimate_parasitics -placement
-read_spef -corner SS $build_dir/eco_routed.spef
-read_spef -corner FF $build_dir/eco_routed.spef
-step_done "constraints and parasitics"
+extract_and_read $build_dir/eco_routed.spef
+step_done "extraction"
+
+# Read the slew on every clock network. The ECO changes no clock net, so a slew over the limit is
+# the tree stage's to mend, and stops the ECO below.
+set clock_slew_limit 60.0
+set clock_slews [clock_slews {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit]
+step_done "clock slew"
+
+# Hold in shift gets delay cells at the register pins, and the reroute and extraction take part of
+# their delay. Run r16's ECO repaired such pins to +3 ps and they ended at -2.6 ps after routing
+# and extraction, so the target is that 5.6 ps loss with a little room.
+set shift_hold_target 8.0
 
 # slack before, functional here and shift in a session of its own
 set func_before [slack_classes]
-report_slack func $func_before
-set shift_hold_target 3.0
-set shift_before [shift_classes $build_dir/routed.odb $build_dir/eco_routed.spef before $shift_hold_target]
-report_slack shift $shift_before
+report_slack before func $func_before
+set shift_before [shift_classes $build_dir/routed.odb $build_dir/eco_routed.spef before $shift_hold_target $clock_slew_limit]
+report_slack before shift $shift_before
+set in [open $build_dir/reports/eco_shift_clock_before.txt]
+set clock_slews [dict merge $clock_slews [read $in]]
+close $in
 step_done "slack before"
 
-lassign [layout_signatures] insts_before nets_before
-
-# Clock-pin slew. A tap whose group of branches straddles back-to-back SRAMs is legalized into the
-# channel on one side and drives the other channel's branches through one long wire over the SRAMs:
-# in run r14, four branch inputs at the far end of clock_tap_011_1's net reached 82.5 ps at SS
-# against 60 ps. On each tap's net, the inputs over the target move onto a repeater at their
-# centre, whose small input is then the long wire's only load there. Its delay takes the place of
-# the slow edge's in the branch (59.9 ps against a budget of 35 ps at SS in r14).
-set clock_slew_target 55.0
-set clock_repeater_cell BUFx12_ASAP7_75t_SL
-set clock_repeaters 0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  # Only the taps' nets span up to 100 um. On r14's routed database the only other nets over the
-  # target were two lane roots, at 55 to 57 ps, which met the limit after the ECO's reroute, and
-  # whose new repeater's input read 83 ps on the placement estimate.
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clock*tap_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set slow {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
-      continue
-    }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_target} {
-      lassign [$iterm getAvgXY] found x y
-      lappend slow [get_full_name $pin]
-      set sum_x [expr {$sum_x + $x / double($dbu)}]
-      set sum_y [expr {$sum_y + $y / double($dbu)}]
-      puts [format "eco: clock slew %.1f ps at %s on %s" $slew [get_full_name $pin] [$net getName]]
-    }
-  }
-  if {$slow eq {}} {
-    continue
-  }
-  set name eco_clock_repeater_[incr clock_repeaters]
-  set repeater [insert_buffer -buffer_cell $clock_repeater_cell -load_pins $slow -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]]]
-  set repeater_inst [$block findInst [get_full_name $repeater]]
-  [[$repeater_inst findITerm Y] getNet] setSigType CLOCK
-  puts "eco: [get_full_name $repeater] drives [llength $slow] clock inputs of [$net getName]"
+# Stop on any clock pin over the slew limit, after the SPEF and the reports above are written.
+set clock_pins_over 0
+set report [open $build_dir/reports/eco_clock_slew.txt w]
+dict for {clock_name figures} $clock_slews {
+  lassign $figures pins worst worst_pin over
+  set line [format "eco: clock %s worst slew %.1f ps at SS at %s, %d of %d pins over %.0f ps" $clock_name $worst $worst_pin $over $pins $clock_slew_limit]
+  puts $line
+  puts $report $line
+  incr clock_pins_over $over
 }
-puts "eco: $clock_repeaters clock repeaters"
-step_done "clock slew"
-
-# Hold in shift. This session holds the functional constraints, so the register pins that the shift
-# session found under the target get delay cells at the pin, kept from the repairs that follow:
-# one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load. In
-# run r14 the ECO repaired hold with the functional constraints alone, and the ring inputs kept
-# -11.1 ps at FF in shift.
-set delay_cell HB1xp67_ASAP7_75t_R
-set delay_cell_ps 14.0
-set shift_cells 0
-set shift_hold_cells {}
-set in [open $build_dir/reports/eco_shift_hold_before.txt]
-set shift_pins [split [string trim [read $in]] \n]
-close $in
-foreach line $shift_pins {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line pin slack
-  set count [expr {int(ceil(($shift_hold_target - $slack) / $delay_cell_ps))}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set name eco_shift_hold_[incr shift_cells]
-    # insert_buffer appends a number to the names, and returns the instance.
-    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $cell
-    lappend shift_hold_cells $cell
-  }
-  puts "eco: shift hold at $pin, [format %+.1f $slack] ps, $count delay cells"
+close $report
+if {$clock_pins_over > 0} {
+  error "eco: $clock_pins_over clock pins over $clock_slew_limit ps of slew, which the clock tree stage must mend"
 }
-puts "eco: $shift_cells delay cells for hold in shift"
-step_done "shift hold"
 
-# Repair slew and capacitance with test_mode and scan_en free, since the timer skips the nets of a
-# constant and sign-off does not (run r13: 0.74 ns at the clock mux selects).
-unset_case_analysis [get_ports {test_mode scan_en}]
-# The margins leave room for the rerouted nets: in run r14, 39 pins at SS ended up to 45 ps over the
-# 320 ps limit after this repair.
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-step_done "electrical repair"
-
-# Repair with a margin at each check, because the rerouted nets move slack: in run r14, 5 ps of
-# setup margin here left -3.7 ps after the route. The
-# global router holds no routes in this session, so the repair estimates the nets that it changes
-# from placement. Read back from a routed database, the routes were incomplete for some nets and
-# stopped the repair (RSZ-0074, run r13).
+# Rounds of repair, legalization, incremental routing and extraction. A round stops the loop when
+# every check meets, or when it lowers neither the failing endpoints nor their shortfall.
+set rounds_max 3
+set route_threads 12
 set setup_margin 15
 set hold_margin 5
-repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
-step_done "setup repair"
-repair_timing -hold -hold_margin $hold_margin
-step_done "hold repair"
-
-# Delay the endpoints that hold repair left (RSZ-0064) by a delay cell at the pin. The platform
-# bars the HB cells from repair, but they give the most delay for their area.
-set delay_round 0
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_cell_ps 14.0
+set func_last $func_before
+set shift_last $shift_before
+set shift_label before
+set spef_final $build_dir/eco_routed.spef
+set shift_cells 0
 set delay_cells 0
-set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-while {[llength $leftovers] > 0 && $delay_round < 3} {
-  incr delay_round
-  foreach path $leftovers {
-    set pin [$path pin]
-    if {[get_property $pin is_port]} {
+set block [ord::get_db_block]
+set round 0
+while 1 {
+  lassign [failing_total $func_last $shift_last] failing shortfall
+  if {$failing == 0} {
+    puts "eco: every check met after round $round"
+    break
+  }
+  if {$round == $rounds_max} {
+    puts "eco: $failing endpoints still failing after $rounds_max rounds"
+    break
+  }
+  incr round
+  set round_start [clock seconds]
+  puts "eco: round $round starts with $failing endpoints failing, [format %.1f $shortfall] ps short in all"
+
+  lassign [layout_signatures] insts_before nets_before
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -start_incremental
+
+  # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
+  # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
+  # This session holds the functional constraints and cannot see these paths. The first round
+  # takes every pin under the target, and later rounds only those still under 0.
+  set select [expr {$round == 1 ? $shift_hold_target : 0.0}]
+  set shift_hold_cells {}
+  foreach line [shift_hold_pins $shift_label] {
+    lassign $line pin slack
+    if {$slack >= $select} {
       continue
     }
-    set name eco_hold_${delay_round}_[incr delay_cells]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] -buffer_name $name -net_name ${name}_net
+    set count [expr {int(ceil(($shift_hold_target - $slack) / $delay_cell_ps))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set name eco_shift_hold_${round}_[incr shift_cells]
+      # insert_buffer appends a number to the names, and returns the instance.
+      set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
+      set_dont_touch $cell
+      lappend shift_hold_cells $cell
+    }
+    puts "eco: round $round shift hold at $pin, [format %+.1f $slack] ps, $count delay cells"
   }
-  set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-}
-puts "eco: [llength $leftovers] hold endpoints left after $delay_round rounds of delay cells"
+  puts "eco: round $round [llength $shift_hold_cells] delay cells for hold in shift"
 
-# The delay cells were kept only from the repairs. global_connect skips a dont_touch instance, and
-# run r16's ECO stopped at check_supplies with their 908 supply pins unconnected.
-foreach cell $shift_hold_cells {
-  unset_dont_touch $cell
-}
-
-# Legalize with every unchanged cell locked, so that only new and resized cells move.
-lassign [layout_signatures] insts_repaired
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_repaired $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set added 0
-set resized 0
-dict for {name signature} $insts_repaired {
-  if {![dict exists $insts_before $name]} {
-    incr added
-  } elseif {[lindex [dict get $insts_before $name] 0] ne [lindex $signature 0]} {
-    incr resized
-  }
-}
-puts "eco: $added cells added, $resized resized, [expr {[dict size $insts_before] - [dict size $insts_repaired] + $added}] removed"
-step_done "legalization"
-
-# Destroy the wires of every net whose pins changed or moved, and route them globally again.
-lassign [layout_signatures] insts_after nets_after
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_after $name]} {
-    continue
-  }
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-
-# Route globally for the new guides, with the global-route stage's layer adjustment.
-if {$rerouted > 0} {
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt
-}
-step_done "global route"
-
-# Leave the routed wires alone when the repair changed no net.
-if {$rerouted == 0} {
-  puts "eco: no net changed, the routed wires stand"
-} else {
-  # Route every signal net again from its guides. An incremental route of the changed nets alone
-  # took more memory than a full one: 45 GB a fifth into its first pass on run r11e (66 cells),
-  # and 22 GB after 90 s on r13 (157 nets), where the full route peaked at 19.5 GB.
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+  # Keep every clock net and its driver from the repairs. The timer sees no clock on scan_clk's
+  # network in this mode, so the repairs would treat it as data.
+  set clock_objects {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
       continue
+    }
+    $net setDoNotTouch 1
+    lappend clock_objects $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+      [$driver getInst] setDoNotTouch 1
+      lappend clock_objects [$driver getInst]
+    }
+  }
+
+  # Repair slew and capacitance with test_mode and scan_en free, since the timer skips the nets of
+  # a constant and sign-off does not (run r13: 0.74 ns at the clock mux selects). The margins leave
+  # room for the rerouted nets: in run r14, 39 pins at SS ended up to 45 ps over the 320 ps limit
+  # after this repair.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+
+  # Repair setup and hold with a margin, because the rerouted nets move slack. The repair
+  # estimates each net that it changes from placement with the kit's wire RC, and times every
+  # other net with the extracted SPEF. Those estimates ran 48 ps short of the extracted wires on
+  # run r16, which the next round repairs from its own extraction.
+  repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Delay the endpoints that hold repair left (RSZ-0064) by a delay cell at the pin. The platform
+  # bars the HB cells from repair, but they give the most delay for their area.
+  set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+  for {set pass 1} {[llength $leftovers] > 0 && $pass <= 3} {incr pass} {
+    foreach path $leftovers {
+      set pin [$path pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name eco_hold_${round}_[incr delay_cells]
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] -buffer_name $name -net_name ${name}_net
+    }
+    set leftovers [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+  }
+  puts "eco: round $round [llength $leftovers] hold endpoints left after the delay cells"
+
+  # Release the shift delay cells, which were kept only from the repairs. global_connect skips a
+  # dont_touch instance, and run r16's ECO stopped at check_supplies with 908 supply pins open.
+  foreach cell $shift_hold_cells {
+    unset_dont_touch $cell
+  }
+  foreach object $clock_objects {
+    $object setDoNotTouch 0
+  }
+  step_done "round $round repair"
+
+  # Legalize with every unchanged cell locked, so that only new and resized cells move.
+  lassign [layout_signatures] insts_repaired
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set added 0
+  set resized 0
+  dict for {name signature} $insts_repaired {
+    if {![dict exists $insts_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $insts_before $name] 0] ne [lindex $signature 0]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $insts_before] - [dict size $insts_repaired] + $added}]
+  puts "eco: round $round $added cells added, $resized resized, $removed removed"
+  step_done "round $round legalization"
+
+  # Destroy the wires of every net whose pins changed or moved, and route them globally again.
+  # A clock net must come through unchanged.
+  lassign [layout_signatures] insts_after nets_after
+  set changed_nets 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_after $name]} {
+      continue
+    }
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: round $round changed clock net $name"
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr kept
+    }
+    incr changed_nets
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+  puts "eco: round $round $changed_nets nets to route again"
+  step_done "round $round global route"
+
+  if {$changed_nets == 0} {
+    puts "eco: round $round changed no net, the routed wires stand"
+    break
+  }
+
+  # Set aside the guides of every net that keeps its wires, so that the detailed router assigns
+  # tracks to the changed nets alone. With every guide in place it assigned tracks to all 105,000
+  # nets beside their kept wires and grew to 45 GB (run r11e).
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {$guides ne {}} {
+      dict set kept_guides [$net getName] $guides
+      $net clearGuides
     }
   }
-  puts "eco: $kept more nets to route again from their guides"
-  set_thread_count 12
+  puts "eco: round $round guides of [dict size $kept_guides] routed nets set aside"
 
-  # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
-  # destroy the wires of the nets named in that message as well and route again.
-  set route_drc $build_dir/reports/eco_route_drc.rpt
-  file delete $route_drc
-  set route_attempt 0
-  while 1 {
-    incr route_attempt
+  # Route the changed nets. The router still visits every kept wire in its first pass, and can
+  # stop there on a kept net's pin that has no access point (DRT-1231): pin access runs with the
+  # kept wires in place, and a neighbour's wire can block every access point of a pin. Each
+  # attempt names one such pin and costs a pin access over the whole die (16 minutes at eight
+  # threads on run r16's database), so after one failed attempt every signal net but the clock
+  # nets loses its wires and is routed again from its guides, as a full route. In a full route
+  # the nets that DRT-1231 names lose their wires as well, and the route runs again.
+  set route_drc $build_dir/reports/eco_route_drc_$round.rpt
+  set route_mode incremental
+  set_thread_count $route_threads
+  set route_start [clock seconds]
+  set violations 0
+  set routed 0
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    file delete $route_drc
+    puts "eco: round $round detailed route, attempt $attempt, $route_mode"
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $route_attempt > 3} {
+    if {$failed && ![string match *DRT-1231* $message]} {
       error $message
     }
-    set block [ord::get_db_block]
+    set words {}
+    if {$failed} {
+      foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+        lappend words {*}[split $line " \t'\"()"]
+      }
+      set cause "DRT-1231"
+    } else {
+      if {![file exists $route_drc]} {
+        error "eco: the router wrote no violation report $route_drc"
+      }
+      set report [open $route_drc]
+      set text [read $report]
+      close $report
+      set violations [regexp -all -line {^\s*violation type:} $text]
+      set routed 1
+      if {$violations == 0} {
+        break
+      }
+      if {$route_mode eq "full"} {
+        break
+      }
+      foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach word [lrange [split [string trim $line] " \t"] 1 end] {
+          lappend words [regsub {^(net|inst|pin):} $word ""]
+        }
+      }
+      set cause "$violations violations"
+    }
+    if {$attempt == 5} {
+      break
+    }
+    set routed 0
+
+    # Collect the nets named, and the nets of the instances named.
     set nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-      foreach word [split $line " \t'\"()"] {
-        set inst [$block findInst [file dirname $word]]
+    foreach word $words {
+      foreach inst [list [$block findInst $word] [$block findInst [file dirname $word]]] {
         if {$inst ne "NULL"} {
           foreach iterm [$inst getITerms] {
             lappend nets [$iterm getNet]
           }
         }
-        set net [$block findNet $word]
-        if {$net ne "NULL"} {
-          lappend nets $net
-        }
+      }
+      set net [$block findNet $word]
+      if {$net ne "NULL"} {
+        lappend nets $net
       }
     }
-    set destroyed 0
+    if {$route_mode eq "incremental"} {
+      set route_mode full
+      set nets [$block getNets]
+      puts "eco: round $round detailed route left $cause, every signal net but the clock nets to route again"
+    }
+    set released 0
     foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[dict exists $kept_guides [$net getName]]} {
+        foreach guide [dict get $kept_guides [$net getName]] {
+          lassign $guide layer via_layer box congested jumper term
+          set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+          $restored setIsJumper $jumper
+          $restored setIsConnectedToTerm $term
+        }
+        dict unset kept_guides [$net getName]
+      }
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr destroyed
+        incr released
       }
     }
-    if {$destroyed == 0} {
-      error "eco: DRT-1231 named no routed net"
+    if {$released == 0} {
+      error "eco: detailed route stopped with $cause on no net that the ECO may route again"
     }
-    puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
+    puts "eco: round $round detailed route left $cause, $released more nets to route again"
   }
-  step_done "detailed route"
+  if {!$routed} {
+    error "eco: round $round detailed route stopped with DRT-1231 in every attempt"
+  }
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  set_thread_count $threads
   # Keep the routed work before the checks below, which can stop the session.
   write_db $build_dir/eco_route.odb
-
-  # Stop on any violation that the router left.
-  if {![file exists $route_drc]} {
-    error "eco: the router wrote no violation report $route_drc"
-  }
-  set report [open $route_drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  puts "eco: $violations routing violations"
+  puts "eco: round $round detailed route took $route_seconds s in $attempt attempts, $route_mode, $violations routing violations"
   if {$violations > 0} {
     error "eco: detailed route left $violations violations, see $route_drc"
   }
+
+  # Stop on any signal net that the router left without wires.
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open_nets
+      if {$open_nets <= 10} {
+        puts "eco: round $round net [$net getName] has no wires"
+      }
+    }
+  }
+  if {$open_nets > 0} {
+    error "eco: round $round left $open_nets signal nets without wires"
+  }
+
+  # Give the kept nets their guides back for the next round's global router.
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+  }
+  step_done "round $round detailed route"
+
+  # extract the new wires and measure again
+  extract_and_read $build_dir/eco.spef
+  set spef_final $build_dir/eco.spef
+  set_case_analysis 0 [get_ports scan_en]
+  set func_round [slack_classes]
+  set shift_label round$round
+  set shift_round [shift_classes $build_dir/eco_route.odb $build_dir/eco.spef $shift_label $shift_hold_target]
+  report_slack "round $round" func $func_round
+  report_slack "round $round" shift $shift_round
+  step_done "round $round slack"
+
+  lassign [failing_total $func_round $shift_round] failing_round shortfall_round
+  puts "eco: round $round took [expr {[clock seconds] - $round_start}] s, route $route_seconds s, $violations routing violations, $failing_round endpoints failing"
+  set gained [expr {$failing_round < $failing || $shortfall_round > $shortfall + 0.5}]
+  set func_last $func_round
+  set shift_last $shift_round
+  if {!$gained && $failing_round > 0} {
+    puts "eco: round $round gained nothing, no further round"
+    break
+  }
 }
 
+# final database with every supply pin connected
 global_connect
 check_supplies
 write_db $build_dir/eco.odb
+if {$spef_final ne "$build_dir/eco.spef"} {
+  file copy -force $spef_final $build_dir/eco.spef
+}
 step_done "writing"
 
-# extract the new wires and report again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef -corner SS $build_dir/eco.spef
-read_spef -corner FF $build_dir/eco.spef
-set_case_analysis 0 [get_ports scan_en]
-set func_after [slack_classes]
-set shift_after [shift_classes $build_dir/eco.odb $build_dir/eco.spef after]
-step_done "slack after"
-
-set failing [report_slack_change func $func_before $func_after]
-incr failing [report_slack_change shift $shift_before $shift_after]
-puts "eco: $failing checks still failing"
+set failing [report_slack_change func $func_before $func_last]
+incr failing [report_slack_change shift $shift_before $shift_last]
+puts "eco: $failing checks still failing after $round rounds"
 set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
 close $status

@@ -2,15 +2,26 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-source flow/corners.tcl
 source flow/eco_slack.tcl
 set_thread_count $threads
 
-read_kit_corners
+# Load TT beside SS and FF, since sign-off also holds shift hold at TT.
+set shift_corners {SS TT FF}
+define_corners {*}$shift_corners
+suppress_message STA 1212
+foreach corner $shift_corners {
+  # The kit's FF view of the RVT simple cells is a later release under two names, one a link to
+  # the other, so read it once.
+  foreach lib [corner_libs $corner $impl_vts] {
+    if {![string match *_250407.lib* $lib]} {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 read_db $::env(ECO_DB)
 set_kit_rules
 
-# shift constraints with the tree built, then the extracted wires at both corners
+# shift constraints with the tree built
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 
@@ -20,23 +31,34 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
 
-read_spef -corner SS $::env(ECO_SPEF)
-read_spef -corner FF $::env(ECO_SPEF)
+# extracted wires at every corner
+read_spef $::env(ECO_SPEF)
+report_parasitic_annotation
 
 # write the classes for the ECO session
-set classes [slack_classes]
+set classes [slack_classes {SS max SS min TT min FF min}]
 set out [open $::env(ECO_SLACK) w]
 puts $out $classes
 close $out
 puts "eco shift: [dict size $classes] checks written to $::env(ECO_SLACK)"
 
-# Write each register pin that misses the hold target in shift, with its worst slack over SS and FF,
-# for the ECO session, which holds the functional constraints. Output ports are not listed: a delay
-# at a port's pin would need the tester's budget, and output hold in shift is read in the classes.
+# write the scan clock's network slew
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set slews [clock_slews scan_clk $::env(ECO_CLOCK_SLEW_LIMIT)]
+  set out [open $::env(ECO_CLOCK_SLEW) w]
+  puts $out $slews
+  close $out
+  puts "eco shift: scan_clk slew written to $::env(ECO_CLOCK_SLEW)"
+}
+
+# Write each register pin that misses the hold target in shift, with its worst slack over the
+# corners, for the ECO session, which holds the functional constraints. Output ports are not listed:
+# a delay at a port's pin would need the tester's budget, and output hold in shift is read in the
+# classes.
 if {[info exists ::env(ECO_HOLD_PINS)]} {
   set target $::env(ECO_HOLD_TARGET)
   set worst {}
-  foreach corner {SS FF} {
+  foreach corner $shift_corners {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
       set pin [$path pin]
       if {[get_property $pin is_port]} {

@@ -1,13 +1,13 @@
 # ECO slack classes
 
-# Collect the worst slack and the failing endpoints of each check at SS (setup and hold) and FF
-# (hold), keyed by {check corner}. Paths more than slack_window ps from failing are not read, so a
-# check that is missing from the result has at least that much slack.
+# Collect the worst slack and the failing endpoints of each check at each {corner delay} pair,
+# keyed by {check corner}. Paths more than slack_window ps from failing are not read, so a check
+# that is missing from the result has at least that much slack.
 set slack_window 100.0
-proc slack_classes {} {
+proc slack_classes {{scenes {SS max SS min FF min}}} {
   global slack_window
   set classes {}
-  foreach {corner delay} {SS max SS min FF min} {
+  foreach {corner delay} $scenes {
     foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_window] {
       set check [string map {" " _} [$path check_role]]
       set key [list $check $corner]
@@ -25,12 +25,29 @@ proc slack_classes {} {
 }
 
 # Print one line for each check.
-proc report_slack {mode classes} {
+proc report_slack {label mode classes} {
   foreach key [lsort [dict keys $classes]] {
     lassign $key check corner
     lassign [dict get $classes $key] worst count
-    puts [format "eco: %s %s %s worst %+.1f ps, %d endpoints failing" $check $mode $corner $worst $count]
+    puts [format "eco: %s %s %s %s worst %+.1f ps, %d endpoints failing" $label $check $mode $corner $worst $count]
   }
+}
+
+# Return the failing endpoints over all checks of every mode given, and the sum of the negative
+# worst slacks.
+proc failing_total {args} {
+  set count 0
+  set shortfall 0.0
+  foreach classes $args {
+    dict for {key figures} $classes {
+      lassign $figures worst failing
+      incr count $failing
+      if {$worst < 0.0} {
+        set shortfall [expr {$shortfall + $worst}]
+      }
+    }
+  }
+  return [list $count $shortfall]
 }
 
 # Print one line for each check, before and after, and return the number of checks that still fail.
@@ -60,4 +77,59 @@ proc report_slack_change {mode before after} {
     puts "eco: $check $mode $corner before $worst_before after $worst_after ps, $count_before -> $count_after endpoints, $verdict"
   }
   return $failing
+}
+
+# Walk each clock's network from its port and return, for each clock, the pins read, the worst
+# slew over the loaded corners, its pin, and the pins over limit: buffers, gates, muxes and the
+# clock pins of registers and macros.
+proc clock_slews {clock_names limit} {
+  global macro_masters
+  set slews {}
+  foreach clock_name $clock_names {
+    set visited [dict create]
+    set pins {}
+    set nets [list [get_nets $clock_name]]
+    while {$nets ne {}} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $visited $name]} {
+          continue
+        }
+        dict set visited $name 1
+        lappend pins $pin
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin is_register_clock] || [get_property $cell ref_name] in $macro_masters} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net ne "" && ![dict exists $visited [get_full_name $output]]} {
+            dict set visited [get_full_name $output] 1
+            lappend pins $output
+            lappend nets $output_net
+          }
+        }
+      }
+    }
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    dict set slews $clock_name [list [llength $pins] $worst $worst_pin $over]
+  }
+  return $slews
 }
