@@ -194,8 +194,10 @@ while 1 {
   }
   puts "eco: round $round [llength $shift_hold_cells] delay cells for hold in shift"
 
-  # Keep every clock net and its driver from the repairs. The timer sees no clock on scan_clk's
-  # network in this mode, so the repairs would treat it as data.
+  # Keep every clock net and its buffers and inverters from the repairs. The timer sees no clock
+  # on scan_clk's network in this mode, so the repairs would treat it as data. Clock gates and
+  # muxes stay free: a dont_touch gate stops repair_design on the scan_en net at its SE pin
+  # (RSZ-3006), and their data inputs need the repairs.
   set clock_objects {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
@@ -204,9 +206,13 @@ while 1 {
     $net setDoNotTouch 1
     lappend clock_objects $net
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
-      [$driver getInst] setDoNotTouch 1
-      lappend clock_objects [$driver getInst]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![$inst isDoNotTouch] && [string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend clock_objects $inst
     }
   }
 
