@@ -137,8 +137,12 @@ if {$clock_pins_over > 0} {
   error "eco: $clock_pins_over clock pins over $clock_slew_limit ps of slew, which the clock tree stage must mend"
 }
 
-# Rounds of repair, legalization, incremental routing and extraction. A round stops the loop when
-# every check meets, or when it lowers neither the failing endpoints nor their shortfall.
+# Rounds of repair, legalization and incremental global routing, then one detailed route and
+# extraction. The incremental detailed route does not fit: on run r16's database the router
+# still visits every kept wire in its first pass, and the session passed 24 GB a quarter of the
+# way through it. A full route from the guides peaked at 21.6 GB (run r16), so it runs once, after
+# the last round. A round stops the loop when the functional checks meet on the session's
+# parasitics, or when it lowers neither their failing endpoints nor their shortfall.
 set rounds_max 3
 set route_threads 12
 set setup_margin 15
@@ -146,26 +150,21 @@ set hold_margin 5
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_cell_ps 14.0
 set func_last $func_before
-set shift_last $shift_before
-set shift_label before
 set spef_final $build_dir/eco_routed.spef
 set shift_cells 0
 set delay_cells 0
+set changed_total 0
 set block [ord::get_db_block]
 set round 0
-while 1 {
-  lassign [failing_total $func_last $shift_last] failing shortfall
-  if {$failing == 0} {
-    puts "eco: every check met after round $round"
-    break
-  }
-  if {$round == $rounds_max} {
-    puts "eco: $failing endpoints still failing after $rounds_max rounds"
-    break
-  }
+lassign [failing_total $func_before $shift_before] failing shortfall
+if {$failing == 0} {
+  puts "eco: every check met, no round needed"
+}
+while {$failing > 0 && $round < $rounds_max} {
   incr round
   set round_start [clock seconds]
-  puts "eco: round $round starts with $failing endpoints failing, [format %.1f $shortfall] ps short in all"
+  lassign [failing_total $func_last] failing shortfall
+  puts "eco: round $round starts with $failing functional endpoints failing, [format %.1f $shortfall] ps short in all"
 
   lassign [layout_signatures] insts_before nets_before
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
@@ -173,15 +172,11 @@ while 1 {
 
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
   # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
-  # This session holds the functional constraints and cannot see these paths. The first round
-  # takes every pin under the target, and later rounds only those still under 0.
-  set select [expr {$round == 1 ? $shift_hold_target : 0.0}]
+  # This session holds the functional constraints and cannot see these paths, so only the first
+  # round adds them, from the shift session on the routed database.
   set shift_hold_cells {}
-  foreach line [shift_hold_pins $shift_label] {
+  foreach line [expr {$round == 1 ? [shift_hold_pins before] : {}}] {
     lassign $line pin slack
-    if {$slack >= $select} {
-      continue
-    }
     set count [expr {int(ceil(($shift_hold_target - $slack) / $delay_cell_ps))}]
     for {set step 1} {$step <= $count} {incr step} {
       set name eco_shift_hold_${round}_[incr shift_cells]
@@ -226,8 +221,8 @@ while 1 {
 
   # Repair setup and hold with a margin, because the rerouted nets move slack. The repair
   # estimates each net that it changes from placement with the kit's wire RC, and times every
-  # other net with the extracted SPEF. Those estimates ran 48 ps short of the extracted wires on
-  # run r16, which the next round repairs from its own extraction.
+  # other net with the extracted SPEF. On run r16 the placement estimate of the worst setup path
+  # read 26 ps better than its extracted wires.
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
   repair_timing -hold -hold_margin $hold_margin
 
@@ -310,157 +305,99 @@ while 1 {
   puts "eco: round $round $changed_nets nets to route again"
   step_done "round $round global route"
 
-  if {$changed_nets == 0} {
-    puts "eco: round $round changed no net, the routed wires stand"
+  incr changed_total $changed_nets
+
+  # Measure on the session's parasitics: extracted for the nets that no round changed, placement
+  # estimates for the rest.
+  set_case_analysis 0 [get_ports scan_en]
+  set func_round [slack_classes]
+  report_slack "round $round estimated" func $func_round
+  lassign [failing_total $func_round] failing_round shortfall_round
+  puts "eco: round $round took [expr {[clock seconds] - $round_start}] s, $failing_round functional endpoints failing on the estimates"
+  set gained [expr {$failing_round < $failing || $shortfall_round > $shortfall + 0.5}]
+  set func_last $func_round
+  set failing $failing_round
+  if {$failing_round > 0 && !$gained} {
+    puts "eco: round $round gained nothing, no further round"
     break
   }
+}
 
-  # Set aside the guides of every net that keeps its wires, so that the detailed router assigns
-  # tracks to the changed nets alone. With every guide in place it assigned tracks to all 105,000
-  # nets beside their kept wires and grew to 45 GB (run r11e).
-  set kept_guides {}
+# Route every signal net but the clock nets again from its guides, and extract.
+set func_after $func_before
+set shift_after $shift_before
+if {$changed_total == 0} {
+  puts "eco: no net changed, the routed wires stand"
+} else {
+  # The clock nets keep their wires, and their guides are set aside so that the router does not
+  # route them a second time.
+  set kept 0
+  set clock_guides {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if {$guides ne {}} {
-      dict set kept_guides [$net getName] $guides
+    if {[$net getSigType] eq "CLOCK"} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      dict set clock_guides [$net getName] $guides
       $net clearGuides
+      continue
     }
+    odb::dbWire_destroy [$net getWire]
+    incr kept
   }
-  puts "eco: round $round guides of [dict size $kept_guides] routed nets set aside"
+  puts "eco: $kept more nets to route again from their guides, [dict size $clock_guides] clock nets keep their wires"
 
-  # Route the changed nets. The router still visits every kept wire in its first pass, and can
-  # stop there on a kept net's pin that has no access point (DRT-1231): pin access runs with the
-  # kept wires in place, and a neighbour's wire can block every access point of a pin. Each
-  # attempt names one such pin and costs a pin access over the whole die (16 minutes at eight
-  # threads on run r16's database), so after one failed attempt every signal net but the clock
-  # nets loses its wires and is routed again from its guides, as a full route. In a full route
-  # the nets that DRT-1231 names lose their wires as well, and the route runs again.
-  set route_drc $build_dir/reports/eco_route_drc_$round.rpt
-  set route_mode incremental
+  # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
+  # destroy the wires of the nets named in that message as well and route again.
+  set route_drc $build_dir/reports/eco_route_drc.rpt
   set_thread_count $route_threads
   set route_start [clock seconds]
-  set violations 0
-  set routed 0
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {1} {incr attempt} {
     file delete $route_drc
-    puts "eco: round $round detailed route, attempt $attempt, $route_mode"
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1} message]
     set route_log [utl::teeStringEnd]
-    if {$failed && ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set words {}
-    if {$failed} {
-      foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-        lappend words {*}[split $line " \t'\"()"]
-      }
-      set cause "DRT-1231"
-    } else {
-      if {![file exists $route_drc]} {
-        error "eco: the router wrote no violation report $route_drc"
-      }
-      set report [open $route_drc]
-      set text [read $report]
-      close $report
-      set violations [regexp -all -line {^\s*violation type:} $text]
-      set routed 1
-      if {$violations == 0} {
-        break
-      }
-      if {$route_mode eq "full"} {
-        break
-      }
-      foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-        foreach word [lrange [split [string trim $line] " \t"] 1 end] {
-          lappend words [regsub {^(net|inst|pin):} $word ""]
-        }
-      }
-      set cause "$violations violations"
-    }
-    if {$attempt == 5} {
+    if {!$failed} {
       break
     }
-    set routed 0
-
-    # Collect the nets named, and the nets of the instances named.
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+      error $message
+    }
     set nets {}
-    foreach word $words {
-      foreach inst [list [$block findInst $word] [$block findInst [file dirname $word]]] {
-        if {$inst ne "NULL"} {
-          foreach iterm [$inst getITerms] {
-            lappend nets [$iterm getNet]
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+      foreach word [split $line " \t'\"()"] {
+        foreach inst [list [$block findInst $word] [$block findInst [file dirname $word]]] {
+          if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+              lappend nets [$iterm getNet]
+            }
           }
         }
-      }
-      set net [$block findNet $word]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-    if {$route_mode eq "incremental"} {
-      set route_mode full
-      set nets [$block getNets]
-      puts "eco: round $round detailed route left $cause, every signal net but the clock nets to route again"
-    }
-    set released 0
-    foreach net [lsort -unique $nets] {
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      if {[dict exists $kept_guides [$net getName]]} {
-        foreach guide [dict get $kept_guides [$net getName]] {
-          lassign $guide layer via_layer box congested jumper term
-          set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-          $restored setIsJumper $jumper
-          $restored setIsConnectedToTerm $term
+        set net [$block findNet $word]
+        if {$net ne "NULL"} {
+          lappend nets $net
         }
-        dict unset kept_guides [$net getName]
       }
-      if {[$net getWire] ne "NULL"} {
+    }
+    set destroyed 0
+    foreach net [lsort -unique $nets] {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr released
+        incr destroyed
       }
     }
-    if {$released == 0} {
-      error "eco: detailed route stopped with $cause on no net that the ECO may route again"
+    if {$destroyed == 0} {
+      error "eco: DRT-1231 named no routed net that the ECO may route again"
     }
-    puts "eco: round $round detailed route left $cause, $released more nets to route again"
-  }
-  if {!$routed} {
-    error "eco: round $round detailed route stopped with DRT-1231 in every attempt"
+    puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
   set_thread_count $threads
-  # Keep the routed work before the checks below, which can stop the session.
-  write_db $build_dir/eco_route.odb
-  puts "eco: round $round detailed route took $route_seconds s in $attempt attempts, $route_mode, $violations routing violations"
-  if {$violations > 0} {
-    error "eco: detailed route left $violations violations, see $route_drc"
-  }
-
-  # Stop on any signal net that the router left without wires.
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr open_nets
-      if {$open_nets <= 10} {
-        puts "eco: round $round net [$net getName] has no wires"
-      }
-    }
-  }
-  if {$open_nets > 0} {
-    error "eco: round $round left $open_nets signal nets without wires"
-  }
-
-  # Give the kept nets their guides back for the next round's global router.
-  dict for {name guides} $kept_guides {
+  dict for {name guides} $clock_guides {
     set net [$block findNet $name]
     foreach guide $guides {
       lassign $guide layer via_layer box congested jumper term
@@ -469,28 +406,44 @@ while 1 {
       $restored setIsConnectedToTerm $term
     }
   }
-  step_done "round $round detailed route"
+  # Keep the routed work before the checks below, which can stop the session.
+  write_db $build_dir/eco_route.odb
+
+  # Stop on any violation that the router left, and on any signal net left without wires.
+  if {![file exists $route_drc]} {
+    error "eco: the router wrote no violation report $route_drc"
+  }
+  set report [open $route_drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "eco: detailed route took $route_seconds s in $attempt attempts, $violations routing violations"
+  if {$violations > 0} {
+    error "eco: detailed route left $violations violations, see $route_drc"
+  }
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr open_nets
+    }
+  }
+  if {$open_nets > 0} {
+    error "eco: $open_nets signal nets left without wires"
+  }
+  step_done "detailed route"
 
   # extract the new wires and measure again
   extract_and_read $build_dir/eco.spef
   set spef_final $build_dir/eco.spef
   set_case_analysis 0 [get_ports scan_en]
-  set func_round [slack_classes]
-  set shift_label round$round
-  set shift_round [shift_classes $build_dir/eco_route.odb $build_dir/eco.spef $shift_label $shift_hold_target]
-  report_slack "round $round" func $func_round
-  report_slack "round $round" shift $shift_round
-  step_done "round $round slack"
-
-  lassign [failing_total $func_round $shift_round] failing_round shortfall_round
-  puts "eco: round $round took [expr {[clock seconds] - $round_start}] s, route $route_seconds s, $violations routing violations, $failing_round endpoints failing"
-  set gained [expr {$failing_round < $failing || $shortfall_round > $shortfall + 0.5}]
-  set func_last $func_round
-  set shift_last $shift_round
-  if {!$gained && $failing_round > 0} {
-    puts "eco: round $round gained nothing, no further round"
-    break
+  set func_after [slack_classes]
+  set shift_after [shift_classes $build_dir/eco_route.odb $build_dir/eco.spef after $shift_hold_target]
+  report_slack routed func $func_after
+  report_slack routed shift $shift_after
+  dict for {clock_name figures} [clock_slews {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit] {
+    lassign $figures pins worst worst_pin over
+    puts [format "eco: routed clock %s worst slew %.1f ps at SS at %s, %d of %d pins over %.0f ps" $clock_name $worst $worst_pin $over $pins $clock_slew_limit]
   }
+  step_done "slack after"
 }
 
 # final database with every supply pin connected
@@ -502,9 +455,9 @@ if {$spef_final ne "$build_dir/eco.spef"} {
 }
 step_done "writing"
 
-set failing [report_slack_change func $func_before $func_last]
-incr failing [report_slack_change shift $shift_before $shift_last]
-puts "eco: $failing checks still failing after $round rounds"
+set failing [report_slack_change func $func_before $func_after]
+incr failing [report_slack_change shift $shift_before $shift_after]
+puts "eco: $failing checks still failing after $round rounds and the route"
 set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
 close $status
