@@ -323,33 +323,24 @@ while {$failing > 0 && $round < $rounds_max} {
   }
 }
 
-# Route every signal net but the clock nets again from its guides, and extract.
+# Route every signal net again from its guides, and extract.
 set func_after $func_before
 set shift_after $shift_before
 if {$changed_total == 0} {
   puts "eco: no net changed, the routed wires stand"
 } else {
-  # The clock nets keep their wires, and their guides are set aside so that the router does not
-  # route them a second time.
+  # The clock nets are routed again with the rest, and their slew is read again below. Kept clock
+  # wires without guides came out of the router open (DRT-0206, eco_clock_repeater_4_net6174 on
+  # run r16's database) after 233,292 violations in its first pass.
   set kept 0
-  set clock_guides {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      }
-      dict set clock_guides [$net getName] $guides
-      $net clearGuides
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr kept
   }
-  puts "eco: $kept more nets to route again from their guides, [dict size $clock_guides] clock nets keep their wires"
+  puts "eco: $kept more nets to route again from their guides"
 
   # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
   # destroy the wires of the nets named in that message as well and route again.
@@ -385,27 +376,18 @@ if {$changed_total == 0} {
     }
     set destroyed 0
     foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
     if {$destroyed == 0} {
-      error "eco: DRT-1231 named no routed net that the ECO may route again"
+      error "eco: DRT-1231 named no routed net"
     }
     puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
   set_thread_count $threads
-  dict for {name guides} $clock_guides {
-    set net [$block findNet $name]
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper term
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $term
-    }
-  }
   # Keep the routed work before the checks below, which can stop the session.
   write_db $build_dir/eco_route.odb
 
