@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
+source flow/layers.tcl
 source flow/eco_slack.tcl
 set_thread_count $threads
 
@@ -168,7 +169,7 @@ while {$failing > 0 && $round < $rounds_max} {
 
   lassign [layout_signatures] insts_before nets_before
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -start_incremental
+  global_route {*}$global_route_flags -start_incremental
 
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
   # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
@@ -301,7 +302,7 @@ while {$failing > 0 && $round < $rounds_max} {
     }
     incr changed_nets
   }
-  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+  global_route {*}$global_route_flags -end_incremental -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
   puts "eco: round $round $changed_nets nets to route again"
   step_done "round $round global route"
 
