@@ -518,7 +518,10 @@ not on M5 (19.3 ohm/um).
      - BUFx16f SLVT
      - at most 24 registers within 24 um
 
-A tap, a gate tap or a gate that hangs on a trunk net is a head. A head that
+A group whose buffer would drive more than 12 groups of the level below is
+split in two, since on routed wires a tap that drove 16 branch inputs gave its
+far inputs slow edges. A tap, a gate tap or a gate that hangs on a trunk net is
+a head. A head that
 lies more than 70 um from the buffer that drives it is fed through evenly
 spaced BUFx24 repeaters, since a trunk net with several far heads gives them
 slow edges. The lane and ring trees use the same limit.

@@ -302,6 +302,29 @@ proc hang_gate {path sink input_net levels {head 0}} {
   build_levels $path $registers $gated_net $levels
 }
 
+# Split each group whose buffer would drive more than clock_fanout_limit groups of the level below.
+# In run r17 a tap drove 16 branch inputs (37.6 fF of pins and 16.8 fF of wire), and four of them
+# reached 64.7 ps of slew at SS on the routed wires.
+set clock_fanout_limit 12
+proc limit_fanout {groups levels} {
+  lassign [concat [lindex $levels 1] {"" "" 0 0}] prefix master limit span
+  lassign [concat [lindex $levels 2] {"" "" 0 0}] next_prefix next_master next_limit next_span
+  if {$limit == 0} {
+    return $groups
+  }
+  set kept {}
+  while {$groups ne {}} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] > 1 && [llength [group_sinks $group $limit $span $next_limit $next_span]] > $::clock_fanout_limit} {
+      set groups [concat [split_sinks $group] $groups]
+    } else {
+      lappend kept $group
+    }
+  }
+  return $kept
+}
+
 # Hang the sinks on input_net through the levels below the trunk, a buffer at the centre of each
 # group. A clock gate that makes a group of its own takes the place of that group's buffer, and
 # its registers get the levels that are left. The groups of the first level are heads.
@@ -320,7 +343,7 @@ proc build_levels {path sinks input_net levels {head 0}} {
   lassign [lindex $levels 0] prefix master limit span
   lassign [concat [lindex $levels 1] {"" "" 0 0}] next_prefix next_master next_limit next_span
   set index 0
-  foreach group [group_sinks $sinks $limit $span $next_limit $next_span] {
+  foreach group [limit_fanout [group_sinks $sinks $limit $span $next_limit $next_span] $levels] {
     set sink [lindex $group 0]
     if {[llength $group] == 1 && [is_gate $sink]} {
       hang_gate ${path}_${index}g $sink $input_net [lrange $levels 1 end] $head
