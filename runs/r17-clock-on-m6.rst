@@ -1,0 +1,169 @@
+r17: clock and critical nets on M6 and M7
+=========================================
+
+Run r16 missed four classes: clock slew, insertion and port skew under one
+slow leaf, setup by 32.5 ps at SS on one endpoint, and shift hold by 2.5 ps at
+FF. Three of them had one cause. The global router put the clock trunk and tap
+nets on M4 and M5 and the scan clock's route to the lanes on M3 (263 um of
+36 ohm/um), and the long data nets of the worst paths lost what the estimate
+could not see on the thin layers. r17 routes the clock nets and the most
+critical tenth of the signal nets on M6 and M7, builds the tree for that, and
+sizes up the slow drivers of near-critical paths at global route.
+
+Synthesis and placement are r15's (``build/r16``'s ``scanned.odb``, whose
+input hashes are unchanged at every later commit). The tree stage ran with
+``make BUILD=build/r17 droute`` at 41271c0, global and detailed routing at
+3124484 (the files of the tree stage are the same at both). The ECO ran at
+ad519e3 from a copy of ``flow/eco.tcl`` whose stop on clock slew was turned
+into a warning (see below).
+
+Causes
+------
+
+Global routing with ``-resistance_aware -critical_nets_percentage 10``, tried
+on r16's ``cts.odb`` and judged on its own estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of r16's tree
+     - Stock layer assignment
+     - Resistance-aware
+   * - trunk and tap guides on M6 and M7
+     - 8%
+     - 80%
+   * - ``core_clk`` arrivals at SS
+     - 307.0 to 403.0 ps
+     - 289.7 to 340.1 ps
+   * - setup at SS before repair
+     - -204.1 ps (TNS -18.1 ns)
+     - -29.0 ps (TNS -2.2 ns)
+   * - run time of ``global_route``
+     - 253 s
+     - 495 s
+
+The tree built on M6 estimates of r16's tree gave 288.0 to 336.4 ps at SS,
+within 4 ps of the resistance-aware global route, where M5 estimates had
+given 357.2 ps. The scan clock's route nets were signal nets, so the router
+kept them off the clock layers: they are now clock nets under the trunk rule.
+The setup loss to the extracted wires is traced in
+``runs/r16-correlation.rst``: weak drivers with slow edges on long M6 nets
+whose coupling is above the layer's mean.
+
+Tree trials
+-----------
+
+Trees built on r15's placement before repair, wires estimated on M6, latest
+``core_clk`` sink at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trunk span, head span
+     - Latest (ps)
+     - Skew (ps)
+     - Worst slew (ps)
+     - ``scan_clk`` insertion, skew (ps)
+   * - A
+     - 90, 50 (r16's)
+     - 336.4
+     - 48.4
+     - 53.8
+     - 337.7, 49.9
+   * - B
+     - 130, 70; lanes 50
+     - 307.8
+     - 44.4
+     - 59.7
+     - 329.8, 70.3
+   * - C
+     - 115, 70; scan route 100
+     - 307.8
+     - 44.4
+     - 59.7 (``clock_trunk_0/A``)
+     - 309.9, 49.0
+   * - D
+     - 100, 70; scan route 100
+     - 324.9
+     - 47.4
+     - 56.5
+     - 330.0, 47.4
+
+D was taken: it keeps 25 ps of the 350 ps limit on the estimates, and the
+trunk segment of C, whose 59.7 ps edge left no room for routing, gets its
+repeater back. A tap weight of 500 registers instead of 1,100 (48 taps
+instead of 32) took the latest sink to 330.7 ps and was not used.
+
+Global and detailed routing
+---------------------------
+
+::
+
+  global route:
+  worst slack max -30.8
+  tns max -2745.5
+  worst slack min 0.7
+  global route: 124 slow drivers upsized
+  global route after repair:
+  worst slack max 13.0
+  tns max 0.0
+  worst slack min 9.5
+
+Global routing left no overflow (1,021,934 um, 23.3% of the resources, M7 at
+6.0%). Detailed routing ended with no violation after 43 min at 12 threads
+(833,254 um, 1,146,215 vias). Stage times: tree and repairs 15 min, global
+route 41 min, detailed route 43 min.
+
+Correlation
+-----------
+
+``scripts/correlation.tcl`` on the routed database and its extraction, worst
+300 endpoints at SS (change is extracted minus estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - r16 worst change
+     - r16 losing over 20 ps
+     - r17 worst change
+     - r17 mean change
+     - r17 losing over 20 ps
+   * - placement
+     - -98.7
+     - 118
+     - -48.5
+     - +4.8
+     - 24
+   * - global route
+     - -52.1
+     - 15
+     - -28.7
+     - +8.3
+     - 2
+   * - extracted worst slack
+     - -31.8
+     -
+     - +6.1
+     -
+     -
+
+Clocks on the routed wires
+--------------------------
+
+``make clock_tree``'s report at SS on the routed database before the ECO:
+``core_clk`` 268.3 to 311.1 ps (skew 42.9 ps), ``scan_clk`` 270.3 to 316.4 ps
+(46.1 ps), lanes at most 127.7 ps, ``ring_clk`` 140.0 ps. Four branch inputs
+on the net of ``clock_tap_001_0`` reached 62.7 to 64.7 ps of slew: that tap
+drives 16 branches (37.6 fF of pins and 16.8 fF of wire, up to 1.0 kohm from
+the driver in the extraction). Every other clock pin stays at or under 47.7 ps
+outside the core tree.
+
+ECO
+---
+
+The ECO's first check found the four pins over 60 ps and would have stopped.
+To measure the rest of the run, the ECO ran from a copy with that stop turned
+into a warning; the run is therefore not a flow result, and the tree gets a
+fanout limit for the next run (below).
