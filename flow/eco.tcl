@@ -293,8 +293,13 @@ while {$failing > 0 && $round < $rounds_max} {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
       continue
     }
+    # A register on a clock net may be resized, which leaves the net's pins as they are.
     if {[$net getSigType] eq "CLOCK"} {
-      error "eco: round $round changed clock net $name"
+      set pins_before [expr {[dict exists $nets_before $name] ? [lmap pin [dict get $nets_before $name] {lindex $pin 0}] : {}}]
+      set pins_after [lmap pin [dict get $nets_after $name] {lindex $pin 0}]
+      if {$pins_before ne $pins_after} {
+        error "eco: round $round changed clock net $name"
+      }
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
