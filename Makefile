@@ -128,7 +128,7 @@ $(BUILD)/final.odb: $(BUILD)/finish.sha
 # GDS from the final DEF and the kit's cell layouts
 gds: $(BUILD)/final.gds
 $(BUILD)/gds.sha: $(BUILD)/final.odb FORCE
-	$(call hashes,$(BUILD)/final.def flow/gds.sh,klayout -v)
+	$(call hashes,$(BUILD)/final.def flow/gds.sh flow/gds_stubs.py,klayout -v)
 $(BUILD)/final.gds: $(BUILD)/gds.sha
 	flow/gds.sh > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log

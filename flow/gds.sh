@@ -27,4 +27,7 @@ klayout -zz \
   -rd tech_file=$build/gds/tsmon.lyt \
   -rd layer_map="" \
   -r $FLOW_HOME/util/def2stream.py
+
+# Draw back the short wire ends with no extension that the reader joins away (run r17: 26 paths on M2).
+$python flow/gds_stubs.py $build/final.def $build/final.gds
 ls -l $build/final.gds
