@@ -167,3 +167,60 @@ The ECO's first check found the four pins over 60 ps and would have stopped.
 To measure the rest of the run, the ECO ran from a copy with that stop turned
 into a warning; the run is therefore not a flow result, and the tree gets a
 fanout limit for the next run (below).
+
+The first attempt stopped after its repair round:
+``eco: round 1 changed clock net clock_leaf_111_1_6_3_net``. The repair had
+swapped the threshold voltage of a register on that leaf, which changed the
+net's signature but none of its pins; the check now compares the pins of a
+clock net only. The second attempt measured the routed database first:
+
+::
+
+  eco: before hold func FF worst -2.8 ps, 2 endpoints failing
+  eco: before hold func SS worst +22.9 ps, 0 endpoints failing
+  eco: before setup func SS worst +6.1 ps, 0 endpoints failing
+  eco: before hold shift FF worst -8.3 ps, 25 endpoints failing
+  eco: before hold shift SS worst +13.2 ps, 0 endpoints failing
+  eco: before hold shift TT worst +4.3 ps, 0 endpoints failing
+  eco: clock core_clk worst slew 64.7 ps at SS at clock_branch_001_0_2/A, 4 of 20924 pins over 60 ps
+  eco: clock scan_clk worst slew 64.7 ps at SS at clock_branch_001_0_2/A, 4 of 23121 pins over 60 ps
+
+Round 1 put 188 delay cells on the shift-mode pins under the 8 ps target,
+added 227 cells and resized 10 in all, and read setup +15.9 ps and hold
++5.2 ps at FF on its estimates. The full detailed route followed.
+
+The full route took 38 min at 12 threads with no violation (peak 22.1 GB in
+the session), and the ECO's own extraction then read:
+
+::
+
+  eco: hold func FF before -2.8 after +1.7 ps, 2 -> 0 endpoints, fixed
+  eco: hold func SS before +22.9 after +28.5 ps, 0 -> 0 endpoints, met
+  eco: setup func SS before +6.1 after +10.4 ps, 0 -> 0 endpoints, met
+  eco: hold shift FF before -8.3 after +1.7 ps, 25 -> 0 endpoints, fixed
+  eco: hold shift SS before +13.2 after +21.8 ps, 0 -> 0 endpoints, met
+  eco: hold shift TT before +4.3 after +14.8 ps, 0 -> 0 endpoints, met
+  eco: routed clock core_clk worst slew 64.3 ps at SS at clock_branch_001_0_2/A, 4 of 20924 pins over 60 ps
+  eco: 0 checks still failing after 1 rounds and the route
+
+The shift hold target of 8 ps cost 188 delay cells on the pins under it, for
+25 endpoints that failed. No second round ran, since nothing failed after the
+first on its estimates. The incremental detailed route was not used: on run
+r16's database it passed 24 GB a fifth into its first pass, so the ECO routes
+every net again once after its rounds.
+
+Finish and the tree stage run again by mistake
+----------------------------------------------
+
+To let make take the ECO's database, ``make build/r17/eco.sha`` was run after
+the clock tree script had gained its fanout limit (8739559). make therefore
+ran the tree stage again before it was stopped in global routing: it replaced
+``build/r17/cts.odb`` and the chain list of the tree stage
+(``reports/scan_chains_cts.txt``) with those of the new tree. The routed
+databases (``routed.odb``, ``eco.odb``) were not touched. Finish and GDS then
+ran directly (``flow/finish.tcl`` and ``flow/gds.sh`` with
+``FLOW_BUILD=build/r17``), not through make. The tree stage of 41271c0 ran
+again into ``build/r17cts`` to give back the chain list of r17's tree.
+Its chain list is identical to the chains traced on ``final.odb`` from each
+scan-in buffer through the SI pins to its scan-out buffer, and it replaced the
+overwritten list before the scan checks.
