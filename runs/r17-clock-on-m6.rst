@@ -224,3 +224,34 @@ again into ``build/r17cts`` to give back the chain list of r17's tree.
 Its chain list is identical to the chains traced on ``final.odb`` from each
 scan-in buffer through the SI pins to its scan-out buffer, and it replaced the
 overwritten list before the scan checks.
+
+Own checks on the final layout
+------------------------------
+
+Run from ``/work/main`` with the commands of the Makefile's recipes, not
+through make (see above), on ``final.odb`` and ``final.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16
+     - r17
+   * - ``clock_tree``
+     - FAIL: ``core_clk`` 370.0 ps and 89.8 ps at SS, 9 pins over 60 ps
+     - FAIL on slew only: 4 pins up to 64.3 ps at SS (1 at TT, 2 at FF), all
+       on ``clock_tap_001_0``'s net. ``core_clk`` 267.8 to 313.8 ps (46.0 ps)
+       at SS, 211.7 to 252.5 ps at TT, 182.6 to 223.5 ps at FF;
+       ``scan_clk`` 319.0 ps and 49.4 ps at SS
+   * - ``gray_bus``
+     - PASS, worst bit 282.7 ps
+     - PASS at SS, TT and FF, worst bit 266.2 ps, worst bus 157.7 ps
+   * - ``final_layout``
+     - PASS, 52.1%, 3.4% SLVT
+     - PASS, 51.9% of the L, 3.2% SLVT (3,301 of 102,732 cells)
+   * - ``scan_check``, ``scan_shift``
+     - PASS
+     - PASS, 8 chains in order, shifted from two random states
+   * - ``reset_check``, ``skew_runs``
+     - PASS
+     - PASS (48 checks; ``skew_0`` and ``skew_32`` with 0 errors)
