@@ -255,3 +255,28 @@ through make (see above), on ``final.odb`` and ``final.spef``:
    * - ``reset_check``, ``skew_runs``
      - PASS
      - PASS (48 checks; ``skew_0`` and ``skew_32`` with 0 errors)
+
+Layout checks after the ECO's route
+-----------------------------------
+
+Sign-off's ``lvs`` and ``drc`` failed on the GDS. Two causes:
+
+- KLayout's DEF reader joined 26 paths on M2 ("Joining path (or parts of it)
+  because of short-edged begin or end segments" in ``gds.log``, none in
+  r16's): each ends in a segment of 3 nm with no extension that the router
+  wrote at a via. Sign-off found 23 database shapes missing from the GDS
+  (``gds/wires``). ``flow/gds_stubs.py`` draws those ends back into the GDS,
+  48 in r17, and ``signoff run --only lvs`` on the patched GDS then passed
+  7 of 7 (281 s).
+- The deck flagged rules that r16 never broke, in 120 of the 598 windows:
+  ``V1.M2.EN.2`` (28,698), ``M3.S.6`` (2,106), ``M2.S.6`` (308),
+  ``V1.S.3`` (9), ``M4.S.2`` (2) and ``M7.W.3`` (2). At the first
+  ``V1.M2.EN.2`` marker the GDS holds only the M2 pads of a V1 and a V2 cut
+  stacked at one point (28 by 18 nm), with no M2 wire. The ECO's database
+  writes its wires as chained paths, with 35,422 places where a VIA23
+  directly follows a VIA12, while the detailed-route stage's ``routed.odb``
+  of the same run, written to DEF the same way, holds none and keeps every
+  segment apart, as r16's final layout did. The ECO's full route ran in the
+  session of its incremental global route, where the stage's route ran from
+  the guides in a session of its own; that this difference causes the stacks
+  is a guess that no run has tested. The deck was not run on ``routed.odb``.
