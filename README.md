@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r16 after ECO](doc/layout.png)
+![Routed tsmon, run r17 after ECO](doc/layout.png)
 
-The picture shows the routed layout of run r16 after its ECO: macros in dark grey, the
+The picture shows the routed layout of run r17 after its ECO: macros in dark grey, the
 PLL notch in sand, clock tree buffers in black, and cells coloured by unit
 where synthesis kept their names (lanes green, context engine red, parser
 blue, capture teal, event queue orange, register file purple). Cells whose
@@ -20,23 +20,27 @@ grey. Fill is left out.
 
 ## Status
 
-No release has been made. Release 1.0 will be the commit whose `make signoff`
-from a clean checkout passes; `doc/release-1.0.rst` is a draft of its notes,
-written from run r16, which is **not signed off**. Run
-r16 (`runs/r16-eco-clock-and-shift.rst`): the current flow from the floorplan
-that ends the row under the notch through routing, an ECO that repairs clock
-slew on the taps' nets and hold in shift, and GDS. Sign-off of its final
-layout (`signoff run --record` on `build/r16`, from the checkout of 09759ab)
-ended SIGNOFF FAIL with 24 checks passed. IR drop (2.44%) and the slew limit
-now pass, and failed only on the pending rows of r14's misses, since removed.
-It misses setup by 32.5 ps at SS on one endpoint, shift hold by 2.5 ps at FF
-on five lane inputs, and the port skew of `core_clk` at one port register
-(55.5 ps against 44.4 ps). The project's own clock-tree check misses
-insertion and skew at SS and clock-pin slew, all at one slow leaf and the
-scan clock's route to the lanes. Every miss is listed with its figure in
-`signoff/pending`, and `runs/signoff.csv` holds r16's figures. Run r14 had
-met the clock targets and missed setup by only 3.7 ps, on an older floorplan
-and ECO (`runs/r14-current-rtl-routed.rst`).
+No release has been made, and the block is **not signed off**. Release 1.0
+will be the commit whose `make signoff` from a clean checkout passes;
+`doc/release-1.0.rst` is a draft of its notes, written from run r16.
+
+The latest run is r17 (`runs/r17-clock-on-m6.rst`): r15's placement, the
+tree built for clock nets on M6 and M7, resistance-aware global routing,
+upsizing of slow drivers at global route, detailed routing, and the ECO with
+its stop on clock slew turned into a warning for this run. Its sign-off
+(`signoff run --record` on `build/r17` from the checkout of 773bc71) met
+setup and hold in both modes at every corner, electrical, power and the grid,
+and failed `lvs` and `drc`. `lvs` failed on 23 short wire ends that KLayout's
+DEF reader drops from the GDS; the GDS writer now draws them back, and
+`signoff run --only lvs` then passed. `drc` failed on stacked V1 and V2 cuts
+without an M2 wire that the ECO's route left (28,698 `V1.M2.EN.2` markers in
+the sampled windows), and on two M7 wire ends of the clock trunk rule's double
+width. The detailed-route stage's own database of the same run showed only
+the M7 markers and one `V1.S.2`. The project's clock-tree check met insertion
+and skew at every corner (`core_clk` 313.8 ps and 46.0 ps at SS) and missed
+clock-pin slew at 4 pins (64.3 ps) on one tap's net, for which the tree now
+has a fanout limit that no routed run has used yet. Every miss stands with its
+figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
