@@ -488,7 +488,8 @@ split cuts the longer side of a group at its weighted median. Three trunk
 levels of BUFx24 follow, one at the weighted centre of each half, quarter and
 eighth. A trunk segment longer than 100 um gets a BUFx24 repeater halfway.
 The trunk nets carry a non-default rule of double spacing on every routing
-layer and double width on M7 (``clock_trunk``).
+layer and 2.5 times the width on M7 (``clock_trunk``), since the deck bars an
+even multiple of the minimum width there.
 
 Below each eighth, the sinks are split again into groups, and each group gets
 a buffer at its centre. The levels are listed below. The span of a group is

@@ -412,9 +412,10 @@ foreach prefix {clock_tap clock_gate_tap clock_branch clock_leaf} {
   puts "clock_tree: $count $prefix buffers"
 }
 
-# Route the trunk with double spacing, and with double width on the layers without the rule that
-# shapes be rectangles. On M2 to M6 a wider wire's joints with its vias are no rectangle, and run
-# r13's router ended with 36 such markers on the trunk nets.
+# Route the trunk with double spacing, and wider on the layers without the rule that shapes be
+# rectangles. On M2 to M6 a wider wire's joints with its vias are no rectangle, and run r13's
+# router ended with 36 such markers on the trunk nets. M7 takes two and a half times its width,
+# since the deck bars an even multiple (M7.W.3, two wire ends of run r17's trunk).
 set tech [ord::get_db_tech]
 set ndr_widths {}
 set ndr_spacings {}
@@ -430,7 +431,7 @@ foreach tech_layer [$tech getLayers] {
   }
 }
 foreach layer $ndr_layers {
-  set width_factor [expr {$layer in $wide_layers ? 2.0 : 1.0}]
+  set width_factor [expr {$layer in $wide_layers ? 2.5 : 1.0}]
   lappend ndr_widths $layer [expr {$width_factor * [[$tech findLayer $layer] getWidth] / $dbu}]
   lappend ndr_spacings $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / $dbu}]
 }
