@@ -183,3 +183,12 @@ beside this file.
      - func met; shift -2.5 ps at FF on 5 lane inputs after ECO (sign-off)
      - 0 overflow, 0 router violations, DRC and LVS passed
      - 52.1% over the L, 3.4% SLVT; IR drop 2.44%
+   * - r17
+     - r15's synthesis and placement, 41271c0 (tree), 3124484 (global and detailed route), ECO of 36174b3 with its clock-slew stop off
+     - GDS; sign-off after ECO (SIGNOFF FAIL on lvs and drc; slack, electrical, power and grid passed)
+     - 95,418 at synthesis
+     - -30.8 at global route before repair, +13.0 after; +6.1 after detailed route; +10.4 after ECO (ECO's extraction, SS)
+     - 0 after ECO
+     - met in both modes after ECO (+1.7 ps at FF in func and shift, ECO's extraction)
+     - 0 overflow, 0 router violations before and after the ECO; drc failed (V1.M2.EN.2 and others after the ECO's route), lvs failed on 23 short wire ends missing from the GDS
+     - 51.9% over the L, 3.2% SLVT
