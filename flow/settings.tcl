@@ -128,7 +128,6 @@ set clock_root_mux_cell AO22x2_ASAP7_75t_SL
 set clock_root_inset 2.0
 set clock_trunk_cell BUFx24_ASAP7_75t_SL
 set clock_trunk_levels 4
-set clock_trunk_span 90.0
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 # The strongest ICG, since a gate of up to 24 registers drives them without a leaf buffer.
 set clock_gate_cell ICGx8DC_ASAP7_75t_SL
