@@ -280,3 +280,52 @@ Sign-off's ``lvs`` and ``drc`` failed on the GDS. Two causes:
   session of its incremental global route, where the stage's route ran from
   the guides in a session of its own; that this difference causes the stacks
   is a guess that no run has tested. The deck was not run on ``routed.odb``.
+
+Sign-off
+--------
+
+``signoff run build/r17/tsmon.toml -j 12 --record`` from the checkout of
+773bc71 (104 min) ended ``SIGNOFF FAIL``, 25 checks passed, with ``routing``,
+``drc`` and ``lvs`` failed:
+
+::
+
+  PASS  slack        39 of 39 items passed, 2849 s
+  PASS  clocks       25 of 25 items passed, 4641 s
+  PASS  electrical   13 of 13 items passed, 2842 s
+  PASS  ir           2 of 2 items passed, 5354 s
+  FAIL  lvs          6 of 7 items passed, 653 s
+  FAIL  drc          2 of 9 items passed, 1191 s
+  FAIL  routing      5 of 21 items passed, 6245 s
+  figures: ... power_mw=120.4 period_ns=0.8888 setup_slack_ns=0.010407 hold_slack_ns=0.003176 timed_endpoints=79325 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r16 sign-off
+     - r17 sign-off
+   * - setup, SS
+     - -32.5 ps on 1 endpoint
+     - +10.4 ps
+   * - hold, every mode and corner
+     - shift -2.5 ps at FF on 5 endpoints
+     - +3.2 ps
+   * - ``clocks`` (port skew and the rest)
+     - ``core_clk`` port skew 55.5 ps against 44.4 ps
+     - 25 of 25 passed
+   * - ``make clock_tree``
+     - insertion 370.0 ps, skew 89.8 ps, 9 pins over 60 ps at SS
+     - insertion 313.8 ps, skew 46.0 ps; 4 pins up to 64.3 ps at SS
+   * - ``routing``, ``drc``, ``lvs``
+     - passed
+     - failed, see below
+
+The ``routing`` check found router-rule violations in the ECO's database
+that its own router report did not hold: 22,812 ``Min_Area`` on M2,
+corner spacing on M2 to M7 (919, 6,999, 1,649, 220, 45 and 38) and a few
+end-of-line rules on M3 and M4. They match the ``drc`` markers: the M2 pads
+of stacked V1 and V2 cuts carry no patch. The ECO's full route has to be
+repaired before its layout can pass, and the first thing to try is the
+detailed-route stage's own session (``flow/droute.tcl``) on the ECO's
+database and guides.

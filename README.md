@@ -30,12 +30,13 @@ upsizing of slow drivers at global route, detailed routing, and the ECO with
 its stop on clock slew turned into a warning for this run. Its sign-off
 (`signoff run --record` on `build/r17` from the checkout of 773bc71) met
 setup and hold in both modes at every corner, electrical, power and the grid,
-and failed `lvs` and `drc`. `lvs` failed on 23 short wire ends that KLayout's
+and failed `routing`, `drc` and `lvs`. `lvs` failed on 23 short wire ends that KLayout's
 DEF reader drops from the GDS; the GDS writer now draws them back, and
 `signoff run --only lvs` then passed. `drc` failed on stacked V1 and V2 cuts
-without an M2 wire that the ECO's route left (28,698 `V1.M2.EN.2` markers in
-the sampled windows), and on two M7 wire ends of the clock trunk rule's double
-width. The detailed-route stage's own database of the same run showed only
+without an M2 wire or patch that the ECO's route left (28,698 `V1.M2.EN.2`
+markers in the sampled windows, and 22,812 `Min_Area` on M2 in `routing`),
+and on two M7 wire ends of the clock trunk rule's double width, which is now
+2.5 times the minimum. The detailed-route stage's own database of the same run showed only
 the M7 markers and one `V1.S.2`. The project's clock-tree check met insertion
 and skew at every corner (`core_clk` 313.8 ps and 46.0 ps at SS) and missed
 clock-pin slew at 4 pins (64.3 ps) on one tap's net, for which the tree now
@@ -44,28 +45,29 @@ figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup -32.5 ps on 1 of 39,498 endpoints; +113.3 ps at TT, +161.9 ps at FF | r16 sign-off |
-| Hold, every mode and corner | met | func met at every corner (+2.1 ps at FF); shift -2.5 ps at FF on 5 lane inputs, met at SS and TT | r16 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations before and after the ECO; DRC and LVS passed | r16 sign-off |
-| Power and IR drop | IR drop 3% | 120.9 mW on the workload (77.4 mW of it the SRAMs' estimate); IR drop 2.44% (17.1 mV) | r16 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r16 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +10.4 ps, 79,325 endpoints timed | r17 sign-off |
+| Hold, every mode and corner | met | +3.2 ps worst over both modes and all corners | r17 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed-route stage; after the ECO's route, `routing`, `drc` and `lvs` failed (see above) | r17 sign-off |
+| Power and IR drop | IR drop 3% | 120.4 mW on the workload (the SRAMs' share an estimate); `ir` passed | r17 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r17 sign-off |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r16 own checks, 4e19a7e |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 282.7 ps and worst bus 163.0 ps at SS; every bus met at SS, TT and FF | r16, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 89.8 ps at SS (missed), 76.8 (TT), 69.8 (FF); lanes at most 31.5, ring 4.6; `scan_clk` 89.8 at SS (missed); sign-off's port skew 55.5 ps against 44.4 at one port register (missed) | r16, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 370.0 ps at SS (missed), 301.3 (TT), 265.7 (FF); lanes at most 135.2, ring 146.0; `scan_clk` 375.3 at SS (missed) | r16, `make clock_tree` |
-| Clock-pin slew | 60 ps | core 1 pin at 77.8 ps, rx_clk3 3 pins up to 63.4 ps, `scan_clk` 5 pins up to 79.2 ps at SS: missed | r16, `make clock_tree` |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 266.2 ps and worst bus 157.7 ps at SS; every bus met at SS, TT and FF | r17, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 46.0 ps at SS, 40.8 (TT), 40.9 (FF); lanes at most 24.0, ring 4.1; `scan_clk` 49.4 at SS; sign-off's port skew passed | r17, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 313.8 ps at SS, 252.5 (TT), 223.5 (FF); lanes at most 127.7, ring 139.6; `scan_clk` 319.0 at SS | r17, `make clock_tree` |
+| Clock-pin slew | 60 ps | 4 pins up to 64.3 ps at SS (1 at TT, 2 at FF), all on one tap's net: missed | r17, `make clock_tree` |
 | Instances | about 50,000 | 95,418 cells at synthesis, 104,091 placed cells in the final layout | r16 sign-off |
-| Utilization over the L | 53% | 52.1% | r16, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.4% (3,488 of 103,721) | r16, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r16, `make scan_shift` |
+| Utilization over the L | 53% | 51.9% | r17, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.2% (3,301 of 102,732) | r17, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r17, `make scan_shift` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r16 sign-off |
 | Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r16 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (run r16,
-SIGNOFF FAIL). The Gray-bus report met its bounds on every bus at SS, TT and
-FF on r16's final layout (`make gray_bus`), and the lane-skew runs `skew_0`
-and `skew_32` passed with 0 errors in r16's own checks (`make skew_runs`).
+on every bus, and the lane-skew runs pass. Sign-off has not passed (run r17,
+SIGNOFF FAIL on `routing`, `drc` and `lvs`). The Gray-bus report met its
+bounds on every bus at SS, TT and FF on r17's final layout (`make gray_bus`),
+and the lane-skew runs `skew_0` and `skew_32` passed with 0 errors
+(`make skew_runs`).
 
 The size is about twice the requirements' estimate of about 50,000 placed
 instances, and close to the specification's corrected estimate of about
@@ -102,8 +104,8 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply) and the scan stitching, then
 `signoff run --early` on the placed database, and `make check chains`, which
 hold the placed design and the flow settings to the floorplan and scan
-targets. From a clean clone with an empty HOME it took 23 min 48 s at 00f8a16
-on this machine, beside an ECO run at low priority (16 min 54 s at e82c258
+targets. From a clean clone with an empty HOME it took 25 min 39 s at 11822a2
+on this machine, at low priority beside a sign-off run (16 min 54 s at e82c258
 beside lighter jobs).
 
 | Target | What it does |
