@@ -185,7 +185,7 @@ beside this file.
      - 52.1% over the L, 3.4% SLVT; IR drop 2.44%
    * - r17
      - r15's synthesis and placement, 41271c0 (tree), 3124484 (global and detailed route), ECO of 36174b3 with its clock-slew stop off
-     - GDS; sign-off after ECO (SIGNOFF FAIL on lvs and drc; slack, electrical, power and grid passed)
+     - GDS; sign-off after ECO (SIGNOFF FAIL on routing, drc and lvs; 25 checks passed, slack and clocks among them)
      - 95,418 at synthesis
      - -30.8 at global route before repair, +13.0 after; +6.1 after detailed route; +10.4 after ECO (ECO's extraction, SS)
      - 0 after ECO
