@@ -83,39 +83,9 @@ proc report_slack_change {mode before after} {
 # slew over the loaded corners, its pin, and the pins over limit: buffers, gates, muxes and the
 # clock pins of registers and macros.
 proc clock_slews {clock_names limit} {
-  global macro_masters
   set slews {}
   foreach clock_name $clock_names {
-    set visited [dict create]
-    set pins {}
-    set nets [list [get_nets $clock_name]]
-    while {$nets ne {}} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach pin [get_pins -quiet -of_objects $net] {
-        set name [get_full_name $pin]
-        if {[dict exists $visited $name]} {
-          continue
-        }
-        dict set visited $name 1
-        lappend pins $pin
-        if {[get_property $pin direction] ne "input"} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $pin is_register_clock] || [get_property $cell ref_name] in $macro_masters} {
-          continue
-        }
-        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-          set output_net [get_nets -quiet -of_objects $output]
-          if {$output_net ne "" && ![dict exists $visited [get_full_name $output]]} {
-            dict set visited [get_full_name $output] 1
-            lappend pins $output
-            lappend nets $output_net
-          }
-        }
-      }
-    }
+    set pins [clock_network_pins $clock_name]
     set worst 0.0
     set worst_pin ""
     set over 0

@@ -57,3 +57,40 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin is connected"
 }
+
+# Return the pins of a clock's network from its port: buffers, gates, muxes and the clock pins of
+# registers and macros.
+proc clock_network_pins {clock_name} {
+  global macro_masters
+  set visited [dict create]
+  set pins {}
+  set nets [list [get_nets $clock_name]]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set name [get_full_name $pin]
+      if {[dict exists $visited $name]} {
+        continue
+      }
+      dict set visited $name 1
+      lappend pins $pin
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin is_register_clock] || [get_property $cell ref_name] in $macro_masters} {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set output_net [get_nets -quiet -of_objects $output]
+        if {$output_net ne "" && ![dict exists $visited [get_full_name $output]]} {
+          dict set visited [get_full_name $output] 1
+          lappend pins $output
+          lappend nets $output_net
+        }
+      }
+    }
+  }
+  return $pins
+}
