@@ -14,8 +14,9 @@ Synthesis and placement are r15's (``build/r16``'s ``scanned.odb``, whose
 input hashes are unchanged at every later commit). The tree stage ran with
 ``make BUILD=build/r17 droute`` at 41271c0, global and detailed routing at
 3124484 (the files of the tree stage are the same at both). The ECO ran at
-ad519e3 from a copy of ``flow/eco.tcl`` whose stop on clock slew was turned
-into a warning (see below).
+ad519e3 and, after a fix, at 36174b3, each time from a copy of
+``flow/eco.tcl`` whose stop on clock slew was turned into a warning (see
+below).
 
 Causes
 ------
