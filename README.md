@@ -104,9 +104,9 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply) and the scan stitching, then
 `signoff run --early` on the placed database, and `make check chains`, which
 hold the placed design and the flow settings to the floorplan and scan
-targets. From a clean clone with an empty HOME it took 25 min 39 s at 11822a2
-on this machine, at low priority beside a sign-off run (16 min 54 s at e82c258
-beside lighter jobs).
+targets. From a clean clone with an empty HOME it took 28 min 38 s at dfd7a58
+on this machine with no other run beside it, and 25 min 39 s at 11822a2 at low
+priority beside a sign-off run.
 
 | Target | What it does |
 |---|---|
