@@ -107,15 +107,21 @@ $(BUILD)/routed.odb: $(BUILD)/droute.sha
 	openroad -exit -no_splash -threads 12 flow/droute.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/droute.log || (tail -20 $(BUILD)/droute.log; exit 1)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(BUILD)/droute.log | tail -4
 
-# timing ECO on the routed database
+# timing ECO on the routed database: repair rounds, then the detailed route and the extracted
+# slack in sessions of their own
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.sha: $(BUILD)/routed.odb FORCE
-	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
+	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
+	rm -f $(BUILD)/eco_groute.odb $(BUILD)/eco_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco.log || (tail -20 $(BUILD)/eco.log; exit 1)
 	$(call no_unmatched,$(BUILD)/eco.log)
+	openroad -exit -no_splash -threads 12 flow/eco_route.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco_route.log || (tail -20 $(BUILD)/eco_route.log; exit 1)
+	@grep -E "^eco_route:|DRT-0199|Total wire length|Total number of vias" $(BUILD)/eco_route.log | tail -6
+	$(OPENROAD) flow/eco_check.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco_check.log || (rm -f $@; tail -20 $(BUILD)/eco_check.log; exit 1)
+	$(call no_unmatched,$(BUILD)/eco_check.log)
 	$(call no_unmatched,$(BUILD)/eco_shift_*.log)
-	@grep -E "^eco:" $(BUILD)/eco.log
+	@grep -E "^eco:" $(BUILD)/eco.log $(BUILD)/eco_check.log
 
 # fill, final database, netlist and parasitics
 finish: $(BUILD)/final.odb

@@ -39,45 +39,6 @@ proc layout_signatures {} {
   return [list $insts $nets]
 }
 
-# Extract the routed wires, write them to SPEF and time with them at both corners.
-proc extract_and_read {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  # Estimate every net from placement first: the estimator then marks no net as stale, so the
-  # repair re-estimates only the nets that it changes. The SPEF stands for every other net.
-  estimate_parasitics -placement
-  read_spef $spef
-  report_parasitic_annotation
-}
-
-# Run a shift-mode session on a database and its parasitics, and return its slack classes. The
-# session also writes the register pins under the hold target to reports/eco_shift_hold_LABEL.txt,
-# and with a slew limit the scan clock's network slew to reports/eco_shift_clock_LABEL.txt.
-proc shift_classes {db spef label hold_target {slew_limit ""}} {
-  global build_dir threads
-  set slack_file $build_dir/reports/eco_shift_$label.txt
-  set pins_file $build_dir/reports/eco_shift_hold_$label.txt
-  set clock_file $build_dir/reports/eco_shift_clock_$label.txt
-  file delete $slack_file $pins_file $clock_file
-  set ::env(ECO_DB) $db
-  set ::env(ECO_SPEF) $spef
-  set ::env(ECO_SLACK) $slack_file
-  set ::env(ECO_HOLD_PINS) $pins_file
-  set ::env(ECO_HOLD_TARGET) $hold_target
-  if {$slew_limit ne ""} {
-    set ::env(ECO_CLOCK_SLEW) $clock_file
-    set ::env(ECO_CLOCK_SLEW_LIMIT) $slew_limit
-  } else {
-    unset -nocomplain ::env(ECO_CLOCK_SLEW) ::env(ECO_CLOCK_SLEW_LIMIT)
-  }
-  exec openroad -exit -no_splash -threads $threads flow/eco_shift.tcl > $build_dir/eco_shift_$label.log 2>@1
-  set in [open $slack_file]
-  set classes [read $in]
-  close $in
-  return $classes
-}
-
 # Read the pins that a shift session wrote, each with its slack.
 proc shift_hold_pins {label} {
   global build_dir
@@ -104,14 +65,8 @@ step_done "extraction"
 
 # Read the slew on every clock network. The ECO changes no clock net, so a slew over the limit is
 # the tree stage's to mend, and stops the ECO below.
-set clock_slew_limit 60.0
 set clock_slews [clock_slews {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit]
 step_done "clock slew"
-
-# Hold in shift gets delay cells at the register pins, and the reroute and extraction take part of
-# their delay. Run r16's ECO repaired such pins to +3 ps and they ended at -2.6 ps after routing
-# and extraction, so the target is that 5.6 ps loss with a little room.
-set shift_hold_target 8.0
 
 # slack before, functional here and shift in a session of its own
 set func_before [slack_classes]
@@ -139,19 +94,17 @@ if {$clock_pins_over > 0} {
 }
 
 # Rounds of repair, legalization and incremental global routing, then one detailed route and
-# extraction. The incremental detailed route does not fit: on run r16's database the router
-# still visits every kept wire in its first pass, and the session passed 24 GB a quarter of the
-# way through it. A full route from the guides peaked at 21.6 GB (run r16), so it runs once, after
-# the last round. A round stops the loop when the functional checks meet on the session's
+# extraction in sessions of their own. The incremental detailed route does not fit: on run r16's
+# database the router still visits every kept wire in its first pass, and the session passed
+# 24 GB a quarter of the way through it. A full route from the guides peaked at 21.6 GB (run r16),
+# so it runs once, after the last round. A round stops the loop when the functional checks meet on the session's
 # parasitics, or when it lowers neither their failing endpoints nor their shortfall.
 set rounds_max 3
-set route_threads 12
 set setup_margin 15
 set hold_margin 5
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_cell_ps 14.0
 set func_last $func_before
-set spef_final $build_dir/eco_routed.spef
 set shift_cells 0
 set delay_cells 0
 set changed_total 0
@@ -329,13 +282,19 @@ while {$failing > 0 && $round < $rounds_max} {
   }
 }
 
-# Route every signal net again from its guides, and extract.
-set func_after $func_before
-set shift_after $shift_before
+# The detailed route and the checks after it run in sessions of their own (flow/eco_route.tcl,
+# flow/eco_check.tcl), as the flow's own detailed route does, each reading the database that the
+# one before wrote, and the router's peak memory is then the ECO's alone.
+set out [open $build_dir/reports/eco_before.txt w]
+puts $out [list $func_before $shift_before $round $changed_total]
+close $out
 if {$changed_total == 0} {
+  # This session's extraction dropped the router's patches from its wires, so the routed database
+  # is passed on as it is.
   puts "eco: no net changed, the routed wires stand"
+  file copy -force $build_dir/routed.odb $build_dir/eco_groute.odb
 } else {
-  # The clock nets are routed again with the rest, and their slew is read again below. Kept clock
+  # The clock nets are routed again with the rest, and their slew is read again after. Kept clock
   # wires without guides came out of the router open (DRT-0206, eco_clock_repeater_4_net6174 on
   # run r16's database) after 233,292 violations in its first pass.
   set kept 0
@@ -346,107 +305,13 @@ if {$changed_total == 0} {
     odb::dbWire_destroy [$net getWire]
     incr kept
   }
-  puts "eco: $kept more nets to route again from their guides"
-
-  # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
-  # destroy the wires of the nets named in that message as well and route again.
-  set route_drc $build_dir/reports/eco_route_drc.rpt
-  set_thread_count $route_threads
-  set route_start [clock seconds]
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $route_drc
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 3} {
-      error $message
-    }
-    set nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-      foreach word [split $line " \t'\"()"] {
-        foreach inst [list [$block findInst $word] [$block findInst [file dirname $word]]] {
-          if {$inst ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-              lappend nets [$iterm getNet]
-            }
-          }
-        }
-        set net [$block findNet $word]
-        if {$net ne "NULL"} {
-          lappend nets $net
-        }
-      }
-    }
-    set destroyed 0
-    foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    if {$destroyed == 0} {
-      error "eco: DRT-1231 named no routed net"
-    }
-    puts "eco: detailed route stopped with DRT-1231, $destroyed more nets to route again"
-  }
-  set route_seconds [expr {[clock seconds] - $route_start}]
-  set_thread_count $threads
-  # Keep the routed work before the checks below, which can stop the session.
-  write_db $build_dir/eco_route.odb
-
-  # Stop on any violation that the router left, and on any signal net left without wires.
-  if {![file exists $route_drc]} {
-    error "eco: the router wrote no violation report $route_drc"
-  }
-  set report [open $route_drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  puts "eco: detailed route took $route_seconds s in $attempt attempts, $violations routing violations"
-  if {$violations > 0} {
-    error "eco: detailed route left $violations violations, see $route_drc"
-  }
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr open_nets
-    }
-  }
-  if {$open_nets > 0} {
-    error "eco: $open_nets signal nets left without wires"
-  }
-  step_done "detailed route"
-
-  # extract the new wires and measure again
-  extract_and_read $build_dir/eco.spef
-  set spef_final $build_dir/eco.spef
-  set_case_analysis 0 [get_ports scan_en]
-  set func_after [slack_classes]
-  set shift_after [shift_classes $build_dir/eco_route.odb $build_dir/eco.spef after $shift_hold_target]
-  report_slack routed func $func_after
-  report_slack routed shift $shift_after
-  dict for {clock_name figures} [clock_slews {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit] {
-    lassign $figures pins worst worst_pin over
-    puts [format "eco: routed clock %s worst slew %.1f ps at SS at %s, %d of %d pins over %.0f ps" $clock_name $worst $worst_pin $over $pins $clock_slew_limit]
-  }
-  step_done "slack after"
-}
-
-# final database with every supply pin connected
-global_connect
-check_supplies
-write_db $build_dir/eco.odb
-if {$spef_final ne "$build_dir/eco.spef"} {
-  file copy -force $spef_final $build_dir/eco.spef
+  puts "eco: $kept nets to route again from their guides"
+  global_connect
+  check_supplies
+  write_db $build_dir/eco_groute.odb
 }
 step_done "writing"
-
-set failing [report_slack_change func $func_before $func_after]
-incr failing [report_slack_change shift $shift_before $shift_after]
-puts "eco: $failing checks still failing after $round rounds and the route"
 set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
 close $status
-puts "eco: peak memory [format %.1f [expr {$peak_kb / 1048576.0}]] GB in this session"
+puts "eco: peak memory [format %.1f [expr {$peak_kb / 1048576.0}]] GB in the repair session"

@@ -1,5 +1,12 @@
 # ECO slack classes
 
+# The ECO's limits. The clock-pin slew limit is the specification's (Clocking). Hold in shift gets
+# delay cells at the register pins, and the reroute and extraction take part of their delay. Run
+# r16's ECO repaired such pins to +3 ps and they ended at -2.6 ps after routing and extraction, so
+# the target is that 5.6 ps loss with a little room.
+set clock_slew_limit 60.0
+set shift_hold_target 8.0
+
 # Collect the worst slack and the failing endpoints of each check at each {corner delay} pair,
 # keyed by {check corner}. Paths more than slack_window ps from failing are not read, so a check
 # that is missing from the result has at least that much slack.
@@ -102,4 +109,43 @@ proc clock_slews {clock_names limit} {
     dict set slews $clock_name [list [llength $pins] $worst $worst_pin $over]
   }
   return $slews
+}
+
+# Extract the routed wires, write them to SPEF and time with them at both corners.
+proc extract_and_read {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  # Estimate every net from placement first: the estimator then marks no net as stale, so the
+  # repair re-estimates only the nets that it changes. The SPEF stands for every other net.
+  estimate_parasitics -placement
+  read_spef $spef
+  report_parasitic_annotation
+}
+
+# Run a shift-mode session on a database and its parasitics, and return its slack classes. The
+# session also writes the register pins under the hold target to reports/eco_shift_hold_LABEL.txt,
+# and with a slew limit the scan clock's network slew to reports/eco_shift_clock_LABEL.txt.
+proc shift_classes {db spef label hold_target {slew_limit ""}} {
+  global build_dir threads
+  set slack_file $build_dir/reports/eco_shift_$label.txt
+  set pins_file $build_dir/reports/eco_shift_hold_$label.txt
+  set clock_file $build_dir/reports/eco_shift_clock_$label.txt
+  file delete $slack_file $pins_file $clock_file
+  set ::env(ECO_DB) $db
+  set ::env(ECO_SPEF) $spef
+  set ::env(ECO_SLACK) $slack_file
+  set ::env(ECO_HOLD_PINS) $pins_file
+  set ::env(ECO_HOLD_TARGET) $hold_target
+  if {$slew_limit ne ""} {
+    set ::env(ECO_CLOCK_SLEW) $clock_file
+    set ::env(ECO_CLOCK_SLEW_LIMIT) $slew_limit
+  } else {
+    unset -nocomplain ::env(ECO_CLOCK_SLEW) ::env(ECO_CLOCK_SLEW_LIMIT)
+  }
+  exec openroad -exit -no_splash -threads $threads flow/eco_shift.tcl > $build_dir/eco_shift_$label.log 2>@1
+  set in [open $slack_file]
+  set classes [read $in]
+  close $in
+  return $classes
 }

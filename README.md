@@ -118,7 +118,7 @@ priority beside a sign-off run.
 | `make cts` | clock trees, scan clock balance, chains reordered by clock leaf, setup repair at SS and hold repair at FF, then hold repair in shift |
 | `make groute` | resistance-aware global routing on M2 to M7, repair on its estimates and upsizing of slow drivers on near-critical paths |
 | `make droute` | detailed routing |
-| `make eco` | ECO on the extracted routed database: stops if a clock pin is over 60 ps of slew; up to three rounds of slew, capacitance, setup and hold repair (shift hold by delay cells) with incremental global routing, then one full detailed route and extraction |
+| `make eco` | ECO on the extracted routed database: stops if a clock pin is over 60 ps of slew; up to three rounds of slew, capacitance, setup and hold repair (shift hold by delay cells) with incremental global routing, then one full detailed route (`flow/eco_route.tcl`) and extraction with the slack after (`flow/eco_check.tcl`), each in a session of its own |
 | `make finish` | fill, final database, DEF, netlist and extracted parasitics |
 | `make gds` | GDS from the final DEF and the kit's cell layouts |
 | `make views` | hand-off views: LEF abstract, pin order, SS and FF timing models, stand-alone SDCs, netlist, SPEF and GDS, each read back |
