@@ -31,7 +31,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place scan cts groute droute eco finish gds views timing check chains reset_check signoff own_checks $(OWN_CHECKS) ci ci_bench ci_flow clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute eco finish gds views timing check chains reset_check signoff own_checks $(OWN_CHECKS) ci ci_bench ci_early clean FORCE
 all: timing
 
 # synthesis
@@ -177,7 +177,7 @@ $(VIEWS)/readback.txt: $(VIEWS)/tsmon.lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/
 
 # the full sign-off run, then the project's own checks of what it doesn't measure
 signoff: gds
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) -j 14 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) -k own_checks
 
 OWN_CHECKS := reset_check skew_runs scan_check scan_shift gray_bus clock_tree final_layout
@@ -206,17 +206,17 @@ final_layout: $(BUILD)/final.odb
 chains: $(BUILD)/scanned.odb
 	ODB=$(BUILD)/scanned.odb $(OPENROAD) scripts/check_chains.tcl 2>&1 | grep -E "^(PASS|FAIL|check|chain)"
 
-# what CI runs on every landing: the bench checks and the flow to placement side by side
+# what CI runs on every landing: the bench checks beside the flow to placement, then the early
+# sign-off run, the placed timing, the floorplan checks and the chains side by side. Each sign-off
+# run has a folder of its own, since a run empties its folder first.
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci_bench ci_flow
-	$(SIGNOFF) --early $(BUILD)/placed.odb
-	$(MAKE) check chains
+	$(MAKE) -j 5 --output-sync=recurse ci_bench ci_early timing check chains
 
 ci_bench:
-	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) -j 8 --out $(BUILD)/signoff_ci_bench --only lock,design,bench,coverage,mutants
 
-ci_flow:
-	$(MAKE) place scan timing
+ci_early: $(BUILD)/placed.odb
+	$(SIGNOFF) --out $(BUILD)/signoff_ci_early --early $(BUILD)/placed.odb
 
 clean:
 	rm -rf $(BUILD)

@@ -99,14 +99,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/tsmon.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement with placed timing in both modes (it
-stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply) and the scan stitching, then
-`signoff run --early` on the placed database, and `make check chains`, which
-hold the placed design and the flow settings to the floorplan and scan
-targets. From a clean clone with an empty HOME it took 28 min 38 s at dfd7a58
-on this machine with no other run beside it, and 25 min 39 s at 11822a2 at low
-priority beside a sign-off run.
+beside the flow through global placement (it stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply); once the placed database is there, `signoff run --early`
+on it, the placed timing in both modes, `make check` (the placed design and
+the flow settings against the floorplan targets) and the scan stitching with
+`make chains` run side by side. From a clean clone with an empty HOME it took
+28 min 38 s at dfd7a58, when these steps ran one after the other, on this
+machine with no other run beside it.
 
 | Target | What it does |
 |---|---|
