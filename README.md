@@ -105,8 +105,9 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-28 min 38 s at dfd7a58, when these steps ran one after the other, on this
-machine with no other run beside it.
+36 min 8 s at dc5fb4b at low priority beside a detailed route on 12 threads
+and a DRC run, and 28 min 38 s at dfd7a58, when these steps ran one after the
+other, with no other run beside it. It has not been timed alone since.
 
 | Target | What it does |
 |---|---|
