@@ -63,6 +63,27 @@ Each item stands in ``signoff/pending`` with its figure.
 - The size: 104,091 placed cells against the requirements' estimate of about
   50,000; the specification corrects the estimate to about 100,000.
 
+Known weaknesses
+================
+
+These are limits of the design as built, not sign-off items.
+
+- The EB leak is not split at a removal deadline, so an EB error can be
+  missed in that interval. It is never falsely reported.
+- The PCR jitter check needs milliseconds of traffic to train its drift
+  estimate, so the engine's unit bench covers it and the top-level bench does
+  not.
+- The engine has no interlock on the program table for descriptors closer
+  together than the parser sends them. The context engine document states the
+  input rule for a faster source.
+- Two mutants survive the top-level bench: the reset value of lane 0's
+  write-pointer synchronizer and capture's read in the cycle of an overwrite.
+  Neither can be reached from the ports. The lanes and capture unit benches
+  kill them, and sign-off, which runs the top-level bench alone, counts them
+  as survivors.
+- A stop of a lane clock shorter than four blocks is seen only at the next
+  marker.
+
 What was not done
 =================
 
