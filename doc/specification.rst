@@ -527,6 +527,16 @@ lies more than 70 um from the buffer that drives it is fed through evenly
 spaced BUFx24 repeaters, since a trunk net with several far heads gives them
 slow edges. The lane and ring trees use the same limit.
 
+A group is also split when its centre lies more than 10 um from every row,
+over a macro pair or in the notch. Legalization would move its buffer to one
+side, and the loads on the other side would be left behind the macros. In run
+r18 two taps were moved 20 um off the gap between two fill banks, and the
+branches across the banks saw up to 65.4 ps routed. Routing also added up to
+17 ps to the worst branch input of a tap net that crosses macros. Once the core
+taps are built, a tap whose slowest branch input is over 43 ps on the
+estimates is therefore split at the widest gap between its loads, and the part
+away from the tap gets a tap of its own.
+
 The 120 clock gates are mapped to the SLVT ICGx8DC and moved to the centre of
 the registers that they clock. A gate takes the place of the buffer whose
 level its registers need, so that a gated register sees as many stages as an
@@ -585,40 +595,47 @@ the padded branch past the target.
      - 37 ps
    * - Trunk, eighths
      - BUFx24 SLVT
-     - 34.7 ps
+     - 34.5 ps
      - 37 ps
+   * - Repeater ahead of a head over 70 um
+     - BUFx24 SLVT
+     - 40.3 ps
+     -
    * - Tap or gate tap
      - BUFx24 SLVT
-     - 43.3 ps
+     - 31.4 ps
      - 44 ps
    * - Branch or clock gate
      - BUFx24 SLVT, ICGx8DC SLVT
-     - 41.9 ps
+     - 30.0 ps
      - 42 ps
    * - Leaf
      - BUFx16f SLVT
-     - 35.3 ps
+     - 23.4 ps
      - 36 ps
    * - Wire to the clock pins
      -
-     - 3.4 ps
+     - 0.6 ps
      - 4 ps
    * - Insertion delay
      -
-     - 324.9 ps
+     - 326.6 ps
      - 330 ps
 
 A level's delay runs from the output of the level before it, so it holds the
-wire into the level. The delays are those of a trial tree built by
-``flow/clock_tree.tcl`` on run r15's placement, before timing repair, with the
-wires estimated on M6, along the path to the latest sink (the clock pin of a
-timing bank SRAM, behind its own leaf). The budgets add up to 330 ps, which
-leaves 20 ps of the 350 ps limit for what routing adds. The quarter level
-exceeds its budget by 2.5 ps, and the levels below make up for it. The latest
-path carries no head repeater and no balance delay. In shift mode the core
-mux adds 5.1 ps, since ``scan_clk`` reaches it through its test input.
+wire into the level. The delays are those of the tap trial, a tree built by
+``flow/clock_tree.tcl`` on run r18's placement, before timing repair, with the
+wires estimated on M6, along the path to the latest sink (a timebase
+register). The budgets add up to 330 ps, which leaves 20 ps of the 350 ps limit
+for what routing adds. The latest path passes a repeater ahead of its tap,
+which has no budget of its own. Its tap, branch and leaf drive few loads and
+stay 37 ps under their budgets together, so the path ends 3.4 ps under the
+330 ps. The quarter level exceeds its budget by 2.5 ps. The latest path carries
+no balance delay, and the latest SRAM clock pin arrives at 325.7 ps. In shift
+mode the core mux adds 5.1 ps, since ``scan_clk`` reaches it through its test
+input.
 
-.. list-table:: Clock trees on estimated wires, trial on run r15's placement
+.. list-table:: Clock trees on estimated wires, tap trial on run r18's placement
    :header-rows: 1
    :widths: 22 26 18 34
 
@@ -627,17 +644,17 @@ mux adds 5.1 ps, since ``scan_clk`` reaches it through its test input.
      - Skew (ps)
      - Worst pin slew (ps)
    * - ``core_clk``, SS
-     - 277.5 / 324.9
-     - 47.4
-     - 56.5
+     - 281.7 / 326.6
+     - 44.9
+     - 50.9
    * - ``core_clk``, TT
-     - 218.7 / 259.0
-     - 40.3
-     - 50.5
+     - 222.2 / 260.4
+     - 38.2
+     - 41.6
    * - ``core_clk``, FF
-     - 188.0 / 225.1
-     - 37.1
-     - 49.6
+     - 190.9 / 226.2
+     - 35.3
+     - 40.5
    * - lanes, SS (all four)
      - 107.2 / 131.0
      - 22.1
@@ -647,12 +664,13 @@ mux adds 5.1 ps, since ``scan_clk`` reaches it through its test input.
      - 3.4
      - 25.1
    * - ``scan_clk`` in shift, SS
-     - 282.6 / 330.0
-     - 47.4
-     - 56.5
+     - 286.8 / 331.7
+     - 44.9
+     - 50.9
 
-The worst pin slew at SS is at the clock input of a register file clock gate.
-No clock pin is over 60 ps at any corner.
+The worst pin slew at SS is at the input of a leaf below a clock gate. No
+clock pin is over 60 ps at any corner. Every tap net's worst branch input is
+at most 40.7 ps, against 48.8 ps in the tree that run r18 routed.
 
 In shift mode the core mux takes ``scan_clk`` straight from its port, which
 sits beside it, as ``core_clk`` does. ``flow/scan_clock.tcl`` removes the

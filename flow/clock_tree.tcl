@@ -249,8 +249,44 @@ proc is_gate {sink} {
   return [string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]
 }
 
-# Split sinks into groups of at most limit weight and span microns of width plus height. A clock
-# gate whose registers need the level below makes a group of its own.
+# Keep each group's buffer near the rows. Legalization moves a buffer that stands over macros or
+# the notch to one side of them, where it drives the other side across them. In run r18 the taps
+# clock_tap_001_3 and clock_tap_001_4 stood in the gap between two fill banks and were moved 20 um
+# into one engine channel, 42 um of wire from six branches in the other. The worst branch input of
+# clock_tap_001_4 went from 40.1 ps on the tree's estimates to 48.8 ps after legalization and
+# 65.4 ps routed. The taps that legalization moved 9 um or less stayed at 52.1 ps or less routed.
+set clock_row_reach 10.0
+
+# row pieces by row number
+set row_pieces [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_pieces [expr {[$box yMin] / [[$row getSite] getHeight]}] [list [$box xMin] [$box xMax]]
+}
+set row_pitch [expr {$row_height * $dbu}]
+
+# Return true if a row runs at x y or reach microns left, right, above or below it.
+proc near_row {x y reach} {
+  global row_pieces row_pitch dbu
+  foreach {step_x step_y} {0 0 -1 0 1 0 0 -1 0 1} {
+    set probe_x [expr {($x + $step_x * $reach) * $dbu}]
+    set key [expr {int(floor(($y + $step_y * $reach) * $dbu / $row_pitch))}]
+    if {![dict exists $row_pieces $key]} {
+      continue
+    }
+    foreach piece [dict get $row_pieces $key] {
+      lassign $piece x_min x_max
+      if {$x_min <= $probe_x && $probe_x < $x_max} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Split sinks into groups of at most limit weight and span microns of width plus height, with
+# their centre within clock_row_reach of a row. A clock gate whose registers need the level below
+# makes a group of its own.
 proc group_sinks {sinks limit span next_limit next_span} {
   set groups {}
   set rest {}
@@ -269,7 +305,7 @@ proc group_sinks {sinks limit span next_limit next_span} {
     set xs [lmap sink $group {lindex $sink 1}]
     set ys [lmap sink $group {lindex $sink 2}]
     set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {($weight <= $limit && $size <= $span) || [llength $group] == 1} {
+    if {($weight <= $limit && $size <= $span && [near_row {*}[sink_centre $group] $::clock_row_reach]) || [llength $group] == 1} {
       lappend groups $group
     } else {
       lappend pending {*}[split_sinks $group]
@@ -407,6 +443,70 @@ foreach part $parts {
   }
   build_levels $path $others $input_net $clock_levels 1
 }
+
+# Split each tap whose slowest branch input is over clock_tap_slew on the estimates, at the widest
+# gap between its loads, and give the part away from the tap a tap of its own. Routing added up
+# to 17 ps to a tap net's worst branch input in run r18 (clock_tap_100_1 and clock_tap_001_4, both
+# across macros), so 43 ps here leaves the routed edge under the 60 ps limit.
+set clock_tap_slew 43.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach tap [$block getInsts] {
+  if {![string match clock_tap_* [$tap getName]]} {
+    continue
+  }
+  set tap_net [[$tap findITerm Y] getNet]
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 1 0.0]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst <= $clock_tap_slew || [llength $loads] < 2} {
+    continue
+  }
+
+  # find the widest gap on either axis
+  set widest 0.0
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $loads]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set parts [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
+      }
+    }
+  }
+
+  # keep the part nearer the tap, and move the tap to its centre
+  lassign [$tap getLocation] tap_x tap_y
+  set distances {}
+  foreach part $parts {
+    lassign [sink_centre $part] x y
+    lappend distances [expr {abs($x - $tap_x / double($dbu)) + abs($y - $tap_y / double($dbu))}]
+  }
+  if {[lindex $distances 0] > [lindex $distances 1]} {
+    set parts [lreverse $parts]
+  }
+  lassign $parts near far
+  lassign [sink_centre $near] x y
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+  # hang the far part on a tap of its own
+  regsub {^clock_tap_} [$tap getName] {} path
+  lassign [sink_centre $far] x y
+  set feed_net [head_feed ${path}_split [[$tap findITerm A] getNet] $x $y]
+  set split_net [add_clock_buffer clock_tap_${path}_split [[$tap getMaster] getName] $x $y $feed_net]
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $split_net
+  }
+  puts [format "clock_tree: %s split, %.1f ps at the slowest of %d branch inputs, %d moved to clock_tap_%s_split" [$tap getName] $worst [llength $loads] [llength $far] $path]
+}
+
 foreach prefix {clock_tap clock_gate_tap clock_branch clock_leaf} {
   set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
   puts "clock_tree: $count $prefix buffers"
