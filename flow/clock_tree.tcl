@@ -476,7 +476,7 @@ foreach tap [$block getInsts] {
       set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
       if {$gap > $widest} {
         set widest $gap
-        set parts [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
+        set halves [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
       }
     }
   }
@@ -484,14 +484,14 @@ foreach tap [$block getInsts] {
   # keep the part nearer the tap, and move the tap to its centre
   lassign [$tap getLocation] tap_x tap_y
   set distances {}
-  foreach part $parts {
-    lassign [sink_centre $part] x y
+  foreach half $halves {
+    lassign [sink_centre $half] x y
     lappend distances [expr {abs($x - $tap_x / double($dbu)) + abs($y - $tap_y / double($dbu))}]
   }
   if {[lindex $distances 0] > [lindex $distances 1]} {
-    set parts [lreverse $parts]
+    set halves [lreverse $halves]
   }
-  lassign $parts near far
+  lassign $halves near far
   lassign [sink_centre $near] x y
   $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 
