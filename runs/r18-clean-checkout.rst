@@ -1,0 +1,110 @@
+r18: the flow from a clean checkout, and the ECO's route in sessions of its own
+================================================================================
+
+Run r17 ended with three classes of sign-off misses after its ECO (routing,
+drc and lvs), and one clock tap whose branch inputs were over the slew limit.
+r18 is the first run of the whole flow from a clean clone since then, with
+the tree's fanout limit, the M7 trunk width of 2.5 times the minimum and the
+ECO's new route.
+
+The clone (``/var/cache/tsmon-r18``, build folder ``build/flow``) ran
+``make droute`` at 9d7dfd2 and was then brought to dc5fb4b, whose changes
+after 9d7dfd2 touch only the ECO's scripts, the CI targets and the README, so
+every stage before the ECO kept its input hashes. ``make signoff
+SIGNOFF_FLAGS=--record`` went on from there. The ECO stopped on clock slew as
+it should (below), so it ran again from the clone with that stop turned into
+a warning, and ``signoff/pending`` in the clone was brought to fc2aee5 before
+sign-off. The run is therefore not a release candidate.
+
+The ECO's route
+---------------
+
+r17's ECO routed every net in the session of its repair rounds and wrote its
+database after extracting it. Extraction drops the router's patches from the
+wires, which ``flow/finish.tcl`` had already noted for the final database.
+Sign-off's routing check on r17's ``eco_route.odb``, written before
+extraction, found nothing; on its ``eco.odb`` it found 22,812 M2 minimum-area
+misses and the bare V1 and V2 stacks that drc flagged.
+
+The ECO now ends its repair session with the database and its guides
+(``eco_groute.odb``), routes it in a session of its own
+(``flow/eco_route.tcl``, as the detailed-route stage does), and writes
+``eco.odb`` before extracting it (``flow/eco_check.tcl``). Tried first on
+r17's ECO database, all wires removed and routed again from their guides at
+8 threads (``build/ecort``):
+
+::
+
+  eco_route: detailed route took 4229 s in 1 attempts, 0 routing violations
+  eco_route: peak memory 18.0 GB
+  eco: routed setup func SS worst +10.4 ps, 0 endpoints failing
+  eco: routed hold func FF worst +1.7 ps, 0 endpoints failing
+  eco: routed hold shift FF worst +1.7 ps, 0 endpoints failing
+
+The slack equals r17's ECO to the tenth of a picosecond. After finish and GDS,
+``signoff run --only routing,drc`` on it: routing passed every rule; drc found
+only ``M7.W.3`` twice, at the M7 trunk width of twice the minimum, which r18
+already has at 2.5 times.
+
+Stages
+------
+
+Stage times from the clone's file dates. The route trial above (8 threads)
+ran beside placement, the tree and global routing, and a CI run and the
+trial's DRC beside the ECO's route, so the times are longer than the run
+alone would take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     -
+   * - floorplan
+     - 1 min
+     -
+   * - placement and scan stitching
+     - 18 min
+     - as r15 (final placement area 18,076 um2)
+   * - tree and repairs
+     - 16 min
+     - latest ``core_clk`` sink 323.3 ps at SS on the estimates; setup +0.2 ps
+   * - global route
+     - 36 min
+     - no overflow; -27.6 ps before repair, +20.1 ps after, 111 drivers upsized
+   * - detailed route
+     - 58 min
+     - 0 violations, 830,655 um, 1,146,286 vias, peak 18.8 GB
+   * - ECO repair session
+     - 17 min
+     - one round: 201 shift delay cells, 240 cells added, 5 resized
+   * - ECO route
+     - 65 min
+     - 0 violations, peak 18.9 GB
+
+The ECO's measure of the routed, extracted database before its round:
+
+::
+
+  eco: before hold func FF worst -5.0 ps, 22 endpoints failing
+  eco: before setup func SS worst +13.1 ps, 0 endpoints failing
+  eco: before hold shift FF worst -6.8 ps, 45 endpoints failing
+  eco: before hold shift TT worst +4.3 ps, 0 endpoints failing
+  eco: clock core_clk worst slew 65.4 ps at SS at clock_branch_001_4_0/A, 5 of 20926 pins over 60 ps
+  eco: clock scan_clk worst slew 65.4 ps at SS at clock_branch_001_4_0/A, 5 of 23123 pins over 60 ps
+
+Clock slew
+----------
+
+The fanout limit took the tap that r17 missed (``clock_tap_001_0``) from 16
+branches to 8, and its branch inputs to 27.5 ps. The five pins over the limit
+now hang on ``clock_tap_001_4``, a BUFx24 driving 9 branches up to 50.6 um
+away on a net with no non-default rule, 47.3 um of it on M6 and 29.1 um on
+M7. The tree's M6 estimate of that net gives 48.8 ps at its worst branch
+input; the routed, extracted net gives 65.4 ps. ``clock_tap_001_3`` (47.9 to
+55.4 ps) and ``clock_tap_100_1`` (35.2 to 52.1 ps) lose as much, while taps
+whose branches lie within about 35 um lose under 5 ps. So the far spread of a
+tap, not its fanout or its layers, is what the estimate misses.
