@@ -108,3 +108,103 @@ input; the routed, extracted net gives 65.4 ps. ``clock_tap_001_3`` (47.9 to
 55.4 ps) and ``clock_tap_100_1`` (35.2 to 52.1 ps) lose as much, while taps
 whose branches lie within about 35 um lose under 5 ps. So the far spread of a
 tap, not its fanout or its layers, is what the estimate misses.
+
+The ECO's extraction after its route (``flow/eco_check.tcl``):
+
+::
+
+  eco: hold func FF before -5.0 after +3.1 ps, 22 -> 0 endpoints, fixed
+  eco: setup func SS before +13.1 after +10.2 ps, 0 -> 0 endpoints, met
+  eco: hold shift FF before -6.8 after +3.1 ps, 45 -> 0 endpoints, fixed
+  eco: hold shift TT before +4.3 after +15.2 ps, 0 -> 0 endpoints, met
+  eco: routed clock core_clk worst slew 63.8 ps at SS at clock_branch_001_4_0/A, 5 of 20926 pins over 60 ps
+  eco: 0 checks still failing after 1 rounds, 438 nets changed, and the route
+
+The round put 201 delay cells on the shift-mode hold pins under the 8 ps
+target, and every shift hold endpoint met at SS, TT and FF after the route.
+
+Cause in the tree, and the change for the next run
+--------------------------------------------------
+
+Per tap, the tree's own figure (before legalization), the M6 estimate on
+``cts.odb`` and the extracted figure on ``routed.odb``, worst branch input at
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Branches
+     - Tree (ps)
+     - Estimate (ps)
+     - Routed (ps)
+   * - ``clock_tap_001_4``
+     - 9
+     - 40.1
+     - 48.8
+     - 65.4
+   * - ``clock_tap_001_3``
+     - 9
+     - 39.0
+     - 47.9
+     - 55.4
+   * - ``clock_tap_100_1``
+     - 8
+     - 34.4
+     - 35.2
+     - 52.1
+   * - ``clock_tap_011_1``
+     - 8
+     - 43.3
+     - 43.1
+     - 47.4
+
+The groups of ``clock_tap_001_3`` and ``clock_tap_001_4`` each span the engine
+channels on both sides of two fill banks, and each tap was built at its
+group's centre, in the 2 um gap between the banks, where no row runs.
+Legalization moved each one about 20 um into one channel, 42 um of wire from
+six branches in the other, and the routed net of ``clock_tap_001_4`` crosses
+the banks with 1,912 ohm in all (about 23 ohm/um against the 11.9 ohm/um of
+the M6 estimate, through its via stacks and short lower-layer runs).
+
+``flow/clock_tree.tcl`` now splits a group whose centre is more than 10 um
+from every row, and, once the core taps stand, splits a tap whose slowest
+branch input is over 43 ps on the estimates (60 ps less the 17 ps that
+routing added in r18) at the widest gap between its loads. Tree-only trial on
+a copy of r18's ``scanned.odb``, estimates (``make clock_tree`` with
+``ESTIMATE=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``core_clk`` at SS, min / max / skew (ps)
+     - Worst clock pin slew, SS / TT / FF (ps)
+     - Worst tap branch input (ps)
+     - Taps
+   * - r18
+     - 277.5 / 324.9 / 47.4
+     - 56.5 / 50.5 / 49.6
+     - 48.8
+     - 33
+   * - with the change
+     - 281.7 / 326.6 / 44.9
+     - 50.9 / 41.6 / 40.5
+     - 40.7
+     - 37
+
+``scan_clk`` went from 330.0 to 331.7 ps at SS with skew 44.9 ps. The change
+has not been routed. Setup before the tree stage's repair moved from -99.2 to
+-112.5 ps, and the latest sink now hangs behind a repeater ahead of its tap.
+
+DRC marker beside a clock gate
+------------------------------
+
+Sign-off's ``drc`` found one ``V1.S.2`` marker at (136.62, 213.74), the same
+spot as on r17's ``routed.odb``, since both runs have the same placement. The
+router's VIA12 at (136.629, 213.759) lies 4 nm across and 18 nm up from a V1
+cut inside the layout of ``u_reg_file.g_rule[18].u_target_gate.gate``
+(ICGx8DC_ASAP7_75t_SL at 136.350, 213.570, its cut at 0.248, 0.144 in the
+cell). The cell's abstract gives the router no such cut to keep away from. It
+stands in ``signoff/pending`` until the flow keeps router cuts clear of the
+clock gates' own cuts.
