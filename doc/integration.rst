@@ -10,9 +10,9 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The block is not signed off. The measured figures below come from run r16,
-the current RTL and flow taken through routing, its ECO and sign-off, unless
-a figure names another run, and every open miss is listed under
+The block is not signed off. The measured figures below come from run r18,
+the current RTL and flow taken from a clean checkout through routing, its ECO
+and sign-off, unless a figure names another run, and every open miss is listed under
 `Known misses`_.
 
 Outline and notch
@@ -138,41 +138,38 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r16 after its ECO (``make clock_tree``, late arrivals). The lane and
-ring trees meet 80 ps of skew and their insertion bounds at every corner.
-``core_clk`` and ``scan_clk`` meet 350 ps and 80 ps at TT and FF, and miss at
-SS: 370.0 ps of insertion and 89.8 ps of skew in ``core_clk``. The latest
-sink hangs on a leaf buffer (``clock_leaf_011_1_7_2``) whose input edge is
-slow (77.8 ps), behind one of the ECO's tap repeaters; run r14 met both on the
-same tree design (342.6 ps and 57.2 ps). The stream and ring budgets count from the mean arrival at the port
-registers, which lies within the domain's range below, and the hand-off SDC
-names the reference register of each clock.
+of run r18 after its ECO (``make clock_tree``, late arrivals). Every tree meets
+its skew and insertion bounds at every corner. Five branch inputs of the
+``core_clk`` tree, all on the net of one tap, are over the 60 ps slew limit
+(up to 64.6 ps at FF, see `Known misses`_). The stream and ring budgets count
+from the mean arrival at the port registers, which lies within the domain's
+range below, and the hand-off SDC names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r16 after ECO
+.. csv-table:: Clock insertion and skew, run r18 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 280.2, 311.7, 370.0, 89.8
-   "``core_clk``", TT, 224.5, 247.8, 301.3, 76.8
-   "``core_clk``", FF, 195.9, 214.8, 265.7, 69.8
-   "``rx_clk0``", SS, 105.1, 111.1, 124.0, 18.8
-   "``rx_clk0``", TT, 80.6, 86.4, 97.2, 16.6
-   "``rx_clk0``", FF, 68.1, 74.0, 83.6, 15.5
-   "``rx_clk1``", SS, 106.7, 118.4, 135.2, 28.5
-   "``rx_clk1``", TT, 82.1, 93.9, 108.3, 26.3
-   "``rx_clk1``", FF, 69.9, 81.8, 94.9, 25.0
-   "``rx_clk2``", SS, 105.2, 112.7, 126.5, 21.4
-   "``rx_clk2``", TT, 80.1, 87.2, 98.4, 18.4
-   "``rx_clk2``", FF, 67.3, 74.4, 84.1, 16.8
-   "``rx_clk3``", SS, 102.1, 119.3, 133.6, 31.5
-   "``rx_clk3``", TT, 77.3, 94.5, 107.0, 29.8
-   "``rx_clk3``", FF, 64.7, 82.3, 93.7, 29.0
-   "``ring_clk``", SS, 141.5, 143.0, 146.0, 4.5
-   "``ring_clk``", TT, 112.7, 114.2, 117.1, 4.4
-   "``ring_clk``", FF, 97.9, 99.6, 102.5, 4.6
-   "``scan_clk`` in ``shift``", SS, 285.5, 318.1, 375.3, 89.8
-   "``scan_clk`` in ``shift``", TT, 227.5, 252.4, 304.4, 76.8
-   "``scan_clk`` in ``shift``", FF, 198.0, 218.5, 267.8, 69.8
+   "``core_clk``", SS, 269.5, 288.3, 313.9, 44.3
+   "``core_clk``", TT, 213.3, 229.2, 255.2, 41.9
+   "``core_clk``", FF, 183.4, 198.7, 225.8, 42.5
+   "``rx_clk0``", SS, 105.9, 110.4, 121.9, 16.0
+   "``rx_clk0``", TT, 81.2, 85.5, 94.8, 13.6
+   "``rx_clk0``", FF, 68.7, 72.9, 81.0, 12.3
+   "``rx_clk1``", SS, 107.3, 114.3, 127.6, 20.3
+   "``rx_clk1``", TT, 82.3, 89.5, 100.5, 18.3
+   "``rx_clk1``", FF, 69.8, 77.2, 86.9, 17.1
+   "``rx_clk2``", SS, 105.2, 111.3, 126.7, 21.5
+   "``rx_clk2``", TT, 80.5, 86.1, 98.8, 18.4
+   "``rx_clk2``", FF, 67.8, 73.4, 84.5, 16.7
+   "``rx_clk3``", SS, 103.8, 114.9, 127.8, 23.9
+   "``rx_clk3``", TT, 78.9, 89.9, 100.7, 21.9
+   "``rx_clk3``", FF, 66.2, 77.5, 87.0, 20.8
+   "``ring_clk``", SS, 135.1, 136.7, 139.0, 3.9
+   "``ring_clk``", TT, 106.7, 108.3, 110.5, 3.8
+   "``ring_clk``", FF, 92.1, 93.9, 96.0, 3.9
+   "``scan_clk`` in ``shift``", SS, 269.0, 292.8, 318.7, 49.7
+   "``scan_clk`` in ``shift``", TT, 212.4, 231.6, 258.0, 45.6
+   "``scan_clk`` in ``shift``", FF, 183.3, 200.2, 227.7, 44.4
 
 Resets
 ======
@@ -266,8 +263,8 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
-run r16 on it measured 2.44% (17.1 mV) on the worse rail in sign-off, inside
-the block's share.
+run r18 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
+sign-off, inside the block's share.
 
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
 and the macro power of the specification, and the worst point is at the
@@ -282,7 +279,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r16, as reordered after the clock tree.
+lengths are those of run r18, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +316,8 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r11 passed (``make scan_shift``).
+final netlist of run r18 passed from two random states (``make
+scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
 flop of its chain, and ``scan_out`` shows the last flop, so neither carries
@@ -370,35 +368,26 @@ Known misses
 ============
 
 Each miss below is open in the block's sign-off or in the project's own
-checks, measured on run r16's final layout after its ECO.
+checks, measured on run r18's final layout after its ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r16)
+     - Figure (run r18)
      - What it means for you
-   * - Functional setup at SS
-     - -32.5 ps on 1 of 39,498 endpoints, in the context engine
-       (``u_engine.c4_size_profile_id[1]`` to ``u_engine.c5_mb_size[7]``)
-     - Internal path, no port involved.
-   * - Hold in ``shift`` on lane inputs
-     - -2.5 ps at FF on 5 ``rx_data`` inputs into the lane input registers;
-       met at SS and TT
-     - Hold ``rx_data`` 2.5 ps past the tester's zero hold while you shift.
-   * - Port skew of ``core_clk``
-     - 55.5 ps at SS (50.7 TT, 48.2 FF) against 44.4 ps at one port register,
-       ``u_parser.u_pid_filter.out_context[6]``
-     - The stream budgets count from the mean arrival; that register clocks
-       55.5 ps after it at SS.
-   * - Clock insertion, skew and pin slew at SS
-     - ``core_clk`` 370.0 ps and 89.8 ps, ``scan_clk`` 375.3 ps and 89.8 ps
-       (``make clock_tree``), set by one leaf whose input edge is 77.8 ps;
-       ``rx_clk3`` 3 pins up to 63.4 ps and ``scan_clk`` 5 pins up to 79.2 ps
-       of slew
-     - Allow for 375 ps of ``scan_clk`` insertion at SS when you balance
-       the tester's clock.
+   * - DRC
+     - One ``V1.S.2`` marker at (136.62, 213.74) in block coordinates, where
+       a VIA12 of the block's routing lies 18 nm from a V1 cut inside a clock
+       gate's cell layout
+     - Inside the block, under M7; no chip-level shape is involved.
+   * - Clock-pin slew
+     - 5 branch inputs of one ``core_clk`` tap up to 63.8 ps at SS (62.2 ps
+       at TT, 64.6 ps at FF) against 60 ps; insertion and skew met
+     - Internal to the block. The insertion and skew above already include
+       these edges.
    * - Size
-     - 104,091 placed cells, against about 50,000 planned
-     - The outline above already holds them, at 52.1% of the L.
+     - 102,780 standard cells in the final layout, against about 50,000
+       planned
+     - The outline above already holds them, at 51.9% of the L.

@@ -4,9 +4,10 @@ tsmon 1.0 release notes (draft)
 
 These notes are a draft, and no release has been made. Release 1.0 will be
 the commit whose ``make signoff`` from a clean checkout ends SIGNOFF PASS.
-The draft is written from the routed database of run r16, which is **not
-signed off**: its sign-off ended SIGNOFF FAIL with 24 checks passed. The README gives the targets against that run's figures, and
-``runs/r16-eco-clock-and-shift.rst`` the run itself.
+The draft is written from the routed database of run r18, the flow from a
+clean clone, which is **not signed off**: its sign-off ended SIGNOFF FAIL with
+26 checks passed and one DRC marker. The README gives the targets against that
+run's figures, and ``runs/r18-clean-checkout.rst`` the run itself.
 
 What 1.0 contains
 =================
@@ -27,41 +28,37 @@ What 1.0 contains
   integration notes (``doc/``), and a record of each run that decided
   something (``runs/``).
 
-What is met on run r16
+What is met on run r18
 ======================
 
-Read on r16's final layout by ``signoff run`` and by the project's own checks
+Read on r18's final layout by ``signoff run`` and by the project's own checks
 (``make own_checks``):
 
-- bench, coverage (98.2% of lines, 95.7% of branches), mutants (28 of 30, 18
-  of 20 in control), equivalence, crossings, gate-level simulation, RTL
-  match, structure and size;
-- placement, grid, routing (0 violations), DRC, LVS, macros, power (120.9 mW
-  on the workload) and static IR drop (2.44%, against 3%);
-- slew, capacitance and fanout at every corner, corners, constraints,
-  exceptions and the SDC;
-- functional hold at every corner, and setup at TT and FF;
-- utilization over the L (52.1%, against 53%), the SLVT share (3.4%), the
-  Gray buses (every bus at SS, TT and FF), the lane-skew runs, the scan
-  shift through all eight chains and the four-state reset check.
+- bench, coverage (98.2% of lines, 95.7% of branches), mutants (18 of 20 in
+  control), equivalence, crossings, gate-level simulation, RTL match,
+  structure and size;
+- setup (+10.2 ps at SS) and hold (+1.9 ps) in both modes at every corner,
+  port skew, slew, capacitance and fanout, corners, constraints, exceptions
+  and the SDC;
+- placement, grid, routing, LVS, macros, power (120.4 mW on the workload) and
+  static IR drop (2.44%, against 3%);
+- utilization over the L, the SLVT share, the Gray buses, the lane-skew runs,
+  the scan shift through all eight chains and the four-state reset check.
 
 What is open, and why
 =====================
 
 Each item stands in ``signoff/pending`` with its figure.
 
-- Setup at SS: -32.5 ps on one of 39,498 endpoints in the context engine, an
-  AO32x1 on a long wire that the ECO's single repair pass left. A second ECO
-  round was not run.
-- Hold in shift at FF: -2.5 ps on five lane inputs, after the ECO's delay
-  cells took it from -39.3 ps on 319 endpoints.
-- ``core_clk`` port skew (55.5 ps against 44.4 ps at one port register), and
-  in the own clock check the insertion (370.0 ps) and skew (89.8 ps) of
-  ``core_clk`` and ``scan_clk`` at SS, and clock pins over 60 ps of slew (up to 79.2 ps):
-  r16's routed clock nets came out slower than r14's on the same tree, and a
-  leaf behind one of the ECO's tap repeaters sets the latest arrival.
-- The size: 104,091 placed cells against the requirements' estimate of about
-  50,000; the specification corrects the estimate to about 100,000.
+- DRC: one ``V1.S.2`` marker, where the router put a VIA12 18 nm from a V1 cut
+  inside a clock gate's own layout (ICGx8DC), which the cell's abstract does
+  not show the router.
+- Clock-pin slew: five branch inputs of one tap up to 63.8 ps at SS, against
+  60 ps. The tap's group stood over the fill banks and legalization moved its
+  buffer to one side. The tree now splits such groups and any tap over 43 ps
+  on its estimates; that change has not been routed.
+- The size: about 104,000 placed cells against the requirements' estimate of
+  about 50,000; the specification corrects the estimate to about 100,000.
 
 Known weaknesses
 ================
@@ -87,12 +84,11 @@ These are limits of the design as built, not sign-off items.
 What was not done
 =================
 
-- ``make signoff`` from a clean checkout of the release commit was not run:
-  the run took the synthesis and placement of run r15, whose inputs are
-  unchanged at the release commit, and ran the later stages with
-  ``make BUILD=build/r16 gds`` and sign-off on its database with
-  ``signoff run --record``. ``signoff run --release`` was not run, since
-  sign-off has items open.
-- The hand-off views were built from run r16 (``make views
-  VIEWS_INPUT=build/r16``) and read back as the integration notes describe;
-  they carry the misses above.
+- The run is not a clean ``make signoff`` of one commit: the clone ran the
+  stages to detailed routing at 9d7dfd2 and the rest at dc5fb4b, whose changes
+  leave the earlier stages' inputs as they were, and the ECO ran with its stop
+  on clock slew turned into a warning. ``signoff run --release`` was not run,
+  since sign-off has items open.
+- The hand-off views were built from run r18 (``make views
+  VIEWS_INPUT=...``) and read back as the integration notes describe; they
+  carry the misses above.

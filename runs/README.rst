@@ -192,3 +192,12 @@ beside this file.
      - met in both modes after ECO (+1.7 ps at FF in func and shift, ECO's extraction)
      - 0 overflow, 0 router violations before and after the ECO; drc failed (V1.M2.EN.2 and others after the ECO's route), lvs failed on 23 short wire ends missing from the GDS
      - 51.9% over the L, 3.2% SLVT
+   * - r18
+     - clean clone: 9d7dfd2 to detailed route, dc5fb4b from the ECO, with its clock-slew stop off
+     - GDS; sign-off (SIGNOFF FAIL on drc alone, 1 V1.S.2 marker; 26 checks passed)
+     - 95,418 at synthesis
+     - -27.6 at global route before repair, +20.1 after; +13.1 after detailed route; +10.2 after ECO (sign-off, SS)
+     - 0 after ECO
+     - met in both modes at every corner after ECO (+1.9 ps, shift at FF, sign-off)
+     - 0 overflow, 0 router violations before and after the ECO; routing and lvs passed, drc 1 marker
+     - 51.9% over the L, 3.5% SLVT

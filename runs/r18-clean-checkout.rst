@@ -208,3 +208,77 @@ cut inside the layout of ``u_reg_file.g_rule[18].u_target_gate.gate``
 cell). The cell's abstract gives the router no such cut to keep away from. It
 stands in ``signoff/pending`` until the flow keeps router cuts clear of the
 clock gates' own cuts.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the clone (``signoff run -j 14
+--record``, 141 min, with the route trial's DRC, a CI run and the project's
+own checks beside it in parts):
+
+::
+
+  FAIL  drc          3 of 4 items passed, 1973 s
+        fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (136.62, 213.74) in tsmon; stock blocks have none
+  PASS  lvs          7 of 7 items passed, 1140 s
+  PASS  slack        39 of 39 items passed, 5466 s
+  PASS  clocks       25 of 25 items passed, 8170 s
+  PASS  routing      6 of 6 items passed, 8442 s
+  SIGNOFF FAIL tsmon (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable because the clone lies outside the project's
+folder, where the locked limits are found. Before and after, against r17's
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r17
+     - r18
+   * - setup at SS
+     - +10.4 ps
+     - +10.2 ps (``u_engine.c3_source[1]`` to ``u_engine.c4_mb[1]``)
+   * - hold, every mode and corner
+     - +3.2 ps
+     - +1.9 ps (shift at FF, ``rx_data1[61]``)
+   * - ``core_clk`` port skew at SS
+     - passed
+     - 18.0 ps against 44.4 ps
+   * - routing
+     - 22,812 M2 minimum-area misses and about 9,900 corner spacings
+     - passed
+   * - drc
+     - V1.M2.EN.2 28,698 and five other rules
+     - V1.S.2 1
+   * - lvs
+     - 23 wire ends missing from the GDS
+     - passed
+   * - power, IR drop
+     - 120.4 mW, passed
+     - 120.4 mW; 2.44% on VDD, 2.32% on VSS
+
+Own checks
+----------
+
+``make -k own_checks`` in the clone on the final layout: ``reset_check``,
+``skew_runs`` (``skew_0``, ``skew_32``), ``scan_check``, ``scan_shift``
+(8 chains from two random states), ``gray_bus`` (worst bit 264.6 ps, worst
+bus 164.1 ps at SS, every bus met at SS, TT and FF) and ``final_layout``
+(51.9% of the L, 3.5% SLVT) passed. ``clock_tree`` failed on slew alone:
+
+::
+
+  core_clk  all        17308    269.5    288.3    313.9     44.3   17156  pass
+  scan_clk  all        19081    269.0    292.8    318.7     49.7   18929  pass
+  core_clk   20926 pins     63.8 ps worst     5 over  FAIL  clock_branch_001_4_0/A
+
+The same five pins are over at TT (62.2 ps) and FF (64.6 ps). The hand-off
+views were rebuilt from this layout (``make views BUILD=build/r18v
+VIEWS_INPUT=...``) and every view was read back.
+
+What was not done
+-----------------
+
+The tree change above was not routed, and the ``V1.S.2`` marker has no fix in
+the flow yet. ``signoff run --release`` was not run, since sign-off failed.

@@ -22,52 +22,45 @@ grey. Fill is left out.
 
 No release has been made, and the block is **not signed off**. Release 1.0
 will be the commit whose `make signoff` from a clean checkout passes;
-`doc/release-1.0.rst` is a draft of its notes, written from run r16.
+`doc/release-1.0.rst` is a draft of its notes, written from run r18.
 
-The latest run is r17 (`runs/r17-clock-on-m6.rst`): r15's placement, the
-tree built for clock nets on M6 and M7, resistance-aware global routing,
-upsizing of slow drivers at global route, detailed routing, and the ECO with
-its stop on clock slew turned into a warning for this run. Its sign-off
-(`signoff run --record` on `build/r17` from the checkout of 773bc71) met
-setup and hold in both modes at every corner, electrical, power and the grid,
-and failed `routing`, `drc` and `lvs`. `lvs` failed on 23 short wire ends that KLayout's
-DEF reader drops from the GDS; the GDS writer now draws them back, and
-`signoff run --only lvs` then passed. `drc` failed on stacked V1 and V2 cuts
-without an M2 wire or patch that the ECO's route left (28,698 `V1.M2.EN.2`
-markers in the sampled windows, and 22,812 `Min_Area` on M2 in `routing`),
-and on two M7 wire ends of the clock trunk rule's double width, which is now
-2.5 times the minimum. The detailed-route stage's own database of the same run showed only
-the M7 markers and one `V1.S.2`. The project's clock-tree check met insertion
-and skew at every corner (`core_clk` 313.8 ps and 46.0 ps at SS) and missed
-clock-pin slew at 4 pins (64.3 ps) on one tap's net, for which the tree now
-has a fanout limit that no routed run has used yet. Every miss stands with its
-figure in `signoff/pending`.
+The latest run is r18 (`runs/r18-clean-checkout.rst`): the whole flow from a
+clean clone, to detailed routing at 9d7dfd2 and from the ECO on at dc5fb4b,
+with the ECO's stop on clock slew turned into a warning for this run. Its
+sign-off (`make signoff SIGNOFF_FLAGS=--record` in the clone) ended SIGNOFF
+FAIL with 26 checks passed, among them slack, clocks, routing and lvs, and one
+`V1.S.2` marker in `drc`: the router put a VIA12 18 nm from a V1 cut inside a
+clock gate's own layout, which the cell's abstract does not show it. The
+project's clock-tree check missed clock-pin slew at five branch inputs of one
+tap (up to 63.8 ps at SS), whose group stood over the fill banks; the tree now
+splits such groups and any tap over 43 ps on its estimates, which no routed
+run has used yet. Every miss stands with its figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +10.4 ps, 79,325 endpoints timed | r17 sign-off |
-| Hold, every mode and corner | met | +3.2 ps worst over both modes and all corners | r17 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed-route stage; after the ECO's route, `routing`, `drc` and `lvs` failed (see above) | r17 sign-off |
-| Power and IR drop | IR drop 3% | 120.4 mW on the workload (the SRAMs' share an estimate); `ir` passed | r17 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r17 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r16 own checks, 4e19a7e |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 266.2 ps and worst bus 157.7 ps at SS; every bus met at SS, TT and FF | r17, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 46.0 ps at SS, 40.8 (TT), 40.9 (FF); lanes at most 24.0, ring 4.1; `scan_clk` 49.4 at SS; sign-off's port skew passed | r17, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 313.8 ps at SS, 252.5 (TT), 223.5 (FF); lanes at most 127.7, ring 139.6; `scan_clk` 319.0 at SS | r17, `make clock_tree` |
-| Clock-pin slew | 60 ps | 4 pins up to 64.3 ps at SS (1 at TT, 2 at FF), all on one tap's net: missed | r17, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 104,091 placed cells in the final layout | r16 sign-off |
-| Utilization over the L | 53% | 51.9% | r17, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.2% (3,301 of 102,732) | r17, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r17, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r16 sign-off |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r16 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +10.2 ps, 79,325 endpoints timed | r18 sign-off |
+| Hold, every mode and corner | met | +1.9 ps worst over both modes and all corners | r18 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations after the ECO's route; `routing` and `lvs` passed, `drc` failed on one `V1.S.2` marker (see above) | r18 sign-off |
+| Power and IR drop | IR drop 3% | 120.4 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r18 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r18 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r18 own checks, dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 264.6 ps and worst bus 164.1 ps at SS; every bus met at SS, TT and FF | r18, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 44.3 ps at SS, 41.9 (TT), 42.5 (FF); lanes at most 23.9, ring 3.9; `scan_clk` 49.7 at SS; sign-off's port skew passed | r18, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 313.9 ps at SS, 255.2 (TT), 225.8 (FF); lanes at most 127.8, ring 139.0; `scan_clk` 318.7 at SS | r18, `make clock_tree` |
+| Clock-pin slew | 60 ps | 5 pins up to 63.8 ps at SS (62.2 at TT, 64.6 at FF), all on one tap's net: missed | r18, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 102,780 standard cells in the final layout without taps and fill | r18, `make final_layout` |
+| Utilization over the L | 53% | 51.9% | r18, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.5% (3,617 of 102,780) | r18, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r18, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (one more proved equivalent in each) | r18 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r18 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (run r17,
-SIGNOFF FAIL on `routing`, `drc` and `lvs`). The Gray-bus report met its
-bounds on every bus at SS, TT and FF on r17's final layout (`make gray_bus`),
-and the lane-skew runs `skew_0` and `skew_32` passed with 0 errors
-(`make skew_runs`).
+on every bus, and the lane-skew runs pass. Sign-off has not passed (run r18,
+SIGNOFF FAIL on one `drc` marker). The Gray-bus report met its bounds on every
+bus at SS, TT and FF on r18's final layout (`make gray_bus`), and the
+lane-skew runs `skew_0` and `skew_32` passed with 0 errors (`make
+skew_runs`).
 
 The size is about twice the requirements' estimate of about 50,000 placed
 instances, and close to the specification's corrected estimate of about
