@@ -158,6 +158,7 @@ views: $(VIEWS)/readback.txt
 
 # abstract, pin order, and the netlist, SPEF and GDS copied beside them
 $(VIEWS)/tsmon.lef: $(VIEW_INPUT)/final.odb $(VIEW_INPUT)/final.gds flow/views_abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
 	$(OPENROAD) flow/views_abstract.tcl > $(BUILD)/views_abstract.log 2>&1 || (tail -20 $(BUILD)/views_abstract.log; exit 1)
 	@grep -E "^pins:" $(BUILD)/views_abstract.log
 
