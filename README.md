@@ -32,7 +32,7 @@ FAIL with 26 checks passed, among them slack, clocks, routing and lvs, and one
 `V1.S.2` marker in `drc`: the router put a VIA12 18 nm from a V1 cut inside a
 clock gate's own layout, which the cell's abstract does not show it. The
 project's clock-tree check missed clock-pin slew at five branch inputs of one
-tap (up to 63.8 ps at SS), whose group stood over the fill banks; the tree now
+tap (63.8 ps at SS, up to 64.6 ps at FF), whose group stood over the fill banks; the tree now
 splits such groups and any tap over 43 ps on its estimates, which no routed
 run has used yet. Every miss stands with its figure in `signoff/pending`.
 
