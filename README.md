@@ -98,9 +98,9 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-36 min 8 s at dc5fb4b at low priority beside a detailed route on 12 threads
-and a DRC run, and 28 min 38 s at dfd7a58, when these steps ran one after the
-other, with no other run beside it. It has not been timed alone since.
+27 min 23 s at 6638fe7 with no other run beside it, against 28 min 38 s at
+dfd7a58, when these steps ran one after the other. Synthesis and placement,
+about 22 min on four threads, set that time.
 
 | Target | What it does |
 |---|---|
