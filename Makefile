@@ -102,7 +102,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.sha
 # detailed routing
 droute: $(BUILD)/routed.odb
 $(BUILD)/droute.sha: $(BUILD)/groute.odb FORCE
-	$(call hashes,$(BUILD)/groute.odb $(FLOW_COMMON) flow/droute.tcl,openroad -version)
+	$(call hashes,$(BUILD)/groute.odb $(FLOW_COMMON) flow/droute.tcl flow/cut_keepout.tcl,openroad -version)
 $(BUILD)/routed.odb: $(BUILD)/droute.sha
 	openroad -exit -no_splash -threads 12 flow/droute.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/droute.log || (tail -20 $(BUILD)/droute.log; exit 1)
 	@grep -E "DRT-0199|Total wire length|Total number of vias" $(BUILD)/droute.log | tail -4
@@ -111,7 +111,7 @@ $(BUILD)/routed.odb: $(BUILD)/droute.sha
 # slack in sessions of their own
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.sha: $(BUILD)/routed.odb FORCE
-	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
+	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_route.tcl flow/cut_keepout.tcl flow/eco_check.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	rm -f $(BUILD)/eco_groute.odb $(BUILD)/eco_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco.log || (tail -20 $(BUILD)/eco.log; exit 1)

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/cut_keepout.tcl
 # Detailed routing takes most of the ECO, so it gets twelve threads, as the detailed-route stage.
 set_thread_count 12
 
@@ -33,6 +34,7 @@ puts "eco_route: [llength [unrouted_nets]] signal nets to route"
 
 # A pin without an access point (DRT-1231) can stop the router on a net that was not touched:
 # destroy the wires of the nets named in that message as well and route again.
+set keepouts [add_cut_keepouts]
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_drc
@@ -74,6 +76,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco_route: detailed route stopped with DRT-1231, $destroyed more nets to route again"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+remove_cut_keepouts $keepouts
 # Keep the routed work before the checks below, which stop the stage.
 write_db $build_dir/eco_route.odb
 
