@@ -50,9 +50,9 @@ What is open, and why
 
 Each item stands in ``signoff/pending`` with its figure.
 
-- DRC: one ``V1.S.2`` marker, where the router put a VIA12 18 nm from a V1 cut
-  inside a clock gate's own layout (ICGx8DC), which the cell's abstract does
-  not show the router.
+- DRC: one ``V1.S.2`` marker, where the router put a VIA12 18.4 nm corner to
+  corner from the end cut of a clock gate's CLK pin (ICGx8DC), against the
+  kit's 23 nm; the tech LEF gives the router 18 nm.
 - Clock-pin slew: five branch inputs of one tap up to 63.8 ps at SS, against
   60 ps. The tap's group stood over the fill banks and legalization moved its
   buffer to one side. The tree now splits such groups and any tap over 43 ps

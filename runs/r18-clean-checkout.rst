@@ -205,9 +205,17 @@ spot as on r17's ``routed.odb``, since both runs have the same placement. The
 router's VIA12 at (136.629, 213.759) lies 4 nm across and 18 nm up from a V1
 cut inside the layout of ``u_reg_file.g_rule[18].u_target_gate.gate``
 (ICGx8DC_ASAP7_75t_SL at 136.350, 213.570, its cut at 0.248, 0.144 in the
-cell). The cell's abstract gives the router no such cut to keep away from. It
-stands in ``signoff/pending`` until the flow keeps router cuts clear of the
-clock gates' own cuts.
+cell). That cut is the end cut of the clock gate's CLK pin, and the router's
+via sits on the pin's M1 finger beside it. (An earlier version of this record
+said that the cell's abstract hid the cut; the abstract shows it, as a pin
+cut.) V1.S.2 asks 23 nm corner to corner between two V1 cuts with M2
+end-caps; the tech LEF gives the router 18 nm, and the router does not space a
+via from its own pin's cuts. A probe of this run's whole GDS (router V1 cuts
+against cell V1 cuts, corner to corner) found three such places under 23 nm,
+at 18.4, 20.6 and 20.6 nm, all at ICGx8DC CLK end cuts, and none at another
+master; sign-off's sampled windows held one of them. It stands in
+``signoff/pending`` until a run routes with the fix (``flow/cut_keepout.tcl``,
+3469bb5).
 
 Sign-off
 --------
@@ -280,5 +288,5 @@ VIEWS_INPUT=...``) and every view was read back.
 What was not done
 -----------------
 
-The tree change above was not routed, and the ``V1.S.2`` marker has no fix in
-the flow yet. ``signoff run --release`` was not run, since sign-off failed.
+The tree change above was not routed, and the ``V1.S.2`` marker had no fix in
+the flow at the end of this run. ``signoff run --release`` was not run, since sign-off failed.

@@ -29,8 +29,10 @@ clean clone, to detailed routing at 9d7dfd2 and from the ECO on at dc5fb4b,
 with the ECO's stop on clock slew turned into a warning for this run. Its
 sign-off (`make signoff SIGNOFF_FLAGS=--record` in the clone) ended SIGNOFF
 FAIL with 26 checks passed, among them slack, clocks, routing and lvs, and one
-`V1.S.2` marker in `drc`: the router put a VIA12 18 nm from a V1 cut inside a
-clock gate's own layout, which the cell's abstract does not show it. The
+`V1.S.2` marker in `drc`: the router put a VIA12 18.4 nm corner to corner from
+the end cut of a clock gate's CLK pin, where the kit asks 23 nm and the tech LEF
+gives the router 18 nm; the detailed route now keeps that master's cuts 23 nm
+clear (`flow/cut_keepout.tcl`). The
 project's clock-tree check missed clock-pin slew at five branch inputs of one
 tap (63.8 ps at SS, up to 64.6 ps at FF), whose group stood over the fill banks; the tree now
 splits such groups and any tap over 43 ps on its estimates, which no routed
