@@ -104,6 +104,7 @@ set setup_margin 15
 set hold_margin 5
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_cell_ps 14.0
+set delay_cell_ss_ps 35.0
 set func_last $func_before
 set shift_cells 0
 set delay_cells 0
@@ -126,12 +127,26 @@ while {$failing > 0 && $round < $rounds_max} {
 
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
   # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
+  # A pin is also padded by the delay of its last wire, which the route may shorten, where its
+  # functional setup keeps setup_margin after 35 ps a cell (the cell at SS with a light load), and
+  # where that wire is within the window: the repairs below buffer a longer one again, and cannot
+  # before a dont_touch delay cell (RSZ-3006 on scan_in_buffered_5, 40.3 ps, on run r19's database).
   # This session holds the functional constraints and cannot see these paths, so only the first
   # round adds them, from the shift session on the routed database.
   set shift_hold_cells {}
   foreach line [expr {$round == 1 ? [shift_hold_pins before] : {}}] {
-    lassign $line pin slack
-    set count [expr {int(ceil(($shift_hold_target - $slack) / $delay_cell_ps))}]
+    lassign $line pin slack wire
+    set count [expr {max(0, int(ceil(($shift_hold_target - $slack) / $delay_cell_ps)))}]
+    set count_wire [expr {int(ceil(($shift_hold_target + $wire - $slack) / $delay_cell_ps))}]
+    if {$count_wire > $count && $wire <= $shift_hold_wire_window} {
+      set setup [get_property [get_pins $pin] slack_max]
+      if {$setup - $count_wire * $delay_cell_ss_ps >= $setup_margin} {
+        set count $count_wire
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
     for {set step 1} {$step <= $count} {incr step} {
       set name eco_shift_hold_${round}_[incr shift_cells]
       # insert_buffer appends a number to the names, and returns the instance.
@@ -139,7 +154,7 @@ while {$failing > 0 && $round < $rounds_max} {
       set_dont_touch $cell
       lappend shift_hold_cells $cell
     }
-    puts "eco: round $round shift hold at $pin, [format %+.1f $slack] ps, $count delay cells"
+    puts "eco: round $round shift hold at $pin, [format %+.1f $slack] ps, last wire [format %.1f $wire] ps, $count delay cells"
   }
   puts "eco: round $round [llength $shift_hold_cells] delay cells for hold in shift"
 

@@ -51,30 +51,37 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   puts "eco shift: scan_clk slew written to $::env(ECO_CLOCK_SLEW)"
 }
 
-# Write each register pin that misses the hold target in shift, with its worst slack over the
-# corners, for the ECO session, which holds the functional constraints. Output ports are not listed:
-# a delay at a port's pin would need the tester's budget, and output hold in shift is read in the
-# classes.
+# Write each register pin whose hold slack in shift is under the target plus the delay of its last
+# wire, with its worst slack over the corners and that path's last wire, for the ECO session, which
+# holds the functional constraints. Output ports are not listed: a delay at a port's pin would need
+# the tester's budget, and output hold in shift is read in the classes.
 if {[info exists ::env(ECO_HOLD_PINS)]} {
   set target $::env(ECO_HOLD_TARGET)
+  set window $::env(ECO_HOLD_WIRE_WINDOW)
   set worst {}
   foreach corner $shift_corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$target + $window}]] {
       set pin [$path pin]
       if {[get_property $pin is_port]} {
         continue
       }
       set name [get_full_name $pin]
       set slack [get_property $path slack]
-      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-        dict set worst $name $slack
+      # the last wire: arrival at the pin less arrival at the driver's output
+      set points [get_property $path points]
+      set wire [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points end-1] arrival]}]
+      if {$slack >= $target + $wire} {
+        continue
+      }
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack $wire]
       }
     }
   }
   set out [open $::env(ECO_HOLD_PINS) w]
-  dict for {name slack} $worst {
-    puts $out [list $name $slack]
+  dict for {name figures} $worst {
+    puts $out [list $name {*}$figures]
   }
   close $out
-  puts "eco shift: [dict size $worst] pins under the hold target of $target ps written to $::env(ECO_HOLD_PINS)"
+  puts "eco shift: [dict size $worst] pins under the hold target of $target ps plus their last wire written to $::env(ECO_HOLD_PINS)"
 }

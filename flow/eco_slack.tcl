@@ -6,6 +6,12 @@
 # the target is that 5.6 ps loss with a little room.
 set clock_slew_limit 60.0
 set shift_hold_target 8.0
+# The ECO's route lays every wire again, so a pin's last wire can come out shorter than the one
+# measured. Run r19's u_ring.in_data[5] was over the target before the route and ended at -3.7 ps at
+# FF, its last wire down from 23.5 to 13.4 ps. The shift session therefore reads pins up to this
+# window over the target, with the delay of their last wire, and the ECO may pad a pin by that
+# wire as well, where its functional setup has room (flow/eco.tcl).
+set shift_hold_wire_window 30.0
 
 # Collect the worst slack and the failing endpoints of each check at each {corner delay} pair,
 # keyed by {check corner}. Paths more than slack_window ps from failing are not read, so a check
@@ -137,6 +143,7 @@ proc shift_classes {db spef label hold_target {slew_limit ""}} {
   set ::env(ECO_SLACK) $slack_file
   set ::env(ECO_HOLD_PINS) $pins_file
   set ::env(ECO_HOLD_TARGET) $hold_target
+  set ::env(ECO_HOLD_WIRE_WINDOW) $::shift_hold_wire_window
   if {$slew_limit ne ""} {
     set ::env(ECO_CLOCK_SLEW) $clock_file
     set ::env(ECO_CLOCK_SLEW_LIMIT) $slew_limit
