@@ -80,3 +80,98 @@ database before its round:
 Against r18 (65.4 ps routed at ``clock_branch_001_4_0/A``), the worst routed
 clock pin is now 53.6 ps, and no pin is over 60 ps, so the ECO's stop on
 clock slew did not fire.
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ECO repair session
+     - 19 min
+     - one round: 255 shift delay cells, 301 cells added, 30 resized;
+       0 functional endpoints failing on the estimates, setup +19.2 ps
+   * - ECO route
+     - 62 min
+     - every wire removed and laid again from the guides: 104,708 nets,
+       0 violations in 1 attempt, 1,148,007 vias, peak 18.9 GB; the probe
+       found no router cut under 27 nm of a clock gate's cut
+   * - ECO check, finish and GDS
+     - 13 min
+     -
+
+The ECO's extraction after its route (``flow/eco_check.tcl``):
+
+::
+
+  eco: hold func FF before -3.3 after +0.6 ps, 12 -> 0 endpoints, fixed
+  eco: setup func SS before +4.0 after +18.4 ps, 0 -> 0 endpoints, met
+  eco: hold shift FF before -14.5 after -3.7 ps, 61 -> 1 endpoints, still failing
+  eco: hold shift SS before -10.9 after +12.3 ps, 3 -> 0 endpoints, fixed
+  eco: hold shift TT before -11.6 after +4.1 ps, 5 -> 0 endpoints, fixed
+  eco: routed clock core_clk worst slew 54.0 ps at SS at clock_tap_011_1/A, 0 of 20974 pins over 60 ps
+  eco: 1 checks still failing after 1 rounds, 626 nets changed, and the route
+
+The one shift hold endpoint left is ``u_ring.in_data[5]$_DFF_P_/D`` at
+-3.7 ps at FF. The round's list of shift hold pins under its 8 ps target,
+read before the route, did not name it (its neighbours ``in_data[6]`` at
++7.4 ps and ``in_data[4]`` at +0.5 ps got one delay cell each), so it fell
+below zero when the route laid every wire again. The ECO repairs before its
+one route and only measures after it, so nothing in the run could mend it.
+
+V1 cuts on the whole layout
+---------------------------
+
+The same probe as on r18's GDS (every router V1 cut against every cell V1
+cut, corner to corner, on ``final.gds``) found no pair under 23 nm, against
+three on r18.
+
+Cause of the shift hold miss, and the change for the next run
+-------------------------------------------------------------
+
+``u_ring.in_data[5]`` in shift at FF, read with OpenSTA on this run's
+``routed.odb`` with the ECO's SPEF and on ``final.odb`` with ``final.spef``
+(``report_checks -path_delay min``): the data comes from ``ring_in_data[5]``
+through the hold buffer ``hold5125`` and the port buffer ``input393``, whose
+net to the register is long. Before the ECO that net had 15.0 fF, 82.8 ps of
+slew at the register and 23.5 ps of wire delay; after the ECO's route it has
+10.3 fF, 50.6 ps and 13.4 ps. The slack goes from +10.1 ps to -3.1 ps on
+``final.spef`` (-3.7 ps in the ECO's own extraction): the data arrives 9.2 ps
+earlier, the clock 2.2 ps later, and the register's hold time grows by 1.8 ps
+with the sharper slew.
+
+The ECO now reads shift hold pins up to 30 ps over the 8 ps target, with the
+delay of each path's last wire, and pads a pin by that wire as well, where
+the wire is within those 30 ps and the pin's functional setup keeps the 15 ps
+setup margin after 35 ps a delay cell (``flow/eco_shift.tcl``,
+``flow/eco.tcl``, ``flow/eco_slack.tcl``). The first try padded every such
+wire and stopped in the repairs with RSZ-3006: a delay cell is dont_touch, and
+the repairs wanted to buffer the 40.3 ps wire of ``scan_in_buffered_5`` ahead
+of one. With the window, the repair session on this run's routed database
+(build ``/var/cache/ecotrial``) put 476 delay cells on 405 pins, against 255
+on 227 in the run, 2 of them on ``u_ring.in_data[5]`` (+9.6 ps before, last
+wire 23.2 ps); 520 cells added, 30 resized; on the estimates setup +19.2 ps
+and functional hold +7.2 ps at FF, as in the run. It has not been routed.
+
+Own checks
+----------
+
+``make -k own_checks`` from the project's checkout on this layout (its
+``build`` linked to the clone's build folder, every stage hash equal), beside
+sign-off: ``reset_check``, ``skew_runs`` (``skew_0`` and ``skew_32``, 0
+errors), ``scan_check``, ``scan_shift`` (8 chains from two random states),
+``gray_bus`` (worst bit 267.9 ps and worst bus 158.2 ps at SS, every bus met
+at SS, TT and FF), ``clock_tree`` and ``final_layout`` (51.9% of the L, 3,217
+of 102,900 cells in SLVT, 3.1%) passed. The clock trees at SS:
+
+::
+
+  core_clk  all        17308    271.0    291.0    322.2     51.2   17156  pass
+  scan_clk  all        19081    275.8    295.8    327.0     51.2   18929  pass
+  core_clk   20974 pins     54.0 ps worst     0 over  pass  clock_tap_011_1/A
+
+Worst clock pin slew: 54.0 ps at SS, 51.8 ps at TT, 52.4 ps at FF, all at
+the input of ``clock_tap_011_1``.

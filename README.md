@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r18 after ECO](doc/layout.png)
+![Routed tsmon, run r19 after ECO](doc/layout.png)
 
-The picture shows the routed layout of run r18 after its ECO: macros in dark grey, the
+The picture shows the routed layout of run r19 after its ECO: macros in dark grey, the
 PLL notch in sand, clock tree buffers in black, and cells coloured by unit
 where synthesis kept their names (lanes green, context engine red, parser
 blue, capture teal, event queue orange, register file purple). Cells whose
