@@ -10,7 +10,7 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The block is not signed off. The measured figures below come from run r18,
+The block is not signed off. The measured figures below come from run r19,
 the current RTL and flow taken from a clean checkout through routing, its ECO
 and sign-off, unless a figure names another run, and every open miss is listed under
 `Known misses`_.
@@ -138,38 +138,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r18 after its ECO (``make clock_tree``, late arrivals). Every tree meets
-its skew and insertion bounds at every corner. Five branch inputs of the
-``core_clk`` tree, all on the net of one tap, are over the 60 ps slew limit
-(up to 64.6 ps at FF, see `Known misses`_). The stream and ring budgets count
+of run r19 after its ECO (``make clock_tree``, late arrivals). Every tree meets
+its skew and insertion bounds at every corner, and every clock pin its 60 ps
+slew limit (at most 54.0 ps, at SS). The stream and ring budgets count
 from the mean arrival at the port registers, which lies within the domain's
 range below, and the hand-off SDC names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r18 after ECO
+.. csv-table:: Clock insertion and skew, run r19 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 269.5, 288.3, 313.9, 44.3
-   "``core_clk``", TT, 213.3, 229.2, 255.2, 41.9
-   "``core_clk``", FF, 183.4, 198.7, 225.8, 42.5
-   "``rx_clk0``", SS, 105.9, 110.4, 121.9, 16.0
-   "``rx_clk0``", TT, 81.2, 85.5, 94.8, 13.6
-   "``rx_clk0``", FF, 68.7, 72.9, 81.0, 12.3
-   "``rx_clk1``", SS, 107.3, 114.3, 127.6, 20.3
-   "``rx_clk1``", TT, 82.3, 89.5, 100.5, 18.3
-   "``rx_clk1``", FF, 69.8, 77.2, 86.9, 17.1
-   "``rx_clk2``", SS, 105.2, 111.3, 126.7, 21.5
-   "``rx_clk2``", TT, 80.5, 86.1, 98.8, 18.4
-   "``rx_clk2``", FF, 67.8, 73.4, 84.5, 16.7
-   "``rx_clk3``", SS, 103.8, 114.9, 127.8, 23.9
-   "``rx_clk3``", TT, 78.9, 89.9, 100.7, 21.9
-   "``rx_clk3``", FF, 66.2, 77.5, 87.0, 20.8
-   "``ring_clk``", SS, 135.1, 136.7, 139.0, 3.9
-   "``ring_clk``", TT, 106.7, 108.3, 110.5, 3.8
-   "``ring_clk``", FF, 92.1, 93.9, 96.0, 3.9
-   "``scan_clk`` in ``shift``", SS, 269.0, 292.8, 318.7, 49.7
-   "``scan_clk`` in ``shift``", TT, 212.4, 231.6, 258.0, 45.6
-   "``scan_clk`` in ``shift``", FF, 183.3, 200.2, 227.7, 44.4
+   "``core_clk``", SS, 271.0, 291.0, 322.2, 51.2
+   "``core_clk``", TT, 213.7, 231.1, 260.1, 46.4
+   "``core_clk``", FF, 184.1, 200.1, 228.4, 44.4
+   "``rx_clk0``", SS, 106.6, 110.4, 121.9, 15.3
+   "``rx_clk0``", TT, 81.8, 85.3, 94.6, 12.8
+   "``rx_clk0``", FF, 69.1, 72.7, 80.7, 11.6
+   "``rx_clk1``", SS, 107.2, 114.4, 128.9, 21.7
+   "``rx_clk1``", TT, 82.2, 89.5, 101.6, 19.4
+   "``rx_clk1``", FF, 69.8, 77.2, 87.8, 18.1
+   "``rx_clk2``", SS, 105.3, 111.4, 126.2, 20.9
+   "``rx_clk2``", TT, 80.5, 86.2, 98.4, 17.9
+   "``rx_clk2``", FF, 67.8, 73.4, 84.2, 16.3
+   "``rx_clk3``", SS, 102.8, 114.6, 127.5, 24.7
+   "``rx_clk3``", TT, 77.8, 89.6, 100.4, 22.6
+   "``rx_clk3``", FF, 65.1, 77.1, 86.6, 21.6
+   "``ring_clk``", SS, 134.8, 137.3, 140.3, 5.5
+   "``ring_clk``", TT, 106.5, 108.8, 111.6, 5.1
+   "``ring_clk``", FF, 92.1, 94.3, 97.0, 4.9
+   "``scan_clk`` in ``shift``", SS, 275.8, 295.8, 327.0, 51.2
+   "``scan_clk`` in ``shift``", TT, 216.5, 233.8, 262.9, 46.4
+   "``scan_clk`` in ``shift``", FF, 185.9, 201.9, 230.3, 44.4
 
 Resets
 ======
@@ -263,7 +262,7 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
-run r18 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
+run r19 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
 sign-off, inside the block's share.
 
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
@@ -279,7 +278,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r18, as reordered after the clock tree.
+lengths are those of run r19, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +315,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r18 passed from two random states (``make
+final netlist of run r19 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
@@ -368,26 +367,24 @@ Known misses
 ============
 
 Each miss below is open in the block's sign-off or in the project's own
-checks, measured on run r18's final layout after its ECO.
+checks, measured on run r19's final layout after its ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r18)
+     - Figure (run r19)
      - What it means for you
-   * - DRC
-     - One ``V1.S.2`` marker at (136.62, 213.74) in block coordinates, where
-       a VIA12 of the block's routing lies 18 nm from a V1 cut inside a clock
-       gate's cell layout
-     - Inside the block, under M7; no chip-level shape is involved.
-   * - Clock-pin slew
-     - 5 branch inputs of one ``core_clk`` tap up to 63.8 ps at SS (62.2 ps
-       at TT, 64.6 ps at FF) against 60 ps; insertion and skew met
-     - Internal to the block. The insertion and skew above already include
-       these edges.
+   * - Hold in shift
+     - -3.7 ps at FF at one register, ``u_ring.in_data[5]``, from
+       ``ring_in_data[5]`` (+4.2 ps at TT, +11.7 ps at SS); every other shift
+       and functional hold check met
+     - Only in scan test at the fast corner, where a capture edge could take
+       a value of ``ring_in_data[5]`` that the tester changes at the same
+       edge. A tester that holds ``ring_in_data[5]`` steady through scan test
+       is not affected; the functional mode is not affected.
    * - Size
-     - 102,780 standard cells in the final layout, against about 50,000
+     - 102,900 standard cells in the final layout, against about 50,000
        planned
      - The outline above already holds them, at 51.9% of the L.

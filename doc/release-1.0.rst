@@ -4,10 +4,10 @@ tsmon 1.0 release notes (draft)
 
 These notes are a draft, and no release has been made. Release 1.0 will be
 the commit whose ``make signoff`` from a clean checkout ends SIGNOFF PASS.
-The draft is written from the routed database of run r18, the flow from a
-clean clone, which is **not signed off**: its sign-off ended SIGNOFF FAIL with
-26 checks passed and one DRC marker. The README gives the targets against that
-run's figures, and ``runs/r18-clean-checkout.rst`` the run itself.
+The draft is written from the routed database of run r19, the flow from a
+clean clone, which is **not signed off**: its sign-off ended SIGNOFF OPEN with
+27 checks passed and one hold item open. The README gives the targets against
+that run's figures, and ``runs/r19-clean-checkout.rst`` the run itself.
 
 What 1.0 contains
 =================
@@ -28,21 +28,22 @@ What 1.0 contains
   integration notes (``doc/``), and a record of each run that decided
   something (``runs/``).
 
-What is met on run r18
+What is met on run r19
 ======================
 
-Read on r18's final layout by ``signoff run`` and by the project's own checks
+Read on r19's final layout by ``signoff run`` and by the project's own checks
 (``make own_checks``):
 
 - bench, coverage (98.2% of lines, 95.7% of branches), mutants (18 of 20 in
   control), equivalence, crossings, gate-level simulation, RTL match,
   structure and size;
-- setup (+10.2 ps at SS) and hold (+1.9 ps) in both modes at every corner,
-  port skew, slew, capacitance and fanout, corners, constraints, exceptions
-  and the SDC;
-- placement, grid, routing, LVS, macros, power (120.4 mW on the workload) and
-  static IR drop (2.44%, against 3%);
-- utilization over the L, the SLVT share, the Gray buses, the lane-skew runs,
+- setup (+18.4 ps at SS) in both modes at every corner, functional hold
+  (+3.1 ps at FF), shift hold at SS and TT, port skew, slew, capacitance and
+  fanout, corners, constraints, exceptions and the SDC;
+- placement, grid, routing, DRC, LVS, macros, power (120.5 mW on the
+  workload) and static IR drop (2.44%, against 3%);
+- clock skew, insertion and clock-pin slew (at most 54.0 ps against 60 ps),
+  utilization over the L, the SLVT share, the Gray buses, the lane-skew runs,
   the scan shift through all eight chains and the four-state reset check.
 
 What is open, and why
@@ -50,14 +51,11 @@ What is open, and why
 
 Each item stands in ``signoff/pending`` with its figure.
 
-- DRC: one ``V1.S.2`` marker, where the router put a VIA12 18.4 nm corner to
-  corner from the end cut of a clock gate's CLK pin (ICGx8DC), against the
-  kit's 23 nm; the tech LEF gives the router 18 nm.
-- Clock-pin slew: five branch inputs of one tap up to 63.8 ps at SS, against
-  60 ps. The tap's group stood over the fill banks and legalization moved its
-  buffer to one side. The tree now splits such groups and any tap over 43 ps
-  on its estimates; that change has not been routed.
-- The size: about 104,000 placed cells against the requirements' estimate of
+- Hold in shift at FF: -3.7 ps at ``u_ring.in_data[5]``, from
+  ``ring_in_data[5]``. The ECO chose its hold pins before its route, and the
+  route shortened this pin's long input wire by 10 ps. The ECO now pads such
+  pins by their last wire as well; no routed run has used that change.
+- The size: about 103,000 placed cells against the requirements' estimate of
   about 50,000; the specification corrects the estimate to about 100,000.
 
 Known weaknesses
@@ -85,10 +83,10 @@ What was not done
 =================
 
 - The run is not a clean ``make signoff`` of one commit: the clone ran the
-  stages to detailed routing at 9d7dfd2 and the rest at dc5fb4b, whose changes
-  leave the earlier stages' inputs as they were, and the ECO ran with its stop
-  on clock slew turned into a warning. ``signoff run --release`` was not run,
-  since sign-off has items open.
-- The hand-off views were built from run r18 (``make views
+  stages to global routing at 8d6a85b and the rest at 3469bb5, whose changes
+  leave the earlier stages' inputs as they were, and sign-off ran from the
+  project's checkout at 72dc06e on the clone's build. ``signoff run
+  --release`` was not run, since an item is open.
+- The hand-off views were built from run r19 (``make views
   VIEWS_INPUT=...``) and read back as the integration notes describe; they
-  carry the misses above.
+  carry the miss above.

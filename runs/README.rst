@@ -201,3 +201,12 @@ beside this file.
      - met in both modes at every corner after ECO (+1.9 ps, shift at FF, sign-off)
      - 0 overflow, 0 router violations before and after the ECO; routing and lvs passed, drc 1 marker
      - 51.9% over the L, 3.5% SLVT
+   * - r19
+     - clean clone: 8d6a85b to global route, 3469bb5 from detailed route; sign-off from the checkout at 72dc06e on that build
+     - GDS; sign-off (SIGNOFF OPEN on one shift hold endpoint; 27 checks passed, drc, routing, lvs and lock among them)
+     - 95,418 at synthesis
+     - -30.5 at global route before repair, +17.3 after; +4.0 after detailed route (ECO's extraction); +18.4 after ECO (sign-off, SS)
+     - 0 after ECO
+     - functional met (+3.1 ps at FF); shift -3.7 ps at FF on ``u_ring.in_data[5]`` (sign-off)
+     - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
+     - 51.9% over the L, 3.1% SLVT

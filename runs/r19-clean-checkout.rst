@@ -175,3 +175,71 @@ of 102,900 cells in SLVT, 3.1%) passed. The clock trees at SS:
 
 Worst clock pin slew: 54.0 ps at SS, 51.8 ps at TT, 52.4 ps at FF, all at
 the input of ``clock_tap_011_1``.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` from the project's checkout at
+72dc06e, its ``build`` linked to the clone's build folder (every stage's
+input hashes were checked equal with ``sha256sum -c`` before), so that
+``lock`` could run (``signoff run -j 14 --record``, 109 min, with the own
+checks, a CI run, the ECO trial and the views beside it in parts). A first
+try with ``--record --release`` together was refused by sign-off ("CI and
+releases compare figures with the record; write it in a run of your own").
+
+::
+
+  OPEN  slack        38 of 39 items passed, 3613 s
+        fail hold/shift/FF: -0.0037 ns (at least 0), ring_in_data[5] to u_ring.in_data[5]$_DFF_P_/D; 1 of 39481 endpoints miss, by 0.0037 ns in all
+  PASS  drc          3 of 3 items passed, 4736 s
+  PASS  clocks       25 of 25 items passed, 5827 s
+  PASS  routing      6 of 6 items passed, 6522 s
+  SIGNOFF OPEN tsmon (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against r18's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r18
+     - r19
+   * - setup at SS
+     - +10.2 ps
+     - +18.4 ps (``u_engine.op[547]`` to ``u_engine.c4_cc_state_next[0]``)
+   * - functional hold
+     - met
+     - +3.1 ps at FF (``u_engine.write_fill[84]`` to a fill bank's ``wd_in[84]``)
+   * - shift hold
+     - +1.9 ps at FF
+     - -3.7 ps at FF, +4.2 ps at TT, +11.7 ps at SS, all at ``u_ring.in_data[5]``
+   * - ``core_clk`` port skew at SS
+     - 18.0 ps against 44.4 ps
+     - 17.0 ps against 44.4 ps
+   * - drc
+     - V1.S.2 1
+     - passed
+   * - routing, lvs, lock
+     - passed, passed, N/A
+     - passed
+   * - power, IR drop
+     - 120.4 mW; 2.44% on VDD, 2.32% on VSS
+     - 120.5 mW; 2.44% on VDD, 2.32% on VSS
+
+``runs/signoff.csv`` was written by ``--record``. ``signoff run --release``
+was not run, since an item is open.
+
+Views
+-----
+
+``make views BUILD=build/r19v VIEWS_INPUT=build/flow`` rebuilt the hand-off
+views from this layout and read every one back (abstract and timing models
+as a macro, both modes' constraints alone on the hand-off netlist and SPEF at
+SS: func worst setup +18.4 ps and hold +30.4 ps, shift hold +11.5 ps; the GDS
+in KLayout).
+
+What was not done
+-----------------
+
+The ECO change for the shift hold miss was tried only up to the ECO's repair
+session; no run has routed it. ``signoff run --release`` was not run.

@@ -22,45 +22,45 @@ grey. Fill is left out.
 
 No release has been made, and the block is **not signed off**. Release 1.0
 will be the commit whose `make signoff` from a clean checkout passes;
-`doc/release-1.0.rst` is a draft of its notes, written from run r18.
+`doc/release-1.0.rst` is a draft of its notes, written from run r19.
 
-The latest run is r18 (`runs/r18-clean-checkout.rst`): the whole flow from a
-clean clone, to detailed routing at 9d7dfd2 and from the ECO on at dc5fb4b,
-with the ECO's stop on clock slew turned into a warning for this run. Its
-sign-off (`make signoff SIGNOFF_FLAGS=--record` in the clone) ended SIGNOFF
-FAIL with 26 checks passed, among them slack, clocks, routing and lvs, and one
-`V1.S.2` marker in `drc`: the router put a VIA12 18.4 nm corner to corner from
-the end cut of a clock gate's CLK pin, where the kit asks 23 nm and the tech LEF
-gives the router 18 nm; the detailed route now keeps that master's cuts 23 nm
-clear (`flow/cut_keepout.tcl`). The
-project's clock-tree check missed clock-pin slew at five branch inputs of one
-tap (63.8 ps at SS, up to 64.6 ps at FF), whose group stood over the fill banks; the tree now
-splits such groups and any tap over 43 ps on its estimates, which no routed
-run has used yet. Every miss stands with its figure in `signoff/pending`.
+The latest run is r19 (`runs/r19-clean-checkout.rst`): the whole flow from a
+clean clone, through global routing at 8d6a85b and from detailed routing on at
+3469bb5, whose changes leave the earlier stages' inputs as they were. Its
+sign-off (`make signoff SIGNOFF_FLAGS=--record` from the project's checkout at
+72dc06e on that build, every stage hash equal) ended **SIGNOFF OPEN** with 27
+checks passed, among them drc, routing, lvs, clocks and lock, and one item
+open: hold in shift at FF is -3.7 ps at one register, `u_ring.in_data[5]`,
+whose long input wire the ECO's route shortened after the ECO had chosen its
+pins. The ECO now pads such pins by their last wire as well (86e7dcd), which
+no routed run has used yet. r18's two misses are closed in r19: the V1
+keep-outs at the clock gates' cuts (`flow/cut_keepout.tcl`) left no `V1.S.2`
+marker, and the split tree brought the worst clock pin from 65.4 to 54.0 ps.
+Every miss stands with its figure in `signoff/pending`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +10.2 ps, 79,325 endpoints timed | r18 sign-off |
-| Hold, every mode and corner | met | +1.9 ps worst over both modes and all corners | r18 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations after the ECO's route; `routing` and `lvs` passed, `drc` failed on one `V1.S.2` marker (see above) | r18 sign-off |
-| Power and IR drop | IR drop 3% | 120.4 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r18 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r18 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r18 own checks, dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 264.6 ps and worst bus 164.1 ps at SS; every bus met at SS, TT and FF | r18, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 44.3 ps at SS, 41.9 (TT), 42.5 (FF); lanes at most 23.9, ring 3.9; `scan_clk` 49.7 at SS; sign-off's port skew passed | r18, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 313.9 ps at SS, 255.2 (TT), 225.8 (FF); lanes at most 127.8, ring 139.0; `scan_clk` 318.7 at SS | r18, `make clock_tree` |
-| Clock-pin slew | 60 ps | 5 pins up to 63.8 ps at SS (62.2 at TT, 64.6 at FF), all on one tap's net: missed | r18, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 102,780 standard cells in the final layout without taps and fill | r18, `make final_layout` |
-| Utilization over the L | 53% | 51.9% | r18, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.5% (3,617 of 102,780) | r18, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r18, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (one more proved equivalent in each) | r18 sign-off |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r18 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +18.4 ps, 79,325 endpoints timed | r19 sign-off |
+| Hold, every mode and corner | met | functional +3.1 ps worst (FF); shift -3.7 ps at FF on one register (`u_ring.in_data[5]`), +4.2 ps at TT, +11.7 ps at SS: missed | r19 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r19 sign-off |
+| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r19 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r19 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r19 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 267.9 ps and worst bus 158.2 ps at SS; every bus met at SS, TT and FF | r19, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 51.2 ps at SS, 46.4 (TT), 44.4 (FF); lanes at most 24.7, ring 5.5; `scan_clk` 51.2 at SS; sign-off's port skew passed (`core_clk` 17.0 of 44.4 ps) | r19, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 322.2 ps at SS, 260.1 (TT), 228.4 (FF); lanes at most 128.9, ring 140.3; `scan_clk` 327.0 at SS | r19, `make clock_tree` |
+| Clock-pin slew | 60 ps | 54.0 ps at SS, 51.8 (TT), 52.4 (FF), at `clock_tap_011_1` | r19, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 102,900 standard cells in the final layout without taps and fill | r19, `make final_layout` |
+| Utilization over the L | 53% | 51.9% | r19, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.1% (3,217 of 102,900) | r19, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r19, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (one more proved equivalent in each) | r19 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r19 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (run r18,
-SIGNOFF FAIL on one `drc` marker). The Gray-bus report met its bounds on every
-bus at SS, TT and FF on r18's final layout (`make gray_bus`), and the
+on every bus, and the lane-skew runs pass. Sign-off has not passed (run r19,
+SIGNOFF OPEN on one shift hold endpoint). The Gray-bus report met its bounds
+on every bus at SS, TT and FF on r19's final layout (`make gray_bus`), and the
 lane-skew runs `skew_0` and `skew_32` passed with 0 errors (`make
 skew_runs`).
 
@@ -101,8 +101,9 @@ on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
 27 min 23 s at 6638fe7 with no other run beside it, against 28 min 38 s at
-dfd7a58, when these steps ran one after the other. Synthesis and placement,
-about 22 min on four threads, set that time.
+dfd7a58, when these steps ran one after the other, and 24 min 40 s at 82d187f
+beside a sign-off run and an ECO trial. Synthesis and placement, about 22 min
+on four threads, set that time.
 
 | Target | What it does |
 |---|---|
