@@ -101,9 +101,10 @@ on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
 27 min 23 s at 6638fe7 with no other run beside it, against 28 min 38 s at
-dfd7a58, when these steps ran one after the other, and 24 min 40 s at 82d187f
-beside a sign-off run and an ECO trial. Synthesis and placement, about 22 min
-on four threads, set that time.
+dfd7a58, when these steps ran one after the other, 24 min 40 s at 82d187f
+beside a sign-off run and an ECO trial, and 19 min 5 s at 4dd2017 with the
+project's own checks beside it for its first ten minutes. Synthesis and
+placement set that time.
 
 | Target | What it does |
 |---|---|
