@@ -10,10 +10,10 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The block is not signed off. The measured figures below come from run r19,
-the current RTL and flow taken from a clean checkout through routing, its ECO
-and sign-off, unless a figure names another run, and every open miss is listed under
-`Known misses`_.
+No release has been made. The measured figures below come from run r20, the
+current RTL and flow through routing, its ECO and sign-off, which passed
+(SIGNOFF PASS), unless a figure names another run. What is still open is
+listed under `Known misses`_.
 
 Outline and notch
 =================
@@ -138,37 +138,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r19 after its ECO (``make clock_tree``, late arrivals). Every tree meets
+of run r20 after its ECO (``make clock_tree``, late arrivals). Every tree meets
 its skew and insertion bounds at every corner, and every clock pin its 60 ps
-slew limit (at most 54.0 ps, at SS). The stream and ring budgets count
+slew limit (at most 53.6 ps, at SS). The stream and ring budgets count
 from the mean arrival at the port registers, which lies within the domain's
 range below, and the hand-off SDC names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r19 after ECO
+.. csv-table:: Clock insertion and skew, run r20 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 271.0, 291.0, 322.2, 51.2
-   "``core_clk``", TT, 213.7, 231.1, 260.1, 46.4
-   "``core_clk``", FF, 184.1, 200.1, 228.4, 44.4
-   "``rx_clk0``", SS, 106.6, 110.4, 121.9, 15.3
-   "``rx_clk0``", TT, 81.8, 85.3, 94.6, 12.8
-   "``rx_clk0``", FF, 69.1, 72.7, 80.7, 11.6
-   "``rx_clk1``", SS, 107.2, 114.4, 128.9, 21.7
-   "``rx_clk1``", TT, 82.2, 89.5, 101.6, 19.4
-   "``rx_clk1``", FF, 69.8, 77.2, 87.8, 18.1
-   "``rx_clk2``", SS, 105.3, 111.4, 126.2, 20.9
-   "``rx_clk2``", TT, 80.5, 86.2, 98.4, 17.9
-   "``rx_clk2``", FF, 67.8, 73.4, 84.2, 16.3
-   "``rx_clk3``", SS, 102.8, 114.6, 127.5, 24.7
+   "``core_clk``", SS, 270.3, 290.4, 320.9, 50.5
+   "``core_clk``", TT, 213.2, 230.6, 259.0, 45.8
+   "``core_clk``", FF, 183.6, 199.7, 227.3, 43.7
+   "``rx_clk0``", SS, 106.6, 110.4, 121.6, 15.0
+   "``rx_clk0``", TT, 81.8, 85.3, 94.3, 12.5
+   "``rx_clk0``", FF, 69.1, 72.6, 80.3, 11.2
+   "``rx_clk1``", SS, 107.2, 115.1, 129.8, 22.5
+   "``rx_clk1``", TT, 82.2, 90.2, 102.5, 20.4
+   "``rx_clk1``", FF, 69.6, 77.8, 88.6, 19.1
+   "``rx_clk2``", SS, 105.4, 111.7, 126.7, 21.3
+   "``rx_clk2``", TT, 80.5, 86.4, 98.8, 18.3
+   "``rx_clk2``", FF, 67.9, 73.7, 84.6, 16.7
+   "``rx_clk3``", SS, 102.8, 114.5, 127.5, 24.7
    "``rx_clk3``", TT, 77.8, 89.6, 100.4, 22.6
-   "``rx_clk3``", FF, 65.1, 77.1, 86.6, 21.6
-   "``ring_clk``", SS, 134.8, 137.3, 140.3, 5.5
-   "``ring_clk``", TT, 106.5, 108.8, 111.6, 5.1
-   "``ring_clk``", FF, 92.1, 94.3, 97.0, 4.9
-   "``scan_clk`` in ``shift``", SS, 275.8, 295.8, 327.0, 51.2
-   "``scan_clk`` in ``shift``", TT, 216.5, 233.8, 262.9, 46.4
-   "``scan_clk`` in ``shift``", FF, 185.9, 201.9, 230.3, 44.4
+   "``rx_clk3``", FF, 65.1, 77.1, 86.7, 21.6
+   "``ring_clk``", SS, 134.4, 136.9, 140.1, 5.6
+   "``ring_clk``", TT, 106.0, 108.5, 111.4, 5.4
+   "``ring_clk``", FF, 91.5, 94.0, 96.8, 5.3
+   "``scan_clk`` in ``shift``", SS, 275.3, 295.2, 325.8, 50.5
+   "``scan_clk`` in ``shift``", TT, 216.0, 233.3, 261.8, 45.8
+   "``scan_clk`` in ``shift``", FF, 185.5, 201.4, 229.2, 43.7
 
 Resets
 ======
@@ -262,7 +262,7 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
-run r19 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
+run r20 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
 sign-off, inside the block's share.
 
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
@@ -278,7 +278,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r19, as reordered after the clock tree.
+lengths are those of run r20, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r19 passed from two random states (``make
+final netlist of run r20 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
@@ -366,25 +366,17 @@ estimates.
 Known misses
 ============
 
-Each miss below is open in the block's sign-off or in the project's own
-checks, measured on run r19's final layout after its ECO.
+Each miss below is open in the project's own checks, measured on run r20's
+final layout after its ECO. The block's sign-off passed on that layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r19)
+     - Figure (run r20)
      - What it means for you
-   * - Hold in shift
-     - -3.7 ps at FF at one register, ``u_ring.in_data[5]``, from
-       ``ring_in_data[5]`` (+4.2 ps at TT, +11.7 ps at SS); every other shift
-       and functional hold check met
-     - Only in scan test at the fast corner, where a capture edge could take
-       a value of ``ring_in_data[5]`` that the tester changes at the same
-       edge. A tester that holds ``ring_in_data[5]`` steady through scan test
-       is not affected; the functional mode is not affected.
    * - Size
-     - 102,900 standard cells in the final layout, against about 50,000
+     - 103,119 standard cells in the final layout, against about 50,000
        planned
      - The outline above already holds them, at 51.9% of the L.

@@ -4,10 +4,11 @@ tsmon 1.0 release notes (draft)
 
 These notes are a draft, and no release has been made. Release 1.0 will be
 the commit whose ``make signoff`` from a clean checkout ends SIGNOFF PASS.
-The draft is written from the routed database of run r19, the flow from a
-clean clone, which is **not signed off**: its sign-off ended SIGNOFF OPEN with
-27 checks passed and one hold item open. The README gives the targets against
-that run's figures, and ``runs/r19-clean-checkout.rst`` the run itself.
+The draft is written from the routed database of run r20, whose sign-off
+ended SIGNOFF PASS with 28 checks passed. r20 is r19's clean-clone build to
+the detailed route with the ECO of 86e7dcd rerun on it, so it is not the
+release run. The README gives the targets against that run's figures, and
+``runs/r20-eco-last-wire.rst`` the run itself.
 
 What 1.0 contains
 =================
@@ -28,33 +29,29 @@ What 1.0 contains
   integration notes (``doc/``), and a record of each run that decided
   something (``runs/``).
 
-What is met on run r19
+What is met on run r20
 ======================
 
-Read on r19's final layout by ``signoff run`` and by the project's own checks
+Read on r20's final layout by ``signoff run`` and by the project's own checks
 (``make own_checks``):
 
-- bench, coverage (98.2% of lines, 95.7% of branches), mutants (18 of 20 in
-  control), equivalence, crossings, gate-level simulation, RTL match,
+- bench, coverage (98.2% of lines, 95.7% of branches), mutants (28 of 30,
+  18 of 20 in control), equivalence, crossings, gate-level simulation, RTL match,
   structure and size;
-- setup (+18.4 ps at SS) in both modes at every corner, functional hold
-  (+3.1 ps at FF), shift hold at SS and TT, port skew, slew, capacitance and
+- setup (+13.3 ps at SS) and hold (+6.9 ps at FF) in both modes at every
+  corner, port skew, slew, capacitance and
   fanout, corners, constraints, exceptions and the SDC;
 - placement, grid, routing, DRC, LVS, macros, power (120.5 mW on the
   workload) and static IR drop (2.44%, against 3%);
-- clock skew, insertion and clock-pin slew (at most 54.0 ps against 60 ps),
+- clock skew, insertion and clock-pin slew (at most 53.6 ps against 60 ps),
   utilization over the L, the SLVT share, the Gray buses, the lane-skew runs,
   the scan shift through all eight chains and the four-state reset check.
 
 What is open, and why
 =====================
 
-Each item stands in ``signoff/pending`` with its figure.
+The one item in ``signoff/pending`` is the project's own.
 
-- Hold in shift at FF: -3.7 ps at ``u_ring.in_data[5]``, from
-  ``ring_in_data[5]``. The ECO chose its hold pins before its route, and the
-  route shortened this pin's long input wire by 10 ps. The ECO now pads such
-  pins by their last wire as well; no routed run has used that change.
 - The size: about 103,000 placed cells against the requirements' estimate of
   about 50,000; the specification corrects the estimate to about 100,000.
 
@@ -82,11 +79,10 @@ These are limits of the design as built, not sign-off items.
 What was not done
 =================
 
-- The run is not a clean ``make signoff`` of one commit: the clone ran the
-  stages to global routing at 8d6a85b and the rest at 3469bb5, whose changes
-  leave the earlier stages' inputs as they were, and sign-off ran from the
-  project's checkout at 72dc06e on the clone's build. ``signoff run
-  --release`` was not run, since an item is open.
-- The hand-off views were built from run r19 (``make views
-  VIEWS_INPUT=...``) and read back as the integration notes describe; they
-  carry the miss above.
+- The run is not a clean ``make signoff`` of one commit: its stages to the
+  detailed route are r19's (a clone at 8d6a85b and 3469bb5), kept by their
+  input hashes, and make reran the ECO, finish and GDS at 6652554. Sign-off
+  ran from the project's checkout at 3b83409 on that build. ``signoff run
+  --release`` was not run on it.
+- The hand-off views were built from run r20 (``make views
+  VIEWS_INPUT=...``) and read back as the integration notes describe.

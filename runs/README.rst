@@ -210,3 +210,12 @@ beside this file.
      - functional met (+3.1 ps at FF); shift -3.7 ps at FF on ``u_ring.in_data[5]`` (sign-off)
      - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
      - 51.9% over the L, 3.1% SLVT
+   * - r20
+     - r19's build to detailed route (input hashes equal at 6652554), ECO of 86e7dcd; sign-off from the checkout at 3b83409
+     - GDS; sign-off (SIGNOFF PASS, 28 checks passed)
+     - 95,418 at synthesis, 103,119 in the final layout without taps and fill
+     - +4.0 after detailed route (ECO's extraction, as r19); +13.3 after ECO (sign-off, SS, output ``evt_tdata[0]``), +17.5 register to register
+     - 0 after ECO
+     - met in both modes at every corner after ECO (+6.9 ps at FF, sign-off)
+     - 0 overflow (r19), 0 router violations after the ECO's route; routing, drc and lvs passed
+     - 51.9% over the L, 3.1% SLVT

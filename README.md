@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r19 after ECO](doc/layout.png)
+![Routed tsmon, run r20 after ECO](doc/layout.png)
 
-The picture shows the routed layout of run r19 after its ECO: macros in dark grey, the
+The picture shows the routed layout of run r20 after its ECO: macros in dark grey, the
 PLL notch in sand, clock tree buffers in black, and cells coloured by unit
 where synthesis kept their names (lanes green, context engine red, parser
 blue, capture teal, event queue orange, register file purple). Cells whose
@@ -20,49 +20,45 @@ grey. Fill is left out.
 
 ## Status
 
-No release has been made, and the block is **not signed off**. Release 1.0
-will be the commit whose `make signoff` from a clean checkout passes;
-`doc/release-1.0.rst` is a draft of its notes, written from run r19.
+No release has been made. Release 1.0 will be the commit whose `make signoff`
+from a clean checkout passes; `doc/release-1.0.rst` is a draft of its notes,
+written from run r20.
 
-The latest run is r19 (`runs/r19-clean-checkout.rst`): the whole flow from a
-clean clone, through global routing at 8d6a85b and from detailed routing on at
-3469bb5, whose changes leave the earlier stages' inputs as they were. Its
-sign-off (`make signoff SIGNOFF_FLAGS=--record` from the project's checkout at
-72dc06e on that build, every stage hash equal) ended **SIGNOFF OPEN** with 27
-checks passed, among them drc, routing, lvs, clocks and lock, and one item
-open: hold in shift at FF is -3.7 ps at one register, `u_ring.in_data[5]`,
-whose long input wire the ECO's route shortened after the ECO had chosen its
-pins. The ECO now pads such pins by their last wire as well (86e7dcd), which
-no routed run has used yet. r18's two misses are closed in r19: the V1
-keep-outs at the clock gates' cuts (`flow/cut_keepout.tcl`) left no `V1.S.2`
-marker, and the split tree brought the worst clock pin from 65.4 to 54.0 ps.
-Every miss stands with its figure in `signoff/pending`.
+The latest run is r20 (`runs/r20-eco-last-wire.rst`): the ECO of 86e7dcd,
+which pads a shift hold pin by its last wire as well, on r19's routed layout.
+Its build is a copy of r19's, whose stages up to the detailed route kept their
+input hashes at 6652554, so make reran only the ECO, the finish and the GDS.
+Its sign-off (`make signoff SIGNOFF_FLAGS=--record` from the project's
+checkout at 3b83409) ended **SIGNOFF PASS** with 28 checks passed, and
+`make own_checks` passed. r19's one open item, hold in shift at FF at
+`u_ring.in_data[5]` (-3.7 ps), is met: the worst shift hold is +6.9 ps at FF.
+r20 is not a clean-checkout run, so it is not the release. `signoff/pending`
+holds only the project's own `placed_instances` row.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +18.4 ps, 79,325 endpoints timed | r19 sign-off |
-| Hold, every mode and corner | met | functional +3.1 ps worst (FF); shift -3.7 ps at FF on one register (`u_ring.in_data[5]`), +4.2 ps at TT, +11.7 ps at SS: missed | r19 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r19 sign-off |
-| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r19 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r19 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r19 own checks; lanes bench at dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 267.9 ps and worst bus 158.2 ps at SS; every bus met at SS, TT and FF | r19, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 51.2 ps at SS, 46.4 (TT), 44.4 (FF); lanes at most 24.7, ring 5.5; `scan_clk` 51.2 at SS; sign-off's port skew passed (`core_clk` 17.0 of 44.4 ps) | r19, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 322.2 ps at SS, 260.1 (TT), 228.4 (FF); lanes at most 128.9, ring 140.3; `scan_clk` 327.0 at SS | r19, `make clock_tree` |
-| Clock-pin slew | 60 ps | 54.0 ps at SS, 51.8 (TT), 52.4 (FF), at `clock_tap_011_1` | r19, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 102,900 standard cells in the final layout without taps and fill | r19, `make final_layout` |
-| Utilization over the L | 53% | 51.9% | r19, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.1% (3,217 of 102,900) | r19, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r19, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control (one more proved equivalent in each) | r19 sign-off |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r19 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +13.3 ps (output `evt_tdata[0]`; registers +17.5 ps), 79,325 endpoints timed | r20 sign-off |
+| Hold, every mode and corner | met | +6.9 ps worst (FF), +15.5 ps (TT), +28.1 ps (SS), the same in both modes | r20 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r19 global route, r20 sign-off |
+| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r20 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r20 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r20 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 161.2 ps at SS; every bus met at SS, TT and FF | r20, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 50.5 ps at SS, 45.8 (TT), 43.7 (FF); lanes at most 24.7, ring 5.6; `scan_clk` 50.5 at SS; sign-off's port skew passed (`core_clk` 16.3 of 44.4 ps) | r20, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 320.9 ps at SS, 259.0 (TT), 227.3 (FF); lanes at most 129.8, ring 140.1; `scan_clk` 325.8 at SS | r20, `make clock_tree` |
+| Clock-pin slew | 60 ps | 53.6 ps at SS, 51.4 (TT), 51.9 (FF), at `clock_tap_011_1` | r20, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 103,119 standard cells in the final layout without taps and fill | r20, `make final_layout` |
+| Utilization over the L | 53% | 51.9% | r20, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.1% (3,216 of 103,119) | r20, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r20, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r20 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r20 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. Sign-off has not passed (run r19,
-SIGNOFF OPEN on one shift hold endpoint). The Gray-bus report met its bounds
-on every bus at SS, TT and FF on r19's final layout (`make gray_bus`), and the
-lane-skew runs `skew_0` and `skew_32` passed with 0 errors (`make
-skew_runs`).
+on every bus, and the lane-skew runs pass. On r20's layout all three hold:
+SIGNOFF PASS, the Gray-bus report met its bounds on every bus at SS, TT and
+FF (`make gray_bus`), and the lane-skew runs `skew_0` and `skew_32` passed
+with 0 errors (`make skew_runs`).
 
 The size is about twice the requirements' estimate of about 50,000 placed
 instances, and close to the specification's corrected estimate of about
