@@ -73,6 +73,12 @@ These are limits of the design as built, not sign-off items.
   Neither can be reached from the ports. The lanes and capture unit benches
   kill them, and sign-off, which runs the top-level bench alone, counts them
   as survivors.
+- Two mutants of sign-off's control draw survive the top-level bench, both
+  in the context engine's hazard logic: the same-context term of
+  ``packet_blocked`` stuck at 0, which the engine unit bench kills, and the
+  context compare of ``sweep_forward`` stuck at 1, which is equivalent at the
+  engine's ports because a sweep never issues with a bank operation in C9
+  (``sweep_issue.sby``). The context engine document gives both.
 - A stop of a lane clock shorter than four blocks is seen only at the next
   marker.
 

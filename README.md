@@ -165,6 +165,12 @@ checks the model itself.
   Neither can be aimed at from the ports; the lanes and capture unit benches
   kill them, and the unit documents give the reasons. Sign-off runs the
   top-level testbench alone, so they count as survivors.
+- Two mutants of sign-off's control draw survive the top-level bench, both
+  in the context engine's hazard logic: the same-context term of
+  `packet_blocked` stuck at 0, which the engine unit bench kills, and the
+  context compare of `sweep_forward` stuck at 1, which is equivalent at the
+  engine's ports because a sweep never issues with a bank operation in C9
+  (`sweep_issue.sby`). The context engine document gives both.
 - A stop of a lane clock shorter than four blocks is only seen at the next
   marker.
 - The block is flat, so the specification's flat timing across a hierarchy
