@@ -10,10 +10,11 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-No release has been made. The measured figures below come from run r20, the
-current RTL and flow through routing, its ECO and sign-off, which passed
-(SIGNOFF PASS), unless a figure names another run. What is still open is
-listed under `Known misses`_.
+These notes describe release 1.0 (commit 38121a4). The measured figures
+below come from run r21, the release's flow from a clean checkout through
+routing, its ECO and sign-off, which passed (SIGNOFF PASS, with the release
+bars too), unless a figure names another run. What is still open is listed
+under `Known misses`_.
 
 Outline and notch
 =================
@@ -101,6 +102,26 @@ pins on the south and north edges on M5.
      - 100 ps outside the pin in and out on the chain's clock (see `Scan`_)
      - 3.0 ns in and out on ``scan_clk``
 
+The block meets every budget in its sign-off of run r21. The table gives the
+mean clock arrival at each clock's port registers, from which the budgets
+count, and the spread of those registers' arrivals (sign-off's port skew).
+
+.. csv-table:: Clock arrival at the port registers, run r21 sign-off
+   :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Port skew at SS (ps)", "Bound (ps)"
+   :widths: 24 14 14 14 18 16
+
+   "``core_clk``", 270.4, 215.0, 186.3, 16.3, 44.4
+   "``rx_clk0``", 101.3, 78.6, 67.0, 3.2, 319.95
+   "``rx_clk1``", 105.7, 83.0, 71.7, 6.1, 319.95
+   "``rx_clk2``", 102.4, 79.6, 68.0, 6.1, 319.95
+   "``rx_clk3``", 105.2, 82.4, 71.1, 10.5, 319.95
+   "``ring_clk``", 126.8, 100.6, 87.3, 2.5, 500.0
+   "``scan_clk`` in ``shift``", 274.8, 217.5, 188.1, 16.3, 500.0
+
+The tightest port paths are the stream outputs: ``evt_tdata[0]`` has 13.3 ps
+of setup slack at SS within its 490 ps output delay, and ``cap_tdata[52]``
+61 ps of hold slack at FF.
+
 Route each lane from its PHY as a group, with the clock beside its data,
 because the lane window counts from the clock edge at the block pin. The block
 absorbs the insertion of its own lane trees. In ``func`` the assertion of each
@@ -138,13 +159,13 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r20 after its ECO (``make clock_tree``, late arrivals). Every tree meets
+of run r21 after its ECO (``make clock_tree``, late arrivals). Every tree meets
 its skew and insertion bounds at every corner, and every clock pin its 60 ps
 slew limit (at most 53.6 ps, at SS). The stream and ring budgets count
 from the mean arrival at the port registers, which lies within the domain's
 range below, and the hand-off SDC names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r20 after ECO
+.. csv-table:: Clock insertion and skew, run r21 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
@@ -262,7 +283,7 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
-run r20 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
+run r21 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
 sign-off, inside the block's share.
 
 The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
@@ -278,7 +299,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r20, as reordered after the clock tree.
+lengths are those of run r21, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +336,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r20 passed from two random states (``make
+final netlist of run r21 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
@@ -363,10 +384,19 @@ The SRAM macros inside the block have typical-only timing views, which are
 derated by 10%, so the timing models and figures that rest on them are
 estimates.
 
+If you time ``shift`` with OpenSTA, expect 4,616 unconstrained endpoints on
+the hand-off netlist and SDC (run r21's views). They are the scan inputs of
+the registers behind the clock gates, or of the registers that follow them on
+a chain, and two ``scan_out`` ports. ``scan_en`` is held at 1 in ``shift``,
+and OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1, so those registers get no clock there. The block's sign-off times
+them, and its hold and setup in ``shift`` include them. Another timer that
+propagates the clock through the gate sees them constrained.
+
 Known misses
 ============
 
-Each miss below is open in the project's own checks, measured on run r20's
+Each miss below is open in the project's own checks, measured on run r21's
 final layout after its ECO. The block's sign-off passed on that layout.
 
 .. list-table::
@@ -374,7 +404,7 @@ final layout after its ECO. The block's sign-off passed on that layout.
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r20)
+     - Figure (run r21)
      - What it means for you
    * - Size
      - 103,119 standard cells in the final layout, against about 50,000

@@ -1,14 +1,13 @@
-===============================
-tsmon 1.0 release notes (draft)
-===============================
+=========================
+tsmon 1.0 release notes
+=========================
 
-These notes are a draft, and no release has been made. Release 1.0 will be
-the commit whose ``make signoff`` from a clean checkout ends SIGNOFF PASS.
-The draft is written from the routed database of run r20, whose sign-off
-ended SIGNOFF PASS with 28 checks passed. r20 is r19's clean-clone build to
-the detailed route with the ECO of 86e7dcd rerun on it, so it is not the
-release run. The README gives the targets against that run's figures, and
-``runs/r20-eco-last-wire.rst`` the run itself.
+Release 1.0 is commit 38121a4. Its flow from a clean checkout, run r21, ended
+SIGNOFF PASS in sign-off with ``--record`` (28 checks passed) and with the
+release bars (``signoff run --release``, 29 passed, the record included), and
+the project's own checks passed. ``runs/r21-clean-checkout.rst`` is the run,
+and the README gives the targets against its figures. The commits after
+38121a4 change only records and documents.
 
 What 1.0 contains
 =================
@@ -29,18 +28,18 @@ What 1.0 contains
   integration notes (``doc/``), and a record of each run that decided
   something (``runs/``).
 
-What is met on run r20
+What is met on run r21
 ======================
 
-Read on r20's final layout by ``signoff run`` and by the project's own checks
+Read on r21's final layout by ``signoff run`` and by the project's own checks
 (``make own_checks``):
 
 - bench, coverage (98.2% of lines, 95.7% of branches), mutants (28 of 30,
-  18 of 20 in control), equivalence, crossings, gate-level simulation, RTL match,
-  structure and size;
+  18 of 20 in control), equivalence, crossings, gate-level simulation, RTL
+  match, structure and size;
 - setup (+13.3 ps at SS) and hold (+6.9 ps at FF) in both modes at every
-  corner, port skew, slew, capacitance and
-  fanout, corners, constraints, exceptions and the SDC;
+  corner, port skew, slew, capacitance and fanout, corners, constraints,
+  exceptions and the SDC;
 - placement, grid, routing, DRC, LVS, macros, power (120.5 mW on the
   workload) and static IR drop (2.44%, against 3%);
 - clock skew, insertion and clock-pin slew (at most 53.6 ps against 60 ps),
@@ -85,10 +84,14 @@ These are limits of the design as built, not sign-off items.
 What was not done
 =================
 
-- The run is not a clean ``make signoff`` of one commit: its stages to the
-  detailed route are r19's (a clone at 8d6a85b and 3469bb5), kept by their
-  input hashes, and make reran the ECO, finish and GDS at 6652554. Sign-off
-  ran from the project's checkout at 3b83409 on that build. ``signoff run
-  --release`` was not run on it.
-- The hand-off views were built from run r20 (``make views
-  VIEWS_INPUT=...``) and read back as the integration notes describe.
+- Sign-off ran in the clone after its ``make gds``, at 38121a4 where the
+  flow ran at 6652554; the commits between change no stage's inputs, and
+  every stage's input hashes were checked equal. The ``--record`` run and the
+  release run ran side by side, so the release run compared its figures with
+  the record of run r20, which the ``--record`` run left unchanged.
+- The hand-off views were built from run r21 (``make views
+  VIEWS_INPUT=...``) and read back as the integration notes describe. In
+  OpenSTA the ``shift`` constraints leave 4,616 endpoints behind the clock
+  gates unclocked, which sign-off times.
+- The SRAM macros have typical-only timing views and abstract layouts, so
+  the timing, power and IR drop figures that rest on them are estimates.

@@ -219,3 +219,12 @@ beside this file.
      - met in both modes at every corner after ECO (+6.9 ps at FF, sign-off)
      - 0 overflow (r19), 0 router violations after the ECO's route; routing, drc and lvs passed
      - 51.9% over the L, 3.1% SLVT
+   * - r21
+     - clean clone at 6652554 to GDS; sign-off and release bars in the clone at 38121a4 (no stage input changed)
+     - GDS; sign-off (SIGNOFF PASS, 28 checks) and ``--release`` (SIGNOFF PASS, 29 checks); release 1.0
+     - 95,418 at synthesis, 103,119 in the final layout without taps and fill
+     - -30.5 at global route before repair, +17.3 after; +4.0 after detailed route (ECO's extraction); +13.3 after ECO (sign-off, SS), as r20
+     - 0 after ECO
+     - met in both modes at every corner after ECO (+6.9 ps at FF, sign-off)
+     - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
+     - 51.9% over the L, 3.1% SLVT

@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r20 after ECO](doc/layout.png)
+![Routed tsmon, release 1.0, run r21 after ECO](doc/layout.png)
 
-The picture shows the routed layout of run r20 after its ECO: macros in dark grey, the
+The picture shows the routed layout of run r21 after its ECO: macros in dark grey, the
 PLL notch in sand, clock tree buffers in black, and cells coloured by unit
 where synthesis kept their names (lanes green, context engine red, parser
 blue, capture teal, event queue orange, register file purple). Cells whose
@@ -20,42 +20,42 @@ grey. Fill is left out.
 
 ## Status
 
-No release has been made. Release 1.0 will be the commit whose `make signoff`
-from a clean checkout passes; `doc/release-1.0.rst` is a draft of its notes,
-written from run r20.
+Release 1.0 is commit 38121a4, and the block is **signed off**. Its flow
+from a clean checkout (run r21, `runs/r21-clean-checkout.rst`) ran `make gds`
+in a fresh clone with an empty build folder, and sign-off on that layout ended
+**SIGNOFF PASS** both with `--record` (28 checks passed) and with the release
+bars (`signoff run --release`, 29 passed, the record included). `make
+own_checks` passed. `signoff/pending` holds only the project's own
+`placed_instances` row. `doc/release-1.0.rst` gives the release notes. The
+commits after 38121a4 change only records and documents. On this machine the
+flow took 2 h 57 min from synthesis to GDS and sign-off 87 min, with other
+runs beside both.
 
-The latest run is r20 (`runs/r20-eco-last-wire.rst`): the ECO of 86e7dcd,
-which pads a shift hold pin by its last wire as well, on r19's routed layout.
-Its build is a copy of r19's, whose stages up to the detailed route kept their
-input hashes at 6652554, so make reran only the ECO, the finish and the GDS.
-Its sign-off (`make signoff SIGNOFF_FLAGS=--record` from the project's
-checkout at 3b83409) ended **SIGNOFF PASS** with 28 checks passed, and
-`make own_checks` passed. r19's one open item, hold in shift at FF at
-`u_ring.in_data[5]` (-3.7 ps), is met: the worst shift hold is +6.9 ps at FF.
-r20 is not a clean-checkout run, so it is not the release. `signoff/pending`
-holds only the project's own `placed_instances` row.
+r21 reproduces run r20 (`runs/r20-eco-last-wire.rst`), the ECO of 86e7dcd
+rerun on r19's routed layout, stage log for stage log, and its netlist and
+DEF equal r20's byte for byte. The figures below are r21's.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +13.3 ps (output `evt_tdata[0]`; registers +17.5 ps), 79,325 endpoints timed | r20 sign-off |
-| Hold, every mode and corner | met | +6.9 ps worst (FF), +15.5 ps (TT), +28.1 ps (SS), the same in both modes | r20 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r19 global route, r20 sign-off |
-| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r20 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r20 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r20 own checks; lanes bench at dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 161.2 ps at SS; every bus met at SS, TT and FF | r20, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 50.5 ps at SS, 45.8 (TT), 43.7 (FF); lanes at most 24.7, ring 5.6; `scan_clk` 50.5 at SS; sign-off's port skew passed (`core_clk` 16.3 of 44.4 ps) | r20, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 320.9 ps at SS, 259.0 (TT), 227.3 (FF); lanes at most 129.8, ring 140.1; `scan_clk` 325.8 at SS | r20, `make clock_tree` |
-| Clock-pin slew | 60 ps | 53.6 ps at SS, 51.4 (TT), 51.9 (FF), at `clock_tap_011_1` | r20, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 103,119 standard cells in the final layout without taps and fill | r20, `make final_layout` |
-| Utilization over the L | 53% | 51.9% | r20, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.1% (3,216 of 103,119) | r20, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r20, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r20 sign-off |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r20 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +13.3 ps (output `evt_tdata[0]`; registers +17.5 ps), 79,325 endpoints timed | r21 sign-off |
+| Hold, every mode and corner | met | +6.9 ps worst (FF), +15.5 ps (TT), +28.1 ps (SS), the same in both modes | r21 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r21 global route and sign-off |
+| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r21 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r21 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r21 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 161.2 ps at SS; every bus met at SS, TT and FF | r21, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 50.5 ps at SS, 45.8 (TT), 43.7 (FF); lanes at most 24.7, ring 5.6; `scan_clk` 50.5 at SS; sign-off's port skew passed (`core_clk` 16.3 of 44.4 ps) | r21, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 320.9 ps at SS, 259.0 (TT), 227.3 (FF); lanes at most 129.8, ring 140.1; `scan_clk` 325.8 at SS | r21, `make clock_tree` |
+| Clock-pin slew | 60 ps | 53.6 ps at SS, 51.4 (TT), 51.9 (FF), at `clock_tap_011_1` | r21, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 103,119 standard cells in the final layout without taps and fill | r21, `make final_layout` |
+| Utilization over the L | 53% | 51.9% | r21, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.1% (3,216 of 103,119) | r21, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r21, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r21 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r21 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. On r20's layout all three hold:
+on every bus, and the lane-skew runs pass. On r21's layout all three hold:
 SIGNOFF PASS, the Gray-bus report met its bounds on every bus at SS, TT and
 FF (`make gray_bus`), and the lane-skew runs `skew_0` and `skew_32` passed
 with 0 errors (`make skew_runs`).
@@ -96,11 +96,9 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-27 min 23 s at 6638fe7 with no other run beside it, against 28 min 38 s at
-dfd7a58, when these steps ran one after the other, 24 min 40 s at 82d187f
-beside a sign-off run and an ECO trial, and 19 min 5 s at 4dd2017 with the
-project's own checks beside it for its first ten minutes. Synthesis and
-placement set that time.
+18 min 22 s at eeeb060, beside run r21's ECO route, and 19 to 28 min at
+earlier commits (27 min 23 s at 6638fe7 with no other run beside it).
+Synthesis and placement set that time.
 
 | Target | What it does |
 |---|---|
