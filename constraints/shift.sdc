@@ -14,8 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Select scan_clk at every clock mux and pass the raw resets through the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Hold every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds every raw reset deasserted while it shifts. test_mode passes them straight to the
 # reset synchronizers' flops, so a toggling reset would be timed as a removal against scan_clk.
 set_case_analysis 1 [get_ports {core_rst_n rx_rst_n* ring_rst_n}]
@@ -37,10 +35,26 @@ source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
 # tester inputs, the functional clock pins included, since they are static in shift
-set tester_inputs [get_ports {core_clk core_rst_n rx_clk* rx_rst_n* rx_data* evt_tready cap_tready ring_clk ring_rst_n ring_in_data* ring_in_valid scan_in*}]
+# The tester holds scan_en at 1 while it shifts, yet scan_en is a timed tester input here and not
+# held by case analysis. The kit's ICG Liberty passes no clock edge through a clock gate whose SE is
+# held at 1, which would leave every register behind a clock gate without a clock in shift.
+set tester_inputs [get_ports {core_clk core_rst_n rx_clk* rx_rst_n* rx_data* evt_tready cap_tready ring_clk ring_rst_n ring_in_data* ring_in_valid scan_in* scan_en}]
 set_input_delay {*}$tester -max 3000 $tester_inputs
 set_input_delay {*}$tester -min 0 $tester_inputs
 
 # tester outputs
 set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# scan flops
+# Cut the D input of every scan flop. While scan_en is 1 a scan flop loads SI, and the SDFH Liberty's
+# D checks carry no SE condition, so shift would time the unselected input. The scan shift simulation
+# drives the functional logic at random while every chain flushes unchanged. Spare flops, whose D,
+# SE and SI are tied low, are left out.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && full_name !~ spare_*"] -filter "lib_pin_name == D"]
+
+# SRAM macros
+# Cut every SRAM macro input but its clocks. No SRAM output reaches a scan input or scan_out, so what
+# the macros load in shift is never shifted out. The scan shift simulation replaces the macros' read
+# data and contents in every cycle while every chain flushes unchanged.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && is_clock == 0"]

@@ -16,8 +16,9 @@ proc read_kit_corners {} {
   }
 }
 
-# Read the functional constraints with the tree built, and free scan_en so that repair sees
-# the shift paths into the scan inputs.
+# Read the functional constraints with the tree built, and free scan_en, since repair_design leaves
+# the net of a constant unrepaired and the scan_en net reaches every scan flop. Freeing it adds no
+# timing endpoint: the scan inputs are timed with scan_en held at 0 as well.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc

@@ -21,19 +21,14 @@ foreach corner $shift_corners {
 read_db $::env(ECO_DB)
 set_kit_rules
 
-# shift constraints with the tree built
+# Read the extracted wires once for each corner, then the shift constraints, so that the tester's
+# budgets count from the clock latencies on those wires, as at sign-off.
+foreach corner $shift_corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave the
-# gated registers untimed. Free scan_en as a tester input instead, as the placed timing does.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
-
-# extracted wires at every corner
-read_spef $::env(ECO_SPEF)
-report_parasitic_annotation
 
 # write the classes for the ECO session
 set classes [slack_classes {SS max SS min TT min FF min}]

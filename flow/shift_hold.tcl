@@ -14,13 +14,9 @@ read_db $build_dir/$input_db
 set_kit_rules
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+check_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_estimate_layer
-
-# Free scan_en, since OpenSTA passes no clock edge through a gate whose SE is held at 1 and would
-# leave the gated registers out of the repair. check_setup is not run here, because it then finds
-# the SE pins, and with scan_en held the gated registers, unconstrained.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -hold -corner FF -digits 1
 report_corner_slack "shift before repair"

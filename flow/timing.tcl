@@ -10,15 +10,6 @@ read_kit_libs $timing_corner
 read_db $build_dir/placed.odb
 set_kit_rules
 read_sdc constraints/$mode.sdc
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves the gated
-# registers untimed in shift. Freeing scan_en here, as a tester input, times them on both flop
-# inputs instead.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
-}
 check_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 estimate_parasitics -placement

@@ -40,12 +40,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift the gated registers
-# would show no clock at all. Free scan_en, as the placed timing does, to time their clock pins.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # The estimate only serves development on a placed database without a SPEF.
 if {$estimate} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

@@ -40,8 +40,7 @@ puts "sdc: $sdc_file read alone, [llength [all_clocks]] clocks, every name found
 # until the SPEF is read again.
 read_spef $views_dir/tsmon.spef
 
-# Count what check_setup finds. That belongs to the source constraints, which sign-off judges, so
-# it is reported here and does not fail the read-back.
+# check the constraints for unclocked and unconstrained endpoints, loops and clock problems
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set found [string trim [sta::redirect_string_end]]
@@ -50,4 +49,10 @@ puts "sdc: check_setup [expr {$found eq "" ? "clean" : [join [split $found \n] {
 # slack at SS with the constraints as handed off
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Fail after the slack is reported, so that the log shows both.
+if {$found ne ""} {
+  puts "FAIL: $mode constraints leave endpoints or clocks unchecked on the hand-off netlist"
+  exit 1
+}
 puts "PASS: $mode constraints read back"

@@ -81,48 +81,73 @@ EOF
   echo "scan_shift: $cell modelled in the bench"
 done
 
-# build, unless netlist, models and bench are unchanged
-sources=("$build/cells.v" "$build/other_cells.v" "$root"/macros/*.v "$netlist" "$root/tests/scan/scan_shift_tb.sv")
-stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-16)
-if [ -x "$build/obj/scan_shift" ] && [ "$(cat "$build/obj/stamp" 2> /dev/null)" = "$stamp" ]; then
-  echo "scan_shift: sources unchanged, using the previous build"
-else
-  # Optimizing the generated code takes far longer than the simulation saves, so it is built at -O0.
-  echo "scan_shift: building $netlist"
-  rm -rf "$build/obj"
+# Build a bench with one set of SRAM models, unless netlist, models and bench are unchanged.
+# Optimizing the generated code takes far longer than the simulation saves, so it is built at -O0.
+build_bench() {
+  local dir=$build/$1
+  shift
+  local sources=("$build/cells.v" "$build/other_cells.v" "$@" "$netlist" "$root/tests/scan/scan_shift_tb.sv")
+  local stamp
+  stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-16)
+  if [ -x "$dir/scan_shift" ] && [ "$(cat "$dir/stamp" 2> /dev/null)" = "$stamp" ]; then
+    echo "scan_shift: sources of $(basename "$dir") unchanged, using the previous build"
+    return
+  fi
+  echo "scan_shift: building $netlist into $(basename "$dir")"
+  rm -rf "$dir"
+  local start
   start=$(date +%s)
   verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-      --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift "${sources[@]}" > "$build/build.log" 2>&1 \
-    || { grep -E "%Error" "$build/build.log" | head -20; fail "build failed, see $build/build.log"; }
-  echo "$stamp" > "$build/obj/stamp"
+      --top-module scan_shift_tb -Mdir "$dir" -o scan_shift "${sources[@]}" > "$dir.log" 2>&1 \
+    || { grep -E "%Error" "$dir.log" | head -20; fail "build failed, see $dir.log"; }
+  echo "$stamp" > "$dir/stamp"
   echo "scan_shift: build took $(( $(date +%s) - start )) s"
-fi
+}
+
+# Run one bench from two random states, seeds 1 and 2, at once, and note a failed seed.
+shift_runs() {
+  local label=$1 dir=$build/$2
+  shift 2
+  local seed status summary
+  local pids=()
+  local start
+  start=$(date +%s)
+  for seed in 1 2; do
+    timeout "$limit" "$dir/scan_shift" "${plusargs[@]}" "$@" +verilator+seed+$seed +verilator+rand+reset+2 \
+      > "$build/${label}_$seed.log" 2>&1 &
+    pids[$seed]=$!
+  done
+  for seed in 1 2; do
+    wait ${pids[$seed]}
+    status=$?
+    sed "s/^/$label seed $seed: /" "$build/${label}_$seed.log"
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/${label}_$seed.log" | tail -1)
+    if [ $status -ne 0 ] || [ -z "$summary" ] || ! echo "$summary" | grep -q " 0 failed$"; then
+      echo "scan_shift: $label seed $seed failed with status $status"
+      failed=1
+    fi
+  done
+  echo "scan_shift: $label runs took $(( $(date +%s) - start )) s"
+}
+failed=0
 
 # Verilator has two states, so an unknown flop cannot show as X at scan_out. Two runs from different
 # random flop and memory states stand in for it, since a compared bit that does not come from
 # scan_in differs from the expected stream in at least one of them.
+build_bench obj "$root"/macros/*.v
 echo "scan_shift: shifting from two random states, seeds 1 and 2"
-start=$(date +%s)
-for seed in 1 2; do
-  timeout "$limit" "$build/obj/scan_shift" "${plusargs[@]}" +verilator+seed+$seed +verilator+rand+reset+2 \
-    > "$build/run_$seed.log" 2>&1 &
-  pids[$seed]=$!
-done
-failed=0
-for seed in 1 2; do
-  wait ${pids[$seed]}
-  status=$?
-  sed "s/^/seed $seed: /" "$build/run_$seed.log"
-  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/run_$seed.log" | tail -1)
-  if [ $status -ne 0 ] || [ -z "$summary" ] || ! echo "$summary" | grep -q " 0 failed$"; then
-    echo "scan_shift: seed $seed failed with status $status"
-    failed=1
-  fi
-done
-echo "scan_shift: runs took $(( $(date +%s) - start )) s"
+shift_runs run obj
+
+# The shift constraints cut every SRAM input and the D input of every scan flop. These runs show
+# that neither reaches a chain: the SRAM models replace their read data and contents within every
+# cycle, and the functional data inputs change on both clock edges.
+build_bench obj_scrambled "$root/tests/scan/scrambled_macros.v"
+echo "scan_shift: shifting with scrambled SRAMs and random functional inputs, seeds 1 and 2"
+shift_runs scrambled obj_scrambled +toggle_inputs
+
 if [ $failed -ne 0 ]; then
   echo "scan_shift: FAIL"
   exit 1
 fi
-echo "scan_shift: PASS, 8 chains shifted from two random states"
+echo "scan_shift: PASS, 8 chains shifted from two random states, and again with scrambled SRAMs and functional inputs"

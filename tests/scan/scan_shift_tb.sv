@@ -58,6 +58,20 @@ module scan_shift_tb;
   int longest;
   int failed;
   logic expected;
+  bit toggle_inputs;
+
+  // Drive every functional data input at random. The functional clocks stay low and the resets
+  // released, as the tester holds them in shift.
+  function automatic void randomize_inputs();
+    rx_data0 = {$urandom, $urandom, $urandom};
+    rx_data1 = {$urandom, $urandom, $urandom};
+    rx_data2 = {$urandom, $urandom, $urandom};
+    rx_data3 = {$urandom, $urandom, $urandom};
+    ring_in_data = $urandom;
+    ring_in_valid = $urandom;
+    evt_tready = $urandom;
+    cap_tready = $urandom;
+  endfunction
 
   // read chain lengths and inversions
   initial begin
@@ -82,6 +96,10 @@ module scan_shift_tb;
       $fatal(1, "scan_shift: %0d cycles exceed the bench limit of %0d", cycles, MAX_CYCLES);
     end
     $display("scan_shift: shifting %0d cycles, longest chain %0d flops", cycles, longest);
+    toggle_inputs = $test$plusargs("toggle_inputs");
+    if (toggle_inputs) begin
+      $display("scan_shift: functional data inputs random on every cycle");
+    end
 
     // Raise the test controls after time 0, so that every latch and gate sees them change.
     #5;
@@ -105,6 +123,9 @@ module scan_shift_tb;
       end
       stream[cycle] = prbs[CHAINS-1:0];
       scan_in = stream[cycle];
+      if (toggle_inputs) begin
+        randomize_inputs();
+      end
       #2.5;
       scan_clk = 1'b1;
       #2.5;
@@ -130,6 +151,9 @@ module scan_shift_tb;
       end
       #2.5;
       scan_clk = 1'b0;
+      if (toggle_inputs) begin
+        randomize_inputs();
+      end
       #2.5;
       if (cycle % 1000 == 999) begin
         $display("scan_shift: %0d cycles shifted", cycle + 1);
