@@ -31,7 +31,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place scan cts groute droute eco finish gds views timing check chains reset_check signoff own_checks $(OWN_CHECKS) ci ci_bench ci_early clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute eco finish gds views timing check chains spares reset_check signoff own_checks $(OWN_CHECKS) ci ci_bench ci_early clean FORCE
 all: timing
 
 # synthesis
@@ -55,7 +55,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 # timing-driven global placement
 place: $(BUILD)/placed.odb
 $(BUILD)/place.sha: $(BUILD)/floorplan.odb FORCE
-	$(call hashes,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl constraints/func.sdc,openroad -version)
+	$(call hashes,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl constraints/func.sdc,openroad -version)
 $(BUILD)/placed.odb: $(BUILD)/place.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/place.log || (tail -20 $(BUILD)/place.log; exit 1)
 	$(call no_unmatched,$(BUILD)/place.log)
@@ -202,6 +202,10 @@ gray_bus clock_tree: $(BUILD)/final.odb
 # utilization over the L and the SLVT share of the final layout
 final_layout: $(BUILD)/final.odb
 	ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check|checking)"
+
+# spare cells: kinds, ties, and the distance from every register to the nearest spare of each kind
+spares: $(BUILD)/placed.odb
+	ODB=$(BUILD)/placed.odb REPORT=$(REPORTS)/spares.txt $(OPENROAD) scripts/spare_report.tcl 2>&1 | grep -E "^(PASS|FAIL|check|spares)"
 
 # the chains as stitched
 chains: $(BUILD)/scanned.odb

@@ -345,6 +345,138 @@ functional data. Each pair is still timed against its chain's clock with
 100 ps outside the pin in and out, so the block takes nearly the whole cycle
 and you can keep them on static test nets.
 
+Spare cells
+===========
+
+The block holds spare gates and spare flip-flops for a metal-only fix. They
+are placed and legalized among the logic of every unit, and their mix and
+placement are given in *tsmon specification*, section Floorplan. Each spare is
+named ``spare_<unit>_<cluster>_<kind>_<n>``, and its tie-low cell
+``spare_<unit>_<cluster>_tie`` (for example ``spare_u_engine_12_nand2_1`` and
+``spare_g_lane0_2_tie``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Use
+   * - ``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``, ``xor2``, ``buf``
+     - The gate of that name
+   * - ``ao22``
+     - A 2-input mux, with an ``inv`` of the same cluster on the select,
+       since the kit has no mux cell
+   * - ``sdf``
+     - A register, clocked already by the ungated clock of its domain, with
+       SE and SI tied low
+
+A free spare has its inputs on its tie-low cell and its output open. To use
+one, find the nearest free spare of the kind you need with ``nearest_spare
+KIND X Y`` from ``flow/spare_query.tcl``, move its inputs from the tie net to
+your nets and connect its output. Leave SE and SI of a spare flip-flop tied
+low, so that it stays off the scan chains. Then route the changed nets
+incrementally. The gates and tie cells are dont_touch, so no repair removes,
+resizes or buffers them.
+
+``scripts/spare_report.tcl`` lists the free spares of each kind and the
+largest distance from any register to the nearest free spare of each kind.
+It fails when a kind has no free spare, when a distance exceeds 45 um for a
+gate or 80 um for a flip-flop, or when an unused spare has an input that is
+not tied low.
+
+Shift constraints
+=================
+
+``constraints/shift.sdc`` times the chains on ``scan_clk`` at 100 MHz. Case
+analysis holds ``test_mode`` and the six reset inputs high, as the tester
+does, and every other input, ``scan_en`` included, is a tester input with
+3.0 ns (setup) and 0 ns (hold) from the mean clock arrival. Every output has
+the same budget.
+
+``scan_en`` is high for the whole shift, but it is timed as a tester input and
+not held by case analysis. The kit's clock gates (``ICGx8DC``) pass no clock
+edge in OpenSTA while their test enable is held at 1, so a case on
+``scan_en`` leaves every register behind a clock gate without a clock. With
+such a case, ``check_setup`` finds 4,616 unconstrained endpoints on run r21's
+global-route database. Timed as a tester input, ``scan_en`` leaves the
+gates open to ``scan_clk``, so every register is timed, and the test enable
+pins of the scan flops and clock gates are checked against ``scan_clk``. You
+need no extra command in any timer.
+
+Freeing ``scan_en`` also times the paths into the data input (D) of every scan
+flop and into the SRAM macros, which carry no test data in shift. Two false
+paths remove them, each with its reason in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - False path to
+     - Pins (run r21)
+     - Reason
+     - Proof
+   * - D of every scan flop (``SDFH*``), spare flip-flops aside
+     - 19,030
+     - While ``scan_en`` is high the flop loads its scan input. The D checks
+       in the kit's Liberty have no condition on the test enable, so a case
+       would not remove them either.
+     - Scrambled shift runs
+   * - Every SRAM macro input except its clocks
+     - 1,613 on 14 macros
+     - No SRAM output reaches a scan input or ``scan_out``, so what the
+       macros load in shift is never shifted out.
+     - Netlist traversal and scrambled shift runs
+
+The traversal follows every connected SRAM output bit of run r21's final
+netlist through combinational cells to the next register, macro or port. The
+1,134 output bits reach 1,016 D pins of scan flops and nothing else.
+
+``make scan_shift`` shifts a pattern through all eight chains twice. The first
+pair of runs uses the SRAM models in ``macros/``. The second pair (scrambled
+runs) uses ``tests/scan/scrambled_macros.v``, whose models replace their read
+data eight times and their whole contents once in every scan cycle, while the
+bench drives every functional data input at random on both clock edges. Every
+chain must flush unchanged in all four runs. On run r21's final netlist, all
+four runs passed. With one scan input of chain 0 connected to an SRAM read
+data bit instead, every run failed on chain 0 (about 2,700 of 5,462 bits
+wrong).
+
+The table gives run r21's final netlist and SPEF, timed in OpenROAD at each
+corner with these constraints. The worst setup path in shift ends at a test
+enable pin, since ``scan_en`` has the 3.0 ns budget, and so does the worst
+hold path at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup, every endpoint
+     - 4,444.5
+     - 4,867.3
+     - 5,298.0
+   * - Hold, every endpoint
+     - 28.1
+     - 14.5
+     - 3.8
+   * - Setup, scan inputs behind clock gates
+     - 9,377.9
+     - 9,469.1
+     - 9,520.2
+   * - Hold, scan inputs behind clock gates
+     - 34.1
+     - 17.5
+     - 8.5
+
+The ECO of run r21 padded the scan inputs, test enables, D pins and SRAM
+inputs whose hold in shift fell under its 8 ps target. On run r21's routed
+layout and extraction, these constraints put 54 pins under that target (42
+test enables, 12 scan inputs), against 406 with the constraints that run
+r21's flow used (also 287 SRAM inputs and 65 D pins).
+
 Hand-off views
 ==============
 
@@ -384,14 +516,9 @@ The SRAM macros inside the block have typical-only timing views, which are
 derated by 10%, so the timing models and figures that rest on them are
 estimates.
 
-If you time ``shift`` with OpenSTA, expect 4,616 unconstrained endpoints on
-the hand-off netlist and SDC (run r21's views). They are the scan inputs of
-the registers behind the clock gates, or of the registers that follow them on
-a chain, and two ``scan_out`` ports. ``scan_en`` is held at 1 in ``shift``,
-and OpenSTA passes no clock edge through a clock gate whose test enable is
-held at 1, so those registers get no clock there. The block's sign-off times
-them, and its hold and setup in ``shift`` include them. Another timer that
-propagates the clock through the gate sees them constrained.
+The ``shift`` constraints time every register in OpenSTA as they stand, and
+the read-back of the views fails when ``check_setup`` finds an unconstrained
+endpoint in either mode (section Shift constraints).
 
 Known misses
 ============

@@ -454,6 +454,91 @@ blockages. Elastic buffer read data is registered at the macro and again in
 deskew. The output registers of the stream ports sit within 30 um of their
 pins.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic fix after tape-out can be made
+in the metal layers alone. They are added after global placement and its tie
+repair, and the detailed placer legalizes them with the rest of the logic.
+There are 80 gate clusters and 27 spare flip-flops, 987 spare cells in all,
+or about 1% of the 103,119 standard cells of run r21. Each cluster and each
+spare flip-flop has a tie-low cell of its own, 107 tie cells in all.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 16 34 16 16
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In all
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 160
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 160
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
+     - 3
+     - 240
+   * - ``aoi21``
+     - AOI21x1_ASAP7_75t_R
+     - 1
+     - 80
+   * - ``oai21``
+     - OAI21x1_ASAP7_75t_R
+     - 1
+     - 80
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 80
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - 80
+   * - ``buf``
+     - BUFx4_ASAP7_75t_R
+     - 1
+     - 80
+   * - ``sdf``
+     - SDFHx1_ASAP7_75t_R
+     - none
+     - 27
+
+The kit has no 2-input mux cell. An AO22 with one of its cluster's inverters
+on the select serves as one, which is why a cluster has a third inverter.
+
+The clusters and flip-flops are shared out among the units in proportion to
+their cells, with at least one cluster and one flip-flop for each unit. A cell
+whose name carries no unit counts for the unit with most named cells in its
+10 um square, or in the nearest square that has any. Within a unit, the cells are cut into parts of equal count,
+always across the longer side, and each cluster starts at the cell nearest
+the centre of its part. A unit of fewer than 50 named cells, such as a clock
+mux or a reset synchronizer, is counted by location in the same way.
+
+Every input of a spare is tied low and every output is left open. The gates,
+the tie cells and the tie nets are dont_touch, so that no repair removes,
+resizes or buffers them. Their supplies are connected before that, because
+``global_connect`` skips a dont_touch instance. The spare flip-flops are not
+dont_touch, because a dont_touch register stops the clock tree builder
+(ODB-0370). Each is clocked by the ungated clock of the nearest register, so
+it adds one sink to that domain's tree. A flip-flop with its clock pin tied
+low would be reported as an unclocked register by ``check_setup``, which the
+flow's constraint check and the sign-off's ``constrained`` check both forbid.
+The spare flip-flops are on no scan chain.
+
+The distance from a register to the nearest spare of each kind is bounded. The
+L leaves about 39,000 um² to the standard cells, so a gate cluster serves
+490 um² and a spare flip-flop 1,440 um². The far corner of a square of that
+area lies its side away from the centre, and twice that allows for the uneven
+shape of the parts. This gives 45 um to each gate kind and 80 um to a spare
+flip-flop. On the kit's signal wire (0.0323 kOhm and 0.173 fF per um) a 45 um
+wire adds about 6 ps and an 80 um wire about 18 ps.
+
 Clocking
 ========
 

@@ -32,6 +32,10 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout -separation $tie_separation $tie_lib/$tie_cell/$tie_port
 }
 
+# Add the spare cells here, after the tie repair: their inputs share one tie cell for each cluster,
+# which repair_tie_fanout would split into one for every input.
+source flow/spares.tcl
+
 # port buffers and electrical repair
 # The functional mode holds scan_en at 0, so repair would leave its net to every scan flop
 # unbuffered. Free it for repair, since shift needs the tree.

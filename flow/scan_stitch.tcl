@@ -140,11 +140,11 @@ proc place_at_port {inst port} {
   $inst setPlacementStatus PLACED
 }
 
-# sort the scan flops by clock domain
+# Sort the scan flops by clock domain. Spare flops stay off the chains, with SI tied low.
 set by_domain {}
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [centre $inst] x y
     dict lappend by_domain [clock_domain $inst] [list [$inst getName] $x $y]
     incr flop_count

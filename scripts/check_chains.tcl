@@ -142,10 +142,16 @@ proc run_checks {} {
   }
   close $channel
 
-  # collect the scan flops
+  # collect the scan flops, and the spare flops apart
   set scan_flops {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
       dict set scan_flops [$inst getName] 0
     }
   }
@@ -204,6 +210,20 @@ proc run_checks {} {
   set missing [dict keys [dict filter $scan_flops value 0]]
   report flops_on_chains [expr {![llength $missing]}] \
     "[dict size $scan_flops] scan flops, [llength $missing] on no chain [lrange $missing 0 2]"
+
+  # Check that the spare flops stay off the chains, with SI and SE tied low.
+  set stray_spares {}
+  foreach inst $spare_flops {
+    foreach pin {SI SE} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend stray_spares [$inst getName]/$pin
+      }
+    }
+  }
+  report spares_off_chains [expr {![llength $stray_spares]}] \
+    "[llength $spare_flops] spare flops, [llength $stray_spares] scan pins not tied low [lrange $stray_spares 0 2]"
 
   # check the domain of every flop on each chain
   set mixed {}

@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf* $name] || [string match clkload* $name]} {
     set kind clock
   }
+  if {[string match spare_* $name]} {
+    set kind [expr {[string match *_sdf_* $name] ? "spare_flop" : "spare"}]
+  }
   regexp {^([^.]+)} $name -> unit
   puts $out "$kind $unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }

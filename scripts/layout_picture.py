@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture: placed cells coloured by unit, clock tree buffers, macros, outline and notch."""
+"""Layout picture: placed cells coloured by unit, clock tree buffers, spare cells, macros, outline and notch."""
 
 import re
 import struct
@@ -25,6 +25,8 @@ MACRO = (70, 70, 70)
 BACKGROUND = (250, 250, 250)
 NOTCH = (215, 205, 180)
 CLOCK = (20, 20, 20)
+SPARE = (230, 0, 160)
+SPARE_FLOP = (120, 0, 90)
 
 
 def unit_colour(unit):
@@ -56,12 +58,18 @@ def main():
     height = int((y1 - y0) * scale + 0.5)
     pixels = bytearray(BACKGROUND * (width * height))
 
-    # fill a box in micrometres, y upwards
-    def fill(box, colour):
+    # fill a box in micrometres, y upwards, at least size pixels a side
+    def fill(box, colour, size=1):
         left = max(0, int((box[0] - x0) * scale))
         right = min(width, max(left + 1, int((box[2] - x0) * scale + 0.5)))
         top = max(0, int((y1 - box[3]) * scale))
         bottom = min(height, max(top + 1, int((y1 - box[1]) * scale + 0.5)))
+        if right - left < size:
+            left = max(0, (left + right - size) // 2)
+            right = min(width, left + size)
+        if bottom - top < size:
+            top = max(0, (top + bottom - size) // 2)
+            bottom = min(height, top + size)
         for y in range(top, bottom):
             start = (y * width + left) * 3
             pixels[start:start + (right - left) * 3] = bytes(colour) * (right - left)
@@ -79,6 +87,17 @@ def main():
     for record in records:
         if record[0] == "macro":
             fill(list(map(float, record[2:6])), MACRO)
+
+    # spare cells drawn over the rest, large enough to see
+    spare_size = max(3, width // 200)
+    for record in records:
+        if record[0] == "spare":
+            fill(list(map(float, record[2:6])), SPARE, spare_size)
+    for record in records:
+        if record[0] == "spare_flop":
+            fill(list(map(float, record[2:6])), SPARE_FLOP, spare_size + 2)
+    spares = sum(1 for record in records if record[0].startswith("spare"))
+    print("layout picture: %d spare cells" % spares)
     write_png(png_file, width, height, pixels)
     print("layout picture written to %s" % png_file)
 
