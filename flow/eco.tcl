@@ -57,11 +57,17 @@ file mkdir $build_dir/reports
 file delete {*}[glob -nocomplain $build_dir/eco_shift_*.log]
 step_done "reading"
 
-# functional constraints with the tree, then the extracted wires
-read_built_constraints
-set_case_analysis 0 [get_ports scan_en]
+# extracted wires
 extract_and_read $build_dir/eco_routed.spef
 step_done "extraction"
+
+# Read the functional constraints after the SPEF, as sign-off does, because at_mean_arrival picks
+# each port budget's reference register from the clock latencies at that moment. Read before the
+# wires, run r21's ECO picked one 21 ps later than sign-off's at SS and read evt_tdata[0] at +34.7 ps
+# against sign-off's +13.3 ps. With SS and FF in one session the pick is the register nearest the
+# mean at both corners, and on run r21's final layout the ECO then read +14.1 ps.
+read_built_constraints
+set_case_analysis 0 [get_ports scan_en]
 
 # Read the slew on every clock network. The ECO changes no clock net, so a slew over the limit is
 # the tree stage's to mend, and stops the ECO below.
@@ -186,7 +192,7 @@ while {$failing > 0 && $round < $rounds_max} {
   # after this repair.
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 20 -cap_margin 10
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 
   # Repair setup and hold with a margin, because the rerouted nets move slack. The repair
   # estimates each net that it changes from placement with the kit's wire RC, and times every
@@ -283,7 +289,6 @@ while {$failing > 0 && $round < $rounds_max} {
 
   # Measure on the session's parasitics: extracted for the nets that no round changed, placement
   # estimates for the rest.
-  set_case_analysis 0 [get_ports scan_en]
   set func_round [slack_classes]
   report_slack "round $round estimated" func $func_round
   lassign [failing_total $func_round] failing_round shortfall_round

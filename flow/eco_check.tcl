@@ -9,7 +9,6 @@ set_thread_count $threads
 read_kit_corners
 read_db $build_dir/eco_route.odb
 set_kit_rules
-read_built_constraints
 
 # the slack before the rounds, the rounds run and the nets changed, from the repair session
 set in [open $build_dir/reports/eco_before.txt]
@@ -23,9 +22,11 @@ global_connect
 check_supplies
 write_db $build_dir/eco.odb
 
-# Extract the routed wires and measure in both modes.
-set_case_analysis 0 [get_ports scan_en]
+# Extract the routed wires, then read the constraints, whose port budgets count from the clock
+# latencies on those wires as at sign-off, and measure in both modes.
 extract_and_read $build_dir/eco.spef
+read_built_constraints
+set_case_analysis 0 [get_ports scan_en]
 set func_after [slack_classes]
 set shift_after [shift_classes $build_dir/eco_route.odb $build_dir/eco.spef after $shift_hold_target]
 report_slack routed func $func_after

@@ -125,7 +125,12 @@ proc extract_and_read {spef} {
   # Estimate every net from placement first: the estimator then marks no net as stale, so the
   # repair re-estimates only the nets that it changes. The SPEF stands for every other net.
   estimate_parasitics -placement
-  read_spef $spef
+  # Read the SPEF once for each corner. Read once for both, FF's delays came from SS's pin
+  # capacitances: on run r21's final layout the mean core_clk latency at FF read 179.5 ps against
+  # sign-off's 186.3 ps, and the worst hold at FF 1.4 ps short of sign-off's.
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
   report_parasitic_annotation
 }
 

@@ -13,6 +13,12 @@ set slack_window 400.0
 read_kit_corners
 read_db $routed_db
 set_kit_rules
+
+# Read the constraints on the extracted wires, since the port budgets count from the clock
+# latencies at the time of reading. Every estimate below keeps the reference registers picked there.
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 read_built_constraints
 set_case_analysis 0 [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
