@@ -105,7 +105,7 @@ Synthesis and placement set that time.
 |---|---|
 | `make synth` | Yosys synthesis at the slow corner into `build/flow/synth.v` |
 | `make floorplan` | L outline, scan flops, pins, macros, taps and power grid |
-| `make place` | timing-driven global placement, port buffers, electrical repair, detailed placement |
+| `make place` | timing-driven global placement, spare cells, port buffers, electrical repair, detailed placement |
 | `make timing` | placed timing of both modes into `build/flow/reports/` |
 | `make scan` | eight scan chains stitched by location |
 | `make cts` | clock trees, scan clock balance, chains reordered by clock leaf, setup repair at SS and hold repair at FF, then hold repair in shift |
@@ -121,6 +121,7 @@ Synthesis and placement set that time.
 | `make scan_shift` | a pattern flushed through every chain of the final netlist |
 | `make check` | floorplan targets on the placed database |
 | `make chains` | the scan chains as stitched |
+| `make spares` | the spare cells on the placed database: kinds, ties, and the distance from every register to the nearest spare of each kind |
 | `make reset_check` | four-state simulation in Icarus: no control output unknown after reset |
 | `make signoff` | the full `signoff run`, then the project's own checks (`make own_checks`) |
 | `make ci` | what CI runs |
