@@ -10,11 +10,11 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-These notes describe release 1.0 (commit 38121a4). The measured figures
-below come from run r21, the release's flow from a clean checkout through
-routing, its ECO and sign-off, which passed (SIGNOFF PASS, with the release
-bars too), unless a figure names another run. What is still open is listed
-under `Known misses`_.
+These notes describe the layout of run r22, the flow of commit 31d0237 from a
+clean checkout through routing, its ECO and sign-off, which passed (SIGNOFF
+PASS). The measured figures below come from r22 unless a figure names another
+run. Release 1.0 (commit 38121a4) is the layout of run r21. What
+is still open is listed under `Known misses`_.
 
 Outline and notch
 =================
@@ -102,25 +102,26 @@ pins on the south and north edges on M5.
      - 100 ps outside the pin in and out on the chain's clock (see `Scan`_)
      - 3.0 ns in and out on ``scan_clk``
 
-The block meets every budget in its sign-off of run r21. The table gives the
+The block meets every budget in its sign-off of run r22. The table gives the
 mean clock arrival at each clock's port registers, from which the budgets
 count, and the spread of those registers' arrivals (sign-off's port skew).
 
-.. csv-table:: Clock arrival at the port registers, run r21 sign-off
+.. csv-table:: Clock arrival at the port registers, run r22 sign-off
    :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Port skew at SS (ps)", "Bound (ps)"
    :widths: 24 14 14 14 18 16
 
-   "``core_clk``", 270.4, 215.0, 186.3, 16.3, 44.4
-   "``rx_clk0``", 101.3, 78.6, 67.0, 3.2, 319.95
-   "``rx_clk1``", 105.7, 83.0, 71.7, 6.1, 319.95
-   "``rx_clk2``", 102.4, 79.6, 68.0, 6.1, 319.95
-   "``rx_clk3``", 105.2, 82.4, 71.1, 10.5, 319.95
-   "``ring_clk``", 126.8, 100.6, 87.3, 2.5, 500.0
-   "``scan_clk`` in ``shift``", 274.8, 217.5, 188.1, 16.3, 500.0
+   "``core_clk``", 271.6, 216.0, 187.3, 21.6, 44.4
+   "``rx_clk0``", 101.3, 78.6, 67.0, 3.0, 319.95
+   "``rx_clk1``", 105.1, 82.4, 71.2, 5.7, 319.95
+   "``rx_clk2``", 101.6, 78.9, 67.4, 6.3, 319.95
+   "``rx_clk3``", 105.1, 82.4, 71.0, 10.3, 319.95
+   "``ring_clk``", 126.3, 100.1, 86.8, 1.8, 500.0
+   "``scan_clk`` in ``shift``", 276.2, 218.7, 189.2, 29.8, 500.0
 
-The tightest port paths are the stream outputs: ``evt_tdata[0]`` has 13.3 ps
-of setup slack at SS within its 490 ps output delay, and ``cap_tdata[52]``
-61 ps of hold slack at FF.
+The tightest port path for setup is a stream output, ``evt_tdata[4]``, with
+27.8 ps of slack at SS within its 490 ps output delay. For hold it is the ring
+input ``ring_in_data[4]``, with 8.2 ps at FF, and the tightest stream output
+is ``cap_tdata[52]``, with 60 ps at FF.
 
 Route each lane from its PHY as a group, with the clock beside its data,
 because the lane window counts from the clock edge at the block pin. The block
@@ -159,37 +160,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r21 after its ECO (``make clock_tree``, late arrivals). Every tree meets
+of run r22 after its ECO (``make clock_tree``, late arrivals). Every tree meets
 its skew and insertion bounds at every corner, and every clock pin its 60 ps
-slew limit (at most 53.6 ps, at SS). The stream and ring budgets count
+slew limit (at most 52.5 ps, at SS). The stream and ring budgets count
 from the mean arrival at the port registers, which lies within the domain's
 range below, and the hand-off SDC names the reference register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r21 after ECO
+.. csv-table:: Clock insertion and skew, run r22 after ECO
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 270.3, 290.4, 320.9, 50.5
-   "``core_clk``", TT, 213.2, 230.6, 259.0, 45.8
-   "``core_clk``", FF, 183.6, 199.7, 227.3, 43.7
-   "``rx_clk0``", SS, 106.6, 110.4, 121.6, 15.0
-   "``rx_clk0``", TT, 81.8, 85.3, 94.3, 12.5
-   "``rx_clk0``", FF, 69.1, 72.6, 80.3, 11.2
-   "``rx_clk1``", SS, 107.2, 115.1, 129.8, 22.5
-   "``rx_clk1``", TT, 82.2, 90.2, 102.5, 20.4
-   "``rx_clk1``", FF, 69.6, 77.8, 88.6, 19.1
-   "``rx_clk2``", SS, 105.4, 111.7, 126.7, 21.3
-   "``rx_clk2``", TT, 80.5, 86.4, 98.8, 18.3
-   "``rx_clk2``", FF, 67.9, 73.7, 84.6, 16.7
-   "``rx_clk3``", SS, 102.8, 114.5, 127.5, 24.7
-   "``rx_clk3``", TT, 77.8, 89.6, 100.4, 22.6
-   "``rx_clk3``", FF, 65.1, 77.1, 86.7, 21.6
-   "``ring_clk``", SS, 134.4, 136.9, 140.1, 5.6
-   "``ring_clk``", TT, 106.0, 108.5, 111.4, 5.4
-   "``ring_clk``", FF, 91.5, 94.0, 96.8, 5.3
-   "``scan_clk`` in ``shift``", SS, 275.3, 295.2, 325.8, 50.5
-   "``scan_clk`` in ``shift``", TT, 216.0, 233.3, 261.8, 45.8
-   "``scan_clk`` in ``shift``", FF, 185.5, 201.4, 229.2, 43.7
+   "``core_clk``", SS, 269.4, 291.7, 322.5, 53.1
+   "``core_clk``", TT, 212.6, 231.7, 260.3, 47.8
+   "``core_clk``", FF, 183.1, 200.7, 228.6, 45.5
+   "``rx_clk0``", SS, 107.1, 110.4, 122.1, 15.1
+   "``rx_clk0``", TT, 82.2, 85.3, 94.7, 12.6
+   "``rx_clk0``", FF, 69.5, 72.6, 80.7, 11.2
+   "``rx_clk1``", SS, 107.3, 114.6, 128.8, 21.5
+   "``rx_clk1``", TT, 82.3, 89.6, 101.5, 19.3
+   "``rx_clk1``", FF, 69.8, 77.3, 87.8, 17.9
+   "``rx_clk2``", SS, 104.8, 110.8, 126.3, 21.5
+   "``rx_clk2``", TT, 80.2, 85.7, 98.6, 18.4
+   "``rx_clk2``", FF, 67.5, 73.0, 84.3, 16.8
+   "``rx_clk3``", SS, 102.9, 114.5, 126.7, 23.8
+   "``rx_clk3``", TT, 77.9, 89.5, 99.6, 21.7
+   "``rx_clk3``", FF, 65.2, 77.0, 85.9, 20.7
+   "``ring_clk``", SS, 134.0, 136.3, 138.8, 4.7
+   "``ring_clk``", TT, 105.6, 107.9, 110.2, 4.6
+   "``ring_clk``", FF, 91.1, 93.4, 95.6, 4.5
+   "``scan_clk`` in ``shift``", SS, 274.4, 296.8, 327.6, 53.1
+   "``scan_clk`` in ``shift``", TT, 215.5, 234.6, 263.2, 47.8
+   "``scan_clk`` in ``shift``", FF, 185.1, 202.6, 230.5, 45.5
 
 Resets
 ======
@@ -283,10 +284,10 @@ crossings and in the M7 to M8 vias counts in the chip's 0.5%.
 Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
-run r21 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
+run r22 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
 sign-off, inside the block's share.
 
-The analysis ran at 0.7 V with the power of the workload run at TT (113.3 mW)
+The analysis ran at 0.7 V with the power of the workload run at TT (120.6 mW)
 and the macro power of the specification, and the worst point is at the
 program table macro. Because the macro figures are not from a model of the
 macros, the drop is an estimate. The sign-off bar of the block is still the
@@ -299,7 +300,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r21, as reordered after the clock tree.
+lengths are those of run r22, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +337,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r21 passed from two random states (``make
+final netlist of run r22 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
@@ -384,6 +385,44 @@ It fails when a kind has no free spare, when a distance exceeds 45 um for a
 gate or 80 um for a flip-flop, or when an unused spare has an input that is
 not tied low.
 
+On the final layout of run r22 all 987 spares are free, and every register
+lies within the distances below of a free spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Free spares
+     - Largest distance (um)
+   * - ``nand2``
+     - 160
+     - 34.7
+   * - ``nor2``
+     - 160
+     - 34.0
+   * - ``inv``
+     - 240
+     - 33.0
+   * - ``aoi21``
+     - 80
+     - 33.1
+   * - ``oai21``
+     - 80
+     - 32.2
+   * - ``xor2``
+     - 80
+     - 32.2
+   * - ``ao22``
+     - 80
+     - 31.6
+   * - ``buf``
+     - 80
+     - 32.1
+   * - ``sdf``
+     - 27
+     - 61.5
+
 Shift constraints
 =================
 
@@ -412,7 +451,7 @@ paths remove them, each with its reason in the SDC.
    :widths: 22 18 30 30
 
    * - False path to
-     - Pins (run r21)
+     - Pins (run r22)
      - Reason
      - Proof
    * - D of every scan flop (``SDFH*``), spare flip-flops aside
@@ -427,7 +466,7 @@ paths remove them, each with its reason in the SDC.
        macros load in shift is never shifted out.
      - Netlist traversal and scrambled shift runs
 
-The traversal follows every connected SRAM output bit of run r21's final
+The traversal follows every connected SRAM output bit of run r22's final
 netlist through combinational cells to the next register, macro or port. The
 1,134 output bits reach 1,016 D pins of scan flops and nothing else.
 
@@ -436,15 +475,15 @@ pair of runs uses the SRAM models in ``macros/``. The second pair (scrambled
 runs) uses ``tests/scan/scrambled_macros.v``, whose models replace their read
 data eight times and their whole contents once in every scan cycle, while the
 bench drives every functional data input at random on both clock edges. Every
-chain must flush unchanged in all four runs. On run r21's final netlist, all
-four runs passed. With one scan input of chain 0 connected to an SRAM read
-data bit instead, every run failed on chain 0 (about 2,700 of 5,462 bits
-wrong).
+chain must flush unchanged in all four runs. On run r22's final netlist, all
+four runs passed. With one scan input of chain 0 of run r21's netlist
+connected to an SRAM read data bit instead, every run failed on chain 0 (about
+2,700 of 5,462 bits wrong).
 
-The table gives run r21's final netlist and SPEF, timed in OpenROAD at each
-corner with these constraints. The worst setup path in shift ends at a test
-enable pin, since ``scan_en`` has the 3.0 ns budget, and so does the worst
-hold path at FF.
+The table gives the shift slack of run r22's sign-off, which times the final
+netlist and SPEF at each corner with these constraints. The worst setup path
+in shift ends at a test enable pin, since ``scan_en`` has the 3.0 ns budget,
+and the worst hold path at every corner ends at a scan input.
 
 .. list-table::
    :header-rows: 1
@@ -455,27 +494,30 @@ hold path at FF.
      - TT
      - FF
    * - Setup, every endpoint
-     - 4,444.5
-     - 4,867.3
-     - 5,298.0
+     - 4,355.5
+     - 4,760.4
+     - 5,004.5
    * - Hold, every endpoint
-     - 28.1
-     - 14.5
-     - 3.8
+     - 27.8
+     - 17.2
+     - 8.2
    * - Setup, scan inputs behind clock gates
-     - 9,377.9
-     - 9,469.1
-     - 9,520.2
+     - 9,403.1
+     - 9,489.6
+     - 9,539.0
    * - Hold, scan inputs behind clock gates
-     - 34.1
+     - 33.3
      - 17.5
-     - 8.5
+     - 8.2
 
-The ECO of run r21 padded the scan inputs, test enables, D pins and SRAM
-inputs whose hold in shift fell under its 8 ps target. On run r21's routed
-layout and extraction, these constraints put 54 pins under that target (42
-test enables, 12 scan inputs), against 406 with the constraints that run
-r21's flow used (also 287 SRAM inputs and 65 D pins).
+The ECO pads the scan inputs, test enables, D pins and SRAM inputs whose hold
+in shift falls under its 8 ps target. On run r21's routed layout and
+extraction, these constraints put 54 pins under that target (42 test enables,
+12 scan inputs), against 406 with the constraints that run r21's flow used
+(also 287 SRAM inputs and 65 D pins). The ECO of run r22 padded 43 pins (30
+test enables, 13 scan inputs) with 44 delay cells, against 405 pins and 476
+cells in run r21, and the hold repair of the clock tree stage inserted 3
+buffers for shift, against 742.
 
 Hand-off views
 ==============
@@ -523,7 +565,7 @@ endpoint in either mode (section Shift constraints).
 Known misses
 ============
 
-Each miss below is open in the project's own checks, measured on run r21's
+Each miss below is open in the project's own checks, measured on run r22's
 final layout after its ECO. The block's sign-off passed on that layout.
 
 .. list-table::
@@ -531,9 +573,9 @@ final layout after its ECO. The block's sign-off passed on that layout.
    :widths: 28 42 30
 
    * - Miss
-     - Figure (run r21)
+     - Figure (run r22)
      - What it means for you
    * - Size
-     - 103,119 standard cells in the final layout, against about 50,000
+     - 103,011 standard cells in the final layout, against about 50,000
        planned
-     - The outline above already holds them, at 51.9% of the L.
+     - The outline above already holds them, at 52.0% of the L.

@@ -228,3 +228,12 @@ beside this file.
      - met in both modes at every corner after ECO (+6.9 ps at FF, sign-off)
      - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
      - 51.9% over the L, 3.1% SLVT
+   * - r22
+     - clean clone at 31d0237: ``make signoff`` with ``--record``
+     - GDS; sign-off (SIGNOFF PASS, 28 checks); own checks passed
+     - 95,418 at synthesis, 103,011 in the final layout without taps and fill (987 spares)
+     - -24.7 at global route before repair, +16.8 after; -13.6 after detailed route (ECO's extraction); +4.8 after ECO (sign-off, SS, register to register), +27.8 at the outputs
+     - 0 after ECO
+     - met in both modes at every corner after ECO (+4.8 ps at FF, sign-off)
+     - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
+     - 52.0% over the L, 3.1% SLVT

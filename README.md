@@ -9,53 +9,51 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, release 1.0, run r21 after ECO](doc/layout.png)
+![Routed tsmon, run r22 after ECO](doc/layout.png)
 
-The picture shows the routed layout of run r21 after its ECO: macros in dark grey, the
-PLL notch in sand, clock tree buffers in black, and cells coloured by unit
-where synthesis kept their names (lanes green, context engine red, parser
-blue, capture teal, event queue orange, register file purple). Cells whose
-names synthesis did not keep, and the buffers that repair added, are light
-grey. Fill is left out.
+The picture shows the routed layout of run r22 after its ECO: macros in dark
+grey, the PLL notch in sand, clock tree buffers in black, spare gates in
+magenta and spare flip-flops in dark purple, and cells coloured by unit where
+synthesis kept their names (lanes green, context engine red, parser blue,
+capture teal, event queue orange, register file purple). Cells whose names
+synthesis did not keep, and the buffers that repair added, are light grey.
+Fill is left out.
 
 ## Status
 
-Release 1.0 is commit 38121a4, and the block is **signed off**. Its flow
-from a clean checkout (run r21, `runs/r21-clean-checkout.rst`) ran `make gds`
-in a fresh clone with an empty build folder, and sign-off on that layout ended
-**SIGNOFF PASS** both with `--record` (28 checks passed) and with the release
-bars (`signoff run --release`, 29 passed, the record included). `make
-own_checks` passed. `signoff/pending` holds only the project's own
-`placed_instances` row. `doc/release-1.0.rst` gives the release notes. The
-commits after 38121a4 change only records and documents. On this machine the
-flow took 2 h 57 min from synthesis to GDS and sign-off 87 min, with other
-runs beside both.
-
-r21 reproduces run r20 (`runs/r20-eco-last-wire.rst`), the ECO of 86e7dcd
-rerun on r19's routed layout, stage log for stage log, and its netlist and
-DEF equal r20's byte for byte. The figures below are r21's.
+Release 1.0 is commit 38121a4 (run r21, `doc/release-1.0.rst`), and the
+block was signed off on that layout. Run r22 (`runs/r22-clean-checkout.rst`)
+is the flow of commit 31d0237 from a fresh clone with an empty build folder:
+`make signoff SIGNOFF_FLAGS=--record` built the layout, ended **SIGNOFF
+PASS** with 28 checks passed, and `make own_checks` passed all 7. It adds
+987 spare cells, times shift on one form of the constraints, and makes the
+ECO time the ports as sign-off does. `signoff/pending` holds only the
+project's own `placed_instances` row. The release bars (`signoff run
+--release`) on r22's layout had not finished when this was written, so r22
+is not yet a release. On this machine the flow took 2 h 32 min from
+synthesis to GDS and sign-off 74 min, with nothing heavy beside either.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +13.3 ps (output `evt_tdata[0]`; registers +17.5 ps), 79,325 endpoints timed | r21 sign-off |
-| Hold, every mode and corner | met | +6.9 ps worst (FF), +15.5 ps (TT), +28.1 ps (SS), the same in both modes | r21 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r21 global route and sign-off |
-| Power and IR drop | IR drop 3% | 120.5 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r21 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r21 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r21 own checks; lanes bench at dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 161.2 ps at SS; every bus met at SS, TT and FF | r21, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 50.5 ps at SS, 45.8 (TT), 43.7 (FF); lanes at most 24.7, ring 5.6; `scan_clk` 50.5 at SS; sign-off's port skew passed (`core_clk` 16.3 of 44.4 ps) | r21, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 320.9 ps at SS, 259.0 (TT), 227.3 (FF); lanes at most 129.8, ring 140.1; `scan_clk` 325.8 at SS | r21, `make clock_tree` |
-| Clock-pin slew | 60 ps | 53.6 ps at SS, 51.4 (TT), 51.9 (FF), at `clock_tap_011_1` | r21, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 103,119 standard cells in the final layout without taps and fill | r21, `make final_layout` |
-| Utilization over the L | 53% | 51.9% | r21, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.1% (3,216 of 103,119) | r21, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states | r21, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r21 sign-off |
-| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r21 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +4.8 ps (registers; outputs +27.8 ps at `evt_tdata[4]`), 78,160 endpoints timed | r22 sign-off |
+| Hold, every mode and corner | met | +4.8 ps worst (`func` at FF), +8.2 ps (`shift` at FF), +15.9 and +17.2 ps (TT), +23.0 and +27.8 ps (SS) | r22 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r22 global route and sign-off |
+| Power and IR drop | IR drop 3% | 120.6 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r22 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r22 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r22 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 267.6 ps and worst bus 154.3 ps at SS; every bus met at SS, TT and FF | r22, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 53.1 ps at SS, 47.8 (TT), 45.5 (FF); lanes at most 23.8, ring 4.7; `scan_clk` 53.1 at SS; sign-off's port skew passed (`core_clk` 21.6 of 44.4 ps) | r22, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 322.5 ps at SS, 260.3 (TT), 228.6 (FF); lanes at most 128.8, ring 138.8; `scan_clk` 327.6 at SS | r22, `make clock_tree` |
+| Clock-pin slew | 60 ps | 52.5 ps at SS, 50.2 (TT), 50.8 (FF), at `clock_tap_011_1` | r22, `make clock_tree` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 103,011 standard cells in the final layout without taps and fill, 987 of them spares | r22, `make final_layout` |
+| Utilization over the L | 53% | 52.0% | r22, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.1% (3,219 of 103,011) | r22, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r22, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r22 sign-off |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r22 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. On r21's layout all three hold:
+on every bus, and the lane-skew runs pass. On r22's layout all three hold:
 SIGNOFF PASS, the Gray-bus report met its bounds on every bus at SS, TT and
 FF (`make gray_bus`), and the lane-skew runs `skew_0` and `skew_32` passed
 with 0 errors (`make skew_runs`).
