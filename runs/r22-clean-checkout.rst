@@ -361,13 +361,21 @@ repairs after placement left every spare where it was. Utilization over the L
 is 52.0%, against 51.9% in r21, with the spares in and far fewer shift hold
 cells.
 
+Views
+-----
+
+``make views BUILD=build/r22v VIEWS_INPUT=build/flow`` in the clone rebuilt
+the hand-off views from r22 and read every one back. Each mode's SDC, read
+alone on the hand-off netlist and SPEF at SS, left ``check_setup`` clean:
+``func`` setup +4.8 ps and hold +22.9 ps, ``shift`` setup +4,355.7 ps and
+hold +28.0 ps. The FF model's session read hold +4.8 ps.
+
 What was not done
 -----------------
 
 The release bars (``signoff run --release``) ran after the ``--record`` run,
-beside the own checks and the views; their result is given in the README
+beside the own checks, the views and a CI run; their result is given in the README
 and the release notes. The classification of padded pins, the setup at the
 formerly padded pins and the shift figures on gated registers come from short
 scripts run outside the repository on the two builds; they read the logs and
-reports named above. The hand-off views were rebuilt from r22 with ``make
-views BUILD=build/r22v VIEWS_INPUT=build/flow`` in the clone.
+reports named above.

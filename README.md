@@ -94,9 +94,9 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-16 min 11 s at 93a5b1d, beside the tail of run r21's own checks, and 18 min
-22 s at eeeb060 beside its ECO route; earlier commits took 19 to 28 min
-(27 min 23 s at 6638fe7 with no other run beside it).
+14 min 9 s at 3e4d012, beside the release bars and the views of run r22;
+earlier commits took 16 to 28 min (27 min 23 s at 6638fe7 with no other run
+beside it).
 Synthesis and placement set that time.
 
 | Target | What it does |
