@@ -10,10 +10,11 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-These notes describe the layout of run r22, the flow of commit 31d0237 from a
-clean checkout through routing, its ECO and sign-off, which passed (SIGNOFF
-PASS). The measured figures below come from r22 unless a figure names another
-run. Release 1.0 (commit 38121a4) is the layout of run r21. What
+These notes describe release 1.1 (commit 31d0237). The measured figures below
+come from run r22, the release's flow from a clean checkout through routing,
+its ECO and sign-off, which passed (SIGNOFF PASS, with the release bars too),
+unless a figure names another run. Release 1.0 (commit 38121a4) is the layout
+of run r21. What
 is still open is listed under `Known misses`_.
 
 Outline and notch

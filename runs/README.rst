@@ -230,7 +230,7 @@ beside this file.
      - 51.9% over the L, 3.1% SLVT
    * - r22
      - clean clone at 31d0237: ``make signoff`` with ``--record``
-     - GDS; sign-off (SIGNOFF PASS, 28 checks); own checks passed
+     - GDS; sign-off (SIGNOFF PASS, 28 checks) and ``--release`` (SIGNOFF PASS, 29 checks); own checks passed; release 1.1
      - 95,418 at synthesis, 103,011 in the final layout without taps and fill (987 spares)
      - -24.7 at global route before repair, +16.8 after; -13.6 after detailed route (ECO's extraction); +4.8 after ECO (sign-off, SS, register to register), +27.8 at the outputs
      - 0 after ECO

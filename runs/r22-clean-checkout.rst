@@ -373,9 +373,10 @@ hold +28.0 ps. The FF model's session read hold +4.8 ps.
 What was not done
 -----------------
 
-The release bars (``signoff run --release``) ran after the ``--record`` run,
-beside the own checks, the views and a CI run; their result is given in the README
-and the release notes. The classification of padded pins, the setup at the
+The release bars (``signoff run -j 12 --release --out
+build/signoff_release``) ran after the ``--record`` run, beside the own
+checks, the views and a CI run, and ended SIGNOFF PASS with 29 checks,
+the record of r22 included, in 72 min. r22's layout is release 1.1. The classification of padded pins, the setup at the
 formerly padded pins and the shift figures on gated registers come from short
 scripts run outside the repository on the two builds; they read the logs and
 reports named above.

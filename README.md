@@ -9,7 +9,7 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r22 after ECO](doc/layout.png)
+![Routed tsmon, release 1.1, run r22 after ECO](doc/layout.png)
 
 The picture shows the routed layout of run r22 after its ECO: macros in dark
 grey, the PLL notch in sand, clock tree buffers in black, spare gates in
@@ -21,17 +21,23 @@ Fill is left out.
 
 ## Status
 
-Release 1.0 is commit 38121a4 (run r21, `doc/release-1.0.rst`), and the
-block was signed off on that layout. Run r22 (`runs/r22-clean-checkout.rst`)
-is the flow of commit 31d0237 from a fresh clone with an empty build folder:
-`make signoff SIGNOFF_FLAGS=--record` built the layout, ended **SIGNOFF
-PASS** with 28 checks passed, and `make own_checks` passed all 7. It adds
-987 spare cells, times shift on one form of the constraints, and makes the
-ECO time the ports as sign-off does. `signoff/pending` holds only the
-project's own `placed_instances` row. The release bars (`signoff run
---release`) on r22's layout had not finished when this was written, so r22
-is not yet a release. On this machine the flow took 2 h 32 min from
-synthesis to GDS and sign-off 74 min, with nothing heavy beside either.
+Release 1.1 is commit 31d0237, and the block is **signed off** on its layout.
+Its flow from a clean checkout (run r22, `runs/r22-clean-checkout.rst`) ran
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
+folder and ended **SIGNOFF PASS** (28 checks passed), and `make own_checks`
+passed all 7. The release bars (`signoff run --release`) on that layout then
+ended **SIGNOFF PASS** with 29 checks passed, the record included.
+`signoff/pending` holds only the project's own `placed_instances` row.
+`doc/release-1.1.rst` gives the release notes. Release 1.1 adds 987 spare
+cells, times shift on one form of the constraints, and makes the ECO time
+the ports as sign-off does. The commits after 31d0237 change only records
+and documents. On this machine the flow took 2 h 32 min from synthesis to
+GDS and sign-off 74 min, with nothing heavy beside either, and the release
+bars 72 min beside other runs.
+
+Release 1.0 is commit 38121a4 (run r21, `doc/release-1.0.rst`). To build
+either release, clone the repository, check out its commit, link `build` to
+an empty folder and run `make signoff`.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
