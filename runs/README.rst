@@ -237,3 +237,12 @@ beside this file.
      - met in both modes at every corner after ECO (+4.8 ps at FF, sign-off)
      - 0 overflow, 0 router violations before and after the ECO; routing, drc and lvs passed
      - 52.0% over the L, 3.1% SLVT
+   * - r23
+     - release 1.1's final layout (r22) with the release 1.2 patch, in a working copy before d493c9f
+     - still-limit ECO (19 nets rerouted, no cell added or moved), GDS; sign-off of the patched copy (SIGNOFF PASS, 30 checks)
+     - 97,903 at the patched synthesis, 103,011 in the final layout as r22
+     - +4.8 (sign-off, SS) as r22; the four changed endpoints +299.5 to +316.2
+     - 0
+     - met in both modes at every corner, as r22 (+4.8 ps at FF)
+     - 0 router violations; routing, drc and lvs passed after the third route
+     - 52.0% over the L, as r22

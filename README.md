@@ -36,8 +36,20 @@ GDS and sign-off 74 min, with nothing heavy beside either, and the release
 bars 72 min beside other runs.
 
 Release 1.0 is commit 38121a4 (run r21, `doc/release-1.0.rst`). To build
-either release, clone the repository, check out its commit, link `build` to
-an empty folder and run `make signoff`.
+release 1.0 or 1.1, clone the repository, check out its commit, link `build`
+to an empty folder and run `make signoff`. From this commit on, `make signoff`
+still builds release 1.1, whose RTL, testbench and flow are unchanged.
+
+Release 1.2 lowers deskew's still limit from 32 to 24 core cycles, so that a
+lane clock stop of 3 words or more drops the bond at once, by a metal-only
+ECO on release 1.1's layout (`doc/eco-1.2.rst`). Its sources are release 1.1
+with `eco/still_limit.patch` applied to a copy, and `make release_1.2` builds
+it from a clean checkout: release 1.1's layout, the patched copy in
+`build/release-1.2`, the ECO, the GDS, the ECO's sign-off and release bars,
+the own checks and the views. Run r23 (`runs/r23-eco-trial.rst`) made the ECO
+on r22's layout and ended SIGNOFF PASS with 30 checks, 19 nets rerouted and no
+cell added, moved or resized. Release 1.2 is not yet released: that needs a
+clean run of `make release_1.2` to pass.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
@@ -99,7 +111,9 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
-`make chains` run side by side. From a clean clone with an empty HOME it took
+`make chains` run side by side. Last, `make ci_eco` applies the release 1.2
+patch to a copy and runs the same bench groups and the lanes unit bench
+there. From a clean clone with an empty HOME it took
 14 min 9 s at 3e4d012, beside the release bars and the views of run r22;
 earlier commits took 16 to 28 min (27 min 23 s at 6638fe7 with no other run
 beside it).
@@ -129,6 +143,9 @@ Synthesis and placement set that time.
 | `make reset_check` | four-state simulation in Icarus: no control output unknown after reset |
 | `make signoff` | the full `signoff run`, then the project's own checks (`make own_checks`) |
 | `make ci` | what CI runs |
+| `make release_1.2` | release 1.2: release 1.1's layout, the patched copy in `build/release-1.2`, the still-limit ECO, its GDS, its sign-off and release bars, own checks and views |
+| `make eco_copy` | the patched copy alone (`eco/still_limit.patch` on this repository, bench cases generated) |
+| `make ci_eco` | the patched copy's bench groups and lanes unit bench, as CI runs them |
 
 A stage reruns when the content of its inputs changes. `build/` holds every
 output; link it to a cache folder if you like.
@@ -154,6 +171,7 @@ checks the model itself.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | the release 1.2 patch and the ECO's scripts (`doc/eco-1.2.rst`) |
 
 ## Known weaknesses
 
