@@ -223,7 +223,7 @@ ECO_SCRIPTS := eco/rewire.tcl eco/route.sh eco/route.py eco/splice.py eco/finish
 release_1.2: gds
 	$(MAKE) eco_copy
 	$(MAKE) -C $(ECO_COPY) synth eco_gds START_ODB=$(START_ODB)
-	$(MAKE) -C $(ECO_COPY) -j 4 -k --output-sync=recurse eco_signoff eco_release eco_own_checks eco_views START_ODB=$(START_ODB)
+	$(MAKE) -C $(ECO_COPY) -k eco_own_checks eco_views eco_signoff eco_release START_ODB=$(START_ODB)
 
 # the copy: this repository without build/ and .git, the patch applied and the bench cases generated
 eco_copy:
@@ -253,13 +253,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sha
 	FLOW_BUILD=$(ECO_BUILD) flow/gds.sh > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
 	@tail -1 $(ECO_BUILD)/gds.log
 
-# sign-off of the ECO's layout and the release bars, side by side in folders of their own, with
-# the own checks and the views
+# sign-off of the ECO's layout and the release bars, one after the other in folders of their own,
+# since two side by side with the views and the own checks ran out of memory (run r24)
 eco_signoff: synth eco_gds
-	$(SIGNOFF) -j 6 $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1; tail -3 $(ECO_BUILD)/signoff.log
+	$(SIGNOFF) -j 14 $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1; tail -3 $(ECO_BUILD)/signoff.log
 	@grep -q "^SIGNOFF PASS" $(ECO_BUILD)/signoff.log
 eco_release: synth eco_gds
-	$(SIGNOFF) -j 6 --release --out build/signoff_release > $(ECO_BUILD)/signoff_release.log 2>&1; tail -3 $(ECO_BUILD)/signoff_release.log
+	$(SIGNOFF) -j 14 --release --out build/signoff_release > $(ECO_BUILD)/signoff_release.log 2>&1; tail -3 $(ECO_BUILD)/signoff_release.log
 	@grep -q "^SIGNOFF PASS" $(ECO_BUILD)/signoff_release.log
 eco_own_checks: $(ECO_BUILD)/final.odb
 	$(MAKE) -k own_checks CHECKED=$(ECO_BUILD)

@@ -111,7 +111,8 @@ tie net for each of the 8 spares, 24 in all.
    against a held wire, and the first route of r23 left three such markers.
    A marker on a changed net becomes a routing blockage for the next
    attempt, and the steps repeat, up to four times. With no marker left it
-   writes the final database, netlist and SPEF.
+   writes the final database, netlist and SPEF. The L outline and the
+   routing layers, which DEF does not carry, come from the start database.
 
 In run r23 the third attempt was clean, with four blockages on M3.
 
@@ -161,10 +162,10 @@ Building it
 
 ``make release_1.2`` builds release 1.1's layout by ``make gds``, makes the
 patched copy, synthesises it, runs the ECO on a copy of release 1.1's final
-database and streams the GDS. It then runs side by side the ECO's sign-off,
-the release bars (``--release``, in ``build/signoff_release``), the project's
-own checks on the ECO's layout (``make own_checks CHECKED=build/eco``) and
-the hand-off views. Each step can also be run alone in the copy
+database and streams the GDS. It then runs, one after the other, the
+project's own checks on the ECO's layout (``make own_checks
+CHECKED=build/eco``), the hand-off views, the ECO's sign-off and the release
+bars (``--release``, in ``build/signoff_release``). Each step can also be run alone in the copy
 (``make -C build/release-1.2 eco_layout START_ODB=...``).
 
 ``runs/r23-eco-trial.rst`` gives the first ECO on release 1.1's layout, and

@@ -9,11 +9,21 @@ read_kit_lefs
 read_def $build_dir/final.def
 set_kit_rules
 
+# Take the block's settings that DEF does not carry from the start database: the L outline
+# (for the views) and the routing layers (for the layout checks).
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build_dir/start.odb
+set start_block [[$start_db getChip] getBlock]
+set block [ord::get_db_block]
+odb::dbStringProperty_create $block outline_polygon [[odb::dbStringProperty_find $start_block outline_polygon] getValue]
+$block setMinRoutingLayer [$start_block getMinRoutingLayer]
+$block setMaxRoutingLayer [$start_block getMaxRoutingLayer]
+odb::dbDatabase_destroy $start_db
+
 # Check the rules around the changed nets with every net's wires in. The router kept the held
 # wires as obstructions and missed some corner spacings to them (M3, three markers on r22's
 # layout), so a marker on a changed net goes into route_avoid.txt as a blockage for the next
 # route, and the session stops.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changed [split [string trim [read [open $build_dir/changed_nets.txt]]] \n]
 set area {}

@@ -246,3 +246,12 @@ beside this file.
      - met in both modes at every corner, as r22 (+4.8 ps at FF)
      - 0 router violations; routing, drc and lvs passed after the third route
      - 52.0% over the L, as r22
+   * - r24
+     - clean clone at d493c9f: ``make release_1.2``
+     - GDS of release 1.1 (equal to r22's) and of the ECO; release bars SIGNOFF PASS (29 checks); plain sign-off killed (memory); own checks failed ``final_layout`` (routing layers lost in DEF); views failed (outline property lost)
+     - as r23
+     - +4.8 (release bars, SS)
+     - 0
+     - met, +4.8 ps at FF
+     - 0 router violations; routing, drc, lvs passed
+     - 52.0% over the L, 3.1% SLVT

@@ -49,7 +49,13 @@ it from a clean checkout: release 1.1's layout, the patched copy in
 the own checks and the views. Run r23 (`runs/r23-eco-trial.rst`) made the ECO
 on r22's layout and ended SIGNOFF PASS with 30 checks, 19 nets rerouted and no
 cell added, moved or resized. Release 1.2 is not yet released: that needs a
-clean run of `make release_1.2` to pass.
+clean run of `make release_1.2` to pass. The first, r24
+(`runs/r24-release-1.2-attempt.rst`), rebuilt release 1.1's layout equal to
+r22's and passed the release bars on the ECO's layout (SIGNOFF PASS, 29
+checks), but its plain sign-off run was killed for memory beside the other
+runs, and the own check `final_layout` and the views failed on block settings
+that DEF does not carry. Both are fixed since and wait for the next clean
+run.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
