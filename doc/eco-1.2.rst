@@ -169,4 +169,7 @@ bars (``--release``, in ``build/signoff_release``). Each step can also be run al
 (``make -C build/release-1.2 eco_layout START_ODB=...``).
 
 ``runs/r23-eco-trial.rst`` gives the first ECO on release 1.1's layout, and
-``doc/release-1.2.rst`` the release.
+``doc/release-1.2.rst`` the release. Its clean run, r25
+(``runs/r25-release-1.2.rst``), took the same spares and routed the same 19
+nets on the same layers as r23, again in three attempts (3, 1 and 0 markers
+on a changed net), the longest 24.89 um.

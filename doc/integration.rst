@@ -10,12 +10,18 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-These notes describe release 1.1 (commit 31d0237). The measured figures below
-come from run r22, the release's flow from a clean checkout through routing,
-its ECO and sign-off, which passed (SIGNOFF PASS, with the release bars too),
-unless a figure names another run. Release 1.0 (commit 38121a4) is the layout
-of run r21. What
-is still open is listed under `Known misses`_.
+These notes describe release 1.2 (commit a47aa2d, run r25), a metal-only
+ECO on the layout of release 1.1 (commit 31d0237, run r22). The ECO rewired
+eight spare gates in deskew and rerouted 19 nets on M1 to M4; every cell,
+pin, the clock tree and every wire and via from V4 up are those of release
+1.1, and r25 rebuilt release 1.1's layout equal byte for byte to r22's. The
+ECO's sign-off in r25 read the same setup and hold at every corner and mode,
+the same IR drop and the same clock figures as r22's sign-off, so the
+measured figures below come from run r22 unless a figure names another run;
+section Release 1.2 gives what the ECO changed. Both layouts passed
+sign-off (SIGNOFF PASS, with the release bars too). Release 1.0 (commit
+38121a4) is the layout of run r21. What is still open is listed under
+`Known misses`_.
 
 Outline and notch
 =================
@@ -387,7 +393,10 @@ gate or 80 um for a flip-flop, or when an unused spare has an input that is
 not tied low.
 
 On the final layout of run r22 all 987 spares are free, and every register
-lies within the distances below of a free spare of each kind.
+lies within the distances below of a free spare of each kind. Release 1.2
+uses 4 ``inv`` and 4 ``nand2`` (section Release 1.2), which leaves 236 and
+156 free; the largest distances on its layout are those below (the report
+run on r25's ECO database).
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +571,50 @@ estimates.
 The ``shift`` constraints time every register in OpenSTA as they stand, and
 the read-back of the views fails when ``check_setup`` finds an unconstrained
 endpoint in either mode (section Shift constraints).
+
+Release 1.2
+===========
+
+Release 1.2 lowers deskew's still limit from 32 to 24 core cycles (*tsmon
+specification*, Lane receivers and deskew, Bond limits, as patched by
+``eco/still_limit.patch``): a lane clock that stops for 3 words or more
+drops the bond at most 33 core cycles after the lane's last clock edge, and
+a stop of 2 words at the next marker group. The ports, their timing and the
+register map are unchanged. Build it with ``make release_1.2`` at commit
+a47aa2d; the ECO's layout is ``build/release-1.2/build/eco`` and its views
+``build/release-1.2/build/flow/views``, in the same form as release 1.1's.
+
+.. list-table:: What the ECO changed (run r25)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Cells
+     - none added, removed, resized or moved; 4 spare ``inv`` and 4 spare
+       ``nand2`` now in use (``spare_u_deskew_1_inv_0`` to ``_2``,
+       ``spare_g_lane1_2_inv_0``, ``spare_u_deskew_1_nand2_0`` and ``_1``,
+       ``spare_g_lane1_2_nand2_0``, ``spare_g_lane1_1_nand2_0``)
+   * - Nets
+     - 19 rerouted on M1 to M4 and V1 to V3, 8 of them new
+       (``eco_still_count_<bit>_n`` and ``_d``); wire +218 um, vias +204
+   * - Timing
+     - setup and hold at every corner and mode equal to release 1.1's; the
+       four changed registers' D pins +299.5 ps or more of setup at SS and
+       +60.8 ps or more of hold at FF
+   * - Hand-off views
+     - rewritten from the ECO's layout, the netlist and SPEF with the eight
+       spares connected. Against the views of run r22 (release 1.1), the
+       LEF, the pin order and the SDCs hold the same lines (the LEF and pin
+       order list the supply pins in another order); the timing models give
+       an area of 24,920.3 um2 for 24,917.6 and some arc values that differ
+       by up to about 0.02 ns. That difference was not traced.
+
+The ECO's database is read back from DEF, which carries no dont_touch flag,
+so its spare gates and tie cells are not dont_touch (release 1.1's are). An
+ECO that starts from release 1.2's database must set dont_touch on every
+cell named ``spare_*`` except the spare flip-flops before any repair, or a
+repair may remove or resize a spare.
 
 Known misses
 ============

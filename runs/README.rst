@@ -255,3 +255,12 @@ beside this file.
      - met, +4.8 ps at FF
      - 0 router violations; routing, drc, lvs passed
      - 52.0% over the L, 3.1% SLVT
+   * - r25
+     - clean clone at a47aa2d: ``make release_1.2``
+     - GDS of release 1.1 (equal to r22's) and of the ECO (19 nets rerouted, no cell added or moved); own checks 7 of 7; views read back; sign-off SIGNOFF PASS (29 checks) and release bars SIGNOFF PASS; release 1.2
+     - 97,903 at the patched synthesis, 103,011 in the final layout as r22 (8 spares in use)
+     - +4.8 (sign-off, SS) as r22; the four changed endpoints +299.5 to +316.2
+     - 0
+     - met in both modes at every corner, as r22 (+4.8 ps at FF)
+     - 0 router violations; routing, drc and lvs passed
+     - 52.0% over the L, 3.1% SLVT

@@ -17,45 +17,53 @@ magenta and spare flip-flops in dark purple, and cells coloured by unit where
 synthesis kept their names (lanes green, context engine red, parser blue,
 capture teal, event queue orange, register file purple). Cells whose names
 synthesis did not keep, and the buffers that repair added, are light grey.
-Fill is left out.
+Fill is left out. Release 1.2's layout (run r25) has the same cells in the same
+places; its 19 rerouted nets, under 25 um each, do not show at this scale.
 
 ## Status
 
-Release 1.1 is commit 31d0237, and the block is **signed off** on its layout.
-Its flow from a clean checkout (run r22, `runs/r22-clean-checkout.rst`) ran
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
-folder and ended **SIGNOFF PASS** (28 checks passed), and `make own_checks`
-passed all 7. The release bars (`signoff run --release`) on that layout then
-ended **SIGNOFF PASS** with 29 checks passed, the record included.
-`signoff/pending` holds only the project's own `placed_instances` row.
-`doc/release-1.1.rst` gives the release notes. Release 1.1 adds 987 spare
-cells, times shift on one form of the constraints, and makes the ECO time
-the ports as sign-off does. The commits after 31d0237 change only records
-and documents. On this machine the flow took 2 h 32 min from synthesis to
-GDS and sign-off 74 min, with nothing heavy beside either, and the release
-bars 72 min beside other runs.
+Release 1.2 is commit a47aa2d, and the block is **signed off** on its
+layout. Its clean run, r25 (`runs/r25-release-1.2.rst`), ran
+`make release_1.2` in a fresh clone with an empty build folder: it rebuilt
+release 1.1's layout (equal byte for byte to r22's), made the still-limit
+ECO on it, and the ECO's sign-off ended **SIGNOFF PASS** (29 checks passed,
+`lock` not applicable in the patched copy), the release bars
+(`signoff run --release`) ended **SIGNOFF PASS** (29 checks passed, `release` set in its report), and the
+own checks (7 of 7) and the views passed on the ECO's layout.
+`doc/release-1.2.rst` gives the release notes and `doc/eco-1.2.rst` the
+ECO. Release 1.2 lowers deskew's still limit from 32 to 24 core cycles, so
+that a lane clock stop of 3 words or more drops the bond at once, by
+rewiring 4 spare inverters and 4 spare NAND gates of release 1.1's layout:
+19 nets rerouted on M1 to M4, no cell added, moved or resized, setup and
+hold at every corner and mode equal to release 1.1's. The commits after
+a47aa2d change only records and documents. The target took 4 h 32 min on
+this machine with nothing heavy beside it: 2 h 34 min for release 1.1's
+flow, 15 min for the patched synthesis, ECO and GDS, 38 min for the own
+checks and views, 32 min for the sign-off and 32 min for the release
+bars.
 
-Release 1.0 is commit 38121a4 (run r21, `doc/release-1.0.rst`). To build
-release 1.0 or 1.1, clone the repository, check out its commit, link `build`
-to an empty folder and run `make signoff`. From this commit on, `make signoff`
-still builds release 1.1, whose RTL, testbench and flow are unchanged.
+Release 1.1 is commit 31d0237 (run r22, `runs/r22-clean-checkout.rst`,
+`doc/release-1.1.rst`). Its flow from a clean checkout ran
+`make signoff SIGNOFF_FLAGS=--record` and ended **SIGNOFF PASS** (28 checks
+passed), `make own_checks` passed all 7, and the release bars passed with
+29 checks, the record included. Release 1.1 added 987 spare cells, timed
+shift on one form of the constraints, and made the ECO time the ports as
+sign-off does. Release 1.0 is commit 38121a4 (run r21,
+`doc/release-1.0.rst`). `signoff/pending` holds only the project's own
+`placed_instances` row.
 
-Release 1.2 lowers deskew's still limit from 32 to 24 core cycles, so that a
-lane clock stop of 3 words or more drops the bond at once, by a metal-only
-ECO on release 1.1's layout (`doc/eco-1.2.rst`). Its sources are release 1.1
-with `eco/still_limit.patch` applied to a copy, and `make release_1.2` builds
-it from a clean checkout: release 1.1's layout, the patched copy in
-`build/release-1.2`, the ECO, the GDS, the ECO's sign-off and release bars,
-the own checks and the views. Run r23 (`runs/r23-eco-trial.rst`) made the ECO
-on r22's layout and ended SIGNOFF PASS with 30 checks, 19 nets rerouted and no
-cell added, moved or resized. Release 1.2 is not yet released: that needs a
-clean run of `make release_1.2` to pass. The first, r24
-(`runs/r24-release-1.2-attempt.rst`), rebuilt release 1.1's layout equal to
-r22's and passed the release bars on the ECO's layout (SIGNOFF PASS, 29
-checks), but its plain sign-off run was killed for memory beside the other
-runs, and the own check `final_layout` and the views failed on block settings
-that DEF does not carry. Both are fixed since and wait for the next clean
-run.
+How to build each release: clone the repository, check out the release's
+commit and link `build` to an empty folder. For release 1.0 or 1.1 run
+`make signoff`; from this commit on, `make signoff` still builds release
+1.1, whose RTL, testbench and flow are unchanged. For release 1.2 run
+`make release_1.2`, which builds release 1.1's layout first, applies
+`eco/still_limit.patch` to a copy in `build/release-1.2`, and leaves the
+ECO's layout in `build/release-1.2/build/eco` and its views in
+`build/release-1.2/build/flow/views`.
+
+The table gives the targets on release 1.1's layout (run r22). The ECO's
+sign-off in r25 read the same figures on release 1.2's layout, apart from the
+rows marked r25.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
@@ -69,12 +77,14 @@ run.
 | Clock skew, every domain | 80 ps | core 53.1 ps at SS, 47.8 (TT), 45.5 (FF); lanes at most 23.8, ring 4.7; `scan_clk` 53.1 at SS; sign-off's port skew passed (`core_clk` 21.6 of 44.4 ps) | r22, `make clock_tree`, sign-off |
 | Clock insertion, every domain | 350 ps, lanes 250 ps | core 322.5 ps at SS, 260.3 (TT), 228.6 (FF); lanes at most 128.8, ring 138.8; `scan_clk` 327.6 at SS | r22, `make clock_tree` |
 | Clock-pin slew | 60 ps | 52.5 ps at SS, 50.2 (TT), 50.8 (FF), at `clock_tap_011_1` | r22, `make clock_tree` |
-| Instances | about 50,000 | 95,418 cells at synthesis, 103,011 standard cells in the final layout without taps and fill, 987 of them spares | r22, `make final_layout` |
+| Instances | about 50,000 | 95,418 cells at synthesis, 103,011 standard cells in the final layout without taps and fill, 987 of them spares (8 in use in release 1.2) | r22 and r25, `make final_layout` |
 | Utilization over the L | 53% | 52.0% | r22, `make final_layout` |
 | SLVT share | at most 35% of cells | 3.1% (3,219 of 103,011) | r22, `make final_layout` |
 | Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r22, `make scan_shift` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (2 and 1 more proved equivalent) | r22 sign-off |
 | Coverage | 90% of lines and branches | 98.2% of lines, 95.7% of branches | r22 sign-off |
+| Bond drop on a lane clock stop of 3 words or more (release 1.2; specification as patched, Bond limits) | at once: 33 core cycles after the lane's last edge, 26.13 ns from the bench's stop point | 24.39 to 25.14 ns for every stop of 3 words or more; a stop of 2 words at the next marker group (6.60 us) | r25 sign-off, `lane_stop` |
+| Release 1.2 ECO | metal only: no cell added, moved or resized, at most 24 nets rerouted, base layers and clock tree frozen | 0 cells; 19 nets on M1 to M4; `frozen` 13 of 13, goals 7 of 7; setup and hold equal to release 1.1's | r25 sign-off |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
 on every bus, and the lane-skew runs pass. On r22's layout all three hold:
@@ -202,6 +212,11 @@ checks the model itself.
   engine's ports because a sweep never issues with a bank operation in C9
   (`sweep_issue.sby`). The context engine document gives both.
 - A stop of a lane clock shorter than four blocks is only seen at the next
-  marker.
+  marker in release 1.1; in release 1.2 only a stop of 2 words or fewer is.
+- Release 1.2's final database is read back from DEF, which carries no
+  dont_touch flags, so its spare gates and tie cells are not dont_touch
+  (`scripts/spare_report.tcl` on r25's ECO database fails that one item). An
+  ECO that starts from it must set them again first (`doc/integration.rst`,
+  Release 1.2).
 - The block is flat, so the specification's flat timing across a hierarchy
   does not apply.
