@@ -193,6 +193,15 @@ checks the model itself.
 
 ## Known weaknesses
 
+The last item but one below is release 1.1's; in release 1.2 only a stop of
+2 words or fewer is seen at the next marker, and `eco/still_limit.patch`
+rewrites that item in its copy.
+
+- Release 1.2's final database is read back from DEF, which carries no
+  dont_touch flags, so its spare gates and tie cells are not dont_touch
+  (`scripts/spare_report.tcl` on r25's ECO database fails that one item). An
+  ECO that starts from it must set them again first (`doc/integration.rst`,
+  Release 1.2).
 - The EB leak is not split at a removal deadline, so an EB error can be
   missed in the interval, never falsely reported.
 - The PCR jitter check needs milliseconds of traffic to train the drift
@@ -212,11 +221,6 @@ checks the model itself.
   engine's ports because a sweep never issues with a bank operation in C9
   (`sweep_issue.sby`). The context engine document gives both.
 - A stop of a lane clock shorter than four blocks is only seen at the next
-  marker in release 1.1; in release 1.2 only a stop of 2 words or fewer is.
-- Release 1.2's final database is read back from DEF, which carries no
-  dont_touch flags, so its spare gates and tie cells are not dont_touch
-  (`scripts/spare_report.tcl` on r25's ECO database fails that one item). An
-  ECO that starts from it must set them again first (`doc/integration.rst`,
-  Release 1.2).
+  marker.
 - The block is flat, so the specification's flat timing across a hierarchy
   does not apply.
