@@ -36,6 +36,11 @@ that ``make`` still builds release 1.1. Release 1.2 is release 1.1 with
   (below), and ``runs/signoff.csv``, whose synthesis cell count follows the
   patched synthesis.
 
+The patch also rewrites one item of the README's known weaknesses, so that
+item and the lines around it must stay as they are for the patch to apply;
+``make ci`` applies it on every landing (``make ci_eco``), and failed once
+when a README edit had changed them.
+
 The bench cases are not in the patch. ``make eco_copy`` applies the patch to a
 copy of the repository in ``build/release-1.2`` and runs
 ``model/generate_cases.py`` there. The patch is the ``git diff`` of that copy

@@ -130,8 +130,8 @@ the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. Last, `make ci_eco` applies the release 1.2
 patch to a copy and runs the same bench groups and the lanes unit bench
 there. From a clean clone with an empty HOME it took
-20 min 47 s at 7706c7e with the patched copy's checks and nothing heavy
-beside it, and 14 min 9 s at 3e4d012 without them, beside the release bars
+22 min 3 s at 6a30e6c and 20 min 47 s at 7706c7e with the patched copy's
+checks and nothing heavy beside it, and 14 min 9 s at 3e4d012 without them, beside the release bars
 and the views of run r22;
 earlier commits took 16 to 28 min (27 min 23 s at 6638fe7 with no other run
 beside it).
