@@ -328,7 +328,8 @@ Reset behaviour
        five cycles after w0 was sampled on an idle ring. Later headers, up
        to the first edge after ``core_rst_n`` rises, are answered at once
        with error = 1. An access open when the core reset starts is
-       answered with error = 1. One that waits for the core ends at the
+       answered with error = 1, or with error 0 or 1 if the core had
+       already acknowledged it. One that waits for the core ends at the
        edge at which the node acts on the reset, and on an idle ring its
        answer leaves the node at the next edge. Forwarding carries on.
 

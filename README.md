@@ -183,10 +183,9 @@ checks the model itself.
   (188 - `es_bytes`) / `tb_rate` ticks early, so in a marginal case an MB or
   EB overflow can be reported that the T-STD would not give (context engine
   document, Buffer model).
-- When the core reset starts after the core has acknowledged an access but
-  before the ring node has read the acknowledge, the error bit of the answer
-  changes while the node samples it, so that access is answered with error 0
-  or 1.
+- The error bit of the answer to an access that the core acknowledged just
+  before a core reset is 0 or 1 (register document, Reset behaviour, the
+  `core_rst_n` row).
 - In RUN, a lane that holds 48 words or more at a marker group skips that
   group's stamp loads, so the lane stamps keep the previous group's values for
   one marker period. The bench runs peak at 44 words at 32 blocks of skew, so
