@@ -11,8 +11,9 @@ the capture-by-verdict rule of the specification. Findings S3 to S5 come from
 a later reading of the plan. S3 and S4 held on the RTL and got their tests.
 S5 changed the bond rules, and the changed rules were reviewed once more
 against the requirements and the specification alone before the RTL was
-final. Findings S6 to S9 are faults of the release 1.2 RTL, each
-shown with a failing input, and the current RTL carries their fixes.
+final. Findings S6 to S9 are faults of the release 1.2 RTL and S10 a fault
+of commit 117f238, each shown with a failing input, and the current RTL
+carries their fixes.
 
 The last column names the testbench run, unit testbench or layout run that
 covers the finding. Bench runs are the cases of the top-level testbench in
@@ -336,3 +337,18 @@ marked planned does not exist yet.
        handshake reset. The crossing has its own bound and reason.
      - ``test_core_reset_edges`` and ``test_cleared_acknowledge`` in
        ``tests/unit/regs``
+   * - S10
+     - RESIDENCE_LIMIT is written with 0x0000FFFF and 0x00010000 in turn
+       while contexts hold bytes for about 260 ticks, and context 373 raises
+       DELAY with a residence of 260. The engine compared the lower 16 bits
+       of a limit in one cycle and the upper 16 bits in the next, both from
+       the live register, so a write between the two cycles gave a limit of
+       0 (a false DELAY) or 0x0001FFFF (a missed one). The residence limit at
+       the hold start and at a unit's opening, the interval limit and the
+       jitter limit were compared this way.
+     - High
+     - The upper half of each limit is taken into a register in the cycle of
+       the lower half's compare, so every check uses the whole old or the
+       whole new limit.
+     - ``test_limit_write`` in ``tests/unit/engine``: a write at each of 16
+       cycles after the descriptor at each of the four checks

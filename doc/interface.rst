@@ -439,9 +439,8 @@ Requests that meet
      - The core sees the new value from the edge after the write. Which packet
        is the first to be treated with it is free.
        Within one operation, the check of a limit and its value in the record
-       can fall on either side of the write. A check that the write meets
-       between its two cycles compares with the new upper 16 bits and the old
-       lower 16 bits.
+       can fall on either side of the write. Each check compares with the
+       whole old or the whole new value of the limit.
    * - A ring read of a register that the core updates
      - The read returns the value before or after the update. Either is
        allowed.

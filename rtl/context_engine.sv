@@ -787,6 +787,7 @@ module context_engine
   logic [1:0]  c5_program_flags;
   logic [31:0] c5_interval;
   logic [16:0] c5_interval_over_low;
+  logic [15:0] c5_interval_limit_high;
   logic        c5_interval_short;
   logic        c5_interval_train;
   logic [4:0]  c5_interval_msb;
@@ -827,6 +828,7 @@ module context_engine
     c5_program_flags <= c4_program_flags;
     c5_interval <= c4_interval;
     c5_interval_over_low <= {1'b0, cfg.interval_limit[15:0]} - {1'b0, c4_interval[15:0]};
+    c5_interval_limit_high <= cfg.interval_limit[31:16];
     c5_interval_short <= c4_interval[31:22] == 10'd0;
     c5_interval_train <= |c4_interval[31:16];
     c5_interval_msb <= c4_interval_msb;
@@ -846,7 +848,10 @@ module context_engine
 
   logic [16:0] interval_over_high;
 
-  assign interval_over_high = {1'b0, cfg.interval_limit[31:16]} - {1'b0, c5_interval[31:16]} - {16'd0, c5_interval_over_low[16]};
+  // A limit is compared in two halves over two cycles. Its upper half is taken into a register in the
+  // cycle of the lower half's compare, here and at the residence and jitter checks, so that a ring
+  // write between the two cycles cannot give a compare with the new upper and the old lower half.
+  assign interval_over_high = {1'b0, c5_interval_limit_high} - {1'b0, c5_interval[31:16]} - {16'd0, c5_interval_over_low[16]};
 
   // remove the offset-binary excess, scaled by 2^15, from the upper product bits
   assign drift_high = drift_product[31:15] - {1'b0, c5_scaled};
@@ -872,6 +877,7 @@ module context_engine
   logic [31:0] c6_time_eff;
   logic        c6_passed0;
   logic [16:0] c6_hold_over_low;
+  logic [15:0] c6_residence_limit_high;
   logic [31:0] c6_age0;
   logic [16:0] c6_passed1_low;
   logic [31:0] c6_d0;
@@ -923,6 +929,7 @@ module context_engine
     c6_time_eff <= c5_time_eff;
     c6_passed0 <= ~c5_age0[31];
     c6_hold_over_low <= {1'b0, cfg.residence_limit[15:0]} - {1'b0, c5_age0[15:0]};
+    c6_residence_limit_high <= cfg.residence_limit[31:16];
     c6_age0 <= c5_age0;
     c6_passed1_low <= {1'b0, c5_age0[15:0]} - {1'b0, c5_delta1[15:0]};
     c6_d0 <= c5_d0;
@@ -964,7 +971,7 @@ module context_engine
   logic [16:0] predicted_low;
   logic [15:0] predicted_high;
 
-  assign hold_over_high = {1'b0, cfg.residence_limit[31:16]} - {1'b0, c6_age0[31:16]} - {16'd0, c6_hold_over_low[16]};
+  assign hold_over_high = {1'b0, c6_residence_limit_high} - {1'b0, c6_age0[31:16]} - {16'd0, c6_hold_over_low[16]};
   assign passed1_high = c6_age0[31:16] - {4'd0, c6_delta1[27:16]} - {15'd0, c6_passed1_low[16]};
   assign residence_high = c6_deadline[31:16] - op[6].time_ticks[31:16] - {15'd0, c6_residence_low[16]};
   assign from_d0_high = c6_deadline[31:16] - c6_d0[31:16] - {15'd0, c6_from_d0_low[16]};
@@ -1176,6 +1183,7 @@ module context_engine
   logic [31:0] c8_deadline;
   logic [31:0] c8_residence;
   logic [16:0] c8_residence_over_low;
+  logic [15:0] c8_residence_limit_high;
   logic        c8_delta_out_of_range;
   logic [27:0] c8_delta_clamped;
   logic        c8_from_d1_negative;
@@ -1183,6 +1191,7 @@ module context_engine
   logic [31:0] c8_error;
   logic [16:0] c8_error_below;
   logic [16:0] c8_error_with_limit;
+  logic [15:0] c8_jitter_limit_high;
   logic [31:0] c8_predicted;
   logic [1:0]  c8_program_flags;
   logic [31:0] c8_interval;
@@ -1233,6 +1242,7 @@ module context_engine
     c8_deadline <= c7_deadline;
     c8_residence <= c7_residence;
     c8_residence_over_low <= {1'b0, cfg.residence_limit[15:0]} - {1'b0, c7_residence[15:0]};
+    c8_residence_limit_high <= cfg.residence_limit[31:16];
     c8_delta_out_of_range <= |deadline_from_slot0[31:28];
     c8_delta_clamped <= deadline_from_slot0[31] ? 28'd0 : ((|deadline_from_slot0[31:28]) ? 28'hFFFFFFF : deadline_from_slot0[27:0]);
     c8_from_d1_negative <= c7_from_d1_negative;
@@ -1240,6 +1250,7 @@ module context_engine
     c8_error <= c7_error;
     c8_error_below <= {1'b0, cfg.jitter_limit[15:0]} - {1'b0, c7_error[15:0]};
     c8_error_with_limit <= {1'b0, c7_error[15:0]} + {1'b0, cfg.jitter_limit[15:0]};
+    c8_jitter_limit_high <= cfg.jitter_limit[31:16];
     c8_predicted <= c7_predicted;
     c8_program_flags <= c7_program_flags;
     c8_interval <= c7_interval;
@@ -1337,12 +1348,12 @@ module context_engine
   assign tb_kept = {1'b0, c8_tb_after} + (adds_es ? {3'd0, op[8].es_bytes, 2'b00} : 13'd0);
 
   // The magnitude of a negative error exceeds the limit when error plus limit stays below 2^32.
-  assign error_below_high = {1'b0, cfg.jitter_limit[31:16]} - {1'b0, c8_error[31:16]} - {16'd0, c8_error_below[16]};
-  assign error_with_limit_high = {1'b0, c8_error[31:16]} + {1'b0, cfg.jitter_limit[31:16]} + {16'd0, c8_error_with_limit[16]};
+  assign error_below_high = {1'b0, c8_jitter_limit_high} - {1'b0, c8_error[31:16]} - {16'd0, c8_error_below[16]};
+  assign error_with_limit_high = {1'b0, c8_error[31:16]} + {1'b0, c8_jitter_limit_high} + {16'd0, c8_error_with_limit[16]};
   assign pcr_seed = ~c8_program_flags[0] | op[8].discontinuity;
   assign jitter_check = c8_pcr_do & ~pcr_seed & c8_interval_short & c8_program_flags[1];
   assign jitter_error = jitter_check & (c8_error[31] ? ~error_with_limit_high[16] : error_below_high[16]);
-  assign residence_over_high = {1'b0, cfg.residence_limit[31:16]} - {1'b0, c8_residence[31:16]} - {16'd0, c8_residence_over_low[16]};
+  assign residence_over_high = {1'b0, c8_residence_limit_high} - {1'b0, c8_residence[31:16]} - {16'd0, c8_residence_over_low[16]};
   assign residence_over = ~c8_residence[31] & residence_over_high[16];
 
   // C8 registers

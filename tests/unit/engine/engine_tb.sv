@@ -1221,6 +1221,136 @@ module engine_tb;
     check(records.size() - mark == 2, "no other record");
   endtask
 
+  // set one of the three limits that the engine checks in two halves
+  task automatic set_limit(input int which, input logic [31:0] value);
+    case (which)
+      0: cfg.residence_limit = value;
+      1: cfg.interval_limit = value;
+      default: cfg.jitter_limit = value;
+    endcase
+  endtask
+
+  // send with the parser's warning and spacing, and write a limit k cycles after the descriptor
+  task automatic send_writing(input descriptor_t d, input int which, input logic [31:0] value, input int k);
+    @(negedge clk);
+    desc_soon <= 1'b1;
+    repeat (10) @(negedge clk);
+    desc <= d;
+    desc_valid <= 1'b1;
+    for (int c = 0; c < 26; c++) begin
+      if (c == k) begin
+        set_limit(which, value);
+      end
+      @(negedge clk);
+      if (c == 0) begin
+        desc_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  // records of one code on a range of contexts since a mark
+  function automatic int count_code_on(input int first, input logic [7:0] code, input int low, input int count);
+    int n;
+    n = 0;
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].code == code && records[k].context_id >= 10'(low) && records[k].context_id < 10'(low + count)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // A ring write of a limit between 0x0000FFFF and 0x00010000 lands at every cycle of the checks in
+  // turn. Each check must use the old or the new limit, never the new upper and the old lower half
+  // (0 or 0x0001FFFF), so residences and intervals far below both limits give no record, and those
+  // above both give one each.
+  task automatic test_limit_write();
+    descriptor_t d;
+    int start;
+    longint program_time;
+    $display("test limit writes during the checks");
+    // start from cleared banks, since earlier tests left bytes on some of these contexts
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    while (!ready) begin
+      @(negedge clk);
+    end
+    start = base_time + 600000;
+    mark = records.size();
+
+    // the residence of held bytes at the hold start, 260 ticks and 0x18000 ticks
+    for (int k = 0; k < 16; k++) begin
+      for (int over = 0; over < 2; over++) begin
+        set_limit(0, over == 0 ? 32'h00010000 : 32'h0000FFFF);
+        send_spaced(packet(896 + 16 * over + k, 0, start));
+        send_writing(packet(896 + 16 * over + k, 1, start + (over == 0 ? 260 : 32'h18000)), 0,
+                     over == 0 ? 32'h0000FFFF : 32'h00010000, k);
+      end
+    end
+    settle();
+    check(count_code_on(mark, EVT_DELAY, 896, 16) == 0, "no hold start delay at 260 ticks");
+    check(count_code_on(mark, EVT_DELAY, 912, 16) == 16, "hold start delay at 0x18000 ticks at every write cycle");
+
+    // the residence of an access unit at its opening, 260 ticks and 0x18000 ticks
+    seed_program(24, 962, start, 5000);
+    for (int k = 0; k < 16; k++) begin
+      for (int over = 0; over < 2; over++) begin
+        set_limit(0, over == 0 ? 32'h00010000 : 32'h0000FFFF);
+        d = packet(928 + 16 * over + k, 0, start + 100);
+        d.program_number = 5'd24;
+        d.pusi = 1'b1;
+        d.dts_valid = 1'b1;
+        d.dts = 32'(start + 100 + (over == 0 ? 260 : 32'h18000) + 5000);
+        send_writing(d, 0, over == 0 ? 32'h0000FFFF : 32'h00010000, k);
+      end
+    end
+    settle();
+    check(count_code_on(mark, EVT_DELAY, 928, 16) == 0, "no unit delay at 260 ticks");
+    check(count_code_on(mark, EVT_DELAY, 944, 16) == 16, "unit delay at 0x18000 ticks at every write cycle");
+
+    // PCR intervals of 260 ticks, then of 0x18000 ticks
+    set_limit(0, 32'd27000000);
+    seed_program(25, 963, start, 5000);
+    for (int over = 0; over < 2; over++) begin
+      for (int k = 0; k < 16; k++) begin
+        set_limit(1, over == 0 ? 32'h00010000 : 32'h0000FFFF);
+        start = start + (over == 0 ? 260 : 32'h18000);
+        d = packet(963, 0, start);
+        d.program_number = 5'd25;
+        d.has_payload = 1'b0;
+        d.pcr_valid = 1'b1;
+        d.pcr = 32'(start + 5000);
+        send_writing(d, 1, over == 0 ? 32'h0000FFFF : 32'h00010000, k);
+      end
+      settle();
+      check(count_code_on(mark, EVT_PCR_INTERVAL, 963, 1) == 16 * over,
+            over == 0 ? "no interval event at 260 ticks" : "interval event at 0x18000 ticks at every write cycle");
+    end
+    set_limit(1, 32'd2700000);
+    check(count_code(mark, EVT_PCR_JITTER) == 0, "no jitter event on the interval program");
+
+    // PCRs 40 ms apart with errors of 16 ticks either way on a trained program
+    program_time = 64'd200000000;
+    start = start + 1000000;
+    for (int n = 0; n < 24; n++) begin
+      set_limit(2, 32'h00010000);
+      d = packet(964, 0, start + n * 1080000);
+      d.program_number = 5'd26;
+      d.has_payload = 1'b0;
+      d.pcr_valid = 1'b1;
+      d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100 + ((n >= 8 && n % 2 == 0) ? 16 : 0));
+      if (n < 8) begin
+        send_spaced(d);
+      end else begin
+        send_writing(d, 2, 32'h0000FFFF, n - 8);
+      end
+    end
+    settle();
+    check(count_code_on(mark, EVT_PCR_JITTER, 964, 1) == 0, "no jitter event at 16 ticks");
+    set_limit(2, 32'd14);
+  endtask
+
   initial begin
     fork
       begin
@@ -1249,6 +1379,7 @@ module engine_tb;
     test_held_pcr();
     test_clock_jump();
     test_tstd_inputs();
+    test_limit_write();
     if (failed == 0) begin
       $display("BENCH PASS");
     end else begin

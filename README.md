@@ -31,9 +31,12 @@ have not run on this layout, so it is not a release yet. It mends four faults
 of the release 1.2 RTL (design review, S6 to S9): the T-STD buffer inputs,
 the sweep held off by a packet waiting in the parser, torn LANE_STAMP reads,
 and the core reset taken unsynchronized into the ring node. It is a new
-layout, not an ECO, and its sources hold release 1.2's still limit. The
-commits after 117f238 change only records, documents, the lanes unit
-testbench and a testbench comment.
+layout, not an ECO, and its sources hold release 1.2's still limit. After
+117f238 the RTL changed once, and that change is not laid out yet: the
+context engine takes the upper half of the residence, interval and jitter
+limits into a register in the cycle of the lower half's compare (see RTL
+freeze). The other commits after 117f238 change records, documents and
+testbenches.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -98,7 +101,9 @@ came five more: the still limit of release 1.2 taken into the sources (6749ee8),
 T-STD buffer inputs (4439361), the sweep held off by a waiting packet
 (899f915), the LANE_STAMP halves written in one cycle (2cb57dd) and the core
 reset taken into the ring node through a synchronizer (aaf674a), each from a
-failing input (design review, S6 to S9). Any further change to `rtl/` must do
+failing input (design review, S6 to S9). After 117f238, the limits compared
+in two halves (COMMIT_F2) came from a ring write that gave a false delay
+(design review, S10). Any further change to `rtl/` must do
 the same.
 
 ## Using the repository
