@@ -102,7 +102,7 @@ T-STD buffer inputs (4439361), the sweep held off by a waiting packet
 (899f915), the LANE_STAMP halves written in one cycle (2cb57dd) and the core
 reset taken into the ring node through a synchronizer (aaf674a), each from a
 failing input (design review, S6 to S9). After 117f238, the limits compared
-in two halves (COMMIT_F2) came from a ring write that gave a false delay
+in two halves (b4afb8c) came from a ring write that gave a false delay
 (design review, S10). Any further change to `rtl/` must do
 the same.
 
