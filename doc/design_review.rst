@@ -11,9 +11,9 @@ the capture-by-verdict rule of the specification. Findings S3 to S5 come from
 a later reading of the plan. S3 and S4 held on the RTL and got their tests.
 S5 changed the bond rules, and the changed rules were reviewed once more
 against the requirements and the specification alone before the RTL was
-final. Findings S6 to S9 are faults of the release 1.2 RTL and S10 a fault
-of commit 117f238, each shown with a failing input, and the current RTL
-carries their fixes.
+final. Findings S6 to S9 are faults of the release 1.2 RTL and S10 and S11
+faults of commit 117f238, each shown with a failing input, and the current
+RTL carries their fixes.
 
 The last column names the testbench run, unit testbench or layout run that
 covers the finding. Bench runs are the cases of the top-level testbench in
@@ -352,3 +352,21 @@ marked planned does not exist yet.
        whole new limit.
      - ``test_limit_write`` in ``tests/unit/engine``: a write at each of 16
        cycles after the descriptor at each of the four checks
+   * - S11
+     - Three packets with no payload and adaptation fields of 183 bytes
+       reach a context about 2 ticks apart, with ``tb_rate`` 1/16 byte a
+       tick. 564 bytes enter the 512-byte TB, and no TB_OVERFLOW is raised.
+       With ``tb_rate`` 1/4 byte a tick and an EB of 177 bytes, a packet of
+       157 elementary stream bytes is followed 1,800 ticks later by one whose
+       40 elementary stream bytes sit behind 148 header bytes, and EB_OVERFLOW
+       is raised with 182 bytes. TB kept only the elementary stream bytes of
+       each packet and let the header, adaptation field and PES header bytes
+       leave at once, so it missed the overflow and passed the second packet's
+       bytes on 592 ticks early.
+     - High
+     - TB keeps every byte and drains in order. The context stores the
+       elementary stream bytes of the newest packet and the one before it in
+       room taken from the stored update time, which keeps 19 bits, and from
+       ``d1 - d0``, which keeps 25. Elementary stream bytes of a third packet
+       are dropped from the model with EB_MODEL_LIMIT and merged slots.
+     - ``test_tb_order`` in ``tests/unit/engine``; bench run ``eb``

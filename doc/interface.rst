@@ -356,7 +356,8 @@ beat 3. Beat k carries bits [64k+63:64k] of the record.
      - The lanes left the bond
    * - 0x0A
      - EB_MODEL_LIMIT
-     - More access units pending in EB than the context holds exactly
+     - More access units pending in EB, or packets with elementary stream
+       bytes in TB, than the context holds exactly
    * - 0x0B
      - TRANSPORT_ERROR
      - Transport error indicator set

@@ -980,6 +980,21 @@ These limitations are known and kept, each for the reason given.
        at the unit's DTS. The sweep visits every context within 100 us, which
        bounds how late a removal can be. An EB underflow inside that interval
        can be missed, but no EB error is ever reported falsely.
+   * - TB places the elementary stream bytes of two packets only.
+     - The fill and timing words are full, and the macros are fixed. When a
+       packet arrives while elementary stream bytes of the packet two before
+       it are still in TB, those bytes are dropped from the model, the
+       pending units are marked merged and EB_MODEL_LIMIT is raised once
+       (*tsmon context engine*, Buffer model). Errors of those units can be
+       missed, but none is reported falsely.
+   * - A context stores bits [18:0] of its last update time.
+     - The elementary stream counts of TB take the room of the upper bits. The
+       order and elapsed time are exact while the context was updated within
+       2^18 ticks (9.7 ms), which the sweep's 100 us visit keeps. A sweep
+       held off longer by a full event queue can leave a context with no
+       packets unvisited, and its next operation can then take an elapsed
+       time modulo 2^19 ticks, leak too little and give a false overflow or
+       underflow.
    * - The PCR jitter check is covered only by the engine unit testbench.
      - A program's drift is learned from a PCR interval of at least 2^16 ticks
        (2.4 ms) and checked from its third PCR, so the check needs

@@ -1,9 +1,13 @@
 """Context engine and program clock model"""
 
 MASK32 = (1 << 32) - 1
+LAST_BITS = 19
+LAST_MASK = (1 << LAST_BITS) - 1
+ELAPSED_LIMIT = 65535
 TB_LIMIT = 2048
 PACKET_BYTES = 188
-SLOT1_RANGE = 1 << 28
+PACKET_QUARTERS = 4 * PACKET_BYTES
+SLOT1_RANGE = 1 << 25
 
 # event codes
 TB_OVERFLOW = 0x01
@@ -37,10 +41,6 @@ def later(a, b):
     return 1 <= difference < (1 << 31)
 
 
-def not_earlier(a, b):
-    return a == b or later(a, b)
-
-
 def signed32(value):
     value &= MASK32
     return value - (1 << 32) if value >= (1 << 31) else value
@@ -63,9 +63,23 @@ class Context:
         self.merged0 = False
         self.merged1 = False
         self.limit_seen = False
+        self.es_new = 0
+        self.es_old = 0
         self.epoch = epoch
-        self.last = time
+        self.last = time & LAST_MASK
         self.d0 = time
+
+    def layout(self):
+        """Older part, its elementary stream bytes and those of the newest packet, in quarter bytes"""
+        older = max(self.tb - PACKET_QUARTERS, 0)
+        es_older = min(older, 4 * self.es_old)
+        es_newest = min(self.tb - older, 4 * self.es_new)
+        return older, es_older, es_newest
+
+    @property
+    def tb_es(self):
+        _, es_older, es_newest = self.layout()
+        return es_older + es_newest
 
 
 class Program:
@@ -123,6 +137,10 @@ def relative(time, t, tolerance=TIME_TOLERANCE):
     return ("time", signed32(time - t), tolerance)
 
 
+def clamp(value, limit):
+    return max(0, min(value, limit))
+
+
 def msb(value):
     return value.bit_length() - 1
 
@@ -164,18 +182,29 @@ class Engine:
     # leak, removals and clamps common to packets and sweeps
 
     def leak(self, state, profile, t):
-        t_eff = t if not_earlier(t, state.last) else state.last
-        elapsed = min((t_eff - state.last) & MASK32, 65535)
+        # Only 19 bits of the last update are stored, so a distance of 2^18 or more
+        # is taken as an operation before it.
+        distance = (t - state.last) & LAST_MASK
+        if distance < (1 << (LAST_BITS - 1)):
+            t_eff = t
+            elapsed = min(distance, ELAPSED_LIMIT)
+        else:
+            t_eff = (t + (1 << LAST_BITS) - distance) & MASK32
+            elapsed = 0
         tb_leak = (elapsed * profile.tb_rate_q16) >> 14
         mb_leak = 4 * ((elapsed * profile.mb_rate_q16) >> 16)
+
+        # every byte leaves TB in order, only elementary stream bytes go on to MB
+        older, es_older, es_newest = state.layout()
         tb_out = min(state.tb, tb_leak)
-        mb_in = state.mb + tb_out
+        es_out = clamp(tb_out - (older - es_older), es_older) + clamp(tb_out - (state.tb - es_newest), es_newest)
+        mb_in = state.mb + es_out
         mb_out = mb_in - (mb_in % 4) if mb_in <= mb_leak else mb_leak
         state.tb -= tb_out
         state.mb = mb_in - mb_out
         if not profile.section:
             state.eb += mb_out // 4
-        state.last = t_eff
+        state.last = t_eff & LAST_MASK
         return t_eff
 
     def remove(self, state, t_eff, errors):
@@ -202,7 +231,7 @@ class Engine:
         return removed
 
     def remove_open_ended(self, state, errors, eb_before, t_eff):
-        if not state.merged0 and (state.tb != 0 or state.mb >= 4):
+        if not state.merged0 and (state.tb_es != 0 or state.mb >= 4):
             if EB_UNDERFLOW not in errors:
                 self.note(EB_UNDERFLOW, relative(state.d0, t_eff), exact(eb_before, FILL_TOLERANCE), exact(0))
             errors.add(EB_UNDERFLOW)
@@ -223,7 +252,7 @@ class Engine:
     def hold(self, state, t_eff, removed, errors):
         if state.slots != 0:
             return
-        if removed or (state.tb == 0 and state.mb == 0 and state.eb == 0):
+        if removed or (state.eb == 0 and state.tb_es == 0 and state.mb < 4):
             state.d0 = t_eff
         elif ((t_eff - state.d0) & MASK32) > self.limits.residence and later(t_eff, state.d0):
             errors.add(DELAY)
@@ -243,7 +272,7 @@ class Engine:
             state.d0 = deadline
             state.merged0 = False
         elif state.slots == 1:
-            state.size0 = state.eb + (state.tb + state.mb) // 4
+            state.size0 = state.eb + (state.tb_es + state.mb) // 4
             delta = (deadline - state.d0) & MASK32
             state.merged1 = False
             if delta >= SLOT1_RANGE:
@@ -263,6 +292,30 @@ class Engine:
                           exact(state.eb, FILL_TOLERANCE))
                 errors.add(EB_MODEL_LIMIT)
                 state.limit_seen = True
+
+    def enter_tb(self, state, desc, duplicate, errors):
+        entered = state.tb + PACKET_QUARTERS
+        if entered > TB_LIMIT:
+            errors.add(TB_OVERFLOW)
+            self.note(TB_OVERFLOW, exact(entered >> 2, FILL_TOLERANCE), exact(512), exact(desc.es_bytes))
+
+        # Two counts place the elementary stream bytes of two packets only, so the bytes
+        # of the packet two back are dropped and every pending unit loses its exact size.
+        _, es_older, _ = state.layout()
+        if es_older > 0:
+            if state.slots >= 1:
+                state.merged0 = True
+            if state.slots == 2:
+                state.merged1 = True
+            if not state.limit_seen:
+                self.note(EB_MODEL_LIMIT, exact(0), exact(es_older, 4 * FILL_TOLERANCE),
+                          exact(state.eb, FILL_TOLERANCE))
+                errors.add(EB_MODEL_LIMIT)
+                state.limit_seen = True
+
+        state.es_old = state.es_new
+        state.es_new = desc.es_bytes if desc.has_payload and not duplicate else 0
+        state.tb = min(entered, TB_LIMIT)
 
     def note(self, code, value_a, value_b, value_c):
         """Keep the record values of the first error of a code"""
@@ -365,16 +418,8 @@ class Engine:
                 deadline = (stamp - offset) & MASK32
                 self.open_unit(state, deadline, t, errors)
 
-        # whole packet into TB, elementary stream bytes kept
         if not desc.tei:
-            entered = state.tb + 4 * PACKET_BYTES
-            if entered > TB_LIMIT:
-                errors.add(TB_OVERFLOW)
-                self.note(TB_OVERFLOW, exact(entered >> 2, FILL_TOLERANCE), exact(512), exact(desc.es_bytes))
-            kept = state.tb
-            if desc.has_payload and not duplicate:
-                kept += 4 * desc.es_bytes
-            state.tb = min(kept, TB_LIMIT)
+            self.enter_tb(state, desc, duplicate, errors)
         record = self.record(errors, desc.context, desc.program, desc.profile, t, desc.epoch, False)
         if record is not None:
             record["cc_expected"] = cc_expected

@@ -25,7 +25,7 @@ import casefiles  # noqa: E402
 from case import (Case, Profile, Window, expect, REG_INTERVAL_LIMIT, REG_RESIDENCE_LIMIT,  # noqa: E402
                   REG_SWEEP_LAG, REG_COUNT_PACKETS)
 from link import TICKS_PER_GROUP  # noqa: E402
-from streams import (PACKET_BYTES, ProgramClock, Stream, filler, pes_header,  # noqa: E402
+from streams import (PACKET_BYTES, ProgramClock, Stream, filler, null_packet, pes_header,  # noqa: E402
                      section_bytes)
 from transmitter import (MARKER_PERIOD, decode_lanes, marker_block, receive, split_packets,  # noqa: E402
                          stop_leaves_bond)
@@ -209,7 +209,13 @@ def quiet(case, start_position, end_position, reason):
 
 
 class Errors:
-    """Deliberate packet errors on the special contexts, from a start time"""
+    """Deliberate packet errors on the special contexts, from a start time
+
+    The small packets of one context come 40 ticks apart, faster than TB
+    drains 188 bytes. When three of them enter TB, the third drops the
+    payload of the first from the model (EB_MODEL_LIMIT, alone or beside
+    CONTINUITY), and a fourth overflows TB.
+    """
 
     def __init__(self, case, start):
         self.case = case
@@ -264,14 +270,14 @@ class Errors:
         self.at(time + 120, self.small(offset, cc=10))
 
     def tb_overflow(self, offset, time, count=4):
-        # full packets back to back: 184, 368, then 552 > 512
+        # full packets back to back: 188, 376, then 564 > 512
         stream = self.stream(offset)
         for _ in range(count):
             self.at(time, plain_packet(stream))
 
     def mb_overflow(self, time):
         # profile 3 leaks MB at 0.01 byte per tick into a 100-byte MB, so
-        # two full packets leave about 200 bytes in MB 200 ticks later
+        # two full packets leave about 190 bytes in MB 200 ticks later
         stream = self.stream(0x40)
         self.at(time, plain_packet(stream))
         self.at(time, plain_packet(stream))
@@ -349,10 +355,13 @@ def section_packet(case):
     return stream.packet(bytes([0]) + section, pusi=True)
 
 
-def traffic(case, program, until, pcr_spacing=60.0, section_spacing=100.0):
+def traffic(case, program, until, pcr_spacing=200.0, section_spacing=200.0):
     """Run the link full of bulk packets with PCRs and sections until a time
 
-    PCRs and sections keep their own spacing across calls.
+    PCRs and sections keep their own spacing across calls. TB leaks at most
+    one byte per tick and keeps every byte of a packet, so a PID that sends
+    a packet more often than every 189 ticks builds up in TB until it
+    overflows.
     """
     now = case.link.now_ticks()
     if not hasattr(case, "next_pcr"):
@@ -891,8 +900,8 @@ def case_backpressure():
     start_data(case, 3)
     link = case.link
 
-    # every packet of a 3 us burst carries a continuity error; one payload
-    # byte each keeps TB far from full
+    # every packet of a 3 us burst carries a continuity error, and from the
+    # third on each also overflows TB, still one record per packet
     base = link.now_ticks() + 30
     burst = Stream(SPECIAL_PID + 9)
     for index in range(60):
@@ -980,7 +989,11 @@ def case_workload():
 
 
 def case_pcr():
-    """PCR discontinuities, base wrap, a 30 ppm program and an interval error"""
+    """PCR discontinuities, base wrap, a 30 ppm program and an interval error
+
+    Each program carries its PCRs on a PID of their own, so the PES contexts
+    hold their units exactly and no buffer error is expected.
+    """
     case = Case("pcr", 8)
     case.limits[REG_SWEEP_LAG] = 65535
     case.limits[REG_INTERVAL_LIMIT] = 200
@@ -995,13 +1008,13 @@ def case_pcr():
         6: ProgramClock(start=600_000_000_000),
     }
 
-    # program n: PID 0x210 + n to context 810 + n, carrying the PCRs in
-    # adaptation-only packets between its PES packets
+    # program n: PES on PID 0x210 + n to context 810 + n, PCRs in
+    # adaptation-only packets on PID 0x230 + n to context 830 + n
     streams = {}
     for number in clocks:
         case.add_rule(0x210 + number, 0x1FFF, 810 + number, number, 0)
-        stream = Stream(0x210 + number)
-        streams[number] = (stream, stream)
+        case.add_rule(0x230 + number, 0x1FFF, 830 + number, number, 0)
+        streams[number] = (Stream(0x230 + number), Stream(0x210 + number))
     case.profiles[0] = Profile(0.999, 0.999, 8192, 1 << 20)
     start_data(case)
 
@@ -1016,13 +1029,12 @@ def case_pcr():
     def probe(number, time):
         link.enqueue(plain_packet(streams[number][1], 20), time)
 
-    # PCRs every 50 ticks, 200 allowed; program 5 leaves a 250-tick hole
+    # PCRs every 195 ticks, 200 allowed, which also lets TB empty between
+    # them; program 5 leaves a 390-tick hole
     for number in clocks:
-        for step in range(14):
-            time = 22 + 50 * step + number
-            if number == 5 and step in (5, 6, 7, 8):
-                continue
-            if number in (3, 4, 6) and 300 <= time < 350:
+        for step in range(4):
+            time = 22 + 195 * step + number
+            if number == 5 and step == 2:
                 continue
             pcr(number, time)
 
@@ -1061,7 +1073,17 @@ def case_eb():
     """EB with 2 and 11 pending units, overflow, underflow and delay
 
     The program clock starts on the DTS grid, so deadlines fall on link
-    ticks 300, 600 and 900.
+    ticks 300, 600 and 900. Two streams follow the order of bytes in TB.
+    Three adaptation-only packets on context 940, 2 ticks apart at 1/16 byte
+    per tick, hold 564 bytes and overflow TB at the third, although none of
+    them carries payload. On context 941, at 1/4 byte per tick into an EB of
+    177 bytes, a unit of 157 bytes is due about 2,000 ticks after its
+    packet. A packet 1,800 ticks later brings 148 header bytes ahead of its
+    40, and an adaptation-only packet 100 ticks after that finds EB at 157
+    bytes, with no overflow, because the 40 bytes are still behind the
+    header in TB.
+    The deadlines of that stream lie far beyond the 600-tick limit, so its
+    two PES packets raise DELAY.
     """
     case = Case("eb", 9)
     case.limits[REG_SWEEP_LAG] = 65535
@@ -1087,8 +1109,8 @@ def case_eb():
     def probe(offset, time, size=20):
         at(time, plain_packet(units[offset], size))
 
-    for step in range(17):
-        at(22 + 45 * step, pcr_packet(pcr_stream, clock))
+    for step in range(4):
+        at(22 + 200 * step, pcr_packet(pcr_stream, clock))
 
     # context 910: two pending units, complete before their deadlines
     unit(0, 30, 300)
@@ -1097,8 +1119,11 @@ def case_eb():
     probe(0, 620)
 
     # context 911: eleven pending units, EB_MODEL_LIMIT once at the third
-    for index in range(11):
-        unit(1, 50 + 2 * index, 300 if index < 2 else 600)
+    # The first three come far enough apart that the third finds the first
+    # gone from TB, so its event is the merge alone. The other eight follow
+    # within 16 ticks and overflow TB, as does the probe at 330.
+    for index, time in enumerate([40, 140, 250] + [252 + 2 * step for step in range(8)]):
+        unit(1, time, 300 if index < 2 else 600)
     probe(1, 330)
     probe(1, 630)
 
@@ -1106,7 +1131,7 @@ def case_eb():
     unit(2, 250, 300, size=TS_PAYLOAD)
     probe(2, 310)
 
-    # context 913: slot 0 due at 300 with 70 of its 184 bytes in EB
+    # context 913: slot 0 due at 300 with 47 of its 165 payload bytes in EB
     unit(3, 240, 300, size=TS_PAYLOAD)
     unit(3, 242, 600, size=TS_PAYLOAD)
     probe(3, 310)
@@ -1140,13 +1165,36 @@ def case_eb():
         stamp_clock = ProgramClock(start=start)
         stream = Stream(0x220 + number)
         case.add_rule(0x220 + number, 0x1FFF, 950 + number, number, 0)
-        for step in range(8):
-            at(24 + 45 * step + index, pcr_packet(stream, stamp_clock))
+        at(24 + index, pcr_packet(stream, stamp_clock))
         at(time, pes_packet(stream, 40, pts=dts_for(stamp_clock, time + 300)))
         at(time + 5, plain_packet(stream, 20))
 
+    # context 940: adaptation-only packets with a null packet between each
+    case.add_rule(0x240, 0x1FFF, 940, 1, 5)
+    case.profiles[5] = Profile(1 / 16, 65535 / 65536, 1 << 19, 1 << 23)
+    header_stream = Stream(0x240)
+    for index in range(3):
+        if index:
+            at(450, null_packet(link.next_null_cc()))
+        at(450, plain_packet(header_stream, 0))
+
+    # context 941: PCR, 8-byte adaptation field and 19-byte PES header ahead
+    # of 157 bytes, then 148 header bytes ahead of 40, then adaptation only
+    case.add_rule(0x241, 0x1FFF, 941, 8, 6)
+    case.profiles[6] = Profile(1 / 4, 65535 / 65536, 1 << 19, 177)
+    order_clock = ProgramClock(start=800_000_000_150)
+    order_stream = Stream(0x241)
+    start = 35
+    stamp = dts_for(order_clock, start + 2000)
+    first = pes_packet(order_stream, 176, pts=stamp, dts=stamp)
+    first.pcr_clock = order_clock
+    first.pcr = (0, 0)
+    at(start, first)
+    at(start + 1800, pes_packet(order_stream, 54, pts=dts_for(order_clock, start + 101_800)))
+    at(start + 1900, plain_packet(order_stream, 0))
+
     link.fill = "idle"
-    link.run(760)
+    link.run(start + 1920)
     link.drain()
     finish(case)
     case.expect_packets = case.delivered

@@ -167,20 +167,28 @@ def test_lanes():
 
 
 def test_tb_overflow():
-    # hand computed: TB of 512 bytes leaking 0.5 byte per tick, 184-byte
-    # payloads at ticks 0, 10 and 20 keep 184, 184 - 5 + 184 = 363 and
-    # 363 - 5 + 184 = 542 bytes, clamped to 512; the third packet's 188
-    # bytes meet 358 bytes in TB, so it overflows with 546
+    # hand computed: TB of 512 bytes leaking 0.5 byte per tick, whole packets
+    # at ticks 0, 10 and 20 leave 188, 188 - 5 + 188 = 371 and
+    # 371 - 5 + 188 = 554 bytes, clamped to 512, so the third overflows
     fills = engine.tb_fill_sequence([0, 10, 20], rate=0.5)
-    check("TB fills 184, 363, 512", fills == [184, 363, 512], str(fills))
+    check("TB fills 188, 371, 512", fills == [188, 371, 512], str(fills))
     codes = engine.hand_tb_case([0, 10, 20], rate=0.5)
     check("TB overflow on the third packet only", codes == [None, None, engine.TB_OVERFLOW], str(codes))
 
 
+def downstream(state):
+    """Elementary stream quarter bytes that have left TB and not been removed from EB"""
+    return 4 * state.eb + state.mb
+
+
+def sweep_at(model, context, time):
+    return model.sweep(context, (time + model.limits.sweep_lag) & engine.MASK32)
+
+
 def test_tstd_inputs():
-    # hand computed: at 1/16 byte per tick TB leaks nothing in 4 ticks, so
-    # 184 + 184 kept bytes meet a third packet's 188 bytes, 556 in all,
-    # whether that packet carries 83 payload bytes or duplicates the second
+    # hand computed: at 1/16 byte per tick TB leaks nothing in 2 ticks, so
+    # two whole packets meet a third packet's 188 bytes, 564 in all, whether
+    # that packet carries 83 payload bytes or duplicates the second
     profile = engine._Profile(1 / 16)
     for name, third in (("83-byte payload", (2, 83)), ("duplicate", (1, 184))):
         model = engine.Engine({0: profile}, engine.Limits())
@@ -188,9 +196,44 @@ def test_tstd_inputs():
         for time, (cc, payload) in zip((0, 2, 4), ((0, 184), (1, 184), third)):
             records.append(model.packet(engine.Descriptor(0, 0, 0, cc, time, payload)))
         overflow = records[2] is not None and records[2]["code"] == engine.TB_OVERFLOW \
-            and records[2]["values"][0][1] == 556
-        check("TB overflow with 556 bytes after a %s" % name, records[:2] == [None, None] and overflow,
+            and records[2]["values"][0][1] == 564
+        check("TB overflow with 564 bytes after a %s" % name, records[:2] == [None, None] and overflow,
               str(records[2] and records[2]["values"]))
+
+    # three adaptation-only packets 2 ticks apart hold 3 x 188 = 564 bytes
+    # in TB, with no elementary stream byte among them
+    model = engine.Engine({0: engine._Profile(1 / 16)}, engine.Limits())
+    records = [model.packet(engine.Descriptor(0, 0, 0, 0, time, 0)) for time in (0, 2, 4)]
+    overflow = records[2] is not None and records[2]["code"] == engine.TB_OVERFLOW \
+        and records[2]["error_bits"] == 1 << engine.TB_OVERFLOW and records[2]["values"][0][1] == 564
+    check("TB overflow with 564 bytes from three adaptation-only packets", records[:2] == [None, None] and overflow,
+          str([record and (record["code"], record["values"][0][1]) for record in records]))
+
+    # At 1/4 byte per tick the 157 bytes of unit 1 reach EB by 1,800. Packet 2
+    # brings 148 header bytes ahead of its 40, which leave TB from 1,800 +
+    # 592 = 2,392, after unit 1 was removed at 2,000, so the 177-byte EB
+    # never holds more than 157 bytes.
+    profile = engine._Profile(1 / 4)
+    profile.eb_size = 177
+    model = engine.Engine({0: profile}, engine.Limits())
+    start = 1000
+    pcr = 5_000_000
+    records = [
+        model.packet(engine.Descriptor(0, 0, 0, 0, start, 176, es_bytes=157, pusi=True, pcr=pcr, dts=pcr + 2000)),
+        model.packet(engine.Descriptor(0, 0, 0, 1, start + 1800, 54, es_bytes=40, pusi=True,
+                                       pts=pcr + 101_800)),
+        model.packet(engine.Descriptor(0, 0, 0, 1, start + 1900, 0)),
+    ]
+    state = model.contexts[0]
+    arrived = {}
+    for offset in (2000, 2392, 2393, 2500, 3000):
+        records.append(sweep_at(model, 0, start + offset))
+        arrived[offset] = downstream(state)
+    codes = [record and record["code"] for record in records]
+    check("no EB overflow when packet 2's header holds its bytes in TB", codes == [None] * 8, str(codes))
+    check("packet 2's bytes leave TB from 2,392 ticks after packet 1 and reach EB whole",
+          arrived[2000] == 0 and arrived[2392] == 0 and arrived[2393] == 1 and state.eb == 40 and state.mb == 0,
+          "quarter bytes %s, EB %d" % (arrived, state.eb))
 
     # 157 + 3 x 184 = 709 elementary stream bytes of one unit fit an EB of 714
     # bytes, although the payload holds 728 bytes
@@ -205,6 +248,78 @@ def test_tstd_inputs():
           "EB %d" % model.contexts[0].eb)
 
 
+def test_tb_order():
+    # One quarter byte per tick. Packet 1 at 0 has 88 header and 100 payload
+    # bytes, packet 2 at 10 has 138 and 50. The payload of packet 1 leaves
+    # from 352 to 752, then the header of packet 2 until 1,304, then its
+    # payload until 1,504.
+    model = engine.Engine({0: engine._Profile(1 / 4)}, engine.Limits())
+    model.packet(engine.Descriptor(0, 0, 0, 0, 0, 100))
+    model.packet(engine.Descriptor(0, 0, 0, 1, 10, 50))
+    arrived = []
+    for time in (352, 752, 1304, 1404, 1504):
+        sweep_at(model, 0, time)
+        arrived.append(downstream(model.contexts[0]))
+    check("TB passes payload on in order behind each header", arrived == [0, 400, 400, 500, 600],
+          "quarter bytes %s" % arrived)
+
+
+def test_tb_drop():
+    # One quarter byte per tick. At 300 TB holds 452 of the 600 elementary
+    # stream quarter bytes of packet 1 ahead of packet 2, so packet 3 drops
+    # them and marks both units merged. Packet 4 at 1,000 drops 504 of
+    # packet 2 without a second event. Of 2,752 quarter bytes 1,796 reach MB.
+    model = engine.Engine({0: engine._Profile(1 / 4)}, engine.Limits())
+    records = [
+        model.packet(engine.Descriptor(0, 0, 0, 0, 0, 169, es_bytes=150, pusi=True, pcr=0, dts=50_000)),
+        model.packet(engine.Descriptor(0, 0, 0, 1, 100, 184, es_bytes=170, pusi=True, pts=60_000)),
+        model.packet(engine.Descriptor(0, 0, 0, 2, 300, 184)),
+    ]
+    state = model.contexts[0]
+    merged = (state.slots, state.merged0, state.merged1)
+    records.append(model.packet(engine.Descriptor(0, 0, 0, 3, 1000, 184)))
+    records.append(sweep_at(model, 0, 4000))
+    codes = [record and record["code"] for record in records]
+    values = records[2] and tuple(value[1] for value in records[2]["values"])
+    check("TB drop raises EB_MODEL_LIMIT once with 0, 452 and 37",
+          codes == [None, None, engine.EB_MODEL_LIMIT, None, None] and values == (0, 452, 37)
+          and records[2]["error_bits"] == 1 << engine.EB_MODEL_LIMIT,
+          "codes %s, values %s" % (codes, values))
+    check("TB drop marks both pending units merged", merged == (2, True, True), str(merged))
+    check("dropped bytes never reach MB", downstream(state) == 1796 and state.tb == 0,
+          "quarter bytes %d, TB %d" % (downstream(state), state.tb))
+
+
+def test_stored_time():
+    # TB leaks 16 / 2^14 quarter bytes per tick, so 65,535 ticks leak 63 and
+    # 100,000 would leak 97
+    profile = engine._Profile(16 / 65536)
+    model = engine.Engine({0: profile}, engine.Limits())
+    last = 0x1238_0100
+    model.packet(engine.Descriptor(0, 0, 0, 0, last, 184))
+    state = model.contexts[0]
+    stored = [state.last]
+    record = sweep_at(model, 0, last - 65535)
+    stored.append(state.last)
+    check("sweep 65,535 ticks before the last update leaks nothing and keeps bits [18:0] of its time",
+          record is None and stored == [0x100, 0x100] and state.tb == 752,
+          "last %s, TB %d" % ([hex(value) for value in stored], state.tb))
+    model.packet(engine.Descriptor(0, 0, 0, 1, last + 100_000, 184))
+    check("gap of 100,000 ticks leaks for 65,535", state.tb == 752 - 63 + 752
+          and state.last == (last + 100_000) & 0x7FFFF, "TB %d, last 0x%x" % (state.tb, state.last))
+
+    # slot 1 deadlines at the top of the 2^25 range and past it
+    model = engine.Engine({0: engine._Profile(65535 / 65536)}, engine.Limits(residence=1 << 30))
+    slots = []
+    for context, delta in ((0, (1 << 25) - 1), (1, (1 << 25) + 5)):
+        model.packet(engine.Descriptor(context, 0, 0, 0, 0, 100, pusi=True, pcr=0, dts=1000))
+        model.packet(engine.Descriptor(context, 0, 0, 1, 10, 100, pusi=True, dts=1000 + delta))
+        state = model.contexts[context]
+        slots.append((state.slots, state.delta1, state.merged1))
+    check("slot 1 holds 2^25 - 1 ticks exactly and clamps a later deadline there, merged",
+          slots == [(2, (1 << 25) - 1, False), (2, (1 << 25) - 1, True)], str(slots))
+
+
 def main():
     corrupt = "--corrupt" in sys.argv[1:]
     print("running model self-test")
@@ -215,6 +330,9 @@ def main():
     test_lanes()
     test_tb_overflow()
     test_tstd_inputs()
+    test_tb_order()
+    test_tb_drop()
+    test_stored_time()
     passed = sum(results)
     failed = len(results) - passed
     print("%d passed, %d failed" % (passed, failed))

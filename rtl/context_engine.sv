@@ -490,14 +490,16 @@ module context_engine
   logic [21:0]  s_mb;
   logic [23:0]  s_eb;
   logic [23:0]  s_size0;
-  logic [27:0]  s_delta1;
+  logic [24:0]  s_delta1;
+  logic [7:0]   s_es_new;
+  logic [7:0]   s_es_old;
   logic [3:0]   s_cc;
   logic [1:0]   s_cc_state;
   logic [2:0]   s_slots;
   logic         s_limit;
-  logic [31:0]  raw_last;
+  logic [18:0]  raw_last;
   logic [31:0]  raw_d0;
-  logic [27:0]  raw_delta1;
+  logic [24:0]  raw_delta1;
   logic [31:0]  c3_time;
   logic [3:0]   cc_next;
   logic [1:0]   cc_state_next;
@@ -527,17 +529,17 @@ module context_engine
 
   always_comb begin
     source_restart[4] = c3_forward_fill[127:124] != op[3].epoch;
-    stored_profile_id = {4{c3_source_state[4]}} & c3_forward_fill[113:110];
+    stored_profile_id = {4{c3_source_state[4]}} & c3_forward_fill[118:115];
     for (int b = 0; b < 4; b++) begin
       source_restart[b] = c3_bank_fill[b][127:124] != op[3].epoch;
-      stored_profile_id = stored_profile_id | ({4{c3_source_state[b]}} & c3_bank_fill[b][113:110]);
+      stored_profile_id = stored_profile_id | ({4{c3_source_state[b]}} & c3_bank_fill[b][118:115]);
     end
   end
 
   assign restart = |(c3_source_state & source_restart);
-  assign raw_last = c3_timing[31:0];
+  assign raw_last = c3_timing[18:0];
   assign raw_d0 = c3_timing[63:32];
-  assign raw_delta1 = c3_fill[109:82];
+  assign raw_delta1 = c3_fill[106:82];
 
   // clear the context fields on another gap epoch
   always_comb begin
@@ -547,6 +549,8 @@ module context_engine
       s_eb = '0;
       s_size0 = '0;
       s_delta1 = '0;
+      s_es_new = '0;
+      s_es_old = '0;
       s_cc = '0;
       s_cc_state = '0;
       s_slots = '0;
@@ -557,10 +561,12 @@ module context_engine
       s_eb = c3_fill[57:34];
       s_size0 = c3_fill[81:58];
       s_delta1 = raw_delta1;
-      s_cc = c3_fill[117:114];
-      s_cc_state = c3_fill[119:118];
-      s_slots = c3_fill[122:120];
-      s_limit = c3_fill[123];
+      s_es_new = c3_timing[26:19];
+      s_es_old = c3_fill[114:107];
+      s_cc = c3_timing[30:27];
+      s_cc_state = c3_fill[120:119];
+      s_slots = c3_fill[123:121];
+      s_limit = c3_timing[31];
     end
   end
 
@@ -581,7 +587,7 @@ module context_engine
       c3_mb_rate = profiles[0].mb_rate;
     end else begin
       profile_id = stored_profile_id;
-      size_profile_id = c3_fill[113:110];
+      size_profile_id = c3_fill[118:115];
       c3_tb_rate = profiles[stored_profile_id].tb_rate;
       c3_mb_rate = profiles[stored_profile_id].mb_rate;
     end
@@ -615,7 +621,9 @@ module context_engine
   logic [21:0] c4_mb;
   logic [23:0] c4_eb;
   logic [23:0] c4_size0;
-  logic [27:0] c4_delta1;
+  logic [24:0] c4_delta1;
+  logic [7:0]  c4_es_new;
+  logic [7:0]  c4_es_old;
   logic [2:0]  c4_slots;
   logic        c4_limit;
   logic [3:0]  c4_profile_id;
@@ -627,9 +635,10 @@ module context_engine
   logic [3:0]  c4_cc_expected;
   logic        c4_cc_error;
   logic        c4_duplicate;
-  logic [31:0] c4_last;
+  logic [18:0] c4_last;
+  logic [12:0] c4_time_up;
   logic [31:0] c4_d0;
-  logic [16:0] c4_since_last_low;
+  logic [19:0] c4_since_last;
   logic [16:0] c4_since_d0_low;
   logic [16:0] c4_last_since_d0_low;
   logic [16:0] c4_d1_low;
@@ -650,6 +659,8 @@ module context_engine
     c4_eb <= s_eb;
     c4_size0 <= s_size0;
     c4_delta1 <= s_delta1;
+    c4_es_new <= s_es_new;
+    c4_es_old <= s_es_old;
     c4_slots <= s_slots;
     c4_limit <= s_limit;
     c4_profile_id <= profile_id;
@@ -662,8 +673,9 @@ module context_engine
     c4_cc_error <= cc_error;
     c4_duplicate <= duplicate;
     c4_last <= raw_last;
+    c4_time_up <= c3_time[31:19] + 13'd1;
     c4_d0 <= raw_d0;
-    c4_since_last_low <= {1'b0, c3_time[15:0]} - {1'b0, raw_last[15:0]};
+    c4_since_last <= {1'b0, c3_time[18:0]} - {1'b0, raw_last};
     c4_since_d0_low <= {1'b0, c3_time[15:0]} - {1'b0, raw_d0[15:0]};
     c4_last_since_d0_low <= {1'b0, raw_last[15:0]} - {1'b0, raw_d0[15:0]};
     c4_d1_low <= {1'b0, raw_d0[15:0]} + {1'b0, raw_delta1[15:0]};
@@ -689,7 +701,7 @@ module context_engine
 
   // C4 upper halves
 
-  logic [15:0] since_last_high;
+  logic [31:0] last_full;
   logic [15:0] since_d0_high;
   logic [15:0] last_since_d0_high;
   logic        earlier;
@@ -704,21 +716,30 @@ module context_engine
   logic [31:0] c4_time;
 
   assign c4_time = op[4].time_ticks;
-  assign since_last_high = c4_time[31:16] - c4_last[31:16] - {15'd0, c4_since_last_low[16]};
+  // Only bits [18:0] of the last update are stored. An earlier update time lies at most 2^18 ticks
+  // ahead, so its upper bits are those of t, or of t + 2^19 when its lower bits are below t's.
+  assign earlier = c4_since_last[18];
+  assign last_full = {c4_since_last[19] ? c4_time[31:19] : c4_time_up, c4_last};
   assign since_d0_high = c4_time[31:16] - c4_d0[31:16] - {15'd0, c4_since_d0_low[16]};
-  assign last_since_d0_high = c4_last[31:16] - c4_d0[31:16] - {15'd0, c4_last_since_d0_low[16]};
-  assign earlier = since_last_high[15];
+  assign last_since_d0_high = last_full[31:16] - c4_d0[31:16] - {15'd0, c4_last_since_d0_low[16]};
 
   // A restarted context has last and d0 equal to the operation time, so its elapsed time and age are 0.
   assign elapsed_zero = c4_restart | earlier;
-  assign elapsed_full = ~c4_restart & ~earlier & (since_last_high != 16'd0);
+  assign elapsed_full = ~c4_restart & ~earlier & (c4_since_last[17:16] != 2'd0);
   assign age0 = c4_restart ? 32'd0 : (earlier ? {last_since_d0_high, c4_last_since_d0_low[15:0]} : {since_d0_high, c4_since_d0_low[15:0]});
-  assign time_eff = (earlier && !c4_restart) ? c4_last : c4_time;
-  assign d1 = c4_restart ? c4_time : {c4_d0[31:16] + {4'd0, c4_delta1[27:16]} + {15'd0, c4_d1_low[16]}, c4_d1_low[15:0]};
+  assign time_eff = (earlier && !c4_restart) ? last_full : c4_time;
+  assign d1 = c4_restart ? c4_time : {c4_d0[31:16] + {7'd0, c4_delta1[24:16]} + {15'd0, c4_d1_low[16]}, c4_d1_low[15:0]};
   assign pcr_do = op[4].packet & front[4].pcr_valid & ~op[4].tei & ~c4_duplicate;
   assign measured_offset_high = c4_measured[31:16] - c4_offset[31:16] - {15'd0, c4_measured_offset_low[16]};
   assign deadline_high = pcr_do ? front[4].unit_time[31:16] - c4_measured[31:16] - {15'd0, c4_deadline_measured_low[16]}
                                 : front[4].unit_time[31:16] - c4_offset[31:16] - {15'd0, c4_deadline_table_low[16]};
+
+  // split TB into the newest packet and the older part ahead of it
+  logic        tb_has_older;
+  logic [12:0] tb_less_packet;
+
+  assign tb_less_packet = {1'b0, c4_tb} - 13'd752;
+  assign tb_has_older = ~tb_less_packet[12] & (tb_less_packet != 13'd0);
 
   logic [31:0] tb_product;
   logic [31:0] mb_product;
@@ -738,7 +759,7 @@ module context_engine
   // Multiply the low half of the elapsed time now and replace the product in C6 when it was clamped.
   rate_multiply tb_multiply (
     .clk(clk),
-    .multiplicand(c4_since_last_low[15:0]),
+    .multiplicand(c4_since_last[15:0]),
     .multiplier(c4_tb_rate),
     .replace(c6_elapsed_zero | c6_elapsed_full),
     .replacement(c6_elapsed_zero ? 32'd0 : tb_full),
@@ -747,7 +768,7 @@ module context_engine
 
   rate_multiply mb_multiply (
     .clk(clk),
-    .multiplicand(c4_since_last_low[15:0]),
+    .multiplicand(c4_since_last[15:0]),
     .multiplier(c4_mb_rate),
     .replace(c6_elapsed_zero | c6_elapsed_full),
     .replacement(c6_elapsed_zero ? 32'd0 : mb_full),
@@ -757,10 +778,13 @@ module context_engine
   // C4 registers
   logic [11:0] c5_tb;
   logic [21:0] c5_mb;
-  logic [22:0] c5_tbmb;
+  logic [11:0] c5_older;
+  logic [9:0]  c5_newest;
+  logic [7:0]  c5_es_new;
+  logic [7:0]  c5_es_old;
   logic [23:0] c5_eb;
   logic [23:0] c5_size0;
-  logic [27:0] c5_delta1;
+  logic [24:0] c5_delta1;
   logic [2:0]  c5_slots;
   logic        c5_limit;
   logic [3:0]  c5_profile_id;
@@ -796,7 +820,10 @@ module context_engine
   always_ff @(posedge clk) begin
     c5_tb <= c4_tb;
     c5_mb <= c4_mb;
-    c5_tbmb <= {11'd0, c4_tb} + {1'b0, c4_mb};
+    c5_older <= tb_has_older ? tb_less_packet[11:0] : 12'd0;
+    c5_newest <= tb_has_older ? 10'd752 : c4_tb[9:0];
+    c5_es_new <= c4_es_new;
+    c5_es_old <= c4_es_old;
     c5_eb <= c4_eb;
     c5_size0 <= c4_size0;
     c5_delta1 <= c4_delta1;
@@ -847,6 +874,11 @@ module context_engine
   end
 
   logic [16:0] interval_over_high;
+  logic [11:0] es_old_bytes;
+  logic [9:0]  es_new_bytes;
+
+  assign es_old_bytes = {2'd0, c5_es_old, 2'b00};
+  assign es_new_bytes = {c5_es_new, 2'b00};
 
   // A limit is compared in two halves over two cycles. Its upper half is taken into a register in the
   // cycle of the lower half's compare, here and at the residence and jitter checks, so that a ring
@@ -859,10 +891,14 @@ module context_engine
   // C5 registers
   logic [11:0] c6_tb;
   logic [21:0] c6_mb;
-  logic [22:0] c6_tbmb;
+  logic [11:0] c6_older;
+  logic [9:0]  c6_es_older;
+  logic [9:0]  c6_es_newest;
+  logic [7:0]  c6_es_new;
+  logic [7:0]  c6_es_old;
   logic [23:0] c6_eb;
   logic [23:0] c6_size0;
-  logic [27:0] c6_delta1;
+  logic [24:0] c6_delta1;
   logic [2:0]  c6_slots;
   logic        c6_limit;
   logic [3:0]  c6_profile_id;
@@ -907,7 +943,11 @@ module context_engine
   always_ff @(posedge clk) begin
     c6_tb <= c5_tb;
     c6_mb <= c5_mb;
-    c6_tbmb <= c5_tbmb;
+    c6_older <= c5_older;
+    c6_es_older <= (c5_older < es_old_bytes) ? c5_older[9:0] : es_old_bytes[9:0];
+    c6_es_newest <= (c5_newest < es_new_bytes) ? c5_newest : es_new_bytes;
+    c6_es_new <= c5_es_new;
+    c6_es_old <= c5_es_old;
     c6_eb <= c5_eb;
     c6_size0 <= c5_size0;
     c6_delta1 <= c5_delta1;
@@ -972,7 +1012,7 @@ module context_engine
   logic [15:0] predicted_high;
 
   assign hold_over_high = {1'b0, c6_residence_limit_high} - {1'b0, c6_age0[31:16]} - {16'd0, c6_hold_over_low[16]};
-  assign passed1_high = c6_age0[31:16] - {4'd0, c6_delta1[27:16]} - {15'd0, c6_passed1_low[16]};
+  assign passed1_high = c6_age0[31:16] - {7'd0, c6_delta1[24:16]} - {15'd0, c6_passed1_low[16]};
   assign residence_high = c6_deadline[31:16] - op[6].time_ticks[31:16] - {15'd0, c6_residence_low[16]};
   assign from_d0_high = c6_deadline[31:16] - c6_d0[31:16] - {15'd0, c6_from_d0_low[16]};
   assign from_d1_high = c6_deadline[31:16] - c6_d1[31:16] - {15'd0, c6_from_d1_low[16]};
@@ -1005,14 +1045,40 @@ module context_engine
     end
   end
 
+  // Sum the MB fill with the elementary stream bytes ahead of each point of TB, so that C7 only adds
+  // the leak. The leak reaches the start of the older part's elementary stream bytes (start_old), the
+  // end of the older part, the start of the newest packet's elementary stream bytes (start_new) and
+  // the end of TB in turn.
+  logic [23:0] mb_to_older;
+  logic [23:0] mb_to_tb;
+  logic [23:0] mb_from_start_old;
+  logic [23:0] mb_from_start_new;
+
+  assign mb_to_older = {2'd0, c6_mb} + {14'd0, c6_es_older};
+  assign mb_to_tb = {2'd0, c6_mb} + {14'd0, c6_es_older} + {14'd0, c6_es_newest};
+  assign mb_from_start_old = {2'd0, c6_mb} + {14'd0, c6_es_older} - {12'd0, c6_older};
+  assign mb_from_start_new = {2'd0, c6_mb} + {14'd0, c6_es_older} + {14'd0, c6_es_newest} - {12'd0, c6_tb};
+
   // C6 registers
   logic [11:0] c7_tb;
   logic [21:0] c7_mb;
   logic [22:0] c7_tbmb;
+  logic [11:0] c7_older;
+  logic [11:0] c7_start_old;
+  logic [11:0] c7_start_new;
+  logic [9:0]  c7_es_older;
+  logic        c7_es_older_held;
+  logic [9:0]  c7_es_newest;
+  logic [10:0] c7_tb_es;
+  logic [11:0] c7_older_es_newest;
+  logic [23:0] c7_mb_to_older;
+  logic [23:0] c7_mb_from_start_old;
+  logic [23:0] c7_mb_from_start_new;
+  logic [7:0]  c7_es_new;
+  logic [7:0]  c7_es_old;
   logic [23:0] c7_eb;
-  logic [24:0] c7_eb_with_tbmb;
   logic [23:0] c7_size0;
-  logic [27:0] c7_delta1;
+  logic [24:0] c7_delta1;
   logic [2:0]  c7_slots;
   logic        c7_limit;
   logic [3:0]  c7_profile_id;
@@ -1051,9 +1117,21 @@ module context_engine
   always_ff @(posedge clk) begin
     c7_tb <= c6_tb;
     c7_mb <= c6_mb;
-    c7_tbmb <= c6_tbmb;
+    c7_tbmb <= mb_to_tb[22:0];
+    c7_older <= c6_older;
+    c7_start_old <= c6_older - {2'd0, c6_es_older};
+    c7_start_new <= c6_tb - {2'd0, c6_es_newest};
+    c7_es_older <= c6_es_older;
+    c7_es_older_held <= c6_es_older != 10'd0;
+    c7_es_newest <= c6_es_newest;
+    c7_tb_es <= {1'b0, c6_es_older} + {1'b0, c6_es_newest};
+    c7_older_es_newest <= c6_older + {2'd0, c6_es_newest};
+    c7_mb_to_older <= mb_to_older;
+    c7_mb_from_start_old <= mb_from_start_old;
+    c7_mb_from_start_new <= mb_from_start_new;
+    c7_es_new <= c6_es_new;
+    c7_es_old <= c6_es_old;
     c7_eb <= c6_eb;
-    c7_eb_with_tbmb <= {1'b0, c6_eb} + {4'd0, c6_tbmb[22:2]};
     c7_size0 <= c6_size0;
     c7_delta1 <= c6_delta1;
     c7_slots <= c6_slots;
@@ -1099,7 +1177,15 @@ module context_engine
   logic [17:0] mb_leak;
   logic [19:0] tb_left;
   logic        tb_empties;
+  logic        past_start_old;
+  logic        past_older;
+  logic        past_start_new;
+  logic [23:0] mb_from_start_old_leaked;
+  logic [23:0] mb_from_start_new_leaked;
+  logic [11:0] older_es_left;
+  logic [11:0] older_left;
   logic [22:0] mb_with_tb_leak;
+  logic [11:0] tb_es_left;
   logic [23:0] all_excess;
   logic        pes7;
   logic        slot1_used7;
@@ -1114,7 +1200,31 @@ module context_engine
   assign mb_leak = {mb_leak_bytes, 2'b00};
   assign tb_left = {8'd0, c7_tb} - {2'd0, tb_leak};
   assign tb_empties = tb_left[19] | (tb_left == 20'd0);
-  assign mb_with_tb_leak = {1'b0, c7_mb} + {5'd0, tb_leak};
+
+  // pass on the elementary stream bytes that the leak reaches
+  assign past_start_old = tb_leak > {6'd0, c7_start_old};
+  assign past_older = tb_leak >= {6'd0, c7_older};
+  assign past_start_new = tb_leak > {6'd0, c7_start_new};
+  assign mb_from_start_old_leaked = c7_mb_from_start_old + {6'd0, tb_leak};
+  assign mb_from_start_new_leaked = c7_mb_from_start_new + {6'd0, tb_leak};
+  assign older_es_left = c7_older_es_newest - tb_leak[11:0];
+  assign older_left = c7_older - tb_leak[11:0];
+
+  always_comb begin
+    if (past_start_new) begin
+      mb_with_tb_leak = mb_from_start_new_leaked[22:0];
+      tb_es_left = tb_left[11:0];
+    end else if (past_older) begin
+      mb_with_tb_leak = c7_mb_to_older[22:0];
+      tb_es_left = {2'd0, c7_es_newest};
+    end else if (past_start_old) begin
+      mb_with_tb_leak = mb_from_start_old_leaked[22:0];
+      tb_es_left = older_es_left;
+    end else begin
+      mb_with_tb_leak = {1'b0, c7_mb};
+      tb_es_left = {1'b0, c7_tb_es};
+    end
+  end
   assign all_excess = {1'b0, c7_tbmb} - {6'd0, mb_leak};
 
   // decide the removals, known from the deadline ages alone
@@ -1146,6 +1256,11 @@ module context_engine
 
   // C7 registers
   logic [11:0] c8_tb_after;
+  logic [11:0] c8_tb_es_left;
+  logic        c8_older_held;
+  logic [11:0] c8_dropped;
+  logic [7:0]  c8_es_new;
+  logic [7:0]  c8_es_old;
   logic        c8_tb_empties;
   logic [22:0] c8_mb_with_tb_leak;
   logic        c8_all_leaks;
@@ -1159,7 +1274,7 @@ module context_engine
   logic [24:0] c8_eb_with_leak;
   logic [23:0] c8_size0;
   logic [25:0] c8_removal_limit;
-  logic [27:0] c8_delta1;
+  logic [24:0] c8_delta1;
   logic [2:0]  c8_slots;
   logic        c8_limit;
   logic [3:0]  c8_profile_id;
@@ -1185,7 +1300,7 @@ module context_engine
   logic [16:0] c8_residence_over_low;
   logic [15:0] c8_residence_limit_high;
   logic        c8_delta_out_of_range;
-  logic [27:0] c8_delta_clamped;
+  logic [24:0] c8_delta_clamped;
   logic        c8_from_d1_negative;
   logic [31:0] c8_measured;
   logic [31:0] c8_error;
@@ -1205,6 +1320,11 @@ module context_engine
 
   always_ff @(posedge clk) begin
     c8_tb_after <= tb_empties ? 12'd0 : tb_left[11:0];
+    c8_tb_es_left <= tb_empties ? 12'd0 : tb_es_left;
+    c8_older_held <= ~past_older & c7_es_older_held;
+    c8_dropped <= past_start_old ? older_left : {2'd0, c7_es_older};
+    c8_es_new <= c7_es_new;
+    c8_es_old <= c7_es_old;
     c8_tb_empties <= tb_empties;
     c8_mb_with_tb_leak <= mb_with_tb_leak;
     c8_all_leaks <= all_excess[23] | (all_excess == 24'd0);
@@ -1214,7 +1334,7 @@ module context_engine
     c8_mb_limit <= {6'd0, mb_leak} + {2'd0, c7_mb_size, 2'b00} + 24'd1;
     c8_tbmb_low <= c7_tbmb[1:0];
     c8_eb_with_mb <= {1'b0, c7_eb} + {4'd0, mb_with_tb_leak[22:2]};
-    c8_eb_with_tbmb <= c7_eb_with_tbmb;
+    c8_eb_with_tbmb <= {1'b0, c7_eb} + {4'd0, c7_tbmb[22:2]};
     c8_eb_with_leak <= {1'b0, c7_eb} + {9'd0, mb_leak_bytes};
     c8_size0 <= c7_size0;
     c8_removal_limit <= {2'd0, c7_size0} + {2'd0, c7_eb_size} + 26'd1;
@@ -1243,8 +1363,8 @@ module context_engine
     c8_residence <= c7_residence;
     c8_residence_over_low <= {1'b0, cfg.residence_limit[15:0]} - {1'b0, c7_residence[15:0]};
     c8_residence_limit_high <= cfg.residence_limit[31:16];
-    c8_delta_out_of_range <= |deadline_from_slot0[31:28];
-    c8_delta_clamped <= deadline_from_slot0[31] ? 28'd0 : ((|deadline_from_slot0[31:28]) ? 28'hFFFFFFF : deadline_from_slot0[27:0]);
+    c8_delta_out_of_range <= |deadline_from_slot0[31:25];
+    c8_delta_clamped <= deadline_from_slot0[31] ? 25'd0 : ((|deadline_from_slot0[31:25]) ? 25'h1FFFFFF : deadline_from_slot0[24:0]);
     c8_from_d1_negative <= c7_from_d1_negative;
     c8_measured <= c7_measured;
     c8_error <= c7_error;
@@ -1298,14 +1418,15 @@ module context_engine
     end
   end
 
-  // Find the TB and MB bytes after the clamps for a new slot 0 size. The leak keeps tb + mb + 4 eb, so
-  // without a drain they are the stored total less the EB fill after the leak.
+  // Find the elementary stream bytes of TB and MB after the clamps for a new slot 0 size. The leak
+  // keeps their sum with 4 eb, so without a drain they are the stored total less the EB fill after the
+  // leak.
   logic [20:0] upstream_kept;
   logic [20:0] upstream_clamped;
   logic [12:0] upstream_drained;
 
-  assign upstream_clamped = {11'd0, c8_tb_after[11:2]} + {1'b0, c8_mb_size};
-  assign upstream_drained = {1'b0, c8_tb_after} + {11'd0, c8_mb_with_tb_leak[1:0]};
+  assign upstream_clamped = {11'd0, c8_tb_es_left[11:2]} + {1'b0, c8_mb_size};
+  assign upstream_drained = {1'b0, c8_tb_es_left} + {11'd0, c8_mb_with_tb_leak[1:0]};
 
   always_comb begin
     if (!mb_drains) begin
@@ -1341,11 +1462,21 @@ module context_engine
     end
   end
 
-  // add the whole packet to TB and keep only its elementary stream bytes
+  // add the whole packet to TB behind the bytes already there
   assign enters_tb = op[8].packet & ~op[8].tei;
   assign adds_es = enters_tb & op[8].has_payload & ~c8_duplicate;
   assign tb_with_packet = {1'b0, c8_tb_after} + 13'd752;
-  assign tb_kept = {1'b0, c8_tb_after} + (adds_es ? {3'd0, op[8].es_bytes, 2'b00} : 13'd0);
+  assign tb_kept = enters_tb ? tb_with_packet : {1'b0, c8_tb_after};
+
+  // Only two packets are placed in TB, so the elementary stream bytes of the packet two back are
+  // dropped when a packet enters before they have left.
+  logic       tb_drop;
+  logic [7:0] es_new_next;
+  logic [7:0] es_old_next;
+
+  assign tb_drop = enters_tb & c8_older_held;
+  assign es_new_next = enters_tb ? (adds_es ? op[8].es_bytes : 8'd0) : c8_es_new;
+  assign es_old_next = enters_tb ? c8_es_new : c8_es_old;
 
   // The magnitude of a negative error exceeds the limit when error plus limit stays below 2^32.
   assign error_below_high = {1'b0, c8_jitter_limit_high} - {1'b0, c8_error[31:16]} - {16'd0, c8_error_below[16]};
@@ -1368,7 +1499,7 @@ module context_engine
   logic [25:0] c9_eb_less_size0;
   logic        c9_eb_over_kept;
   logic        c9_eb_over_removed;
-  logic [27:0] c9_delta1;
+  logic [24:0] c9_delta1;
   logic [2:0]  c9_slots;
   logic        c9_limit;
   logic [3:0]  c9_profile_id;
@@ -1392,7 +1523,7 @@ module context_engine
   logic [31:0] c9_residence;
   logic        c9_residence_over;
   logic        c9_delta_out_of_range;
-  logic [27:0] c9_delta_clamped;
+  logic [24:0] c9_delta_clamped;
   logic        c9_from_d1_negative;
   logic [31:0] c9_measured;
   logic [31:0] c9_pcr;
@@ -1407,7 +1538,11 @@ module context_engine
   logic [18:0] c9_step_low;
   logic [18:0] c9_step_high;
   logic        c9_tb_kept_over;
-  logic        c9_tb_zero;
+  logic        c9_tb_es_zero;
+  logic        c9_tb_drop;
+  logic [11:0] c9_dropped;
+  logic [7:0]  c9_es_new;
+  logic [7:0]  c9_es_old;
   logic        c9_mb_upstream_zero;
   logic        c9_mb_final_zero;
   logic        c9_eb_final_zero;
@@ -1478,7 +1613,11 @@ module context_engine
   // settle the error flags and zero tests that do not wait for the removals
   always_ff @(posedge clk) begin
     c9_tb_kept_over <= tb_kept > 13'd2048;
-    c9_tb_zero <= c8_tb_after == 12'd0;
+    c9_tb_es_zero <= c8_tb_es_left == 12'd0;
+    c9_tb_drop <= tb_drop;
+    c9_dropped <= c8_dropped;
+    c9_es_new <= es_new_next;
+    c9_es_old <= es_old_next;
     c9_mb_upstream_zero <= mb_after[22:2] == 21'd0;
     c9_mb_final_zero <= mb_over ? (c8_mb_size == 20'd0) : (mb_after[21:2] == 20'd0);
     c9_eb_final_zero <= (eb_after_leak == 25'd0) | (c8_eb_size == 24'd0);
@@ -1512,12 +1651,15 @@ module context_engine
   logic [11:0] tb_final;
   logic [2:0]  slots_removed;
   logic [31:0] d0_removed;
+  logic [2:0]  slots_kept;
   logic [2:0]  slots_final;
   logic [31:0] d0_final;
-  logic [27:0] delta_final;
+  logic [24:0] delta_final;
   logic        size0_opens;
   logic        limit_final;
   logic        limit_event;
+  logic        third_unit;
+  logic        slots_pending;
   logic        hold_delay;
   logic        unit_delay;
   logic        removes_slot0_only;
@@ -1531,7 +1673,7 @@ module context_engine
   assign merged0 = c9_slots[1];
   assign merged1 = c9_slots[2] & c9_slots[0];
   assign operation = op[9].sweep | op[9].packet;
-  assign buffers_empty_upstream = c9_tb_zero & c9_mb_upstream_zero;
+  assign buffers_empty_upstream = c9_tb_es_zero & c9_mb_upstream_zero;
 
   // take the EB comparisons made in C8
   assign eb_less_size0 = c9_eb_less_size0;
@@ -1590,15 +1732,16 @@ module context_engine
   assign eb_final_zero = c9_eb_final_zero;
 
   always_comb begin
-    slots_final = slots_removed;
+    slots_kept = slots_removed;
     d0_final = d0_removed;
     delta_final = c9_delta1;
     size0_opens = 1'b0;
     limit_final = c9_limit;
     limit_event = 1'b0;
+    third_unit = 1'b0;
     hold_delay = 1'b0;
     if (pes && operation && slots_removed == 3'd0) begin
-      if (c9_remove0 || (eb_final_zero && c9_tb_zero && c9_mb_final_zero)) begin
+      if (c9_remove0 || (eb_final_zero && c9_tb_es_zero && c9_mb_final_zero)) begin
         d0_final = c9_time_eff;
       end else if (c9_hold_over) begin
         hold_delay = 1'b1;
@@ -1607,22 +1750,29 @@ module context_engine
     end
     if (c9_unit_open) begin
       if (slots_removed == 3'd0) begin
-        slots_final = 3'd1;
+        slots_kept = 3'd1;
         d0_final = c9_deadline;
       end else if (!slots_removed[2]) begin
-        slots_final = {1'b1, slots_removed[1], c9_delta_out_of_range};
+        slots_kept = {1'b1, slots_removed[1], c9_delta_out_of_range};
         delta_final = c9_delta_clamped;
         size0_opens = 1'b1;
       end else begin
-        slots_final = {1'b1, slots_removed[1], 1'b1};
+        slots_kept = {1'b1, slots_removed[1], 1'b1};
         if (c9_from_d1_negative) begin
           delta_final = c9_delta_clamped;
         end
-        limit_event = ~c9_limit;
-        limit_final = 1'b1;
+        third_unit = 1'b1;
       end
     end
+    if (third_unit || c9_tb_drop) begin
+      limit_event = ~c9_limit;
+      limit_final = 1'b1;
+    end
   end
+
+  // mark every pending slot merged when TB dropped elementary stream bytes
+  assign slots_pending = slots_kept != 3'd0;
+  assign slots_final = {slots_kept[2], slots_kept[1] | (c9_tb_drop & slots_pending), slots_kept[0] | (c9_tb_drop & slots_pending)};
 
   assign unit_delay = c9_unit_open & c9_residence_over;
 
@@ -1727,7 +1877,7 @@ module context_engine
                  | ({32{pick_hold}} & c9_age0)
                  | ({32{pick_jitter}} & c9_error)
                  | ({32{pick_interval}} & c9_interval)
-                 | ({32{pick_limit}} & c9_deadline);
+                 | ({32{pick_limit & third_unit}} & c9_deadline);
   assign value_b = ({32{pick_tb}} & 32'd512)
                  | ({32{pick_mb}} & {12'd0, c9_mb_size})
                  | ({32{pick_eb_over}} & {8'd0, c9_eb_size})
@@ -1735,7 +1885,8 @@ module context_engine
                  | ({32{pick_delay}} & cfg.residence_limit)
                  | ({32{pick_jitter}} & c9_measured)
                  | ({32{pick_interval}} & cfg.interval_limit)
-                 | ({32{pick_limit}} & c9_d1);
+                 | ({32{pick_limit & third_unit}} & c9_d1)
+                 | ({32{pick_limit & ~third_unit}} & {20'd0, c9_dropped});
   assign value_c = ({32{pick_tb}} & {24'd0, op[9].es_bytes})
                  | ({32{pick_underflow & underflow0 & slot1_used}} & {8'd0, c9_size0})
                  | ({32{pick_unit}} & c9_deadline)
@@ -1840,10 +1991,9 @@ module context_engine
       write_fill <= 128'd0;
       write_timing <= 64'd0;
     end else begin
-      write_fill <= {op[9].epoch, limit_final, slots_final, c9_cc_state_next, c9_cc_next,
-                     c9_profile_id, delta_final, size0_final,
-                     eb_final, mb_final, tb_final};
-      write_timing <= {d0_final, c9_time_eff};
+      write_fill <= {op[9].epoch, slots_final, c9_cc_state_next, c9_profile_id, c9_es_old,
+                     delta_final, size0_final, eb_final, mb_final, tb_final};
+      write_timing <= {d0_final, limit_final, c9_cc_next, c9_es_new, c9_time_eff[18:0]};
     end
   end
 

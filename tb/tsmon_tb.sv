@@ -2385,10 +2385,9 @@ module tsmon_tb;
     link.send_bytes(packet);
   endtask
 
-  // Two packets with a continuity jump leave 368 elementary stream bytes in TB, and three more after about
-  // 4,200 ticks overflow it, the fifth packet's 188 bytes meeting 736 bytes less the leak. The leak in between
-  // passes the high partial products of the rate multiply, so the overflow record's TB bytes tell the leak to
-  // the byte.
+  // Two packets with a continuity jump leave 376 bytes in TB, and three more after about 4,200 ticks overflow
+  // it, the fifth packet's 188 bytes meeting 752 bytes less the leak. The leak in between passes the high
+  // partial products of the rate multiply, so the overflow record's TB bytes tell the leak to the byte.
   task automatic check_long_leak();
     int           first_beat;
     int           beats;
@@ -2428,7 +2427,7 @@ module tsmon_tb;
       end else if (record_code(record) == 8'h01 && !have_end) begin
         end_time = record_time(record);
         have_end = 1'b1;
-        expected = 924.0 - real'(end_time - start_time) * real'(LEAK_TB_RATE) / 65536.0;
+        expected = 940.0 - real'(end_time - start_time) * real'(LEAK_TB_RATE) / 65536.0;
         $display("PROGRESS %0.1f ns: TB overflow after %0d quiet ticks with %0d bytes, expected %0.1f", $realtime,
                  end_time - start_time, record_value(record, 0), expected);
         if (real'(record_value(record, 0)) > expected + 3.0 || real'(record_value(record, 0)) < expected - 3.0) begin

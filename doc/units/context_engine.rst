@@ -16,12 +16,46 @@ Rates are bytes per 27 MHz tick in Q0.16. TB and MB fills are kept in quarter
 bytes (two fraction bits) and the EB fill in whole bytes. The engine uses
 exact integer arithmetic throughout, and a model that follows the rules of
 this section reproduces every stored bit and every event. In the formulas
-below ``/`` is integer division rounded down, ``tb`` and ``mb`` are in quarter
-bytes, and ``eb`` is in bytes.
+below ``/`` is integer division rounded down, ``clamp(x, 0, m)`` is x limited
+to the range 0 to m, ``tb`` and ``mb`` are in quarter bytes, and ``eb`` is in
+bytes.
+
+TB keeps every byte that enters it and drains them at ``tb_rate`` in the
+order in which they came. Every packet of the context enters TB whole (188
+bytes), duplicates and packets without payload included, and only a packet
+with the transport error indicator set stays out. A packet's header,
+adaptation field and PES header bytes therefore leave TB ahead of its
+elementary stream bytes (``es_bytes``, none for a duplicate), and only the
+elementary stream bytes go on to MB. MB and EB hold elementary stream bytes
+alone, and an access unit's size is its elementary stream bytes.
+
+Since every packet is 188 bytes, the newest packet takes the last 752 quarter
+bytes of TB, and the bytes ahead of it are the older part. Each part holds its
+elementary stream bytes at its end. The context stores the elementary stream
+bytes of the newest packet (``es_new``) and of the packet before it
+(``es_old``), so the place of every elementary stream byte in TB is known:
+
+.. list-table:: TB layout
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Rule
+   * - ``older``
+     - ``max(tb - 752, 0)``, length of the older part
+   * - ``es_older``
+     - ``min(older, 4 × es_old)``, elementary stream bytes at the end of the
+       older part
+   * - ``es_newest``
+     - ``min(tb - older, 4 × es_new)``, elementary stream bytes at the end of
+       TB
+   * - ``tb_es``
+     - ``es_older + es_newest``, the elementary stream bytes in TB
 
 Each operation has a time ``t``: the descriptor's arrival for a packet, and
 local time less SWEEP_LAG, taken in C0, for a sweep. An operation leaks the
-context from its last update time ``last`` to ``t``.
+context from its last update time ``last`` to ``t``. The context stores
+bits [18:0] of ``last``, and ``d`` is ``(t - last) mod 2^19``.
 
 .. list-table:: Leak of one operation
    :header-rows: 1
@@ -30,42 +64,59 @@ context from its last update time ``last`` to ``t``.
    * - Quantity
      - Rule
    * - ``t_eff``
-     - ``t`` when ``t`` is later than or equal to ``last``, else ``last``.
-       The stored time never moves back.
+     - ``t`` when ``d`` is below 2^18, else the stored time, ``t + 2^19 -
+       d``. The stored time never moves back.
    * - ``e``
-     - ``min(t_eff - last, 65535)`` ticks. The sweep visits every context
-       within 100 us (2,700 ticks), so the clamp at 2.43 ms only acts after
-       the sweep has been held off.
+     - ``min(d, 65535)`` ticks when ``d`` is below 2^18, else 0. The sweep
+       visits every context within 100 us (2,700 ticks), so the clamp at
+       2.43 ms only acts after the sweep has been held off.
    * - ``tb_leak``
      - ``(e × tb_rate) / 2^14`` quarter bytes
    * - ``mb_leak``
      - ``4 × ((e × mb_rate) / 2^16)`` quarter bytes, a whole number of bytes
    * - ``tb_out``
-     - ``min(tb, tb_leak)``
+     - ``min(tb, tb_leak)``, bytes of every kind that leave TB
+   * - ``es_out``
+     - ``clamp(tb_out - (older - es_older), 0, es_older) + clamp(tb_out -
+       (tb - es_newest), 0, es_newest)``, the elementary stream bytes among
+       them
    * - ``mb_in``
-     - ``mb + tb_out``
+     - ``mb + es_out``
    * - ``mb_out``
      - ``mb_in - (mb_in mod 4)`` when ``mb_in <= mb_leak``, else
        ``mb_leak``
    * - new fills
      - ``tb' = tb - tb_out``, ``mb' = mb_in - mb_out``, and for a PES stream
-       ``eb' = eb + mb_out / 4``
+       ``eb' = eb + mb_out / 4``. ``es_new`` and ``es_old`` are kept, and
+       ``tb_es'`` follows from ``tb'`` by the layout.
+
+Nineteen bits of ``last`` tell a later time from an earlier one as long as the
+context was updated within 2^18 ticks (9.7 ms) of the operation. An operation
+is at most SWEEP_LAG (65,535 ticks) earlier than the last update, and the
+sweep visits every context far more often, so the rule above gives the same
+``e`` and ``t_eff`` as the full time. The bank clear leaves ``last`` at 0,
+which is local time at ``ready`` because the tick count restarts with the core
+reset. Only a sweep held off for more than 9.7 ms by a full event queue can
+leave a context unvisited that long, and the context's next operation can then
+take the wrong elapsed time (Limitations).
 
 After the leak the PES removals below are applied, then the clamps, then the
-packet enters TB. Every packet of the context enters TB whole (188 bytes),
-duplicates and packets without payload included, and only a packet with the
-transport error indicator set stays out. The TB overflow rule is judged on
-these 188 bytes. TB then keeps the packet's elementary stream bytes
-(``es_bytes``, none for a duplicate), and its header, adaptation field and PES
-header bytes leave TB at once and are discarded. MB and EB therefore hold
-elementary stream bytes alone, and an access unit's size is its elementary
-stream bytes.
+packet enters TB. The TB overflow rule is judged on the whole packet. Its
+bytes then follow the bytes already in TB: ``es_old`` takes the old
+``es_new``, and ``es_new`` takes the packet's ``es_bytes`` (0 for a
+duplicate or a packet without payload).
 
-The T-STD drains those discarded bytes at ``tb_rate`` ahead of the bytes
-behind them. The fill word has room for one TB fill only, so the engine can
-miss a TB overflow that the discarded bytes of earlier packets would cause,
-and it passes elementary stream bytes on up to (188 - ``es_bytes``) /
-``tb_rate`` ticks early.
+A packet that enters while the older part still holds elementary stream bytes
+(``es_older'`` above 0) would leave them ahead of the previous packet's
+header, and the two stored counts cannot place bytes of three packets. The
+engine then drops those bytes from the model. They stay in TB's fill and
+drain with it, but they never reach MB. Every pending slot is marked merged,
+a slot opened by the same packet included, and the context raises EB_MODEL_LIMIT once in its life (``limit_seen``), as
+for a third unit. Dropping bytes can hide an MB or EB overflow and the
+underflow of the units that they belong to, and the merged slots are removed
+without an underflow check, so the rule never reports a false error. A
+stream in which every packet arrives after the elementary stream bytes of the
+packet two before it have left TB is modelled exactly.
 
 .. list-table:: Overflow rules
    :header-rows: 1
@@ -82,7 +133,9 @@ and it passes elementary stream bytes on up to (188 - ``es_bytes``) /
      - ``eb' = eb_size``
    * - TB
      - ``tb' + 4 × 188 > 2048``
-     - ``tb = min(tb' + 4 × es_bytes, 2048)``
+     - ``tb = 2048``. The oldest bytes are lost. They lie ahead of the
+       previous packet, so the model has already dropped any elementary
+       stream bytes among them.
 
 Access units and removals
 -------------------------
@@ -98,9 +151,12 @@ program time leaves the units already pending unchanged.
 
 A context holds two pending units exactly, slot 0 (the oldest) and slot 1.
 Slot 0 has its deadline ``d0`` and, when slot 1 is in use, its size
-``size0``, which counts every byte that the buffers held when slot 1 was
-opened. Slot 1 keeps its deadline as ``d1 - d0``, from 0 to 2^28 - 1 ticks.
-Slot 1 is open ended, and so is slot 0 while slot 1 is empty.
+``size0``, which counts every elementary stream byte that the buffers held
+when slot 1 was opened. Slot 1 keeps its deadline as ``d1 - d0``, from 0 to
+2^25 - 1 ticks (1.24 s). Both units are in the buffers at once, so ``d1 - d0``
+is less than the residence of slot 1's first byte, which ISO/IEC 13818-1
+limits to one second outside still pictures. Slot 1 is open ended, and so is
+slot 0 while slot 1 is empty.
 
 A third unit opened while both slots are in use is merged into slot 1. The
 merged slot keeps the earlier of the two deadlines, is marked merged and raises
@@ -108,7 +164,7 @@ one EB_MODEL_LIMIT event in the life of the context (``limit_seen``). A merged
 slot is removed whole at its deadline without an underflow check. This removes
 bytes earlier than the T-STD would, so it can hide an EB overflow or an
 underflow, and it never reports a false one. A new deadline whose offset from
-``d0`` lies outside [0, 2^28) is clamped into that range and marks slot 1
+``d0`` lies outside [0, 2^25) is clamped into that range and marks slot 1
 merged, for the same reason.
 
 An operation removes slot 0 when ``d0`` is not later than ``t_eff``, and in
@@ -128,7 +184,7 @@ is a missed underflow, never a false one.
      - ``eb' < size0``
      - ``min(eb', size0)``
    * - exact, open ended
-     - ``tb' != 0`` or ``mb' >= 4``
+     - ``tb_es' != 0`` or ``mb' >= 4``
      - all of ``eb'``
    * - merged
      - never
@@ -137,16 +193,16 @@ is a missed underflow, never a false one.
 Slot 1 then moves to slot 0. When slot 1 is removed in the same operation it
 is open ended, so its underflow rule is that of an open-ended exact slot, and
 all of EB is removed. After removals and clamps, a newly opened unit goes into
-slot 0 if no slot is in use, into slot 1 with ``size0 = eb' + (tb' + mb') /
-4`` if one is, and is merged otherwise.
+slot 0 if no slot is in use, into slot 1 with ``size0 = eb' + (tb_es' +
+mb') / 4`` if one is, and is merged otherwise.
 
 The residence limit is checked twice. A unit whose deadline lies more than
 RESIDENCE_LIMIT after its packet's arrival raises DELAY when it opens. For a
 PES stream, while no unit is pending, the timing word holds the hold start in
 place of ``d0``. An operation on a PES stream that finds no unit pending after
 its removals sets the hold start to
-``t_eff`` when it removed a unit or when the context holds no byte (``eb``
-and ``tb`` are 0 and ``mb`` is below 4). Otherwise,
+``t_eff`` when it removed a unit or when the context holds no elementary
+stream byte (``eb`` and ``tb_es'`` are 0 and ``mb`` is below 4). Otherwise,
 if ``t_eff`` lies more than RESIDENCE_LIMIT after the hold start, it raises
 DELAY and sets the hold start to ``t_eff``.
 
@@ -242,7 +298,7 @@ Stored state
      - Meaning
    * - [11:0]
      - ``tb``
-     - TB fill, quarter bytes
+     - TB fill, quarter bytes, every byte in TB
    * - [33:12]
      - ``mb``
      - MB or system buffer fill, quarter bytes
@@ -251,26 +307,24 @@ Stored state
      - EB fill, bytes
    * - [81:58]
      - ``size0``
-     - bytes of slot 0 and before it, valid with slot 1 in use
-   * - [109:82]
+     - elementary stream bytes of slot 0 and before it, valid with slot 1 in
+       use
+   * - [106:82]
      - ``delta1``
-     - ``d1 - d0``, ticks
-   * - [113:110]
+     - ``d1 - d0``, ticks, 0 to 2^25 - 1
+   * - [114:107]
+     - ``es_old``
+     - elementary stream bytes of the packet before the newest
+   * - [118:115]
      - ``profile``
      - profile of the last packet
-   * - [117:114]
-     - ``cc``
-     - last continuity counter
-   * - [119:118]
+   * - [120:119]
      - ``cc_state``
      - 0 none, 1 valid, 2 duplicate seen
-   * - [122:120]
+   * - [123:121]
      - ``slots``
      - 0 none, 1 slot 0, 3 slot 0 merged, 4 both, 5 slot 1 merged, 6 slot 0
        merged, 7 both merged
-   * - [123]
-     - ``limit_seen``
-     - EB_MODEL_LIMIT already raised
    * - [127:124]
      - ``epoch``
      - gap epoch of the last update
@@ -282,9 +336,18 @@ Stored state
    * - Bits
      - Field
      - Meaning
-   * - [31:0]
+   * - [18:0]
      - ``last``
-     - time of the last update
+     - bits [18:0] of the time of the last update
+   * - [26:19]
+     - ``es_new``
+     - elementary stream bytes of the newest packet
+   * - [30:27]
+     - ``cc``
+     - last continuity counter
+   * - [31]
+     - ``limit_seen``
+     - EB_MODEL_LIMIT already raised
    * - [63:32]
      - ``d0``
      - slot 0 deadline, or the hold start when no slot is in use
@@ -367,7 +430,7 @@ operation in C9 and ``c(X)`` its context.
      - Select the bank of ``c(X)``, or for a forwarded X the write data that
        ``Y`` wrote in its C10. Restart on another epoch, continuity check,
        profile id and rates of the stored profile, profile select, full
-       interval ``i``, lower halves of the time, offset and deadline
+       interval ``i``, ``d``, lower halves of the time, offset and deadline
        differences.
      - X holds the state left by every older operation on ``c(X)``. The
        continuity result is known.
@@ -375,32 +438,38 @@ operation in C9 and ``c(X)`` its context.
      - X valid
      - Upper halves of the differences, ``t_eff``, clamp of ``e``, age of
        slot 0, ``d1``, offset in force and new deadline. Section flag and
-       sizes of the profile. First TB and MB multiply step.
+       sizes of the profile. First TB and MB multiply step. Lengths of TB's
+       older part and newest packet.
      - ``e``, ``t_eff`` and the new deadline are known.
    * - C5 and C6
      - X valid
      - Second and third multiply steps, drift correction, interval limit,
        hold and slot 1 deadline checks, residence and deadline ages, PCR
-       prediction and error.
+       prediction and error. ``es_older`` and ``es_newest``, then the MB
+       fill plus the elementary stream bytes ahead of each place where the
+       leak can end.
      - ``tb_leak``, ``mb_leak``, ``err`` and ``predicted`` are known.
    * - C7
      - X valid
-     - TB leak and MB input, MB fill less its leak, EB fill with the whole
-       MB, removal decisions, offset of a new deadline from slot 0, clamped
-       PCR error and reciprocal of the interval.
+     - TB leak, ``es_out`` as MB input, the elementary stream bytes left in
+       TB, MB fill less its leak, EB fill with the whole MB, removal
+       decisions, offset of a new deadline from slot 0, clamped PCR error
+       and reciprocal of the interval.
      - ``tb'`` and the removals are known.
    * - C8
      - X valid
      - MB leak into EB, MB overflow, comparison of the EB fill with
-       ``size0`` and ``eb_size``, TB fill with the packet and with its
-       elementary stream bytes, TB and MB bytes after the clamps, jitter and
+       ``size0`` and ``eb_size``, TB fill with the packet, the drop of the
+       older part's elementary stream bytes, new ``es_new`` and ``es_old``,
+       elementary stream bytes of TB and MB after the clamps, jitter and
        residence checks, drift step partial products, the error flags that
        do not wait for the removals.
      - ``mb'`` and ``eb'`` before removals are known.
    * - C9
      - X valid
      - Removals, underflow, EB overflow and clamps, delay, new slots and the
-       size of a newly split slot 0, record, push or drop, verdict, drift
+       size of a newly split slot 0, merged slots after a drop, record, push
+       or drop, verdict, drift
        step product. Register the write words of both banks and the program
        table.
      - Record, verdict and write words are registered. The queue space
@@ -418,9 +487,17 @@ the choice, in C2 for a packet and in C3 for a sweep, because the multiplies
 take them at the start of C4. The section flag and both sizes are read in C4
 by the chosen id, for every operation. A profile write that takes effect
 between those cycles therefore reaches the sizes of an operation but not its
-rates. The TB and MB multiplies start in C4 on the lower half of ``t - last``
-and their product is replaced in C6 by 0 or by 65,535 times the rate when
-``e`` was clamped, which gives the same leak as the rule above.
+rates. The TB and MB multiplies start in C4 on bits [15:0] of ``d`` and their
+product is replaced in C6 by 0 or by 65,535 times the rate when ``e`` was
+clamped, which gives the same leak as the rule above.
+
+The leak can end in one of five places of TB: before the older part's
+elementary stream bytes, among them, in the newest packet's header bytes,
+among its elementary stream bytes, or past the end. C5 and C6 form the MB
+fill plus every elementary stream byte ahead of each of these places, less
+the place's start where the leak adds to it, so that C7 adds ``tb_leak`` to
+at most one of them and selects by four comparisons of ``tb_leak`` made
+beside the adders. The last place is that of the whole TB, as before.
 
 A forwarded operation issues in the cycle in which ``Y`` is in C9. Its C1
 coincides with ``Y``'s C10, so it leaves its bank idle that cycle while ``Y``
@@ -499,7 +576,7 @@ record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
      - ``value_b``
      - ``value_c``
    * - TB_OVERFLOW
-     - TB bytes with the whole packet
+     - ``(tb' + 752) / 4``, TB bytes with the whole packet
      - 512
      - ``es_bytes``
    * - MB_OVERFLOW
@@ -535,8 +612,9 @@ record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
      - 0
      - 0
    * - EB_MODEL_LIMIT
-     - new deadline
-     - ``d1``
+     - new deadline, or 0 when the TB order alone raises it
+     - ``d1``, or the elementary stream quarter bytes dropped from TB
+       (``es_older'``)
      - ``eb'``
    * - TRANSPORT_ERROR
      - 0
@@ -544,7 +622,8 @@ record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
      - 0
 
 When a unit that opens and the hold start both raise DELAY, the record carries
-the opening unit's values.
+the opening unit's values, and when a third unit and the TB order both raise
+EB_MODEL_LIMIT, the third unit's values.
 
 ``time_ticks`` is ``t``, ``cc_expected`` and ``cc_received`` are the stored
 counter plus one and the packet's counter, and ``gap_epoch`` and ``profile``

@@ -236,6 +236,8 @@ module engine_tb;
 
   // ------------------------------------------------------------ tests
 
+  // A cleared context reads as updated at time 0. Each test opens its contexts at a time whose
+  // bits [18:0] are below 2^18, since a later one reads as earlier than that update and leaks nothing.
   int mark;
   int base_time;
 
@@ -270,7 +272,7 @@ module engine_tb;
     k = find_code(mark, EVT_TB_OVERFLOW);
     check(k >= 0, "TB overflow raised");
     if (k >= 0) begin
-      check(records[k].value_a == 556, "TB overflow fill 556 bytes");
+      check(records[k].value_a == 564, "TB overflow fill 564 bytes");
       check(records[k].value_b == 512 && records[k].value_c == 184, "TB overflow size and payload");
       check(records[k].context_id == 10'd600, "TB overflow context");
       check(records[k].flags[FLAG_CAPTURED], "TB overflow packet captured");
@@ -366,7 +368,7 @@ module engine_tb;
         repeat (70) @(negedge clk);
         context_id = reserves % 1024;
         target = order == 2 ? context_id + 512 : context_id;
-        pair_time = base_time + 10000 * (order * 16 + spacing);
+        pair_time = base_time + 3000 * (order * 16 + spacing);
         local_time <= 32'(pair_time + 1000);
         mark = records.size();
 
@@ -447,11 +449,11 @@ module engine_tb;
 
   // open access units on one context
   task automatic open_units(input int context_id, input int program_id, input int profile, input int count,
-                            input int arrival, input int first_deadline, input int spacing, input int offset,
-                            input int payload, inout int cc);
+                            input int arrival, input int arrival_spacing, input int first_deadline, input int spacing,
+                            input int offset, input int payload, inout int cc);
     descriptor_t d;
     for (int n = 0; n < count; n++) begin
-      d = packet(context_id, cc, arrival + n);
+      d = packet(context_id, cc, arrival + n * arrival_spacing);
       d.program_number = 5'(program_id);
       d.profile = 4'(profile);
       d.pusi = 1'b1;
@@ -475,7 +477,7 @@ module engine_tb;
     seed_program(1, 700, start, 5000);
     mark = records.size();
     cc = 0;
-    open_units(702, 1, PROFILE_MB_SLOW, 2, start, start + 1000, 1000, 5000, 184, cc);
+    open_units(702, 1, PROFILE_MB_SLOW, 2, start, 1, start + 1000, 1000, 5000, 184, cc);
     settle();
     check(records.size() == mark, "no event while units wait");
     d = packet(702, cc, start + 1500);
@@ -494,7 +496,8 @@ module engine_tb;
     $display("test EB underflow, 11 pending units");
     mark = records.size();
     cc = 0;
-    open_units(704, 1, PROFILE_MB_SLOW, 11, start, start + 1000, 1000, 5000, 40, cc);
+    // TB drains a packet in 188 ticks at this rate, so the units arrive 200 ticks apart
+    open_units(704, 1, PROFILE_MB_SLOW, 11, start - 2200, 200, start + 1000, 1000, 5000, 40, cc);
     settle();
     check(count_code(mark, EVT_EB_MODEL_LIMIT) == 1, "one EB model limit event");
     d = packet(704, cc, start + 1500);
@@ -511,7 +514,7 @@ module engine_tb;
     $display("test 11 pending units delivered in time");
     mark = records.size();
     cc = 0;
-    open_units(706, 1, PROFILE_FAST, 10, start, start + 5000, 10, 5000, 40, cc);
+    open_units(706, 1, PROFILE_FAST, 10, start, 200, start + 5000, 10, 5000, 40, cc);
     d = packet(706, cc, start + 4999);
     d.program_number = 5'd1;
     d.profile = 4'(PROFILE_FAST);
@@ -558,7 +561,7 @@ module engine_tb;
     $display("test slot 0 size after a removal");
     profiles[5].tb_rate = 16'h1000;
     profiles[5].mb_rate = 16'h1000;
-    start = base_time + 200000;
+    start = base_time + 1000000;
     seed_program(4, 730, start, 5000);
     mark = records.size();
     send_unit(732, 0, start, start + 3500, 184);
@@ -571,7 +574,7 @@ module engine_tb;
     k = find_code(mark, EVT_EB_UNDERFLOW);
     check(k >= 0, "underflow of the second unit");
     if (k >= 0) begin
-      check(records[k].value_a == 32'(start + 4200) && records[k].value_b == 93, "underflow deadline and EB fill 93");
+      check(records[k].value_a == 32'(start + 4200) && records[k].value_b == 89, "underflow deadline and EB fill 89");
       check(records[k].value_c == 184, "slot 0 size 184 counts the bytes in TB and MB");
     end
   endtask
@@ -583,12 +586,15 @@ module engine_tb;
     longint program_time;
     int k;
     $display("test PCR jitter, 30 ppm program");
+    // PCR packets drain TB on the fast profile. Three whole packets without a leak overflow TB,
+    // and TB_OVERFLOW would take the code of the record.
     mark = records.size();
     program_time = 64'd123456789;
     arrival = base_time + 5000;
     for (int n = 0; n < 8; n++) begin
       d = packet(720, n, arrival + n * 1080000);
       d.program_number = 5'd2;
+      d.profile = 4'(PROFILE_FAST);
       d.has_payload = 1'b0;
       d.pcr_valid = 1'b1;
       d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100);
@@ -604,6 +610,7 @@ module engine_tb;
     for (int n = 1; n <= 4; n++) begin
       d = packet(720, 0, arrival + n * 2700000);
       d.program_number = 5'd2;
+      d.profile = 4'(PROFILE_FAST);
       d.has_payload = 1'b0;
       d.pcr_valid = 1'b1;
       d.pcr = 32'(program_time + (64'(n) * 64'd270008100) / 64'd100);
@@ -619,6 +626,7 @@ module engine_tb;
     for (int n = 1; n <= 3; n++) begin
       d = packet(720, 0, arrival + n * 1080000);
       d.program_number = 5'd2;
+      d.profile = 4'(PROFILE_FAST);
       d.has_payload = 1'b0;
       d.pcr_valid = 1'b1;
       d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100 + (n == 2 ? 16 : 0));
@@ -643,6 +651,7 @@ module engine_tb;
       for (int n = 1; n <= 3; n++) begin
         d = packet(720, 0, arrival + n * 1080000);
         d.program_number = 5'd2;
+        d.profile = 4'(PROFILE_FAST);
         d.has_payload = 1'b0;
         d.pcr_valid = 1'b1;
         d.discontinuity = n == 1;
@@ -704,12 +713,12 @@ module engine_tb;
     fill = stored_fill[context_id];
     timing = stored_timing[context_id];
     $display("  %s: tb %0d mb %0d eb %0d slots %0d d0 %0d last %0d", what, fill[11:0], fill[33:12], fill[57:34],
-             fill[122:120], timing[63:32], timing[31:0]);
+             fill[123:121], timing[63:32], timing[18:0]);
     check(fill[11:0] == 12'(tb) && fill[33:12] == 22'(mb) && fill[57:34] == 24'(eb),
           $sformatf("%s: tb %0d mb %0d eb %0d quarter, quarter and whole bytes", what, tb, mb, eb));
-    check(fill[122:120] == 3'(slots), $sformatf("%s: slots %0d", what, slots));
+    check(fill[123:121] == 3'(slots), $sformatf("%s: slots %0d", what, slots));
     check(timing[63:32] == 32'(d0), $sformatf("%s: d0 %0d", what, d0));
-    check(timing[31:0] == 32'(last), $sformatf("%s: last update %0d", what, last));
+    check(timing[18:0] == 19'(last), $sformatf("%s: last update %0d", what, 19'(last)));
   endtask
 
   // The last packet of a unit due at 998 is stamped 995 and reaches the engine at local time 1000,
@@ -733,7 +742,7 @@ module engine_tb;
     local_time <= 32'd905;
     send_spaced(d);
     settle();
-    check_stored(context_id, 736, 0, 0, 1, 998, 900, "unit open");
+    check_stored(context_id, 752, 0, 0, 1, 998, 900, "unit open");
 
     // let the sweep visit the context while the packet stamped 995 waits in the buffers
     local_time <= 32'd1000;
@@ -751,17 +760,17 @@ module engine_tb;
     check(reserves == reserves_before + 1, "one sweep issued");
     if (lag == 32) begin
       check(records.size() == mark && releases == releases_before + 1, "sweep at 968 raises no event and releases its entry");
-      check_stored(context_id, 668, 0, 17, 1, 998, 968, "after the sweep at 968");
+      check_stored(context_id, 684, 0, 13, 1, 998, 968, "after the sweep at 968");
     end else begin
       k = find_code(mark, EVT_EB_UNDERFLOW);
       check(records.size() == mark + 1 && k >= 0, "sweep at 1000 without lag reports the false underflow");
       if (k >= 0) begin
         check(records[k].flags[FLAG_SWEEP] && records[k].context_id == 10'(context_id) && records[k].time_ticks == 32'd1000,
               "false underflow is a sweep record at 1000");
-        check(records[k].value_a == 32'd998 && records[k].value_b == 32'd25 && records[k].value_c == 32'd0,
-              "false underflow deadline 998, EB 25 bytes, open-ended unit");
+        check(records[k].value_a == 32'd998 && records[k].value_b == 32'd21 && records[k].value_c == 32'd0,
+              "false underflow deadline 998, EB 21 bytes, open-ended unit");
       end
-      check_stored(context_id, 636, 0, 0, 0, 1000, 1000, "after the sweep at 1000");
+      check_stored(context_id, 652, 0, 0, 0, 1000, 1000, "after the sweep at 1000");
     end
 
     // deliver the last packet of the unit
@@ -773,7 +782,7 @@ module engine_tb;
     settle();
     check(records.size() == mark, "packet stamped 995 raises no event");
     if (lag == 32) begin
-      check_stored(context_id, 1377, 3, 23, 1, 998, 995, "packet at 995 leaks 27 ticks");
+      check_stored(context_id, 1409, 3, 19, 1, 998, 995, "packet at 995 leaks 27 ticks");
 
       // remove the complete unit with a later packet
       d = packet(context_id, 2, 3000);
@@ -784,10 +793,10 @@ module engine_tb;
       send_spaced(d);
       settle();
       check(records.size() == mark, "unit removed at 3000 without underflow");
-      check_stored(context_id, 0, 0, 0, 0, 3000, 3000, "unit of 368 bytes removed at 3000");
+      check_stored(context_id, 752, 0, 0, 0, 3000, 3000, "unit of 368 bytes removed at 3000");
     end else begin
       // An arrival earlier than the last update leaks nothing and keeps the stored time.
-      check_stored(context_id, 636 + 736, 0, 0, 0, 1000, 1000, "packet at 995 after an update at 1000");
+      check_stored(context_id, 652 + 752, 0, 0, 0, 1000, 1000, "packet at 995 after an update at 1000");
     end
     cfg.sweep_lag = 16'd32;
   endtask
@@ -830,9 +839,9 @@ module engine_tb;
   endtask
 
   function automatic int stored_cc(input int context_id);
-    logic [127:0] fill;
-    fill = stored_fill[context_id];
-    return int'(fill[117:114]);
+    logic [63:0] timing;
+    timing = stored_timing[context_id];
+    return int'(timing[30:27]);
   endfunction
 
   // Review case S3: the second packet is on another context of the first one's bank. At 9 cycles
@@ -843,6 +852,7 @@ module engine_tb;
     int first_context;
     int second_context;
     int start;
+    int k;
     $display("test packets on two contexts of one bank, 8 to 10 cycles apart");
     for (int spacing = 8; spacing <= 10; spacing++) begin
       first_context = 900 + 8 * (spacing - 8);
@@ -868,8 +878,8 @@ module engine_tb;
                verdict_delays[verdict_delays.size() - 2], verdict_delays[verdict_delays.size() - 1]);
       check(verdict_delays[verdict_delays.size() - 1] == (spacing == 9 ? 11 : 10),
             $sformatf("second packet waits only for a bank conflict (spacing %0d)", spacing));
-      check_stored(first_context, 400, 0, 0, 0, start + 100, start + 100, $sformatf("context %0d after the pair", first_context));
-      check_stored(second_context, 400, 0, 0, 0, start, start + 101, $sformatf("context %0d after the pair", second_context));
+      check_stored(first_context, 752, 0, 0, 0, start + 100, start + 100, $sformatf("context %0d after the pair", first_context));
+      check_stored(second_context, 1504, 0, 0, 0, start, start + 101, $sformatf("context %0d after the pair", second_context));
       check(stored_cc(first_context) == 0 && stored_cc(second_context) == 1,
             $sformatf("continuity counters 0 and 1 stored (spacing %0d)", spacing));
 
@@ -881,9 +891,12 @@ module engine_tb;
       second.arrival = 32'(start + 201);
       send_spaced(second);
       settle();
-      check(records.size() == mark, $sformatf("no event after the pair (spacing %0d)", spacing));
-      check_stored(first_context, 800, 0, 0, 0, start + 100, start + 200, $sformatf("context %0d after three packets", first_context));
-      check_stored(second_context, 600, 0, 0, 0, start, start + 201, $sformatf("context %0d after three packets", second_context));
+      k = find_code(mark, EVT_TB_OVERFLOW);
+      check(records.size() == mark + 1 && k >= 0, $sformatf("only the TB overflow of the third packet after the pair (spacing %0d)", spacing));
+      check(k >= 0 && records[k].context_id == 10'(second_context) && records[k].value_a == 564 && records[k].value_c == 50,
+            $sformatf("TB overflow of context %0d at 564 bytes (spacing %0d)", second_context, spacing));
+      check_stored(first_context, 1504, 0, 0, 0, start + 100, start + 200, $sformatf("context %0d after three packets", first_context));
+      check_stored(second_context, 2048, 0, 0, 0, start, start + 201, $sformatf("context %0d after three packets", second_context));
     end
   endtask
 
@@ -908,7 +921,7 @@ module engine_tb;
       repeat (70) @(negedge clk);
       sweep_context = reserves % 1024;
       packet_context = sweep_context ^ 512;
-      start = base_time + 600000 + 10000 * spacing;
+      start = base_time + 1600000 + 10000 * spacing;
       local_time <= 32'(start + 1000);
       mark = records.size();
       drops_before = drops;
@@ -954,7 +967,7 @@ module engine_tb;
       check(k >= 0 && records[k].context_id == 10'(sweep_context) && records[k].flags[FLAG_SWEEP],
             $sformatf("sweep record kept (spacing %0d)", spacing));
       check(records.size() - mark == 2, $sformatf("two records (spacing %0d)", spacing));
-      check_stored(sweep_context, 721, 3, 0, 0, start + 968, start + 968, $sformatf("swept context %0d", sweep_context));
+      check_stored(sweep_context, 737, 0, 0, 0, start + 968, start + 968, $sformatf("swept context %0d", sweep_context));
       check_stored(packet_context, 0, 0, 0, 0, start + 500, start + 500, $sformatf("context %0d after its packet", packet_context));
     end
     queue_limited = 1'b0;
@@ -995,7 +1008,7 @@ module engine_tb;
     $display("test packet pairs on one context, 1 to 11 cycles apart");
     for (int spacing = 1; spacing <= 11; spacing++) begin
       context_id = 640 + spacing;
-      start = base_time + 700000 + 10000 * spacing;
+      start = base_time + 1500000 + 10000 * spacing;
       mark = records.size();
       d = packet(context_id, 15, start);
       d.payload_bytes = 8'd20;
@@ -1012,9 +1025,11 @@ module engine_tb;
       wait_cycles = spacing <= 8 ? 9 - spacing : 0;
       check(verdict_delays[verdict_delays.size() - 2] == 10 && verdict_delays[verdict_delays.size() - 1] == 10 + wait_cycles,
             $sformatf("second packet waits %0d cycles (spacing %0d)", wait_cycles, spacing));
-      check(records.size() == mark, $sformatf("no continuity error (spacing %0d)", spacing));
+      check(count_code(mark, EVT_CONTINUITY) == 0, $sformatf("no continuity error (spacing %0d)", spacing));
+      check(records.size() == mark + 1 && records[records.size() - 1].code == EVT_TB_OVERFLOW && records[records.size() - 1].value_a == 564,
+            $sformatf("second packet of the pair overflows TB at 564 bytes (spacing %0d)", spacing));
       check(stored_cc(context_id) == 1, $sformatf("counter 1 stored (spacing %0d)", spacing));
-      check_stored(context_id, 680, 0, 0, 0, start, start + 101, $sformatf("context %0d after the pair", context_id));
+      check_stored(context_id, 2048, 0, 0, 0, start, start + 101, $sformatf("context %0d after the pair", context_id));
     end
     check(descriptor_cycles.size() == 0, "one verdict per packet");
   endtask
@@ -1068,6 +1083,7 @@ module engine_tb;
     for (int n = 0; n < 3; n++) begin
       d = packet(880, 0, arrival + n * 1080000);
       d.program_number = 5'd9;
+      d.profile = 4'd10;
       d.has_payload = 1'b0;
       d.pcr_valid = 1'b1;
       d.pcr = 32'(program_time + 64'(n) * 64'd1080000);
@@ -1088,7 +1104,7 @@ module engine_tb;
     send_spaced(d);
     settle();
     check(records.size() == mark, "no event at the jump");
-    check_stored(880, 736, 0, 0, 1, arrival + 13500000, arrival, "unit due 0.5 s after the jump");
+    check_stored(880, 752, 0, 0, 1, arrival + 13500000, arrival, "unit due 0.5 s after the jump");
 
     // a packet 1,000 ticks later must not remove the unit
     d = packet(880, 1, arrival + 1000);
@@ -1097,10 +1113,10 @@ module engine_tb;
     send_spaced(d);
     settle();
     check(records.size() == mark, "no underflow 1,000 ticks after the jump");
-    check_stored(880, 1222, 2, 62, 1, arrival + 13500000, arrival + 1000, "unit still pending");
+    check_stored(880, 1254, 2, 58, 1, arrival + 13500000, arrival + 1000, "unit still pending");
 
-    // open a second unit with the stored offset
-    d = packet(880, 2, arrival + 2000);
+    // open a second unit with the stored offset, once the first unit's bytes have left the older part of TB
+    d = packet(880, 2, arrival + 4000);
     d.program_number = 5'd9;
     d.profile = 4'd10;
     d.pusi = 1'b1;
@@ -1110,7 +1126,7 @@ module engine_tb;
     settle();
     fill = stored_fill[880];
     check(records.size() == mark, "no event for the second unit");
-    check(fill[122:120] == 3'd4 && fill[109:82] == 28'd1080000, "second unit 40 ms after the first");
+    check(fill[123:121] == 3'd4 && fill[106:82] == 25'd1080000, "second unit 40 ms after the first");
     check(fill[81:58] == 24'd368, "first unit holds 368 bytes");
 
     // check the next PCR of the new time base
@@ -1124,6 +1140,18 @@ module engine_tb;
     settle();
     check(records.size() == mark, "no jitter or interval event 40 ms after the jump");
 
+    // visit the context every 200,000 ticks up to the deadline, as the sweep does, since the
+    // stored 19 bits of the last update tell elapsed time only up to 2^18 ticks
+    for (int t = arrival + 1280000; t < arrival + 13500000; t += 200000) begin
+      d = packet(880, 3, t);
+      d.program_number = 5'd9;
+      d.profile = 4'd10;
+      d.has_payload = 1'b0;
+      send_spaced(d);
+    end
+    settle();
+    check(records.size() == mark, "no event while the first unit waits");
+
     // remove the first unit at its deadline
     d = packet(880, 3, arrival + 13500000 + 100);
     d.program_number = 5'd9;
@@ -1132,7 +1160,7 @@ module engine_tb;
     send_spaced(d);
     settle();
     check(records.size() == mark, "no underflow at the deadline");
-    check_stored(880, 0, 0, 184, 1, arrival + 14580000, arrival + 13500100, "first unit removed");
+    check_stored(880, 752, 0, 184, 1, arrival + 14580000, arrival + 13500100, "first unit removed");
   endtask
 
 
@@ -1152,7 +1180,7 @@ module engine_tb;
     profiles[12].mb_rate = 16'hFFFF;
     profiles[12].mb_size = 20'h80000;
     profiles[12].eb_size = 24'h800000;
-    start = base_time + 300000;
+    start = base_time + 1100000;
     mark = records.size();
 
     // open a unit of 709 elementary stream bytes in 728 payload bytes on context 40
@@ -1212,12 +1240,12 @@ module engine_tb;
     check(count_code(mark, EVT_TB_OVERFLOW) == 2, "two TB overflows");
     k = find_code(mark, EVT_TB_OVERFLOW);
     check(k >= 0 && records[k].context_id == 10'd41, "TB overflow on context 41");
-    check(k >= 0 && records[k].value_a == 556 && records[k].value_c == 83, "TB of context 41 at 556 bytes");
+    check(k >= 0 && records[k].value_a == 564 && records[k].value_c == 83, "TB of context 41 at 564 bytes");
     if (k >= 0) begin
       k = find_code(k + 1, EVT_TB_OVERFLOW);
     end
     check(k >= 0 && records[k].context_id == 10'd42, "TB overflow on context 42");
-    check(k >= 0 && records[k].value_a == 556, "TB of context 42 at 556 bytes");
+    check(k >= 0 && records[k].value_a == 564, "TB of context 42 at 564 bytes");
     check(records.size() - mark == 2, "no other record");
   endtask
 
@@ -1318,6 +1346,7 @@ module engine_tb;
         start = start + (over == 0 ? 260 : 32'h18000);
         d = packet(963, 0, start);
         d.program_number = 5'd25;
+        d.profile = 4'(PROFILE_FAST);
         d.has_payload = 1'b0;
         d.pcr_valid = 1'b1;
         d.pcr = 32'(start + 5000);
@@ -1337,6 +1366,7 @@ module engine_tb;
       set_limit(2, 32'h00010000);
       d = packet(964, 0, start + n * 1080000);
       d.program_number = 5'd26;
+      d.profile = 4'(PROFILE_FAST);
       d.has_payload = 1'b0;
       d.pcr_valid = 1'b1;
       d.pcr = 32'(program_time + (64'(n) * 64'd108003240) / 64'd100 + ((n >= 8 && n % 2 == 0) ? 16 : 0));
@@ -1349,6 +1379,344 @@ module engine_tb;
     settle();
     check(count_code_on(mark, EVT_PCR_JITTER, 964, 1) == 0, "no jitter event at 16 ticks");
     set_limit(2, 32'd14);
+  endtask
+
+  // fields of the stored words that place elementary stream bytes in TB
+  function automatic int stored_es_old(input int context_id);
+    logic [127:0] fill;
+    fill = stored_fill[context_id];
+    return int'(fill[114:107]);
+  endfunction
+
+  function automatic int stored_es_new(input int context_id);
+    logic [63:0] timing;
+    timing = stored_timing[context_id];
+    return int'(timing[26:19]);
+  endfunction
+
+  // records of any code on a range of contexts since a mark
+  function automatic int count_on(input int first, input int low, input int count);
+    int n;
+    n = 0;
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].context_id >= 10'(low) && records[k].context_id < 10'(low + count)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // first record of one code on one context since a mark
+  function automatic int find_code_on(input int first, input logic [7:0] code, input int context_id);
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].code == code && records[k].context_id == 10'(context_id)) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // print the records of a range of contexts since a mark
+  task automatic show_records(input int first, input int low, input int count);
+    for (int k = first; k < records.size(); k++) begin
+      if (records[k].context_id >= 10'(low) && records[k].context_id < 10'(low + count)) begin
+        $display("  record code %0d on context %0d at %0d: value_a %0d value_b %0d value_c %0d error_bits %h",
+                 records[k].code, records[k].context_id, records[k].time_ticks, records[k].value_a, records[k].value_b,
+                 records[k].value_c, records[k].error_bits);
+      end
+    end
+  endtask
+
+  // compare the stored elementary stream bytes of the two newest packets of one context
+  task automatic check_packets(input int context_id, input int es_old, input int es_new, input string what);
+    $display("  %s: es_old %0d es_new %0d", what, stored_es_old(context_id), stored_es_new(context_id));
+    check(stored_es_old(context_id) == es_old && stored_es_new(context_id) == es_new,
+          $sformatf("%s: es_old %0d es_new %0d", what, es_old, es_new));
+  endtask
+
+  // compare the stored slot 0 size, slot 1 offset and model limit flag of one context
+  task automatic check_units(input int context_id, input int size0, input int delta1, input bit limit_seen, input string what);
+    logic [127:0] fill;
+    logic [63:0] timing;
+    fill = stored_fill[context_id];
+    timing = stored_timing[context_id];
+    $display("  %s: size0 %0d delta1 %0d limit_seen %0d", what, fill[81:58], fill[106:82], timing[31]);
+    check(fill[81:58] == 24'(size0) && fill[106:82] == 25'(delta1), $sformatf("%s: size0 %0d delta1 %0d", what, size0, delta1));
+    check(timing[31] == limit_seen, $sformatf("%s: limit_seen %0d", what, limit_seen));
+  endtask
+
+  // let the sweep pass every context below one, at the current local time
+  task automatic sweep_to(input int context_id);
+    @(negedge clk);
+    desc_soon <= 1'b0;
+    while (reserves < context_id) begin
+      @(negedge clk);
+    end
+    desc_soon <= 1'b1;
+    settle();
+  endtask
+
+  // sweep the context under the pointer at one operation time
+  task automatic sweep_at(input int context_id, input int time_ticks);
+    check(reserves == context_id, $sformatf("sweep pointer at context %0d", context_id));
+    local_time <= 32'(time_ticks + int'(cfg.sweep_lag));
+    @(negedge clk);
+    desc_soon <= 1'b0;
+    wait (event_reserve);
+    @(negedge clk);
+    desc_soon <= 1'b1;
+    settle();
+  endtask
+
+  // build a packet of the order tests
+  function automatic descriptor_t order_packet(input int context_id, input int cc, input int arrival, input int profile,
+                                               input int program_id, input int es_bytes);
+    descriptor_t d;
+    d = packet(context_id, cc, arrival);
+    d.profile = 4'(profile);
+    d.program_number = 5'(program_id);
+    d.has_payload = es_bytes != 0;
+    d.payload_bytes = es_bytes == 0 ? 8'd0 : 8'(es_bytes + 20);
+    d.es_bytes = 8'(es_bytes);
+    return d;
+  endfunction
+
+  // add a deadline to a packet that starts a PES
+  function automatic descriptor_t with_unit(input descriptor_t packet_in, input int deadline);
+    descriptor_t d;
+    d = packet_in;
+    d.pusi = 1'b1;
+    d.dts_valid = 1'b1;
+    d.dts = 32'(deadline + 5000);
+    return d;
+  endfunction
+
+  // TB drains every byte of a packet in order, and only elementary stream bytes go on to MB.
+  // Contexts 128 to 138 are visited by the sweep in turn, so each one gets one sweep at its own time.
+  task automatic test_tb_order();
+    descriptor_t d;
+    int k;
+    int t0;
+    int order_time;
+    int drop_time;
+    int last_time;
+    int delta_time;
+    int sweep_times [5];
+    int order_sweeps [5];
+    int offsets [4];
+    logic [127:0] fill;
+    $display("test TB order");
+
+    // restart so that the sweep pointer follows the count of reservations from context 0
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    reserves = 0;
+    while (!ready) begin
+      @(negedge clk);
+    end
+
+    // set the profiles of the order tests
+    profiles[7] = '0;
+    profiles[7].tb_rate = 16'd4096;
+    profiles[7].mb_rate = 16'd65535;
+    profiles[7].mb_size = 20'h80000;
+    profiles[7].eb_size = 24'h800000;
+    profiles[9] = profiles[7];
+    profiles[9].tb_rate = 16'd16384;
+    profiles[9].eb_size = 24'd177;
+    profiles[13] = profiles[9];
+    profiles[13].eb_size = 24'h800000;
+    profiles[14] = profiles[13];
+    profiles[14].tb_rate = 16'd16;
+    profiles[15] = profiles[13];
+    profiles[15].tb_rate = 16'd65535;
+
+    // fill TB with adaptation fields alone
+    $display("test TB order, three packets without payload 2 ticks apart");
+    mark = records.size();
+    for (int n = 0; n < 3; n++) begin
+      send_spaced(order_packet(300, 0, 1050000 + 2 * n, 7, 0, 0));
+      settle();
+      if (n < 2) begin
+        check(count_on(mark, 300, 1) == 0, $sformatf("no record at packet %0d", n + 1));
+        check_stored(300, 752 * (n + 1), 0, 0, 0, 1050000 + 2 * n, 1050000 + 2 * n, $sformatf("TB after packet %0d", n + 1));
+      end
+    end
+    show_records(mark, 300, 1);
+    k = find_code_on(mark, EVT_TB_OVERFLOW, 300);
+    check(k >= 0 && count_on(mark, 300, 1) == 1, "TB overflow at the third packet");
+    if (k >= 0) begin
+      $display("  TB overflow with %0d of %0d bytes, %0d elementary stream bytes", records[k].value_a, records[k].value_b,
+               records[k].value_c);
+      check(records[k].context_id == 10'd300 && records[k].value_a == 564 && records[k].value_b == 512 && records[k].value_c == 0,
+            "TB overflow 564 of 512 bytes without elementary stream bytes");
+    end
+    check_stored(300, 2048, 0, 0, 0, 1050004, 1050004, "TB after the third packet");
+
+    // hold the second unit's bytes behind its 148 header bytes
+    $display("test TB order, elementary stream bytes behind a header");
+    t0 = 2100000;
+    sweep_times = '{2000, 2300, 2392, 2393, 2400};
+    mark = records.size();
+    for (int c = 128; c < 133; c++) begin
+      d = with_unit(order_packet(c, 0, t0, 9, 28, 157), t0 + 2000);
+      d.pcr_valid = 1'b1;
+      d.pcr = 32'(t0 + 5000);
+      send_spaced(d);
+      send_spaced(with_unit(order_packet(c, 1, t0 + 1800, 9, 28, 40), t0 + 101800));
+      send_spaced(order_packet(c, 1, t0 + 1900, 9, 28, 0));
+    end
+    settle();
+    show_records(mark, 128, 5);
+    check(count_code_on(mark, EVT_EB_OVERFLOW, 128, 5) == 0, "no EB overflow at the third packet");
+    check(count_on(mark, 128, 5) == 0, "no record from the three packets");
+    for (int c = 128; c < 133; c++) begin
+      check_stored(c, 1404, 0, 157, 4, t0 + 2000, t0 + 1900, $sformatf("context %0d after three packets", c));
+      check_packets(c, 40, 0, $sformatf("context %0d after three packets", c));
+      check_units(c, 157, 99800, 1'b0, $sformatf("context %0d after three packets", c));
+    end
+
+    // drain two packets in the order they came
+    $display("test TB order, two packets in TB");
+    order_time = 3150000;
+    order_sweeps = '{600, 752, 1264, 1265, 1504};
+    for (int c = 133; c < 138; c++) begin
+      send_spaced(order_packet(c, 0, order_time, 13, 0, 100));
+      send_spaced(order_packet(c, 1, order_time + 500, 13, 0, 60));
+    end
+    settle();
+    check(count_on(mark, 133, 5) == 0, "no record from two packets in TB");
+    for (int c = 133; c < 138; c++) begin
+      check_stored(c, 1004, 0, 37, 0, order_time, order_time + 500, $sformatf("context %0d after two packets", c));
+      check_packets(c, 100, 60, $sformatf("context %0d after two packets", c));
+    end
+
+    // send one packet ahead of a late sweep
+    last_time = 7 * 524288 + 100;
+    send_spaced(order_packet(138, 0, last_time, 14, 0, 184));
+    settle();
+    check_stored(138, 752, 0, 0, 0, last_time, last_time, "context 138 after its packet");
+
+    // visit contexts 128 to 137
+    sweep_to(128);
+    $display("  sweep pointer at context %0d", reserves);
+    for (int n = 0; n < 5; n++) begin
+      sweep_at(128 + n, t0 + sweep_times[n]);
+    end
+    check_stored(128, 1304, 0, 0, 1, t0 + 101800, t0 + 2000, "sweep at t0 + 2000 removes the first unit");
+    check_stored(129, 1004, 0, 0, 1, t0 + 101800, t0 + 2300, "second unit's bytes in TB at t0 + 2300");
+    check_stored(130, 912, 0, 0, 1, t0 + 101800, t0 + 2392, "second unit's bytes in TB at t0 + 2392");
+    check_stored(131, 911, 1, 0, 1, t0 + 101800, t0 + 2393, "first quarter byte in MB at t0 + 2393");
+    check_stored(132, 904, 0, 2, 1, t0 + 101800, t0 + 2400, "two bytes in EB at t0 + 2400");
+    for (int c = 128; c < 133; c++) begin
+      check_packets(c, 40, 0, $sformatf("context %0d after its sweep", c));
+    end
+    for (int n = 0; n < 5; n++) begin
+      sweep_at(133 + n, order_time + order_sweeps[n]);
+    end
+    check_stored(133, 904, 0, 62, 0, order_time, order_time + 600, "first packet's bytes drain at T + 600");
+    check_stored(134, 752, 0, 100, 0, order_time, order_time + 752, "first packet gone at T + 752");
+    check_stored(135, 240, 0, 100, 0, order_time, order_time + 1264, "second packet's header gone at T + 1264");
+    check_stored(136, 239, 1, 100, 0, order_time, order_time + 1265, "second packet's first quarter byte in MB at T + 1265");
+    check_stored(137, 0, 0, 160, 0, order_time, order_time + 1504, "TB empty at T + 1504");
+    for (int c = 133; c < 138; c++) begin
+      check_packets(c, 100, 60, $sformatf("context %0d after its sweep", c));
+    end
+
+    // sweep earlier than the last update
+    $display("test TB order, sweep 65,435 ticks before the last update");
+    cfg.sweep_lag = 16'd65535;
+    sweep_at(138, last_time - 65435);
+    cfg.sweep_lag = 16'd32;
+    check_stored(138, 752, 0, 0, 0, last_time, last_time, "context 138 after the early sweep");
+    check(count_on(mark, 133, 6) == 0, "no record from the sweeps of contexts 133 to 138");
+
+    // follow every sweep of input B with a packet at t0 + 3000
+    $display("test TB order, packets at t0 + 3000 after the sweeps");
+    for (int c = 128; c < 133; c++) begin
+      send_spaced(order_packet(c, 1, t0 + 3000, 9, 28, 0));
+    end
+    settle();
+    for (int c = 128; c < 133; c++) begin
+      check_stored(c, 1056, 0, 40, 1, t0 + 101800, t0 + 3000, $sformatf("context %0d at t0 + 3000", c));
+    end
+    check(count_code_on(mark, EVT_EB_OVERFLOW, 128, 5) == 0, "no EB overflow up to t0 + 3000");
+    check(count_on(mark, 128, 5) == 0, "no record up to t0 + 3000");
+
+    // leak 100,000 ticks after the last update
+    $display("test TB order, packet 100,000 ticks after the last update");
+    send_spaced(order_packet(138, 0, last_time + 100000, 14, 0, 0));
+    settle();
+    check_stored(138, 1441, 3, 11, 0, last_time, last_time + 100000, "context 138 leaks 65,535 ticks");
+
+    // drop the oldest elementary stream bytes when a third packet enters
+    $display("test TB order, elementary stream bytes of three packets in TB");
+    drop_time = 4200000;
+    d = with_unit(order_packet(301, 0, drop_time, 13, 29, 150), drop_time + 1500);
+    d.pcr_valid = 1'b1;
+    d.pcr = 32'(drop_time + 5000);
+    send_spaced(d);
+    send_spaced(with_unit(order_packet(301, 1, drop_time + 100, 13, 29, 100), drop_time + 2000));
+    settle();
+    check(count_on(mark, 301, 1) == 0, "no record from two units");
+    check_stored(301, 1404, 0, 0, 4, drop_time + 1500, drop_time + 100, "context 301 with two units");
+    send_spaced(order_packet(301, 1, drop_time + 300, 13, 29, 0));
+    settle();
+    show_records(mark, 301, 1);
+    k = find_code_on(mark, EVT_EB_MODEL_LIMIT, 301);
+    check(k >= 0 && count_on(mark, 301, 1) == 1, "one EB model limit record for the dropped bytes");
+    if (k >= 0) begin
+      $display("  EB model limit: value_a %0d value_b %0d value_c %0d", records[k].value_a, records[k].value_b, records[k].value_c);
+      check(records[k].context_id == 10'd301 && records[k].value_a == 0 && records[k].value_b == 452 && records[k].value_c == 37,
+            "EB model limit with 452 quarter bytes dropped and 37 bytes in EB");
+    end
+    check_stored(301, 1956, 0, 37, 7, drop_time + 1500, drop_time + 300, "both slots merged");
+    check_packets(301, 100, 0, "context 301 after the drop");
+    check_units(301, 150, 500, 1'b1, "context 301 after the drop");
+    send_spaced(order_packet(301, 1, drop_time + 2500, 13, 29, 0));
+    settle();
+    check(count_code_on(mark, EVT_EB_UNDERFLOW, 301, 1) == 0, "merged units removed without underflow");
+    check_stored(301, 752, 0, 0, 0, drop_time + 2500, drop_time + 2500, "both units removed");
+
+    // drop again with a new unit pending
+    send_spaced(with_unit(order_packet(301, 2, drop_time + 3500, 13, 29, 150), drop_time + 4400));
+    send_spaced(order_packet(301, 3, drop_time + 3600, 13, 29, 100));
+    send_spaced(order_packet(301, 3, drop_time + 4000, 13, 29, 0));
+    settle();
+    check_stored(301, 1756, 0, 87, 3, drop_time + 4400, drop_time + 4000, "slot 0 merged by the second drop");
+    send_spaced(order_packet(301, 3, drop_time + 4500, 13, 29, 0));
+    settle();
+    check_stored(301, 2008, 0, 0, 0, drop_time + 4500, drop_time + 4500, "merged unit removed with its bytes in TB");
+    show_records(mark, 301, 1);
+    check(count_code_on(mark, EVT_EB_UNDERFLOW, 301, 1) == 0, "no underflow of the merged unit");
+    check(count_on(mark, 301, 1) == 1, "no second EB model limit record");
+
+    // open slot 1 at and beyond 2^25 ticks from slot 0
+    $display("test TB order, second unit 2^25 ticks after the first");
+    delta_time = 12 * 524288 + 1000;
+    cfg.residence_limit = 32'd100000000;
+    seed_program(30, 306, delta_time, 5000);
+    offsets = '{33554432, 33554431, 50331648, -100};
+    mark = records.size();
+    for (int n = 0; n < 4; n++) begin
+      send_spaced(with_unit(order_packet(302 + n, 0, delta_time + 10, 15, 30, 100), delta_time + 1000));
+      send_spaced(with_unit(order_packet(302 + n, 1, delta_time + 400, 15, 30, 100), delta_time + 1000 + offsets[n]));
+    end
+    settle();
+    cfg.residence_limit = 32'd27000000;
+    for (int n = 0; n < 4; n++) begin
+      check_stored(302 + n, 752, 0, 100, n == 1 ? 4 : 5, delta_time + 1000, delta_time + 400,
+                   $sformatf("context %0d, second unit %0d ticks after the first", 302 + n, offsets[n]));
+      fill = stored_fill[302 + n];
+      $display("  context %0d: size0 %0d delta1 %0d", 302 + n, fill[81:58], fill[106:82]);
+      check(fill[81:58] == 24'd100 && fill[106:82] == (n == 3 ? 25'd0 : 25'h1FFFFFF),
+            $sformatf("context %0d: size0 100, delta1 %0d", 302 + n, n == 3 ? 0 : 33554431));
+    end
+    check_units(303, 100, 33554431, 1'b0, "exact second unit");
+    show_records(mark, 302, 4);
+    check(count_code_on(mark, EVT_EB_UNDERFLOW, 302, 4) + count_code_on(mark, EVT_EB_OVERFLOW, 302, 4)
+          + count_code_on(mark, EVT_DELAY, 302, 4) == 0, "no buffer or delay record for the clamped units");
   endtask
 
   initial begin
@@ -1380,6 +1748,7 @@ module engine_tb;
     test_clock_jump();
     test_tstd_inputs();
     test_limit_write();
+    test_tb_order();
     if (failed == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -32,11 +32,12 @@ of the release 1.2 RTL (design review, S6 to S9): the T-STD buffer inputs,
 the sweep held off by a packet waiting in the parser, torn LANE_STAMP reads,
 and the core reset taken unsynchronized into the ring node. It is a new
 layout, not an ECO, and its sources hold release 1.2's still limit. After
-117f238 the RTL changed once, and that change is not laid out yet: the
+117f238 the RTL changed twice, and neither change is laid out yet: the
 context engine takes the upper half of the residence, interval and jitter
-limits into a register in the cycle of the lower half's compare (see RTL
-freeze). The other commits after 117f238 change records, documents and
-testbenches.
+limits into a register in the cycle of the lower half's compare, and TB
+keeps every byte of a packet and passes the elementary stream bytes on in
+order (see RTL freeze). The other commits after 117f238 change records,
+documents and testbenches.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -103,7 +104,8 @@ T-STD buffer inputs (4439361), the sweep held off by a waiting packet
 reset taken into the ring node through a synchronizer (aaf674a), each from a
 failing input (design review, S6 to S9). After 117f238, the limits compared
 in two halves (b4afb8c) came from a ring write that gave a false delay
-(design review, S10). Any further change to `rtl/` must do
+(design review, S10), and the order of bytes in TB from a missed TB
+overflow and a false EB overflow (design review, S11). Any further change to `rtl/` must do
 the same.
 
 ## Using the repository
@@ -181,13 +183,15 @@ checks the model itself.
 
 ## Known weaknesses
 
-- TB holds one fill, so the header, adaptation field and PES header bytes
-  of a packet leave TB at once instead of draining at `tb_rate` ahead of the
-  bytes behind them. A TB overflow that only those bytes of earlier packets
-  would cause can be missed, and elementary stream bytes reach MB up to
-  (188 - `es_bytes`) / `tb_rate` ticks early, so in a marginal case an MB or
-  EB overflow can be reported that the T-STD would not give (context engine
-  document, Buffer model).
+- TB places the elementary stream bytes of two packets only. A packet that
+  arrives while elementary stream bytes of the packet two before it are still
+  in TB drops those bytes from the model, marks the pending units merged and
+  raises EB_MODEL_LIMIT once, so an MB or EB error of those units can be
+  missed (context engine document, Buffer model).
+- A context keeps bits [18:0] of its last update time. A sweep held off for
+  more than 9.7 ms by a full event queue can leave a context without packets
+  unvisited that long, and its next operation can then leak too little and
+  give a false overflow or underflow (specification, Limitations).
 - The error bit of the answer to an access that the core acknowledged just
   before a core reset is 0 or 1 (register document, Reset behaviour, the
   `core_rst_n` row).
