@@ -1083,7 +1083,10 @@ def case_eb():
     bytes, with no overflow, because the 40 bytes are still behind the
     header in TB.
     The deadlines of that stream lie far beyond the 600-tick limit, so its
-    two PES packets raise DELAY.
+    two PES packets raise DELAY. On context 942 three packets come 30 ticks
+    apart, so the third drops the first one's bytes from TB with
+    EB_MODEL_LIMIT and marks both units merged. The first unit is removed
+    without an underflow, although EB holds 27 of its 157 bytes.
     """
     case = Case("eb", 9)
     case.limits[REG_SWEEP_LAG] = 65535
@@ -1192,6 +1195,18 @@ def case_eb():
     at(start, first)
     at(start + 1800, pes_packet(order_stream, 54, pts=dts_for(order_clock, start + 101_800)))
     at(start + 1900, plain_packet(order_stream, 0))
+
+    # context 942: a third packet 60 ticks after the first drops the rest of
+    # the first packet's bytes from TB, and slot 0, whose unit was complete
+    # in the T-STD, is removed at 250 without an underflow check
+    case.add_rule(0x242, 0x1FFF, 942, 8, 0)
+    drop_stream = Stream(0x242)
+    stamp = dts_for(order_clock, start + 210)
+    at(start + 10, pes_packet(drop_stream, 176, pts=stamp, dts=stamp))
+    stamp = dts_for(order_clock, start + 512)
+    at(start + 40, pes_packet(drop_stream, 100, pts=stamp, dts=stamp))
+    at(start + 70, plain_packet(drop_stream))
+    at(start + 255, plain_packet(drop_stream, 20))
 
     link.fill = "idle"
     link.run(start + 1920)
