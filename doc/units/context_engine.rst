@@ -491,13 +491,13 @@ rates. The TB and MB multiplies start in C4 on bits [15:0] of ``d`` and their
 product is replaced in C6 by 0 or by 65,535 times the rate when ``e`` was
 clamped, which gives the same leak as the rule above.
 
-The leak can end in one of five places of TB: before the older part's
-elementary stream bytes, among them, in the newest packet's header bytes,
-among its elementary stream bytes, or past the end. C5 and C6 form the MB
-fill plus every elementary stream byte ahead of each of these places, less
-the place's start where the leak adds to it, so that C7 adds ``tb_leak`` to
-at most one of them and selects by four comparisons of ``tb_leak`` made
-beside the adders. The last place is that of the whole TB, as before.
+The leak ends in one of five regions of TB: the older part ahead of its
+elementary stream bytes, those bytes, the newest packet's header bytes, its
+elementary stream bytes, or past the end of TB. C6 forms, for each region, the
+MB fill plus the elementary stream bytes ahead of it, less the region's start
+where the leak passes bytes inside it. C7 then adds ``tb_leak`` to at most one
+of these sums and selects by four comparisons of ``tb_leak`` made beside the
+adders.
 
 A forwarded operation issues in the cycle in which ``Y`` is in C9. Its C1
 coincides with ``Y``'s C10, so it leaves its bank idle that cycle while ``Y``
