@@ -273,3 +273,12 @@ beside this file.
      - met in both modes at every corner (+4.4 ps at FF)
      - 0 overflow, 0 router violations; routing, drc and lvs passed
      - 52.2% over the L, 3.3% SLVT
+   * - r27
+     - clean clone at 6b51871: ``make signoff SIGNOFF_FLAGS=--record``
+     - ECO stage, stopped on clock-pin slew (``rx_clk1``, 63.4 ps at SS on 3 pins over 60 ps); no GDS, sign-off or own checks
+     - 98,044 at synthesis
+     - -16.3 (routed, before the ECO's repair, 4 endpoints)
+     -
+     - met before the ECO (+1.9 ps at FF)
+     - 0 overflow, 0 router violations
+     -

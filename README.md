@@ -36,8 +36,12 @@ layout, not an ECO, and its sources hold release 1.2's still limit. After
 context engine takes the upper half of the residence, interval and jitter
 limits into a register in the cycle of the lower half's compare, and TB
 keeps every byte of a packet and passes the elementary stream bytes on in
-order (see RTL freeze). The other commits after 117f238 change records,
-documents and testbenches.
+order (see RTL freeze). Run r27 laid out 6b51871, which holds both, from a
+fresh clone and stopped at the ECO stage: on the routed layout three clock
+pins of `rx_clk1` had 63.4 ps of slew at SS against the 60 ps limit, which
+the clock tree stage must mend (`runs/r27-clean-checkout.rst`). So no layout
+of the current RTL is signed off. The other commits after 117f238 change
+records, documents and testbenches.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -126,9 +130,8 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-23 min 25 s at 4264946, beside run r26's placement and clock tree; earlier commits took
-14 to 28 min.
-Synthesis and placement set that time.
+27 min 16 s at 6b51871, beside run r27's placement, tree and global route;
+earlier commits took 14 to 28 min. Synthesis and placement set that time.
 
 | Target | What it does |
 |---|---|
@@ -209,11 +212,13 @@ checks the model itself.
 - The engine has no interlock on the program table for descriptors closer
   than the parser sends them; the context engine document states the input
   rule for faster sources.
-- Two mutants survive the top-level bench: the reset value of lane 0's
-  write-pointer synchronizer and capture's read in the cycle of an overwrite.
-  Neither can be aimed at from the ports; the lanes and capture unit benches
-  kill them, and the unit documents give the reasons. Sign-off runs the
-  top-level testbench alone, so they count as survivors.
+- Sign-off's draw over all modules has one survivor of the top-level bench
+  at 6b51871 (two on r26's layout): the reset value of lane 0's write-pointer
+  synchronizer. On r26 capture's read in the cycle of an overwrite survived
+  too, and the current RTL's draw no longer picks it. Neither can be aimed at
+  from the ports; the lanes and capture unit benches kill them, and the unit
+  documents give the reasons. Sign-off runs the top-level testbench alone, so
+  they count as survivors.
 - Two mutants of sign-off's control draw in deskew survive the top-level
   bench: the `!restart` and the `state == ALIGN || expected_s1` terms of the
   raw marker stamp's load, each stuck at 1. A marker that only a mutant keeps
