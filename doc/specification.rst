@@ -648,7 +648,12 @@ Each SRAM clock pin gets a BUFx16f leaf of its own beside the pin, on the
 branch of its nearest register, so that each macro is clocked with the
 registers that it talks to. The pin loads a leaf as much as 50 registers
 (25 fF), so it never shares one. The lane and ring trees are built the same
-way below their root buffer, with branches and leaves only.
+way below their root buffer, with branches and leaves only. A lane or ring
+root whose slowest branch input is over 43 ps on the estimates is split in
+the same way as a tap, except that the root stays beside its mux and the
+buffer of the far part hangs below the root, because the mux (an AO22x2)
+cannot drive a second long net. The branches of the far part are therefore
+one BUFx16f later than the others of their tree.
 
 The branches are balanced last, with the parasitics estimated on M6. A branch
 is the tree below a head. The latest branch sets the target. Each branch that

@@ -444,28 +444,24 @@ foreach part $parts {
   build_levels $path $others $input_net $clock_levels 1
 }
 
-# Split each tap whose slowest branch input is over clock_tap_slew on the estimates, at the widest
-# gap between its loads, and give the part away from the tap a tap of its own. Routing added up
-# to 17 ps to a tap net's worst branch input in run r18 (clock_tap_100_1 and clock_tap_001_4, both
-# across macros), so 43 ps here leaves the routed edge under the 60 ps limit.
+# Split a head whose slowest branch input is over clock_tap_slew on the estimates, at the widest
+# gap between its loads, and give the part away from the head a head of its own, fed beside it.
+# Routing added up to 17 ps to a tap net's worst branch input in run r18 (clock_tap_100_1 and
+# clock_tap_001_4, both across macros), so 43 ps here leaves the routed edge under the 60 ps limit.
 set clock_tap_slew 43.0
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach tap [$block getInsts] {
-  if {![string match clock_tap_* [$tap getName]]} {
-    continue
-  }
-  set tap_net [[$tap findITerm Y] getNet]
+proc split_slow_head {head movable} {
+  global dbu clock_tap_slew
+  set head_net [[$head findITerm Y] getNet]
   set loads {}
   set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets [$head_net getName]] -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] 1 0.0]
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   if {$worst <= $clock_tap_slew || [llength $loads] < 2} {
-    continue
+    return
   }
 
   # find the widest gap on either axis
@@ -481,30 +477,41 @@ foreach tap [$block getInsts] {
     }
   }
 
-  # keep the part nearer the tap, and move the tap to its centre
-  lassign [$tap getLocation] tap_x tap_y
+  # keep the part nearer the head, and move a movable head to its centre
+  lassign [$head getLocation] head_x head_y
   set distances {}
   foreach half $halves {
     lassign [sink_centre $half] x y
-    lappend distances [expr {abs($x - $tap_x / double($dbu)) + abs($y - $tap_y / double($dbu))}]
+    lappend distances [expr {abs($x - $head_x / double($dbu)) + abs($y - $head_y / double($dbu))}]
   }
   if {[lindex $distances 0] > [lindex $distances 1]} {
     set halves [lreverse $halves]
   }
   lassign $halves near far
-  lassign [sink_centre $near] x y
-  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  if {$movable} {
+    lassign [sink_centre $near] x y
+    $head setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
 
-  # hang the far part on a tap of its own
-  regsub {^clock_tap_} [$tap getName] {} path
+  # Hang the far part on a head of its own. A tap's new head is fed beside it. A root's is fed
+  # below it, because the mux that drives a root is an AO22x2, too weak for a second long net.
+  regsub {^clock_(tap|root)_} [$head getName] {} path
   lassign [sink_centre $far] x y
-  set feed_net [head_feed ${path}_split [[$tap findITerm A] getNet] $x $y]
-  set split_net [add_clock_buffer clock_tap_${path}_split [[$tap getMaster] getName] $x $y $feed_net]
+  set feed_pin [expr {$movable ? "A" : "Y"}]
+  set feed_net [head_feed ${path}_split [[$head findITerm $feed_pin] getNet] $x $y]
+  set split_net [add_clock_buffer [$head getName]_split [[$head getMaster] getName] $x $y $feed_net]
   foreach load $far {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $split_net
   }
-  puts [format "clock_tree: %s split, %.1f ps at the slowest of %d branch inputs, %d moved to clock_tap_%s_split" [$tap getName] $worst [llength $loads] [llength $far] $path]
+  puts [format "clock_tree: %s split, %.1f ps at the slowest of %d branch inputs, %d moved to %s_split" [$head getName] $worst [llength $loads] [llength $far] [$head getName]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach tap [$block getInsts] {
+  if {[string match clock_tap_* [$tap getName]]} {
+    split_slow_head $tap 1
+  }
 }
 
 foreach prefix {clock_tap clock_gate_tap clock_branch clock_leaf} {
@@ -555,6 +562,15 @@ foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
   set net [add_clock_buffer clock_root_$port $clock_tap_cell $x $y $mux_net]
   place_on_row [[$net getFirstOutput] getInst] $x $y
   build_levels $port $sinks $net [lrange $clock_levels 1 end] 1
+}
+
+# Split a lane or ring root whose branches lie far apart, as the core taps above. The root stays
+# beside its mux, and its far part is one buffer later. Run r27's rx_clk1 root spread eight
+# branches over 50 um and reached 63.4 ps at SS on the routed wires, and a BUFx24 root still
+# gave 62.2 ps, since the wire sets that edge.
+estimate_parasitics -placement
+foreach port {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
+  split_slow_head [$block findInst clock_root_$port] 0
 }
 
 # Give each SRAM clock pin a leaf of its own beside the pin, on the branch of its nearest

@@ -282,3 +282,12 @@ beside this file.
      - met before the ECO (+1.9 ps at FF)
      - 0 overflow, 0 router violations
      -
+   * - r28
+     - dd45d6f with the lane roots split in the tree stage, from r27's placement: ``make groute``
+     - global route; detailed route not finished
+     - as r27
+     - +19.9 (global route, after repair)
+     - 0.0
+     - met (+8.6 ps)
+     - 0 overflow
+     -

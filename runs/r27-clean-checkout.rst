@@ -144,5 +144,7 @@ What was not done
   inputs lie far apart), since the ECO leaves clock nets as they are, and
   then the flow must run again from the tree: about 5 h 20 min with the
   sign-off, by r26's stage times.
+  ``runs/r28-lane-root-split.rst`` takes the second of these through global
+  route.
 - The slew of each of the three pins was not read one by one; the ECO
   reports the worst pin and the count.

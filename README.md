@@ -39,8 +39,11 @@ keeps every byte of a packet and passes the elementary stream bytes on in
 order (see RTL freeze). Run r27 laid out 6b51871, which holds both, from a
 fresh clone and stopped at the ECO stage: on the routed layout three clock
 pins of `rx_clk1` had 63.4 ps of slew at SS against the 60 ps limit, which
-the clock tree stage must mend (`runs/r27-clean-checkout.rst`). So no layout
-of the current RTL is signed off. The other commits after 117f238 change
+the clock tree stage must mend (`runs/r27-clean-checkout.rst`). The tree
+stage now splits a lane or ring root whose branches lie far apart; run r28
+took that change through global route only (`runs/r28-lane-root-split.rst`),
+so its routed slew is not measured yet. No layout of the current RTL is
+signed off. The other commits after 117f238 change
 records, documents and testbenches.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
