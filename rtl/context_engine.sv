@@ -36,6 +36,7 @@ module context_engine
   typedef struct packed {
     logic        packet;
     logic        sweep;
+    logic        entry;
     logic        gap;
     logic [9:0]  context_id;
     logic [4:0]  program_number;
@@ -94,7 +95,7 @@ module context_engine
   always_comb begin
     for (int k = 1; k <= LAST; k++) begin
       stage_bank[k] = stage_valid[k] & (op[k].packet | op[k].sweep);
-      stage_unreserved[k] = stage_valid[k] & (op[k].packet | op[k].gap);
+      stage_unreserved[k] = stage_valid[k] & ~op[k].entry;
     end
   end
 
@@ -136,6 +137,8 @@ module context_engine
   logic [9:0]  sweep_pointer;
   logic [5:0]  sweep_timer;
   logic        sweep_due;
+  logic [12:0] sweep_wait;
+  logic        sweep_unheld;
   logic        sweep_skip;
   logic        sweep_blocked;
   logic        sweep_forward;
@@ -198,7 +201,10 @@ module context_engine
   assign sweep_due = sweep_timer == 6'd63;
   assign sweep_skip = sweep_due & parser_ctx_valid & (parser_ctx == sweep_pointer);
   assign issue_packet = candidate_valid & (candidate.gap | ~packet_blocked);
-  assign issue_sweep = ready & ~candidate_valid & ~desc_soon & event_space & ~unreserved_late & sweep_due & ~sweep_skip & ~sweep_blocked;
+  // A due sweep waits for a free queue entry for 4,096 cycles at most, then issues without one,
+  // so that every context is updated within a bounded time whatever the event port does.
+  assign sweep_unheld = event_space | sweep_wait[12];
+  assign issue_sweep = ready & ~candidate_valid & ~desc_soon & ~unreserved_late & sweep_due & ~sweep_skip & ~sweep_blocked & sweep_unheld;
 
   // The sweep time is local time less the lag. Its upper half takes the borrow in C1.
   assign sweep_time_low = {1'b0, local_time[15:0]} - {1'b0, cfg.sweep_lag};
@@ -230,6 +236,7 @@ module context_engine
       issue_front.unit_time = candidate.unit_time;
     end else begin
       issue_op.sweep = 1'b1;
+      issue_op.entry = event_space;
       issue_op.context_id = sweep_pointer;
       issue_op.time_ticks = {local_time[31:16], sweep_time_low[15:0]};
       issue_op.epoch = current_epoch;
@@ -260,14 +267,19 @@ module context_engine
     if (!rst_local_n) begin
       sweep_pointer <= 10'd0;
       sweep_timer <= 6'd0;
+      sweep_wait <= 13'd0;
       current_epoch <= 4'd0;
       event_reserve <= 1'b0;
     end else begin
-      event_reserve <= issue_sweep;
+      event_reserve <= issue_sweep & event_space;
       if (issue_sweep) begin
         sweep_pointer <= sweep_pointer + 10'd1;
         sweep_timer <= 6'd0;
+        sweep_wait <= 13'd0;
       end else begin
+        if (sweep_due && !sweep_wait[12]) begin
+          sweep_wait <= sweep_wait + 13'd1;
+        end
         if (sweep_skip) begin
           sweep_pointer <= sweep_pointer + 10'd1;
         end
@@ -1644,6 +1656,7 @@ module context_engine
   logic        underflow0;
   logic        underflow1;
   logic [24:0] eb_removed;
+  logic [24:0] eb_pes;
   logic        eb_over;
   logic [23:0] eb_final;
   logic        eb_final_zero;
@@ -1669,6 +1682,8 @@ module context_engine
   logic        trained_final;
 
   assign pes = ~c9_section;
+  // a section stream has no EB, so its records carry none
+  assign eb_pes = pes ? c9_eb : 25'd0;
   assign slot1_used = c9_slots[2];
   assign merged0 = c9_slots[1];
   assign merged1 = c9_slots[2] & c9_slots[0];
@@ -1881,7 +1896,7 @@ module context_engine
   assign value_b = ({32{pick_tb}} & 32'd512)
                  | ({32{pick_mb}} & {12'd0, c9_mb_size})
                  | ({32{pick_eb_over}} & {8'd0, c9_eb_size})
-                 | ({32{pick_underflow}} & {7'd0, c9_eb})
+                 | ({32{pick_underflow}} & {7'd0, eb_pes})
                  | ({32{pick_delay}} & cfg.residence_limit)
                  | ({32{pick_jitter}} & c9_measured)
                  | ({32{pick_interval}} & cfg.interval_limit)
@@ -1893,7 +1908,7 @@ module context_engine
                  | ({32{pick_hold}} & c9_d0)
                  | ({32{pick_jitter}} & c9_predicted)
                  | ({32{pick_interval}} & c9_pcr)
-                 | ({32{pick_limit}} & {7'd0, c9_eb});
+                 | ({32{pick_limit}} & {7'd0, eb_pes});
 
   // push, reserve or drop the record
   logic        events_lost;
@@ -1910,7 +1925,7 @@ module context_engine
   event_record_t record_stored;
 
   assign record_wanted = stage_valid[9] & (|error_bits);
-  assign record_dropped = record_wanted & ~op[9].sweep & ~event_space;
+  assign record_dropped = record_wanted & ~op[9].entry & ~event_space;
   assign capture_wanted = record_wanted & op[9].packet & cfg.capture_enable & mask_hit;
   // The count lags by one push, so that the late push decision only reaches event_push.
   assign sequence_count = sequence_behind + (event_push ? 32'd1 : 32'd0);
@@ -1928,14 +1943,14 @@ module context_engine
       verdict_valid <= 1'b0;
     end else begin
       packet_count <= packet_count_next;
-      event_push <= record_wanted & (op[9].sweep | event_space);
-      event_push_reserved <= record_wanted & op[9].sweep;
-      event_release <= stage_valid[9] & op[9].sweep & ~record_wanted;
+      event_push <= record_wanted & (op[9].entry | event_space);
+      event_push_reserved <= record_wanted & op[9].entry;
+      event_release <= stage_valid[9] & op[9].entry & ~record_wanted;
       count_event_drop <= record_dropped;
       verdict_valid <= stage_valid[9] & op[9].packet;
       sequence_behind <= sequence_count;
       if (record_wanted) begin
-        events_lost <= ~op[9].sweep & ~event_space;
+        events_lost <= ~op[9].entry & ~event_space;
       end
     end
   end
