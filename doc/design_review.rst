@@ -11,9 +11,9 @@ the capture-by-verdict rule of the specification. Findings S3 to S5 come from
 a later reading of the plan. S3 and S4 held on the RTL and got their tests.
 S5 changed the bond rules, and the changed rules were reviewed once more
 against the requirements and the specification alone before the RTL was
-final. Findings S6 to S9 are faults of the release 1.2 RTL and S10 and S11
-faults of commit 117f238, each shown with a failing input, and the current
-RTL carries their fixes.
+final. Findings S6 to S9 are faults of the release 1.2 RTL, S10 and S11
+faults of commit 117f238 and S12 and S13 faults of commit 021505a, each shown
+with a failing input, and the current RTL carries their fixes.
 
 The last column names the testbench run, unit testbench or layout run that
 covers the finding. Bench runs are the cases of the top-level testbench in
@@ -91,9 +91,11 @@ marked planned does not exist yet.
        flight still produce events, so records were lost without trace and
        captures lost their records.
      - High
-     - The queue hands out credits. A sweep operation waits for a credit. A
-       packet event that finds none is dropped and counted, the next record
-       carries a flag, and the packet is not captured.
+     - The queue hands out credits. A sweep operation waits up to 4,096
+       cycles for a credit and then issues without one. A packet event, or
+       the event of a sweep without a credit, that finds none is dropped and
+       counted, the next record carries a flag, and the packet is not
+       captured.
      - Bench run ``backpressure`` with ``evt_tready`` low for 2 us, the
        credit trials of bench run ``sweep``, and ``tests/unit/events`` at
        EVENT_DEPTH 8 and 24
@@ -370,3 +372,28 @@ marked planned does not exist yet.
        ``d1 - d0``, which keeps 25. Elementary stream bytes of a third packet
        are dropped from the model with EB_MODEL_LIMIT and merged slots.
      - ``test_tb_order`` in ``tests/unit/engine``; bench run ``eb``
+   * - S12
+     - Context 10 holds 376 bytes in TB at about t = 2,300 when
+       ``evt_tready`` falls and stays low, with the queue full, for
+       2^18 + 3,000 ticks. 540 ticks after the port is freed a packet
+       arrives, then 30 more 400 ticks apart, and each raises TB_OVERFLOW
+       with 562 bytes. A sweep waited for a free entry without a bound, so no
+       context was visited during the stall, and the 19 stored bits of the
+       update time read the old update as a later one, so every operation
+       leaked nothing.
+     - High
+     - A due sweep waits at most 4,096 cycles for a free entry and then
+       issues without one. Its record is then pushed or dropped and counted
+       as a packet's. Every context is visited within 3.9 ms whatever the
+       event port does, inside the 2^18 ticks that the stored bits tell.
+     - ``test_stalled_port`` in ``tests/unit/engine``; credit trials of
+       bench run ``sweep``
+   * - S13
+     - A section stream at a quarter byte a tick takes two packets back to
+       back and a third 300 ticks later, which drops the first one's
+       elementary stream bytes from TB. EB_MODEL_LIMIT carries ``value_c``
+       72, the system buffer's outflow, although a section stream has no EB.
+     - Low
+     - ``value_c`` of EB_MODEL_LIMIT and ``value_b`` of EB_UNDERFLOW take EB
+       only on a PES stream.
+     - ``test_section_limit`` in ``tests/unit/engine``

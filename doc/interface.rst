@@ -370,9 +370,11 @@ therefore cannot occur.
 
 When a packet's event finds no free entry in the queue, the record is dropped,
 COUNT_EVENT_DROPS counts it, the packet is not captured, and the next record
-that is queued carries flag 0. Sweep operations wait for a free entry and lose
-no record. The delivered block queues 8 records, so with an event for every
-packet at the full link rate, ``evt_tready`` can stay low for about 300 ns
+that is queued carries flag 0. A sweep operation waits up to 4,096 cycles
+(3.6 us) for a free entry and then goes on without one, so a sweep record is
+dropped and counted in the same way only while the port stalls longer. The
+delivered block queues 8 records, so with an event for every packet at the
+full link rate, ``evt_tready`` can stay low for about 300 ns
 before a record is dropped.
 
 Capture frames

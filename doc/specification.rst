@@ -276,6 +276,9 @@ Sweep lag
 The sweep applies late EB removals and the residence limit. It must visit
 each context at least once in 100 us, which allows 100 us × 1,125 MHz / 1,024
 = 110 cycles per context, and the engine issues one sweep every 64 cycles. A
+due sweep waits at most 4,096 cycles for a free event queue entry, so while
+``evt_tready`` stays low the visit stretches to 3.9 ms but stays within the
+2^18 ticks that a context's stored update time can tell. A
 sweep operation runs at the sweep time, which is local time less SWEEP_LAG,
 and not at local time. A packet is timed by the arrival of its last word.
 
@@ -982,8 +985,9 @@ These limitations are known and kept, each for the reason given.
    * - The EB leak is not split at a removal deadline.
      - An operation applies the leak since the context's last update in one
        step and judges completion of an access unit at the operation time, not
-       at the unit's DTS. The sweep visits every context within 100 us, which
-       bounds how late a removal can be. An EB underflow inside that interval
+       at the unit's DTS. The sweep visits every context within 100 us while
+       the event port takes its records, and within 3.9 ms while it stalls,
+       which bounds how late a removal can be. An EB underflow inside that interval
        can be missed, but no EB error is ever reported falsely.
    * - TB places the elementary stream bytes of two packets only.
      - The fill and timing words are full, and the macros are fixed. When a
@@ -992,14 +996,6 @@ These limitations are known and kept, each for the reason given.
        pending units are marked merged and EB_MODEL_LIMIT is raised once
        (*tsmon context engine*, Buffer model). Errors of those units can be
        missed, but none is reported falsely.
-   * - A context stores bits [18:0] of its last update time.
-     - The elementary stream counts of TB take the room of the upper bits. The
-       order and elapsed time are exact while the context was updated within
-       2^18 ticks (9.7 ms), which the sweep's 100 us visit keeps. A sweep
-       held off longer by a full event queue can leave a context with no
-       packets unvisited, and its next operation can then take an elapsed
-       time modulo 2^19 ticks, leak too little and give a false overflow or
-       underflow.
    * - The PCR jitter check is covered only by the engine unit testbench.
      - A program's drift is learned from a PCR interval of at least 2^16 ticks
        (2.4 ms) and checked from its third PCR, so the check needs

@@ -92,13 +92,12 @@ bits [18:0] of ``last``, and ``d`` is ``(t - last) mod 2^19``.
 
 Nineteen bits of ``last`` tell a later time from an earlier one as long as the
 context was updated within 2^18 ticks (9.7 ms) of the operation. An operation
-is at most SWEEP_LAG (65,535 ticks) earlier than the last update, and the
-sweep visits every context far more often, so the rule above gives the same
-``e`` and ``t_eff`` as the full time. The bank clear leaves ``last`` at 0,
-which is local time at ``ready`` because the tick count restarts with the core
-reset. Only a sweep held off for more than 9.7 ms by a full event queue can
-leave a context unvisited that long, and the context's next operation can then
-take the wrong elapsed time (Limitations).
+is at most SWEEP_LAG (65,535 ticks) earlier than the last update. A due sweep
+waits at most 4,096 cycles for a free event queue entry (Sweep issue), so the
+sweep visits every context within 1,024 × 4,200 cycles (3.9 ms, 105,000 ticks)
+whatever ``evt_tready`` does, and the rule above gives the same ``e`` and
+``t_eff`` as the full time. The bank clear leaves ``last`` at 0, which is
+local time at ``ready`` because the tick count restarts with the core reset.
 
 After the leak the PES removals below are applied, then the clamps, then the
 packet enters TB. The TB overflow rule is judged on the whole packet. Its
@@ -517,8 +516,11 @@ write on a single-port macro. The bank clear owns every port until ready.
    * - ``desc_soon``
      - low
    * - ``event_space``
-     - high, and no packet or gap operation is in C8 to C10, since their
-       record could take the same free entry
+     - high, or the sweep has been due for 4,096 cycles
+   * - operations in C8 to C10
+     - none without a reserved entry (a packet, a gap or a sweep that issued
+       with ``event_space`` low), since its record could take the same free
+       entry
    * - ``parser_ctx``
      - the sweep context differs when ``parser_ctx_valid`` is high. If it
        does not, the pointer moves to the next context without a sweep, and
@@ -530,9 +532,14 @@ write on a single-port macro. The bank clear owns every port until ready.
 The sweep visits contexts 0 to 1,023 in turn, one every 64 cycles when
 nothing holds a sweep back, as on an idle link, which is every context within
 65,536 cycles (58.3 us). The 64 cycles count from the last sweep issued, so
-packets that hold a due sweep back lengthen the round. It pulses ``event_reserve`` in
-the cycle after it issues, and in its C10 either pushes a record with
-``event_push_reserved`` or pulses ``event_release``.
+packets that hold a due sweep back lengthen the round. A sweep that issues
+with ``event_space`` high takes an entry: it pulses ``event_reserve`` in the
+cycle after it issues, and in its C10 either pushes a record with
+``event_push_reserved`` or pulses ``event_release``. A sweep that issues with
+``event_space`` low, after 4,096 cycles of a stalled event port, takes none,
+and its record is pushed or dropped as a packet's. The wait bounds the round
+at about 1,024 × 4,200 cycles (3.9 ms), within the 2^18 ticks that ``last``
+can tell.
 
 The parser sends descriptors at least 23 cycles apart, and ``desc_soon`` is
 high for at least 10 cycles before each. A packet then never waits. Both
@@ -561,8 +568,8 @@ Events and verdicts
 -------------------
 
 An operation raises at most one record. The code is the lowest-numbered error
-bit, and ``error_bits`` holds all of them. A packet or gap record that finds
-``event_space`` low in C9 is dropped, ``count_event_drop`` pulses, the next
+bit, and ``error_bits`` holds all of them. A record of a packet, a gap or a sweep
+without an entry that finds ``event_space`` low in C9 is dropped, ``count_event_drop`` pulses, the next
 record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
 ``capture`` 0. ``sequence`` numbers pushed records from 0 after reset, and
 ``packet_count`` counts packet operations, this one included.
@@ -615,7 +622,7 @@ record that is pushed carries FLAG_EVENTS_LOST, and the packet's verdict has
      - new deadline, or 0 when the TB order alone raises it
      - ``d1``, or the elementary stream quarter bytes dropped from TB
        (``es_older'``)
-     - ``eb'``
+     - ``eb'``, 0 on a section stream
    * - TRANSPORT_ERROR
      - 0
      - 0
@@ -659,8 +666,8 @@ When requests meet
        drift register (C0) and the table (C1) after the first has written
        them in C10, 11 cycles after issue.
    * - packet event and sweep reservation
-     - The sweep does not issue while a packet or gap operation is in C8 to
-       C10, so a reserved entry is never taken by a packet record.
+     - The sweep does not issue while an operation without an entry is in C8
+       to C10, so a reserved entry is never taken by another record.
 
 Bank clear and ready
 --------------------
@@ -722,6 +729,19 @@ parser never produces.
        after its arrival, a packet 1,000 ticks later removes nothing, a
        second unit uses the new offset, the next PCR passes the jitter check,
        and the first unit is removed at its deadline without underflow.
+   * - ``test_stalled_port``
+     - Context 20 holds 376 bytes in TB when the event port stalls with the
+       queue full for 2^18 + 3,000 ticks (time compressed to 8 cycles a
+       tick). The sweep visits context 20 during the stall, a due unit's
+       sweep record on context 4 is dropped and counted, and the first
+       record after the stall carries FLAG_EVENTS_LOST. The 31 packets that
+       follow, 400 ticks apart, raise no record, and TB, EB and the update
+       time are checked after the stall, the first packet and the last.
+   * - ``test_section_limit``
+     - A section stream at a quarter byte a tick takes two packets and a
+       third 300 ticks later, which drops the first one's elementary stream
+       bytes from TB. EB_MODEL_LIMIT carries ``value_a`` 0, ``value_b`` 448
+       and ``value_c`` 0.
    * - ``sweep_issue.sby``
      - Proves that ``issue_sweep`` is never high while a bank operation is
        in C9.
@@ -744,6 +764,10 @@ is in C8 to C10, the proof's induction step failed and SBY ended UNKNOWN,
 which ``run.sh`` reports as a failure. ``no_hold.sby`` likewise failed its
 induction step when the assumed lead was cut to 8 cycles or the spacing to 9,
 the cases in which a sweep or a packet of the same bank is still in C9.
+On the engine of commit 021505a, whose sweep waited for a free entry without
+a bound, ``test_stalled_port`` failed 10 checks (no sweep during the stall,
+TB_OVERFLOW with 562 of 512 bytes at 31 of 31 packets), and
+``test_section_limit`` failed on ``value_c`` 72.
 
 Mutants
 ~~~~~~~

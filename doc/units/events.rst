@@ -141,8 +141,11 @@ Drop and flag rule
 
 A packet event that finds ``event_space`` low is dropped by the engine, which
 counts it in COUNT_EVENT_DROPS, sets flag 0 (events lost) in its next record and
-suppresses the packet's capture. A sweep operation waits for ``event_space``
-before it takes its reservation, so a sweep event is never dropped this way.
+suppresses the packet's capture. A sweep operation waits up to 4,096 cycles
+for ``event_space`` before it takes its reservation, so a sweep event is
+dropped this way only when the port stalls longer. After that wait the sweep
+issues without a reservation, and its event is dropped or pushed as a
+packet's.
 
 The queue has its own rule for a push that finds every entry full, which only
 happens outside the rules above. Such a record is lost without a sequence

@@ -87,6 +87,7 @@ module engine_tb;
 
   // model a queue of queue_depth entries whose port takes one record a cycle
   bit   queue_limited = 1'b0;
+  bit   queue_stalled = 1'b0;
   int   queue_depth = 1;
   int   queue_held = 0;
   int   queue_reserved = 0;
@@ -136,8 +137,8 @@ module engine_tb;
         $display("  FAIL queue committed to %0d records in %0d entries (cycle %0d)", held + reserved, queue_depth, cycle);
       end
 
-      // send one record; its entry is free from the next cycle
-      if (queue_held > 0) begin
+      // send one record unless the port is stalled; its entry is free from the next cycle
+      if (queue_held > 0 && !queue_stalled) begin
         held--;
       end
       queue_held = held;
@@ -718,7 +719,7 @@ module engine_tb;
           $sformatf("%s: tb %0d mb %0d eb %0d quarter, quarter and whole bytes", what, tb, mb, eb));
     check(fill[123:121] == 3'(slots), $sformatf("%s: slots %0d", what, slots));
     check(timing[63:32] == 32'(d0), $sformatf("%s: d0 %0d", what, d0));
-    check(timing[18:0] == 19'(last), $sformatf("%s: last update %0d", what, 19'(last)));
+    check(timing[18:0] == 19'(last), $sformatf("%s: last update %0d", what, $unsigned(19'(last))));
   endtask
 
   // The last packet of a unit due at 998 is stamped 995 and reaches the engine at local time 1000,
@@ -1719,10 +1720,194 @@ module engine_tb;
           + count_code_on(mark, EVT_DELAY, 302, 4) == 0, "no buffer or delay record for the clamped units");
   endtask
 
+  // operation time of the latest sweep of each context
+  int swept_at [int];
+  int sweeps_issued = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.issue_sweep) begin
+      swept_at[int'(dut.sweep_pointer)] = int'(local_time - 32'(cfg.sweep_lag));
+      sweeps_issued++;
+    end
+  end
+
+  // Context 20 holds two packets when the event port stalls for 2^18 + 3,000 ticks. Its next packet
+  // comes 540 ticks after the port is freed, and 30 more follow 400 ticks apart. The 19 stored bits
+  // of the last update read an update 2^18 ticks or more in the past as a later one. The sweep must
+  // therefore visit the context during the stall, or each of those packets leaks nothing and
+  // overflows TB.
+  task automatic test_stalled_port();
+    descriptor_t d;
+    int start;
+    int stall_start;
+    int stall_end;
+    int arrival;
+    int visit;
+    int drops_before;
+    int sweeps_before;
+    int open_ticks;
+    int k;
+    $display("test sweep with the event port stalled for 2^18 + 3,000 ticks");
+
+    // restart with empty contexts and the sweep pointer at context 0
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    while (!ready) begin
+      @(negedge clk);
+    end
+    swept_at.delete();
+    start = 2 * 524288 + 1000;
+    local_time <= 32'(start);
+    queue_limited = 1'b1;
+    queue_depth = 4;
+
+    // set about one byte a tick for TB and MB
+    profiles[15] = '0;
+    profiles[15].tb_rate = 16'd65535;
+    profiles[15].mb_rate = 16'd65535;
+    profiles[15].mb_size = 20'h80000;
+    profiles[15].eb_size = 24'h800000;
+
+    // open a unit on context 4 that falls due before the sweep reaches it
+    seed_program(3, 900, start, 7000);
+    d = packet(4, 0, start + 10);
+    d.program_number = 5'd3;
+    d.profile = 4'(PROFILE_SLOW);
+    d.pusi = 1'b1;
+    d.dts_valid = 1'b1;
+    d.dts = 32'(start + 1000 + 7000);
+    send_spaced(d);
+
+    // put two packets into TB of context 20
+    mark = records.size();
+    for (int n = 0; n < 2; n++) begin
+      d = packet(20, n, start + 20 + 2 * n);
+      d.profile = 4'd15;
+      send_spaced(d);
+    end
+    settle();
+    check(records.size() == mark, "no record before the stall");
+    check_stored(20, 1497, 0, 0, 0, start + 20, start + 22, "context 20 before the stall");
+
+    // fill the queue behind a stalled port
+    queue_stalled = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      d = packet(901, n, start + 30 + n);
+      d.tei = 1'b1;
+      send_spaced(d);
+    end
+    settle();
+    $display("  queue holds %0d of %0d records, event_space %0d", queue_held, queue_depth, event_space);
+    check(!event_space && records.size() == mark + 4, "queue full with four records");
+
+    // stall with no descriptor and the sweep free to run
+    stall_start = start + 40;
+    stall_end = stall_start + 262144 + 3000;
+    local_time <= 32'(stall_start);
+    mark = records.size();
+    drops_before = drops;
+    sweeps_before = sweeps_issued;
+    open_ticks = 0;
+    @(negedge clk);
+    desc_soon <= 1'b0;
+    for (int n = 0; n < stall_end - stall_start; n++) begin
+      repeat (8) @(negedge clk);
+      local_time <= local_time + 32'd1;
+      if (event_space) begin
+        open_ticks++;
+      end
+    end
+    visit = swept_at.exists(20) ? swept_at[20] : -1;
+    $display("  %0d sweeps issued, %0d records dropped during the stall", sweeps_issued - sweeps_before, drops - drops_before);
+    check(open_ticks == 0 && records.size() == mark, "queue full and no record pushed during the stall");
+    check(visit - start >= 40 && visit - start < 262144, "context 20 swept during the stall within 2^18 ticks");
+    if (visit >= 0) begin
+      $display("  context 20 swept at %0d, %0d ticks after its last packet", visit, visit - (start + 22));
+    end
+    check_stored(20, 0, 0, 368, 0, start + 20, visit, "context 20 after the stall");
+    check(drops == drops_before + 1, "underflow record of the sweep of context 4 dropped and counted");
+
+    // free the port and report the loss with the next record
+    queue_stalled = 1'b0;
+    repeat (8 * 500) @(negedge clk);
+    local_time <= 32'(stall_end + 500);
+    mark = records.size();
+    d = packet(901, 0, stall_end + 500);
+    d.tei = 1'b1;
+    send_spaced(d);
+    settle();
+    k = find_code_on(mark, EVT_TRANSPORT_ERROR, 901);
+    if (k >= 0) begin
+      $display("  first record after the stall: code %0d flags %b", records[k].code, records[k].flags);
+    end
+    check(k >= 0 && records[k].flags[FLAG_EVENTS_LOST], "first record after the stall flags the lost record");
+
+    // resume packets on context 20
+    mark = records.size();
+    for (int n = 0; n < 31; n++) begin
+      arrival = stall_end + 540 + 400 * n;
+      local_time <= 32'(arrival + 2);
+      d = packet(20, (n + 2) % 16, arrival);
+      d.profile = 4'd15;
+      send_spaced(d);
+      if (n == 0) begin
+        settle();
+        check_stored(20, 752, 0, 368, 0, start + 20, arrival, "context 20 after its first packet");
+      end
+    end
+    settle();
+    k = find_code_on(mark, EVT_TB_OVERFLOW, 20);
+    if (k >= 0) begin
+      $display("  TB overflow on context 20 with %0d of %0d bytes, at %0d of 31 packets", records[k].value_a,
+               records[k].value_b, count_code_on(mark, EVT_TB_OVERFLOW, 20, 1));
+    end
+    check(count_on(mark, 20, 1) == 0, "no record from 31 packets after the stall");
+    check_stored(20, 752, 0, 368 + 30 * 184, 0, start + 20, stall_end + 540 + 12000, "context 20 after 31 packets");
+    queue_limited = 1'b0;
+  endtask
+
+  // Section profile 14 drains TB a quarter byte a tick and sends the bytes through the system
+  // buffer to nowhere. The third packet drops the first one's elementary stream bytes from TB.
+  task automatic test_section_limit();
+    descriptor_t d;
+    int start;
+    int arrivals [3];
+    int k;
+    $display("test EB model limit on a section stream");
+    profiles[14] = '0;
+    profiles[14].section = 1'b1;
+    profiles[14].tb_rate = 16'd16384;
+    profiles[14].mb_rate = 16'd65535;
+    profiles[14].mb_size = 20'h80000;
+    profiles[14].eb_size = 24'h800000;
+    start = 3 * 524288 + 5000;
+    local_time <= 32'(start);
+    arrivals = '{0, 4, 304};
+    mark = records.size();
+
+    // send two packets back to back and a third 300 ticks later
+    for (int n = 0; n < 3; n++) begin
+      d = packet(700, n, start + arrivals[n]);
+      d.profile = 4'd14;
+      send_spaced(d);
+    end
+    settle();
+    show_records(mark, 700, 1);
+    k = find_code_on(mark, EVT_EB_MODEL_LIMIT, 700);
+    check(k >= 0 && count_on(mark, 700, 1) == 1, "one EB model limit record on the section stream");
+    if (k >= 0) begin
+      check(records[k].value_a == 0 && records[k].value_b == 448, "EB model limit with 448 quarter bytes dropped");
+      check(records[k].value_c == 0, "EB model limit value_c 0 without EB");
+    end
+    check_stored(700, 1952, 0, 0, 0, 0, start + 304, "context 700 after the drop");
+    check_units(700, 0, 0, 1'b1, "context 700 after the drop");
+  endtask
+
   initial begin
     fork
       begin
-        repeat (400000) @(posedge clk);
+        repeat (3000000) @(posedge clk);
         $display("BENCH FAIL watchdog");
         $finish;
       end
@@ -1749,6 +1934,8 @@ module engine_tb;
     test_tstd_inputs();
     test_limit_write();
     test_tb_order();
+    test_stalled_port();
+    test_section_limit();
     if (failed == 0) begin
       $display("BENCH PASS");
     end else begin

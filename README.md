@@ -112,7 +112,10 @@ reset taken into the ring node through a synchronizer (aaf674a), each from a
 failing input (design review, S6 to S9). After 117f238, the limits compared
 in two halves (b4afb8c) came from a ring write that gave a false delay
 (design review, S10), and the order of bytes in TB from a missed TB
-overflow and a false EB overflow (design review, S11). Any further change to `rtl/` must do
+overflow and a false EB overflow (design review, S11). After 021505a, the
+bounded wait of a sweep for a free event queue entry and the EB value of a
+section stream's records (d8961a3) came from false TB overflows after an event
+port stall and a wrong EB_MODEL_LIMIT value (design review, S12 and S13). Any further change to `rtl/` must do
 the same.
 
 ## Using the repository
@@ -194,10 +197,6 @@ checks the model itself.
   in TB drops those bytes from the model, marks the pending units merged and
   raises EB_MODEL_LIMIT once, so an MB or EB error of those units can be
   missed (context engine document, Buffer model).
-- A context keeps bits [18:0] of its last update time. A sweep held off for
-  more than 9.7 ms by a full event queue can leave a context without packets
-  unvisited that long, and its next operation can then leak too little and
-  give a false overflow or underflow (specification, Limitations).
 - The error bit of the answer to an access that the core acknowledged just
   before a core reset is 0 or 1 (register document, Reset behaviour, the
   `core_rst_n` row).
