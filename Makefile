@@ -111,7 +111,7 @@ $(BUILD)/routed.odb: $(BUILD)/droute.sha
 # slack in sessions of their own
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.sha: $(BUILD)/routed.odb FORCE
-	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_route.tcl flow/cut_keepout.tcl flow/eco_check.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
+	$(call hashes,$(BUILD)/routed.odb $(FLOW_COMMON) flow/corners.tcl flow/layers.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/cut_keepout.tcl flow/eco_check.tcl flow/eco_slack.tcl flow/eco_shift.tcl constraints/func.sdc constraints/shift.sdc,openroad -version)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	rm -f $(BUILD)/eco_groute.odb $(BUILD)/eco_route.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | grep -v STA-1212 > $(BUILD)/eco.log || (tail -20 $(BUILD)/eco.log; exit 1)

@@ -5,6 +5,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/layers.tcl
 source flow/eco_slack.tcl
+source flow/eco_clock.tcl
 set_thread_count $threads
 
 # Print the time that each step took.
@@ -69,8 +70,8 @@ step_done "extraction"
 read_built_constraints
 set_case_analysis 0 [get_ports scan_en]
 
-# Read the slew on every clock network. The ECO changes no clock net, so a slew over the limit is
-# the tree stage's to mend, and stops the ECO below.
+# Read the slew on every clock network. A routed edge within clock_split_margin of the limit is
+# split below, and any other pin over the limit is the tree stage's to mend and stops the ECO.
 set clock_slews [clock_slews {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit]
 step_done "clock slew"
 
@@ -84,15 +85,60 @@ set clock_slews [dict merge $clock_slews [read $in]]
 close $in
 step_done "slack before"
 
-# Stop on any clock pin over the slew limit, after the SPEF and the reports above are written.
+# Split the slow clock nets in an incremental global route of their own, with every other cell
+# locked while the copies are legalized.
+set clock_split_margin 8.0
+set block [ord::get_db_block]
+lassign [layout_signatures] insts_before nets_before
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route {*}$global_route_flags -start_incremental
+set split_pins [split_slow_clock_nets {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit $clock_split_margin]
+lassign [layout_signatures] insts_split
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $split_pins] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lassign [layout_signatures] insts_after nets_after
+set clock_split_nets 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr clock_split_nets
+}
+global_route {*}$global_route_flags -end_incremental
+puts "eco: $clock_split_nets nets changed by clock splits"
+step_done "clock splits"
+
+# Stop on any clock pin over the slew limit outside the split nets, after the SPEF and the reports
+# above are written.
 set clock_pins_over 0
 set report [open $build_dir/reports/eco_clock_slew.txt w]
 dict for {clock_name figures} $clock_slews {
-  lassign $figures pins worst worst_pin over
+  lassign $figures pins worst worst_pin over over_pins
   set line [format "eco: clock %s worst slew %.1f ps at SS at %s, %d of %d pins over %.0f ps" $clock_name $worst $worst_pin $over $pins $clock_slew_limit]
   puts $line
   puts $report $line
-  incr clock_pins_over $over
+  foreach pin $over_pins {
+    if {$pin ni $split_pins} {
+      incr clock_pins_over
+    }
+  }
 }
 close $report
 if {$clock_pins_over > 0} {
@@ -114,8 +160,7 @@ set delay_cell_ss_ps 35.0
 set func_last $func_before
 set shift_cells 0
 set delay_cells 0
-set changed_total 0
-set block [ord::get_db_block]
+set changed_total $clock_split_nets
 set round 0
 lassign [failing_total $func_before $shift_before] failing shortfall
 if {$failing == 0} {

@@ -93,8 +93,8 @@ proc report_slack_change {mode before after} {
 }
 
 # Walk each clock's network from its port and return, for each clock, the pins read, the worst
-# slew over the loaded corners, its pin, and the pins over limit: buffers, gates, muxes and the
-# clock pins of registers and macros.
+# slew over the loaded corners, its pin, and the count and names of the pins over limit. The pins
+# are those of buffers, gates, muxes and the clock pins of registers and macros.
 proc clock_slews {clock_names limit} {
   set slews {}
   foreach clock_name $clock_names {
@@ -102,17 +102,19 @@ proc clock_slews {clock_names limit} {
     set worst 0.0
     set worst_pin ""
     set over 0
+    set over_pins {}
     foreach pin $pins {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew > $limit} {
         incr over
+        lappend over_pins [get_full_name $pin]
       }
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
     }
-    dict set slews $clock_name [list [llength $pins] $worst $worst_pin $over]
+    dict set slews $clock_name [list [llength $pins] $worst $worst_pin $over $over_pins]
   }
   return $slews
 }
