@@ -629,7 +629,13 @@ branches across the banks saw up to 65.4 ps routed. Routing also added up to
 17 ps to the worst branch input of a tap net that crosses macros. Once the core
 taps are built, a tap whose slowest branch input is over 43 ps on the
 estimates is therefore split at the widest gap between its loads, and the part
-away from the tap gets a tap of its own.
+away from the tap gets a tap of its own. The estimate does not bound every
+routed edge: on run r29's routed layout a tap at 31.4 ps on the estimates
+reached 60.2 ps at a branch input. The ECO stage therefore splits, on the
+extracted routed wires, every buffer's net with a clock pin over 52 ps. The
+pins over that bound move to a copy of the buffer at their centre, fed from
+the buffer's own input net, so that they keep their level in the tree, and
+any other pin over 60 ps stops the stage.
 
 The 120 clock gates are mapped to the SLVT ICGx8DC and moved to the centre of
 the registers that they clock. A gate takes the place of the buffer whose

@@ -1,0 +1,99 @@
+r29: the current RTL from a clean checkout
+==========================================
+
+r29 lays out d8961a3, which holds the limits compared in two halves, TB's byte
+order, the bounded sweep wait and the section streams' EB values (*tsmon
+design review*, S10 to S13), together with the lane and ring root split of
+the tree stage (021505a, run r28 through global route only).
+
+How it was run
+--------------
+
+A fresh clone of d8961a3 (``/var/cache/tsmon-r29``), its ``build`` a link to
+an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record`` with the thread
+counts that the Makefile pins (4, and 12 for both detailed routes). The locked
+originals were reachable from the clone by a link outside the repository, so
+that ``lock`` could compare them. For the first hour the bench, coverage and
+mutant checks, the unit testbenches and a CI run of be1e024 ran beside it,
+which changes the wall times and nothing else.
+
+The ECO stage stopped on clock slew (below). The clone was then moved to
+35e7ac5, whose ECO stage splits such a net, and ``make signoff
+SIGNOFF_FLAGS=--record`` was started again in the same folder. The stages up
+to the detailed route have the same input hashes at both commits, so they
+did not rerun, and the ECO stage and everything after it ran at 35e7ac5.
+
+Stages
+------
+
+Stage times from the build folder's file dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 1 min
+     - 96,402 cells (r27: 98,044)
+   * - floorplan
+     - 1 min
+     -
+   * - placement and scan stitching
+     - 10 min
+     - 100,299 cells placed; chains of 400, 400, 400, 400, 151 and
+       5,896, 5,896 and 5,897 flops
+   * - tree and repairs
+     - 12 min
+     - all four lane roots split (rx_clk0 to rx_clk3 at 53.7, 53.3, 45.9 and
+       48.7 ps on the estimates, 1, 4, 1 and 6 branches moved), no core tap
+       split; setup -106.6 ps before repair (r27 -52.1), +0.2 after; 1,611
+       hold buffers; shift hold -26.8 ps before its repair, +10.0 after
+   * - global route
+     - 24 min
+     - 0 overflow; -28.3 ps before repair, +17.4 ps after, 114 drivers
+       upsized; hold +8.0 ps
+   * - detailed route
+     - 27 min
+     - 0 violations, 1,154,375 vias, 843,412 um, peak 19.2 GB
+
+From synthesis to the routed database took 1 h 14 min on this machine, against
+2 h 04 min for the same stages of r26.
+
+ECO stop on clock slew
+----------------------
+
+The ECO stage read the extracted routed wires and stopped before any repair:
+
+::
+
+  eco: clock core_clk worst slew 60.2 ps at SS at clock_branch_100_3_7/A, 1 of 21435 pins over 60 ps
+  eco: clock rx_clk0 worst slew 46.1 ps at SS at clock_root_rx_clk0_split/A, 0 of 504 pins over 60 ps
+  eco: clock rx_clk1 worst slew 30.5 ps at SS at clock_root_rx_clk1_split/A, 0 of 500 pins over 60 ps
+  eco: clock rx_clk2 worst slew 38.5 ps at SS at clock_root_rx_clk2_split/A, 0 of 497 pins over 60 ps
+  eco: clock rx_clk3 worst slew 27.3 ps at SS at clock_leaf_macro_6/Y, 0 of 508 pins over 60 ps
+  eco: clock ring_clk worst slew 32.6 ps at SS at clock_repeater_ring_clk_0_1/A, 0 of 182 pins over 60 ps
+  eco: clock scan_clk worst slew 60.2 ps at SS at clock_branch_100_3_7/A, 1 of 23658 pins over 60 ps
+  Error: eco.tcl, 100 eco: 2 clock pins over 60.0 ps of slew, which the clock tree stage must mend
+
+The lane roots' split of 021505a holds: the worst lane pin is 46.1 ps, where
+r27 had 63.4 ps on ``rx_clk1``. The one pin over the limit is a branch input
+of the core tap ``clock_tap_100_3`` (BUFx24 at x 195, y 50), whose net
+reaches eight branch inputs from x 187 to 210 and y 39 to 63 with 10.6 fF of
+wire. On the routed wires the tap's output edge is 25.3 ps and its branch
+inputs 32.8 to 59.0 ps (60.2 ps in the ECO's reading), so the wire sets the
+edge. The tree stage's estimate on M6 gave that net 31.4 ps, under the 43 ps
+at which it splits a tap. Over all 1,935 clock buffers the routed edge of
+their nets lay within 10 ps of the estimate except for this tap (+27.6 ps)
+and ``clock_branch_100_1_2`` (+17.6 ps, 54.6 ps routed), so no estimate
+threshold of the tree stage would have caught it without splitting many
+nets that route well.
+
+The ECO stage now splits such a net on the routed database before its repair
+rounds (``flow/eco_clock.tcl``): every buffer's net with a clock pin over
+52 ps has the pins over that bound moved to a copy of the buffer at their
+centre, fed from the same input net, in an incremental global route of its
+own. On r29's routed database this moved three of ``clock_tap_100_3``'s eight
+loads to ``clock_tap_100_3_eco`` (checked in a separate session before the
+rerun). The ECO check now also fails on any routed clock pin over 60 ps.

@@ -32,19 +32,16 @@ of the release 1.2 RTL (design review, S6 to S9): the T-STD buffer inputs,
 the sweep held off by a packet waiting in the parser, torn LANE_STAMP reads,
 and the core reset taken unsynchronized into the ring node. It is a new
 layout, not an ECO, and its sources hold release 1.2's still limit. After
-117f238 the RTL changed twice, and neither change is laid out yet: the
-context engine takes the upper half of the residence, interval and jitter
-limits into a register in the cycle of the lower half's compare, and TB
-keeps every byte of a packet and passes the elementary stream bytes on in
-order (see RTL freeze). Run r27 laid out 6b51871, which holds both, from a
-fresh clone and stopped at the ECO stage: on the routed layout three clock
-pins of `rx_clk1` had 63.4 ps of slew at SS against the 60 ps limit, which
-the clock tree stage must mend (`runs/r27-clean-checkout.rst`). The tree
-stage now splits a lane or ring root whose branches lie far apart; run r28
-took that change through global route only (`runs/r28-lane-root-split.rst`),
-so its routed slew is not measured yet. No layout of the current RTL is
-signed off. The other commits after 117f238 change
-records, documents and testbenches.
+117f238 the RTL changed three times (see RTL freeze): the limits compared in
+two halves, TB's byte order, and the bounded sweep wait with the section
+streams' EB values (d8961a3). **No layout of the current RTL is signed off
+yet.** Run r29 lays out d8961a3 from a fresh clone (`runs/r29-clean-checkout.rst`):
+it routed with 0 overflow and 0 router violations and stopped at the ECO stage
+on one core clock pin at 60.2 ps of slew at SS. The ECO stage now splits such
+a clock net on the routed database (35e7ac5), and r29 goes on from its routed
+database with that stage; the earlier stages' inputs are unchanged, so they
+did not rerun. The other commits after 117f238 change records, documents,
+testbenches and the flow's ECO stage.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -149,7 +146,7 @@ earlier commits took 14 to 28 min. Synthesis and placement set that time.
 | `make cts` | clock trees, scan clock balance, chains reordered by clock leaf, setup repair at SS and hold repair at FF, then hold repair in shift |
 | `make groute` | resistance-aware global routing on M2 to M7, repair on its estimates and upsizing of slow drivers on near-critical paths |
 | `make droute` | detailed routing |
-| `make eco` | ECO on the extracted routed database: stops if a clock pin is over 60 ps of slew; up to three rounds of slew, capacitance, setup and hold repair (shift hold by delay cells) with incremental global routing, then one full detailed route (`flow/eco_route.tcl`) and extraction with the slack after (`flow/eco_check.tcl`), each in a session of its own |
+| `make eco` | ECO on the extracted routed database: splits a clock net whose slew is within 8 ps of the 60 ps limit and stops on any other clock pin over it; up to three rounds of slew, capacitance, setup and hold repair (shift hold by delay cells) with incremental global routing, then one full detailed route (`flow/eco_route.tcl`) and extraction with the slack after (`flow/eco_check.tcl`), each in a session of its own |
 | `make finish` | fill, final database, DEF, netlist and extracted parasitics |
 | `make gds` | GDS from the final DEF and the kit's cell layouts |
 | `make views` | hand-off views: LEF abstract, pin order, SS and FF timing models, stand-alone SDCs, netlist, SPEF and GDS, each read back |
