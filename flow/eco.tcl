@@ -85,45 +85,10 @@ set clock_slews [dict merge $clock_slews [read $in]]
 close $in
 step_done "slack before"
 
-# Split the slow clock nets in an incremental global route of their own, with every other cell
-# locked while the copies are legalized.
+# Find the slow clock nets, which the first round splits.
 set clock_split_margin 8.0
-set block [ord::get_db_block]
-lassign [layout_signatures] insts_before nets_before
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route {*}$global_route_flags -start_incremental
-set split_pins [split_slow_clock_nets {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit $clock_split_margin]
-lassign [layout_signatures] insts_split
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-if {[llength $split_pins] > 0} {
-  detailed_placement
-  check_placement -verbose
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-lassign [layout_signatures] insts_after nets_after
-set clock_split_nets 0
-dict for {name pins} $nets_after {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr clock_split_nets
-}
-global_route {*}$global_route_flags -end_incremental
-puts "eco: $clock_split_nets nets changed by clock splits"
-step_done "clock splits"
+set clock_heads [slow_clock_heads {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} $clock_slew_limit $clock_split_margin]
+set split_pins [clock_head_loads $clock_heads]
 
 # Stop on any clock pin over the slew limit outside the split nets, after the SPEF and the reports
 # above are written.
@@ -160,13 +125,14 @@ set delay_cell_ss_ps 35.0
 set func_last $func_before
 set shift_cells 0
 set delay_cells 0
-set changed_total $clock_split_nets
+set changed_total 0
+set block [ord::get_db_block]
 set round 0
 lassign [failing_total $func_before $shift_before] failing shortfall
 if {$failing == 0} {
   puts "eco: every check met, no round needed"
 }
-while {$failing > 0 && $round < $rounds_max} {
+while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round < $rounds_max} {
   incr round
   set round_start [clock seconds]
   lassign [failing_total $func_last] failing shortfall
@@ -175,6 +141,40 @@ while {$failing > 0 && $round < $rounds_max} {
   lassign [layout_signatures] insts_before nets_before
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route {*}$global_route_flags -start_incremental
+
+  # Split the slow clock nets in the first round, legalize the copies with every other cell
+  # locked, and take the result as the round's starting point, so that the check below still
+  # holds every clock net that the repairs reach.
+  if {$round == 1 && [dict size $clock_heads] > 0} {
+    split_clock_heads $clock_heads
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    lassign [layout_signatures] insts_split nets_split
+    set split_nets 0
+    dict for {name pins} $nets_split {
+      if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+        continue
+      }
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr split_nets
+    }
+    incr changed_total $split_nets
+    set insts_before $insts_split
+    set nets_before $nets_split
+    puts "eco: round $round $split_nets nets changed by clock splits"
+  }
 
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
   # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
