@@ -53,7 +53,8 @@ proc clock_head_loads {heads} {
 }
 
 # Move each head's slow loads to a copy of the head at their centre, fed from the head's own input
-# net, so that they keep their level in the tree.
+# net, so that they keep their level in the tree. The netlist is edited through the timer, because
+# a copy made in the database alone left the parasitics estimator inconsistent (EST-0104).
 proc split_clock_heads {heads} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -66,18 +67,20 @@ proc split_clock_heads {heads} {
       set x [expr {$x + $pin_x / double([llength $slow_pins])}]
       set y [expr {$y + $pin_y / double([llength $slow_pins])}]
     }
-    set copy [odb::dbInst_create $block [$head getMaster] ${head_name}_eco]
-    set copy_net [odb::dbNet_create $block ${head_name}_eco_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$head findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
+    set input_net [[[$head findITerm A] getNet] getName]
+    set output_net [[[$head findITerm Y] getNet] getName]
+    make_instance ${head_name}_eco [get_lib_cells */[[$head getMaster] getName]]
+    make_net ${head_name}_eco_net
+    connect_pin $input_net ${head_name}_eco/A
+    connect_pin ${head_name}_eco_net ${head_name}_eco/Y
+    foreach name $slow_pins {
+      disconnect_pin $output_net $name
+      connect_pin ${head_name}_eco_net $name
+    }
+    set copy [$block findInst ${head_name}_eco]
+    [$block findNet ${head_name}_eco_net] setSigType CLOCK
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
-    foreach name $slow_pins {
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
     puts [format "eco: clock buffer %s split, %d loads moved to %s at (%.1f, %.1f)" $head_name [llength $slow_pins] [$copy getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
 }
