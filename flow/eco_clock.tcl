@@ -69,7 +69,7 @@ proc split_clock_heads {heads} {
     }
     set input_net [[[$head findITerm A] getNet] getName]
     set output_net [[[$head findITerm Y] getNet] getName]
-    make_instance ${head_name}_eco [get_lib_cells */[[$head getMaster] getName]]
+    make_instance ${head_name}_eco [[$head getMaster] getName]
     make_net ${head_name}_eco_net
     connect_pin $input_net ${head_name}_eco/A
     connect_pin ${head_name}_eco_net ${head_name}_eco/Y
