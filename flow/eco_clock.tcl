@@ -70,15 +70,16 @@ proc split_clock_heads {heads} {
     set input_net [[[$head findITerm A] getNet] getName]
     set output_net [[[$head findITerm Y] getNet] getName]
     make_instance ${head_name}_eco [[$head getMaster] getName]
-    make_net ${head_name}_eco_net
+    # make_net appends a number to the name
+    set copy_net [get_full_name [make_net ${head_name}_eco_net]]
     connect_pin $input_net ${head_name}_eco/A
-    connect_pin ${head_name}_eco_net ${head_name}_eco/Y
+    connect_pin $copy_net ${head_name}_eco/Y
     foreach name $slow_pins {
       disconnect_pin $output_net $name
-      connect_pin ${head_name}_eco_net $name
+      connect_pin $copy_net $name
     }
     set copy [$block findInst ${head_name}_eco]
-    [$block findNet ${head_name}_eco_net] setSigType CLOCK
+    [$block findNet $copy_net] setSigType CLOCK
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
     puts [format "eco: clock buffer %s split, %d loads moved to %s at (%.1f, %.1f)" $head_name [llength $slow_pins] [$copy getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
