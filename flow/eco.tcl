@@ -142,9 +142,10 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route {*}$global_route_flags -start_incremental
 
-  # Split the slow clock nets in the first round, legalize the copies with every other cell
-  # locked, and take the result as the round's starting point, so that the check below still
-  # holds every clock net that the repairs reach.
+  # Split the slow clock nets in the first round and legalize the copies with every other cell
+  # locked. Their wires go with the repaired nets' below: destroyed here, ahead of the repairs,
+  # they left the estimator inconsistent (EST-0104).
+  set split_nets {}
   if {$round == 1 && [dict size $clock_heads] > 0} {
     split_clock_heads $clock_heads
     set locked {}
@@ -158,22 +159,13 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    lassign [layout_signatures] insts_split nets_split
-    set split_nets 0
+    lassign [layout_signatures] insts_before nets_split
     dict for {name pins} $nets_split {
-      if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-        continue
+      if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend split_nets $name
       }
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr split_nets
     }
-    incr changed_total $split_nets
-    set insts_before $insts_split
-    set nets_before $nets_split
-    puts "eco: round $round $split_nets nets changed by clock splits"
+    puts "eco: round $round [llength $split_nets] nets changed by clock splits"
   }
 
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
@@ -301,7 +293,7 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
   step_done "round $round legalization"
 
   # Destroy the wires of every net whose pins changed or moved, and route them globally again.
-  # A clock net must come through unchanged.
+  # A clock net must come through unchanged, except those that the split changed.
   lassign [layout_signatures] insts_after nets_after
   set changed_nets 0
   foreach net [$block getNets] {
@@ -313,7 +305,7 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
       continue
     }
     # A register on a clock net may be resized, which leaves the net's pins as they are.
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && $name ni $split_nets} {
       set pins_before [expr {[dict exists $nets_before $name] ? [lmap pin [dict get $nets_before $name] {lindex $pin 0}] : {}}]
       set pins_after [lmap pin [dict get $nets_after $name] {lindex $pin 0}]
       if {$pins_before ne $pins_after} {
