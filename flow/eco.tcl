@@ -142,32 +142,6 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route {*}$global_route_flags -start_incremental
 
-  # Split the slow clock nets in the first round and legalize the copies with every other cell
-  # locked. Their wires go with the repaired nets' below: destroyed here, ahead of the repairs,
-  # they left the estimator inconsistent (EST-0104).
-  set split_nets {}
-  if {$round == 1 && [dict size $clock_heads] > 0} {
-    split_clock_heads $clock_heads
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    lassign [layout_signatures] insts_before nets_split
-    dict for {name pins} $nets_split {
-      if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        lappend split_nets $name
-      }
-    }
-    puts "eco: round $round [llength $split_nets] nets changed by clock splits"
-  }
-
   # Delay the shift-mode hold pins by delay cells at the pin, kept from the repairs that follow:
   # one for each 14 ps that the pin lacks, about the delay of the cell at FF with a light load.
   # A pin is also padded by the delay of its last wire, which the route may shorten, where its
@@ -264,6 +238,21 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
   }
   step_done "round $round repair"
 
+  # Split the slow clock nets in the first round, after the repairs, which stopped with EST-0104
+  # on a netlist that the split had changed. The copies are legalized with the new cells below.
+  set split_nets {}
+  if {$round == 1 && [dict size $clock_heads] > 0} {
+    lassign [layout_signatures] - nets_unsplit
+    split_clock_heads $clock_heads
+    lassign [layout_signatures] - nets_split
+    dict for {name pins} $nets_split {
+      if {![dict exists $nets_unsplit $name] || [dict get $nets_unsplit $name] ne $pins} {
+        lappend split_nets $name
+      }
+    }
+    puts "eco: round $round [llength $split_nets] nets changed by clock splits"
+  }
+
   # Legalize with every unchanged cell locked, so that only new and resized cells move.
   lassign [layout_signatures] insts_repaired
   set locked {}
@@ -335,6 +324,10 @@ while {($failing > 0 || ($round == 0 && [dict size $clock_heads] > 0)) && $round
   set failing $failing_round
   if {$failing_round > 0 && !$gained} {
     puts "eco: round $round gained nothing, no further round"
+    break
+  }
+  if {[llength $split_nets] > 0} {
+    puts "eco: round $round split clock nets, no further round"
     break
   }
 }
