@@ -611,6 +611,37 @@ so it is not a release. What you see at the ports changes as follows.
        ``u_ring.u_core_reset_sync`` to 800 ps like the handshake toggles, and
        the hand-off SDC carries that line.
 
+The RTL after 117f238 (commit d8961a3 and later) has no finished layout yet,
+so nothing below describes a layout of it. It changes what you see at the
+ports as follows, and its ports, budgets and register map are those of
+release 1.2.
+
+.. list-table:: Port behaviour of the RTL after 117f238
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - RTL after 117f238
+   * - TB order
+     - TB drains the bytes of a context's packets in arrival order, so
+       header, adaptation field and PES header bytes leave ahead of the
+       elementary stream bytes behind them. A packet that arrives while
+       elementary stream bytes of the packet two before it are still in TB
+       drops those bytes from the model and raises EB_MODEL_LIMIT with
+       ``value_a`` 0 and the dropped quarter bytes in ``value_b``.
+   * - EB_MODEL_LIMIT on a section stream
+     - ``value_c`` is 0, since a section stream has no EB.
+   * - Sweep records during a stall
+     - A due sweep waits at most 4,096 cycles (3.6 us) for a free event
+       queue entry and then goes on without one. While ``evt_tready`` stays
+       low longer, sweep records are dropped and counted in
+       COUNT_EVENT_DROPS like packet records, and every context is still
+       visited within 3.9 ms.
+   * - Limit writes
+     - A ring write of RESIDENCE_LIMIT, INTERVAL_LIMIT or JITTER_LIMIT
+       takes effect whole: each check compares with the whole old or the
+       whole new value.
+
 Release 1.2
 ===========
 

@@ -292,8 +292,8 @@ beside this file.
      - 0 overflow
      -
    * - r29
-     - clean clone at d8961a3: ``make signoff SIGNOFF_FLAGS=--record``; from the ECO stage on at 35e7ac5
-     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); running again with the ECO's clock split
+     - clean clone at d8961a3: ``make signoff SIGNOFF_FLAGS=--record``; from the ECO stage on at a20d0eb
+     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); then the ECO's clock split, its route not finished
      - 96,402 at synthesis, 100,299 placed
      - +17.4 (global route, after repair)
      - 0.0

@@ -17,11 +17,11 @@ that ``lock`` could compare them. For the first hour the bench, coverage and
 mutant checks, the unit testbenches and a CI run of be1e024 ran beside it,
 which changes the wall times and nothing else.
 
-The ECO stage stopped on clock slew (below). The clone was then moved to
-35e7ac5, whose ECO stage splits such a net, and ``make signoff
-SIGNOFF_FLAGS=--record`` was started again in the same folder. The stages up
-to the detailed route have the same input hashes at both commits, so they
-did not rerun, and the ECO stage and everything after it ran at 35e7ac5.
+The ECO stage stopped on clock slew (below). The clone was then moved to the
+commits that split such a net in the ECO stage, and ``make signoff
+SIGNOFF_FLAGS=--record`` was started again in the same folder each time. The
+stages up to the detailed route have the same input hashes at all of them, so
+they did not rerun. The ECO stage and everything after it ran at a20d0eb.
 
 Stages
 ------
@@ -91,9 +91,39 @@ threshold of the tree stage would have caught it without splitting many
 nets that route well.
 
 The ECO stage now splits such a net on the routed database before its repair
-rounds (``flow/eco_clock.tcl``): every buffer's net with a clock pin over
+round (``flow/eco_clock.tcl``): every buffer's net with a clock pin over
 52 ps has the pins over that bound moved to a copy of the buffer at their
-centre, fed from the same input net, in an incremental global route of its
-own. On r29's routed database this moved three of ``clock_tap_100_3``'s eight
-loads to ``clock_tap_100_3_eco`` (checked in a separate session before the
-rerun). The ECO check now also fails on any routed clock pin over 60 ps.
+centre, fed from the same input net. The ECO check now also fails on any
+routed clock pin over 60 ps.
+
+The split first ran ahead of the repairs, in an incremental global route of
+its own (35e7ac5) and then inside the first round's (9015e4c to 4496bd6).
+Each time the next resizer command stopped with ``[ERROR EST-0104]
+inconsistent parasitics state``, whether the copy was made in the database or
+through the timer (``make_instance``, ``connect_pin``). A session of its own on
+the routed database reproduced it: after the split, timing queries and
+``detailed_placement`` ran, ``repair_design`` stopped with EST-0104, and
+``global_route -end_incremental`` followed by timing ran clean. The cause
+inside the estimator was not traced. a20d0eb therefore splits after the first
+round's repairs and runs no further round after a split:
+
+::
+
+  eco: round 1 repair took 90 s
+  eco: clock buffer clock_tap_100_3 split, 4 loads moved to clock_tap_100_3_eco at (201.0, 44.1)
+  eco: clock buffer clock_branch_100_1_2 split, 2 loads moved to clock_branch_100_1_2_eco at (141.1, 57.2)
+  eco: round 1 6 nets changed by clock splits
+  eco: round 1 92 cells added, 22 resized, 0 removed
+  eco: round 1 estimated hold func FF worst -8.2 ps, 2 endpoints failing
+  eco: round 1 estimated setup func SS worst +18.3 ps, 0 endpoints failing
+  eco: round 1 gained nothing, no further round
+
+Routed setup before the round was -4.0 ps on one endpoint at SS, and hold in
+``shift`` +2.5 ps at FF (10 delay cells added). The hold miss at FF on the
+round's estimates comes after the split, which the hold repair ran before;
+the split's clock nets are estimated from placement in that session.
+
+The ECO's detailed route had not finished when this record was written, so
+the routed clock slew after the split, GDS, sign-off and the own checks are
+not measured on r29.
+

@@ -34,14 +34,18 @@ and the core reset taken unsynchronized into the ring node. It is a new
 layout, not an ECO, and its sources hold release 1.2's still limit. After
 117f238 the RTL changed three times (see RTL freeze): the limits compared in
 two halves, TB's byte order, and the bounded sweep wait with the section
-streams' EB values (d8961a3). **No layout of the current RTL is signed off
-yet.** Run r29 lays out d8961a3 from a fresh clone (`runs/r29-clean-checkout.rst`):
-it routed with 0 overflow and 0 router violations and stopped at the ECO stage
-on one core clock pin at 60.2 ps of slew at SS. The ECO stage now splits such
-a clock net on the routed database (35e7ac5), and r29 goes on from its routed
-database with that stage; the earlier stages' inputs are unchanged, so they
-did not rerun. The other commits after 117f238 change records, documents,
-testbenches and the flow's ECO stage.
+streams' EB values (d8961a3). **The current RTL has no finished layout, and
+no layout of it is signed off**: the last finished and signed-off layout is
+that of 117f238, run r26. Run r29 lays out d8961a3 from a fresh clone
+(`runs/r29-clean-checkout.rst`). It routed with 0 overflow and 0 router
+violations and stopped at the ECO stage on one core clock pin at 60.2 ps of
+slew at SS. The ECO stage now splits such a clock net on the routed database
+(a20d0eb), and r29 was taken on from its routed database with that stage; the
+earlier stages' inputs are unchanged, so they did not rerun. Its ECO route had
+not finished when this was written, so the routed slew after the split is
+not measured yet.
+The other commits after 117f238 change records, documents, testbenches and
+the flow's ECO stage.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -133,8 +137,8 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-27 min 16 s at 6b51871, beside run r27's placement, tree and global route;
-earlier commits took 14 to 28 min. Synthesis and placement set that time.
+14 min 7 s at 0f6912e, beside run r29's ECO stage, and 12 min 38 s at
+be1e024, beside r29's global route; earlier commits took 14 to 30 min. Synthesis and placement set that time.
 
 | Target | What it does |
 |---|---|
@@ -212,7 +216,7 @@ checks the model itself.
   than the parser sends them; the context engine document states the input
   rule for faster sources.
 - Sign-off's draw over all modules has one survivor of the top-level bench
-  at 6b51871 (two on r26's layout): the reset value of lane 0's write-pointer
+  at d8961a3 (two on r26's layout): the reset value of lane 0's write-pointer
   synchronizer. On r26 capture's read in the cycle of an overwrite survived
   too, and the current RTL's draw no longer picks it. Neither can be aimed at
   from the ports; the lanes and capture unit benches kill them, and the unit
