@@ -293,10 +293,10 @@ beside this file.
      -
    * - r29
      - clean clone at d8961a3: ``make signoff SIGNOFF_FLAGS=--record``; from the ECO stage on at a20d0eb
-     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); then the ECO's clock split, its route not finished
+     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); then the ECO's clock split: every check met after its route, GDS written, sign-off running
      - 96,402 at synthesis, 100,299 placed
-     - +17.4 (global route, after repair)
+     - +9.8 (ECO check, SS)
      - 0.0
-     - met (+8.0 ps at global route)
-     - 0 overflow, 0 router violations
+     - met (+0.7 ps at FF, ECO check)
+     - 0 overflow, 0 router violations in both routes
      -

@@ -123,7 +123,24 @@ Routed setup before the round was -4.0 ps on one endpoint at SS, and hold in
 round's estimates comes after the split, which the hold repair ran before;
 the split's clock nets are estimated from placement in that session.
 
-The ECO's detailed route had not finished when this record was written, so
-the routed clock slew after the split, GDS, sign-off and the own checks are
-not measured on r29.
+The ECO's detailed route from the guides took 25 min (1,514 s, one attempt,
+0 violations, 1,156,015 vias, peak 18.8 GB). Its check on the extracted wires:
+
+::
+
+  eco: routed clock core_clk worst slew 49.3 ps at SS at u_reg_file.g_rule[20].u_target_gate.gate/CLK, 0 of 21439 pins over 60 ps
+  eco: routed clock rx_clk0 worst slew 46.1 ps at SS at clock_root_rx_clk0_split/A, 0 of 504 pins over 60 ps
+  eco: routed clock scan_clk worst slew 49.3 ps at SS at u_reg_file.g_rule[20].u_target_gate.gate/CLK, 0 of 23662 pins over 60 ps
+  eco: hold func FF before +1.1 after +0.7 ps, 0 -> 0 endpoints, met
+  eco: output_setup func SS before +34.5 after +34.9 ps, 0 -> 0 endpoints, met
+  eco: setup func SS before -4.0 after +9.8 ps, 1 -> 0 endpoints, fixed
+  eco: hold shift FF before +2.5 after +8.7 ps, 0 -> 0 endpoints, met
+  eco: 0 checks still failing after 1 rounds, 225 nets changed, and the route
+
+The split took the worst core clock pin from 60.2 ps to under 49.3 ps, and
+the hold miss of round 1's estimates did not come back on the routed wires.
+Finish and GDS followed in 2 min.
+
+Sign-off (``signoff run -j 14 --record``) started at once and was running
+when this record was written.
 

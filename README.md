@@ -41,9 +41,10 @@ that of 117f238, run r26. Run r29 lays out d8961a3 from a fresh clone
 violations and stopped at the ECO stage on one core clock pin at 60.2 ps of
 slew at SS. The ECO stage now splits such a clock net on the routed database
 (a20d0eb), and r29 was taken on from its routed database with that stage; the
-earlier stages' inputs are unchanged, so they did not rerun. Its ECO route had
-not finished when this was written, so the routed slew after the split is
-not measured yet.
+earlier stages' inputs are unchanged, so they did not rerun. The ECO then met
+every check on the routed wires (worst clock pin 49.3 ps at SS, setup +9.8 ps,
+hold +0.7 ps at FF) and the GDS was written; its sign-off was running when
+this was written.
 The other commits after 117f238 change records, documents, testbenches and
 the flow's ECO stage.
 
