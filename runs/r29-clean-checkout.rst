@@ -141,6 +141,74 @@ The split took the worst core clock pin from 60.2 ps to under 49.3 ps, and
 the hold miss of round 1's estimates did not come back on the routed wires.
 Finish and GDS followed in 2 min.
 
-Sign-off (``signoff run -j 14 --record``) started at once and was running
-when this record was written.
+Sign-off
+--------
+
+``signoff run -j 14 --record`` on the layout, 63 min:
+
+::
+
+  PASS  slack        39 of 39 items passed, 1754 s
+  PASS  ir           2 of 2 items passed, 3419 s
+  PASS  routing      6 of 6 items passed, 3764 s
+  SIGNOFF PASS tsmon: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote the run's 16 figures to ``runs/signoff.csv``, which is
+committed with this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r26
+     - r29
+   * - setup at SS
+     - +13.5 ps register to register, +33.7 ps at ``evt_tdata[12]``
+     - +9.8 ps register to register (``u_engine.c4_d1_low[13]``), +32.8 ps
+       at ``evt_tdata[22]``
+   * - hold
+     - ``func`` +4.4 ps at FF, +11.8 at TT, +18.1 at SS; ``shift`` +8.5,
+       +15.5, +26.2
+     - ``func`` +0.7 ps at FF (``u_engine.banks[3].timing_bank.macro/addr_in[0]``),
+       +16.1 at TT, +26.5 at SS; ``shift`` +8.9, +16.1, +27.6
+   * - timed endpoints, excepted
+     - 78,544, 20,921 (18 exceptions)
+     - 79,796, 21,234 (18 exceptions)
+   * - ``core_clk`` port skew at SS
+     - 19.7 ps against 44.4 ps
+     - 21.4 ps against 44.4 ps
+   * - routing, drc, lvs
+     - passed; 1,163,326 vias
+     - passed; 0 router violations, 1,156,015 vias, 843,340 um
+   * - power, IR drop
+     - 120.4 mW; 2.44% (17.1 mV) on VDD, 2.32% on VSS
+     - 121.7 mW; 2.44% (17.1 mV) on VDD, 2.32% on VSS, both at the program
+       table macro
+   * - mutants, coverage
+     - 28 of 30, 16 of 20 in control; 97.8% of lines, 95.2% of branches
+     - 29 of 30, 16 of 20 in control; 98.0% of lines, 95.4% of branches
+   * - cells
+     - 96,291 at synthesis, 104,374 placed
+     - 96,388 at synthesis, 104,455 placed (sign-off's counts)
+
+The hold at FF, +0.7 ps at an SRAM address pin, is the thinnest of any
+signed-off layout so far; the ECO's check read the same figure.
+
+Own checks
+----------
+
+``make -k own_checks`` started after the sign-off and was running when this
+record was written, so r29's own checks (Gray buses, clock trees, lane-skew
+runs, scan shift, reset check, utilization and SLVT share) are not recorded
+here.
+
+What was not done
+-----------------
+
+- The release bars (``signoff run --release``) did not run on this layout,
+  and no fresh clone of a20d0eb or later ran the whole target: the stages up
+  to the detailed route were made at d8961a3 and reused by their input
+  hashes. The layout is therefore not a release.
+- ``make views`` and ``scripts/spare_report.tcl`` were not run on this
+  layout, and the integration notes still give r22's and r26's figures.
 

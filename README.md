@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r26 at 117f238](doc/layout.png)
+![Routed tsmon, run r29 of d8961a3's RTL](doc/layout.png)
 
-The picture shows the routed layout of run r26: macros in dark grey, the PLL
+The picture shows the routed layout of run r29: macros in dark grey, the PLL
 notch in sand, clock tree buffers in black, spare gates in magenta and spare
 flip-flops in dark purple, and cells coloured by unit where synthesis kept
 their names (lanes green, context engine red, parser blue, capture teal,
@@ -22,31 +22,24 @@ the final database.
 
 ## Status
 
-Commit 117f238 is **signed off** on its layout, run r26
-(`runs/r26-clean-checkout.rst`). A fresh clone with an empty build folder ran
-`make signoff SIGNOFF_FLAGS=--record`: the flow from synthesis to GDS took
-3 h 30 min, the sign-off ended **SIGNOFF PASS** (28 checks passed, in 101
-min) and the own checks passed (7 of 7). The whole target took 5 h 44 min. The release bars (`signoff run --release`)
-have not run on this layout, so it is not a release yet. It mends four faults
-of the release 1.2 RTL (design review, S6 to S9): the T-STD buffer inputs,
-the sweep held off by a packet waiting in the parser, torn LANE_STAMP reads,
-and the core reset taken unsynchronized into the ring node. It is a new
-layout, not an ECO, and its sources hold release 1.2's still limit. After
-117f238 the RTL changed three times (see RTL freeze): the limits compared in
-two halves, TB's byte order, and the bounded sweep wait with the section
-streams' EB values (d8961a3). **The current RTL has no finished layout, and
-no layout of it is signed off**: the last finished and signed-off layout is
-that of 117f238, run r26. Run r29 lays out d8961a3 from a fresh clone
-(`runs/r29-clean-checkout.rst`). It routed with 0 overflow and 0 router
-violations and stopped at the ECO stage on one core clock pin at 60.2 ps of
+Commit d8961a3's RTL is **signed off** on its layout, run r29
+(`runs/r29-clean-checkout.rst`), made with the flow of a20d0eb. A fresh clone
+of d8961a3 with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record` to the routed database (0 overflow, 0 router
+violations), where the ECO stage stopped on one core clock pin at 60.2 ps of
 slew at SS. The ECO stage now splits such a clock net on the routed database
-(a20d0eb), and r29 was taken on from its routed database with that stage; the
-earlier stages' inputs are unchanged, so they did not rerun. The ECO then met
-every check on the routed wires (worst clock pin 49.3 ps at SS, setup +9.8 ps,
-hold +0.7 ps at FF) and the GDS was written; its sign-off was running when
-this was written.
-The other commits after 117f238 change records, documents, testbenches and
-the flow's ECO stage.
+(a20d0eb). The same folder then ran `make signoff SIGNOFF_FLAGS=--record` at
+a20d0eb, whose earlier stages have the same input hashes, so only the ECO
+stage and what follows ran again: the ECO met every check on the routed wires
+(worst clock pin 49.3 ps at SS), the sign-off ended **SIGNOFF PASS**
+(28 checks passed, in 63 min); the own checks (`make -k own_checks`) were running when this was written.
+The release bars (`signoff run --release`) have not run on this layout, and
+no fresh clone of a20d0eb or later has run the whole target, so it is not a
+release. It is a new layout of the current RTL, which holds release 1.2's
+still limit, the four mends of 117f238 (design review, S6 to S9), the limits
+compared in two halves and TB's byte order (S10 and S11), and the bounded
+sweep wait and the section streams' EB values (S12 and S13). The previous
+signed-off layout is that of 117f238 (run r26).
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -63,15 +56,15 @@ read back from DEF, so its spare gates and tie cells are not dont_touch, and
 an ECO that starts from it must set them again first (`doc/integration.rst`,
 Release 1.2). From 6749ee8 on, `eco/` is outside the build and CI.
 
-The table gives the targets on the layout of run r26.
+The table gives the targets on the layout of run r29 where its sign-off measured them. The rows of the project's own checks still give run r26's layout until r29's own checks are recorded.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +13.5 ps (registers, `u_engine.c4_last_since_d0_low[10]`; outputs +33.7 ps at `evt_tdata[12]`), 78,544 endpoints timed | r26 sign-off |
-| Hold, every mode and corner | met | +4.4 ps worst (`func` at FF, `ring_in_data[2]`), +8.5 ps (`shift` at FF), +11.8 and +15.5 ps (TT), +18.1 and +26.2 ps (SS) | r26 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r26 global route and sign-off |
-| Power and IR drop | IR drop 3% | 120.4 mW on the workload (the SRAMs' share an estimate); 2.44% on VDD, 2.32% on VSS | r26 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r26 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +9.8 ps (registers, `u_engine.c4_d1_low[13]`; outputs +32.8 ps at `evt_tdata[22]`), 79,796 endpoints timed | r29 sign-off |
+| Hold, every mode and corner | met | +0.7 ps worst (`func` at FF, `u_engine.banks[3].timing_bank.macro/addr_in[0]`), +8.9 ps (`shift` at FF), +16.1 and +16.1 ps (TT), +26.5 and +27.6 ps (SS) | r29 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r29 global route and sign-off |
+| Power and IR drop | IR drop 3% | 121.7 mW on the workload (the SRAMs' share an estimate); 2.44% (17.1 mV) on VDD, 2.32% on VSS | r29 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r29 sign-off |
 | Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r26 own checks; lanes bench at dc5fb4b |
 | Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 126.1 ps at SS; every bus met at SS, TT and FF | r26, `make gray_bus` |
 | Clock skew, every domain | 80 ps | core 51.0 ps at SS, 45.6 (TT), 43.7 (FF); lanes at most 28.6, ring 2.1; `scan_clk` 51.0 at SS; sign-off's port skew passed (`core_clk` 19.7 of 44.4 ps) | r26, `make clock_tree`, sign-off |
@@ -81,8 +74,8 @@ The table gives the targets on the layout of run r26.
 | Utilization over the L | 53% | 52.2% | r26, `make final_layout` |
 | SLVT share | at most 35% of cells | 3.3% (3,445 of 103,900) | r26, `make final_layout` |
 | Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r26, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (survivors under Known weaknesses) | r26 sign-off |
-| Coverage | 90% of lines and branches | 97.8% of lines, 95.2% of branches | r26 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control (survivors under Known weaknesses) | r29 sign-off |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.4% of branches | r29 sign-off |
 | Bond drop on a lane clock stop of 3 words or more (specification, Bond limits) | at once: 33 core cycles after the lane's last edge, 26.13 ns from the bench's stop point | 24.39 to 25.14 ns for every stop of 3 words or more; a stop of 2 words at the next marker group (6.60 us) | r26 sign-off, `lane_stop` |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
