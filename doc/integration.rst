@@ -10,18 +10,22 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-These notes describe release 1.2 (commit a47aa2d, run r25), a metal-only
-ECO on the layout of release 1.1 (commit 31d0237, run r22). The ECO rewired
-eight spare gates in deskew and rerouted 19 nets on M1 to M4; every cell,
-pin, the clock tree and every wire and via from V4 up are those of release
-1.1, and r25 rebuilt release 1.1's layout equal byte for byte to r22's. The
-ECO's sign-off in r25 read the same setup and hold at every corner and mode,
-the same IR drop and the same clock figures as r22's sign-off, so the
-measured figures below come from run r22 unless a figure names another run;
-section Release 1.2 gives what the ECO changed. Both layouts passed
-sign-off (SIGNOFF PASS, with the release bars too). Release 1.0 (commit
-38121a4) is the layout of run r21. What is still open is listed under
-`Known misses`_.
+The current layout is that of run r29, a new layout of the RTL of commit
+d8961a3 made with the flow of a20d0eb. It passed sign-off (SIGNOFF PASS), but
+the release bars have not run on it, so it is not a release; section `After
+release 1.2`_ gives what it changes at the ports. The port budgets and
+arrivals below are r29's. The other sections give the figures of the run that
+they name, mostly run r22 (release 1.1) and its ECO, run r25 (release 1.2),
+because r29's own checks, views and spare report are not recorded in these
+notes yet.
+
+Release 1.2 (commit a47aa2d, run r25) is a metal-only ECO on the layout of
+release 1.1 (commit 31d0237, run r22). The ECO rewired eight spare gates in
+deskew and rerouted 19 nets on M1 to M4; every cell, pin, the clock tree and
+every wire and via from V4 up are those of release 1.1, and r25 rebuilt
+release 1.1's layout equal byte for byte to r22's. Section Release 1.2 gives
+what the ECO changed. Release 1.0 (commit 38121a4) is the layout of run r21.
+What is still open is listed under `Known misses`_.
 
 Outline and notch
 =================
@@ -109,26 +113,26 @@ pins on the south and north edges on M5.
      - 100 ps outside the pin in and out on the chain's clock (see `Scan`_)
      - 3.0 ns in and out on ``scan_clk``
 
-The block meets every budget in its sign-off of run r22. The table gives the
-mean clock arrival at each clock's port registers, from which the budgets
-count, and the spread of those registers' arrivals (sign-off's port skew).
+The block meets every budget in its sign-off of run r29. The table gives the
+mean arrival of each clock at its registers, from which the budgets count,
+and the spread of the port registers' arrivals about that mean (sign-off's
+port skew).
 
-.. csv-table:: Clock arrival at the port registers, run r22 sign-off
+.. csv-table:: Clock arrival, run r29 sign-off
    :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Port skew at SS (ps)", "Bound (ps)"
    :widths: 24 14 14 14 18 16
 
-   "``core_clk``", 271.6, 216.0, 187.3, 21.6, 44.4
-   "``rx_clk0``", 101.3, 78.6, 67.0, 3.0, 319.95
-   "``rx_clk1``", 105.1, 82.4, 71.2, 5.7, 319.95
-   "``rx_clk2``", 101.6, 78.9, 67.4, 6.3, 319.95
-   "``rx_clk3``", 105.1, 82.4, 71.0, 10.3, 319.95
-   "``ring_clk``", 126.3, 100.1, 86.8, 1.8, 500.0
-   "``scan_clk`` in ``shift``", 276.2, 218.7, 189.2, 29.8, 500.0
+   "``core_clk``", 274.0, 217.9, 188.9, 21.4, 44.4
+   "``rx_clk0``", 105.1, 81.6, 69.9, 19.8, 319.95
+   "``rx_clk1``", 110.3, 85.9, 73.3, 14.3, 319.95
+   "``rx_clk2``", 104.4, 81.1, 69.4, 17.6, 319.95
+   "``rx_clk3``", 118.7, 92.9, 79.7, 29.9, 319.95
+   "``ring_clk``", 131.1, 104.5, 90.8, 1.3, 500.0
+   "``scan_clk`` in ``shift``", 278.2, 220.3, 190.5, 36.4, 500.0
 
-The tightest port path for setup is a stream output, ``evt_tdata[4]``, with
-27.8 ps of slack at SS within its 490 ps output delay. For hold it is the ring
-input ``ring_in_data[4]``, with 8.2 ps at FF, and the tightest stream output
-is ``cap_tdata[52]``, with 60 ps at FF.
+The tightest port path for setup is a stream output, ``evt_tdata[22]``, with
+32.8 ps of slack at SS within its 490 ps output delay (run r29). For hold the
+tightest stream output is ``cap_tlast``, with 63.6 ps at FF.
 
 Route each lane from its PHY as a group, with the clock beside its data,
 because the lane window counts from the clock edge at the block pin. The block
@@ -577,8 +581,9 @@ After release 1.2
 =================
 
 Commit 117f238 is a new layout (run r26) of the release 1.2 RTL with four
-faults mended. It passed sign-off, but the release bars have not run on it,
-so it is not a release. What you see at the ports changes as follows.
+faults mended, and run r29 lays out the later RTL, which keeps those mends.
+Both passed sign-off, but the release bars have not run on either, so neither
+is a release. What you see at the ports changes as follows.
 
 .. list-table:: Port behaviour, 117f238 against release 1.2
    :header-rows: 1
@@ -611,10 +616,9 @@ so it is not a release. What you see at the ports changes as follows.
        ``u_ring.u_core_reset_sync`` to 800 ps like the handshake toggles, and
        the hand-off SDC carries that line.
 
-The RTL after 117f238 (commit d8961a3 and later) has no finished layout yet,
-so nothing below describes a layout of it. It changes what you see at the
-ports as follows, and its ports, budgets and register map are those of
-release 1.2.
+The RTL after 117f238 (commit d8961a3, laid out in run r29) changes what you
+see at the ports further as follows, and its ports, budgets and register map
+are those of release 1.2.
 
 .. list-table:: Port behaviour of the RTL after 117f238
    :header-rows: 1
