@@ -47,8 +47,8 @@ r22) and release 1.0 commit 38121a4 (run r21). `signoff/pending` holds only
 the project's own `placed_instances` row.
 
 How to build each: clone the repository, check out the commit and link
-`build` to an empty folder. For release 1.0 or 1.1, or for 117f238, run
-`make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
+`build` to an empty folder. For release 1.0 or 1.1, for 117f238, or for the
+current layout (run r29) at a20d0eb or later, run `make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
 906e921), which builds release 1.1's layout first, applies
 `eco/still_limit.patch` to a copy in `build/release-1.2`, and leaves the
 ECO's layout in `build/release-1.2/build/eco`. Release 1.2's database is
