@@ -293,10 +293,10 @@ beside this file.
      -
    * - r29
      - clean clone at d8961a3: ``make signoff SIGNOFF_FLAGS=--record``; from the ECO stage on at a20d0eb
-     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); then the ECO's clock split at a20d0eb: SIGNOFF PASS (28 checks); own checks not recorded
+     - ECO stage, first stopped on clock-pin slew (``core_clk``, 60.2 ps at SS on 1 pin); then the ECO's clock split at a20d0eb: SIGNOFF PASS (28 checks), own checks 7 of 7
      - 96,388 at synthesis, 104,455 placed by sign-off's count
      - +9.8 (sign-off, SS)
      - 0
      - met in both modes at every corner (+0.7 ps at FF)
      - 0 overflow, 0 router violations; routing, drc and lvs passed
-     -
+     - 52.4% over the L, 3.7% SLVT

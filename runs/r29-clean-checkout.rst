@@ -197,10 +197,46 @@ signed-off layout so far; the ECO's check read the same figure.
 Own checks
 ----------
 
-``make -k own_checks`` started after the sign-off and was running when this
-record was written, so r29's own checks (Gray buses, clock trees, lane-skew
-runs, scan shift, reset check, utilization and SLVT share) are not recorded
-here.
+``make -k own_checks`` after the sign-off, 20 min, all 7 passed:
+
+::
+
+  reset_x: 48 passed, 0 failed
+  RESULT skew_0: 0 errors (bench 0, ring 0, evt 0, cap 0) at 34884.2 ns
+  RESULT skew_32: 0 errors (bench 0, ring 0, evt 0, cap 0) at 46879.8 ns
+  check_chains: 7 checks, 0 failed
+  scan_shift: PASS, 8 chains shifted from two random states, and again with scrambled SRAMs and functional inputs
+  PASS utilization: 52.4% of the L (15833 um2 of cells and taps, 9712 um2 of macros, 48711 um2 of L), at most 53%
+  PASS slvt_share: 3837 of 103981 cells in SLVT (3.7%), at most 35%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r26
+     - r29
+   * - Gray buses at SS, worst bit and worst bus
+     - 270.8 ps, 126.1 ps
+     - 270.9 ps, 126.6 ps
+   * - ``core_clk`` skew at SS, TT, FF
+     - 51.0, 45.6, 43.7 ps
+     - 45.4, 40.3, 38.2 ps
+   * - ``core_clk`` insertion at SS, TT, FF
+     - 322.0, 260.1, 228.7 ps
+     - 319.0, 257.4, 226.0 ps
+   * - lane clocks at SS, worst skew and insertion
+     - 28.6 ps, 134.0 ps
+     - 60.5 ps (``rx_clk3``), 156.7 ps
+   * - clock-pin slew at SS
+     - 53.8 ps
+     - 49.3 ps (``u_reg_file.g_rule[20].u_target_gate.gate/CLK``)
+   * - utilization over the L, SLVT share
+     - 52.2%, 3.3%
+     - 52.4%, 3.7%
+
+The lane trees' skew rose from 28.6 to 60.5 ps at SS, under the 80 ps
+bound, because the branches that the root split moves hang one BUFx16f below
+the root (*tsmon specification*, Clock trees).
 
 What was not done
 -----------------
@@ -210,5 +246,9 @@ What was not done
   to the detailed route were made at d8961a3 and reused by their input
   hashes. The layout is therefore not a release.
 - ``make views`` and ``scripts/spare_report.tcl`` were not run on this
-  layout, and the integration notes still give r22's and r26's figures.
+  layout. The integration notes give r29's port budgets and clock arrivals;
+  their clock, scan, spare, shift and power sections still give the figures
+  of the runs that they name.
+- CI was not run on the commits after 0f6912e, which change the ECO stage
+  (outside CI), documents and records.
 

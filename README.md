@@ -32,7 +32,7 @@ slew at SS. The ECO stage now splits such a clock net on the routed database
 a20d0eb, whose earlier stages have the same input hashes, so only the ECO
 stage and what follows ran again: the ECO met every check on the routed wires
 (worst clock pin 49.3 ps at SS), the sign-off ended **SIGNOFF PASS**
-(28 checks passed, in 63 min); the own checks (`make -k own_checks`) were running when this was written.
+(28 checks passed, in 63 min) and the own checks passed (7 of 7, in 20 min).
 The release bars (`signoff run --release`) have not run on this layout, and
 no fresh clone of a20d0eb or later has run the whole target, so it is not a
 release. It is a new layout of the current RTL, which holds release 1.2's
@@ -56,7 +56,7 @@ read back from DEF, so its spare gates and tie cells are not dont_touch, and
 an ECO that starts from it must set them again first (`doc/integration.rst`,
 Release 1.2). From 6749ee8 on, `eco/` is outside the build and CI.
 
-The table gives the targets on the layout of run r29 where its sign-off measured them. The rows of the project's own checks still give run r26's layout until r29's own checks are recorded.
+The table gives the targets on the layout of run r29.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
@@ -65,21 +65,21 @@ The table gives the targets on the layout of run r29 where its sign-off measured
 | Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r29 global route and sign-off |
 | Power and IR drop | IR drop 3% | 121.7 mW on the workload (the SRAMs' share an estimate); 2.44% (17.1 mV) on VDD, 2.32% on VSS | r29 sign-off |
 | Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r29 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r26 own checks; lanes bench at dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.8 ps and worst bus 126.1 ps at SS; every bus met at SS, TT and FF | r26, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 51.0 ps at SS, 45.6 (TT), 43.7 (FF); lanes at most 28.6, ring 2.1; `scan_clk` 51.0 at SS; sign-off's port skew passed (`core_clk` 19.7 of 44.4 ps) | r26, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 322.0 ps at SS, 260.1 (TT), 228.7 (FF); lanes at most 134.0, ring 137.8; `scan_clk` 327.2 at SS | r26, `make clock_tree` |
-| Clock-pin slew | 60 ps | 53.8 ps at SS, 50.9 (TT), 51.6 (FF), at `clock_branch_000_2_0` | r26, `make clock_tree` |
-| Instances | about 50,000 | 96,291 cells at synthesis, 103,900 standard cells in the final layout without taps and fill, spare cells included | r26, sign-off and `make final_layout` |
-| Utilization over the L | 53% | 52.2% | r26, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.3% (3,445 of 103,900) | r26, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r26, `make scan_shift` |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r29 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.9 ps and worst bus 126.6 ps at SS; every bus met at SS, TT and FF | r29, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 45.4 ps at SS, 40.3 (TT), 38.2 (FF); lanes at most 60.5 (`rx_clk3`), ring 2.5; `scan_clk` 64.3 at SS; sign-off's port skew passed (`core_clk` 21.4 of 44.4 ps) | r29, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 319.0 ps at SS, 257.4 (TT), 226.0 (FF); lanes at most 156.7, ring 142.9; `scan_clk` 336.9 at SS | r29, `make clock_tree` |
+| Clock-pin slew | 60 ps | 49.3 ps at SS (`u_reg_file.g_rule[20].u_target_gate.gate/CLK`), 43.9 (TT), 44.0 (FF) | r29, `make clock_tree` |
+| Instances | about 50,000 | 96,388 cells at synthesis, 103,981 standard cells in the final layout without taps and fill, spare cells included | r29, sign-off and `make final_layout` |
+| Utilization over the L | 53% | 52.4% | r29, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.7% (3,837 of 103,981) | r29, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r29, `make scan_shift` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control (survivors under Known weaknesses) | r29 sign-off |
 | Coverage | 90% of lines and branches | 98.0% of lines, 95.4% of branches | r29 sign-off |
 | Bond drop on a lane clock stop of 3 words or more (specification, Bond limits) | at once: 33 core cycles after the lane's last edge, 26.13 ns from the bench's stop point | 24.39 to 25.14 ns for every stop of 3 words or more; a stop of 2 words at the next marker group (6.60 us) | r26 sign-off, `lane_stop` |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. On r26's layout all three hold:
+on every bus, and the lane-skew runs pass. On r29's layout all three hold:
 SIGNOFF PASS, the Gray-bus report met its bounds on every bus at SS, TT and
 FF (`make gray_bus`), and the lane-skew runs `skew_0` and `skew_32` passed
 with 0 errors (`make skew_runs`).
