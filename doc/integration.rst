@@ -13,11 +13,11 @@ specification*.
 The current layout is that of run r29, a new layout of the RTL of commit
 d8961a3 made with the flow of a20d0eb. It passed sign-off (SIGNOFF PASS), but
 the release bars have not run on it, so it is not a release; section `After
-release 1.2`_ gives what it changes at the ports. The port budgets and
-arrivals below are r29's. The other sections give the figures of the run that
-they name, mostly run r22 (release 1.1) and its ECO, run r25 (release 1.2),
-because r29's own checks, views and spare report are not recorded in these
-notes yet.
+release 1.2`_ gives what it changes at the ports. The port budgets,
+arrivals and clock trees below are r29's. The other sections give the figures
+of the run that they name, mostly run r22 (release 1.1) and its ECO, run r25
+(release 1.2), because r29's spare and shift-constraint figures and its
+views are not recorded in these notes yet.
 
 Release 1.2 (commit a47aa2d, run r25) is a metal-only ECO on the layout of
 release 1.1 (commit 31d0237, run r22). The ECO rewired eight spare gates in
@@ -172,37 +172,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r22 after its ECO (``make clock_tree``, late arrivals). Every tree meets
-its skew and insertion bounds at every corner, and every clock pin its 60 ps
-slew limit (at most 52.5 ps, at SS). The stream and ring budgets count
-from the mean arrival at the port registers, which lies within the domain's
-range below, and the hand-off SDC names the reference register of each clock.
+of run r29 (``make clock_tree``, late arrivals). Every tree meets its skew and
+insertion bounds at every corner, and every clock pin its 60 ps slew limit
+(at most 49.3 ps, at SS). The stream and ring budgets count from the mean
+arrival at the clock's registers, and the hand-off SDC names the reference
+register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r22 after ECO
+.. csv-table:: Clock insertion and skew, run r29
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 269.4, 291.7, 322.5, 53.1
-   "``core_clk``", TT, 212.6, 231.7, 260.3, 47.8
-   "``core_clk``", FF, 183.1, 200.7, 228.6, 45.5
-   "``rx_clk0``", SS, 107.1, 110.4, 122.1, 15.1
-   "``rx_clk0``", TT, 82.2, 85.3, 94.7, 12.6
-   "``rx_clk0``", FF, 69.5, 72.6, 80.7, 11.2
-   "``rx_clk1``", SS, 107.3, 114.6, 128.8, 21.5
-   "``rx_clk1``", TT, 82.3, 89.6, 101.5, 19.3
-   "``rx_clk1``", FF, 69.8, 77.3, 87.8, 17.9
-   "``rx_clk2``", SS, 104.8, 110.8, 126.3, 21.5
-   "``rx_clk2``", TT, 80.2, 85.7, 98.6, 18.4
-   "``rx_clk2``", FF, 67.5, 73.0, 84.3, 16.8
-   "``rx_clk3``", SS, 102.9, 114.5, 126.7, 23.8
-   "``rx_clk3``", TT, 77.9, 89.5, 99.6, 21.7
-   "``rx_clk3``", FF, 65.2, 77.0, 85.9, 20.7
-   "``ring_clk``", SS, 134.0, 136.3, 138.8, 4.7
-   "``ring_clk``", TT, 105.6, 107.9, 110.2, 4.6
-   "``ring_clk``", FF, 91.1, 93.4, 95.6, 4.5
-   "``scan_clk`` in ``shift``", SS, 274.4, 296.8, 327.6, 53.1
-   "``scan_clk`` in ``shift``", TT, 215.5, 234.6, 263.2, 47.8
-   "``scan_clk`` in ``shift``", FF, 185.1, 202.6, 230.5, 45.5
+   "``core_clk``", SS, 273.7, 294.2, 319.0, 45.4
+   "``core_clk``", TT, 217.1, 233.7, 257.4, 40.3
+   "``core_clk``", FF, 187.8, 202.4, 226.0, 38.2
+   "``rx_clk0``", SS, 110.1, 114.6, 146.9, 36.8
+   "``rx_clk0``", TT, 84.3, 88.8, 115.6, 31.3
+   "``rx_clk0``", FF, 71.2, 75.8, 99.9, 28.7
+   "``rx_clk1``", SS, 103.1, 119.7, 134.1, 31.0
+   "``rx_clk1``", TT, 79.2, 92.9, 104.7, 25.5
+   "``rx_clk1``", FF, 66.8, 79.2, 89.7, 22.9
+   "``rx_clk2``", SS, 104.0, 113.7, 140.5, 36.5
+   "``rx_clk2``", TT, 79.2, 88.1, 109.5, 30.3
+   "``rx_clk2``", FF, 66.5, 75.3, 93.9, 27.4
+   "``rx_clk3``", SS, 96.3, 128.8, 156.7, 60.5
+   "``rx_clk3``", TT, 74.1, 100.5, 123.1, 49.0
+   "``rx_clk3``", FF, 62.7, 86.1, 105.9, 43.2
+   "``ring_clk``", SS, 140.4, 141.5, 142.9, 2.5
+   "``ring_clk``", TT, 111.5, 112.5, 113.9, 2.4
+   "``ring_clk``", FF, 96.6, 97.7, 99.1, 2.5
+   "``scan_clk`` in ``shift``", SS, 272.6, 298.9, 336.9, 64.3
+   "``scan_clk`` in ``shift``", TT, 214.8, 236.2, 266.2, 51.4
+   "``scan_clk`` in ``shift``", FF, 185.2, 204.0, 229.7, 44.5
 
 Resets
 ======
@@ -297,9 +297,11 @@ Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
 run r22 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
-sign-off, inside the block's share.
+sign-off, inside the block's share, and run r29 2.44% (17.1 mV) and 2.32%
+(16.3 mV), both at the program table macro.
 
-The analysis ran at 0.7 V with the power of the workload run at TT (120.6 mW)
+The analysis ran at 0.7 V with the power of the workload run at TT (121.7 mW
+in run r29)
 and the macro power of the specification, and the worst point is at the
 program table macro. Because the macro figures are not from a model of the
 macros, the drop is an estimate. The sign-off bar of the block is still the
@@ -312,7 +314,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r22, as reordered after the clock tree.
+lengths are those of run r29, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -328,15 +330,15 @@ lengths are those of run r22, as reordered after the clock tree.
      - True
    * - 4
      - ``ring_clk``
-     - 149
+     - 151
      - Inverted
    * - 5 and 6
      - ``core_clk``
-     - 5,760 each
+     - 5,896 each
      - True
    * - 7
      - ``core_clk``
-     - 5,761
+     - 5,897
      - Inverted
 
 To shift, the tester must hold these for the whole shift:
@@ -349,7 +351,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r22 passed from two random states (``make
+final netlist of run r29 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
