@@ -200,10 +200,13 @@ module context_engine
   assign unreserved_late = stage_unreserved[8] | stage_unreserved[9] | stage_unreserved[10];
   assign sweep_due = sweep_timer == 6'd63;
   assign sweep_skip = sweep_due & parser_ctx_valid & (parser_ctx == sweep_pointer);
-  assign issue_packet = candidate_valid & (candidate.gap | ~packet_blocked);
+  // An operation without a reserved entry never issues in the cycle after another one. Its
+  // record decision in C9 would come one cycle after the first one's, and event_space shows a
+  // push only two cycles after its decision, so both records could claim the last free entry.
+  assign issue_packet = candidate_valid & (candidate.gap | ~packet_blocked) & ~stage_unreserved[1];
   // A due sweep waits for a free queue entry for 4,096 cycles at most, then issues without one,
   // so that every context is updated within a bounded time whatever the event port does.
-  assign sweep_unheld = event_space | sweep_wait[12];
+  assign sweep_unheld = event_space | (sweep_wait[12] & ~stage_unreserved[1]);
   assign issue_sweep = ready & ~candidate_valid & ~desc_soon & ~unreserved_late & sweep_due & ~sweep_skip & ~sweep_blocked & sweep_unheld;
 
   // The sweep time is local time less the lag. Its upper half takes the borrow in C1.

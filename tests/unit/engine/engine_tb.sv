@@ -92,12 +92,19 @@ module engine_tb;
   int   queue_held = 0;
   int   queue_reserved = 0;
   logic queue_space = 1'b1;
+  int   pushes_stored = 0;
+  int   full_pushes = 0;
 
   assign event_space = queue_limited ? queue_space : 1'b1;
 
   always @(posedge clk) begin
     int held;
     int reserved;
+    if (!rst_n) begin
+      pushes_stored = 0;
+    end else if (event_push && (!queue_limited || queue_held < queue_depth)) begin
+      pushes_stored++;
+    end
     if (!rst_n || !queue_limited) begin
       queue_held = 0;
       queue_reserved = 0;
@@ -110,6 +117,7 @@ module engine_tb;
           held++;
         end else begin
           failed++;
+          full_pushes++;
           $display("  FAIL record pushed into a full queue (cycle %0d)", cycle);
         end
         if (event_push_reserved) begin
@@ -1904,6 +1912,133 @@ module engine_tb;
     check_units(700, 0, 0, 1'b1, "context 700 after the drop");
   endtask
 
+  // A record decision in C9 shows in event_space only two cycles later, so with one free queue
+  // entry two operations without a reserved entry one cycle apart would both push. The queue has
+  // two entries, full behind a stalled port, and one record leaves two cycles after the first
+  // operation issues. First pair: a packet with a record, then a sweep that has waited 4,096
+  // cycles for an entry and has a record too. Second pair: a gap, then a packet with a record.
+  // The second record of each pair must be dropped and counted, never pushed into a full queue,
+  // and a later packet's verdict must carry the sequence number that the queue gives its record.
+  task automatic free_one_entry();
+    @(negedge clk);
+    queue_stalled = 1'b0;
+    @(negedge clk);
+    queue_stalled = 1'b1;
+  endtask
+
+  task automatic test_unreserved_pairs();
+    descriptor_t d;
+    int start;
+    int drops_before;
+    int full_before;
+    int k;
+    $display("test two operations without a reserved entry one cycle apart, one free queue entry");
+
+    // restart with empty contexts, the sweep pointer at context 0 and the sweep held off
+    desc_soon <= 1'b1;
+    rst_n <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    while (!ready) begin
+      @(negedge clk);
+    end
+    start = 4 * 524288 + 1000;
+    local_time <= 32'(start);
+    queue_limited = 1'b1;
+    queue_depth = 2;
+
+    // open a unit on context 0 that falls due before its sweep
+    seed_program(3, 900, start, 7000);
+    d = packet(0, 0, start + 10);
+    d.program_number = 5'd3;
+    d.profile = 4'(PROFILE_SLOW);
+    d.pusi = 1'b1;
+    d.dts_valid = 1'b1;
+    d.dts = 32'(start + 1000 + 7000);
+    send_spaced(d);
+    settle();
+
+    // fill the queue behind a stalled port
+    mark = records.size();
+    queue_stalled = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      d = packet(901, n, start + 30 + n);
+      d.tei = 1'b1;
+      send_spaced(d);
+    end
+    settle();
+    check(!event_space && queue_held == 2 && records.size() == mark + 2, "queue full with two records");
+
+    // let the due sweep of context 0 wait out its 4,096 cycles, held off by desc_soon
+    local_time <= 32'(start + 2000 + int'(cfg.sweep_lag));
+    repeat (4200) @(negedge clk);
+    check(dut.sweep_pointer == 10'd0 && dut.sweep_wait[12], "sweep of context 0 due for 4,096 cycles");
+
+    // packet with a record, desc_soon low from then on
+    drops_before = drops;
+    full_before = full_pushes;
+    mark = records.size();
+    d = packet(902, 0, start + 2000);
+    d.tei = 1'b1;
+    @(negedge clk);
+    desc <= d;
+    desc_valid <= 1'b1;
+    desc_soon <= 1'b0;
+    @(negedge clk);
+    desc_valid <= 1'b0;
+    free_one_entry();
+    settle();
+    desc_soon <= 1'b1;
+    settle();
+    show_records(mark, 0, 1024);
+    check(full_pushes == full_before, "packet then sweep: no record pushed into a full queue");
+    check(find_code_on(mark, EVT_TRANSPORT_ERROR, 902) >= 0, "packet then sweep: the packet's record pushed");
+    check(dut.sweep_pointer == 10'd1 && drops == drops_before + 1, "packet then sweep: the sweep's record dropped and counted");
+
+    // gap, then a packet with a record in the next cycle
+    check(!event_space && queue_held == 2, "queue full again");
+    drops_before = drops;
+    full_before = full_pushes;
+    mark = records.size();
+    d = '0;
+    d.gap = 1'b1;
+    d.gap_epoch = 4'd1;
+    @(negedge clk);
+    desc <= d;
+    desc_valid <= 1'b1;
+    d = packet(903, 0, start + 2100);
+    d.tei = 1'b1;
+    d.gap_epoch = 4'd1;
+    @(negedge clk);
+    desc <= d;
+    @(negedge clk);
+    desc_valid <= 1'b0;
+    free_one_entry();
+    settle();
+    show_records(mark, 0, 1024);
+    check(full_pushes == full_before, "gap then packet: no record pushed into a full queue");
+    check(find_code(mark, EVT_LINK_GAP) >= 0, "gap then packet: the gap's record pushed");
+    check(drops == drops_before + 1 && find_code_on(mark, EVT_TRANSPORT_ERROR, 903) < 0,
+          "gap then packet: the packet's record dropped and counted");
+
+    // free the port; the next record flags the loss and its verdict carries the queue's number
+    queue_stalled = 1'b0;
+    settle();
+    mark = records.size();
+    d = packet(904, 0, start + 2200);
+    d.tei = 1'b1;
+    d.gap_epoch = 4'd1;
+    send_spaced(d);
+    settle();
+    k = find_code_on(mark, EVT_TRANSPORT_ERROR, 904);
+    check(k >= 0 && records[k].flags[FLAG_EVENTS_LOST], "next record flags the dropped record");
+    $display("  verdict sequence %0d capture %0d, records stored by the queue since reset %0d",
+             verdicts[verdicts.size() - 1].sequence_number, verdicts[verdicts.size() - 1].capture, pushes_stored);
+    check(verdicts[verdicts.size() - 1].capture && verdicts[verdicts.size() - 1].sequence_number == 16'(pushes_stored - 1),
+          "verdict carries the sequence number of the record in the queue");
+    queue_limited = 1'b0;
+  endtask
+
   initial begin
     fork
       begin
@@ -1936,6 +2071,7 @@ module engine_tb;
     test_tb_order();
     test_stalled_port();
     test_section_limit();
+    test_unreserved_pairs();
     if (failed == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,4 +1,4 @@
-// Sweep issue property
+// Sweep issue properties
 
 module sweep_issue
   import tsmon_pkg::*;
@@ -18,6 +18,7 @@ module sweep_issue
 
   logic        issue_sweep;
   logic [10:1] stage_bank;
+  logic [10:1] stage_unreserved;
 
   context_engine dut (
     .clk(clk),
@@ -44,6 +45,7 @@ module sweep_issue
 
   assign issue_sweep = dut.issue_sweep;
   assign stage_bank = dut.stage_bank;
+  assign stage_unreserved = dut.stage_unreserved;
 
   // hold reset for the first two cycles
   logic [1:0] start = 2'd0;
@@ -65,6 +67,17 @@ module sweep_issue
   always @(*) begin
     if (start == 2'd2) begin
       assert (!(issue_sweep && stage_bank[9]));
+    end
+  end
+
+  // Two operations without a reserved queue entry are never in consecutive stages, whatever the
+  // descriptors and the queue space do. The record decision of the second one in C9 is then at
+  // least two cycles after the first one's, and event_space already shows the first push.
+  always @(*) begin
+    if (start == 2'd2) begin
+      for (int k = 1; k < 10; k++) begin
+        assert (!(stage_unreserved[k] && stage_unreserved[k + 1]));
+      end
     end
   end
 

@@ -62,9 +62,11 @@ module descriptor_lead
     end
   end
 
-  // count cycles of desc_soon high, cycles since the last desc_send and cycles a descriptor waits
+  // count cycles of desc_soon high, cycles since the last desc_send and gap_emit, and cycles a
+  // descriptor waits
   logic [3:0] soon_cycles = 4'd0;
   logic [4:0] done_age = 5'd31;
+  logic [1:0] gap_age = 2'd3;
   logic [3:0] wait_cycles = 4'd0;
 
   always @(posedge clk) begin
@@ -77,6 +79,11 @@ module descriptor_lead
       done_age <= 5'd1;
     end else if (done_age != 5'd31) begin
       done_age <= done_age + 5'd1;
+    end
+    if (dut.gap_emit) begin
+      gap_age <= 2'd1;
+    end else if (gap_age != 2'd3) begin
+      gap_age <= gap_age + 2'd1;
     end
     if (!dut.desc_waiting) begin
       wait_cycles <= 4'd0;
@@ -91,6 +98,16 @@ module descriptor_lead
     if (start == 2'd2 && rst_n && done) begin
       assert (desc_soon && soon_cycles >= 4'd9);
       assert (done_age >= 5'd23);
+    end
+  end
+
+  // A gap descriptor has the same lead, and leaves at least 5 cycles after a packet descriptor
+  // and 2 cycles after the gap descriptor before it.
+  always @(*) begin
+    if (start == 2'd2 && rst_n && dut.gap_emit) begin
+      assert (desc_soon && soon_cycles >= 4'd9);
+      assert (done_age >= 5'd5);
+      assert (gap_age >= 2'd2);
     end
   end
 
