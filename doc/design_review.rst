@@ -12,8 +12,9 @@ a later reading of the plan. S3 and S4 held on the RTL and got their tests.
 S5 changed the bond rules, and the changed rules were reviewed once more
 against the requirements and the specification alone before the RTL was
 final. Findings S6 to S9 are faults of the release 1.2 RTL, S10 and S11
-faults of commit 117f238 and S12 and S13 faults of commit 021505a, each shown
-with a failing input, and the current RTL carries their fixes.
+faults of commit 117f238, S12 and S13 faults of commit 021505a and S14 a
+fault of commit d8961a3, each shown with a failing input, and the current RTL
+carries their fixes.
 
 The last column names the testbench run, unit testbench or layout run that
 covers the finding. Bench runs are the cases of the top-level testbench in
@@ -397,3 +398,21 @@ marked planned does not exist yet.
      - ``value_c`` of EB_MODEL_LIMIT and ``value_b`` of EB_UNDERFLOW take EB
        only on a PES stream.
      - ``test_section_limit`` in ``tests/unit/engine``
+   * - S14
+     - The queue is full behind a stalled event port and a sweep whose visit
+       raises DELAY has been due for over 4,096 cycles. A TRANSPORT_ERROR
+       packet issues as the port takes one record, and the sweep issues
+       without an entry in the next cycle. Both record decisions in C9 see
+       the one free entry, since ``event_space`` shows a push only two cycles
+       after its decision, so the sweep's record is pushed into a full queue
+       and lost. COUNT_EVENTS counts it, COUNT_EVENT_DROPS does not, and
+       every later capture frame carries a sequence number one above its
+       record's. A packet whose descriptor follows a gap descriptor in the
+       next cycle can meet the same loss.
+     - High
+     - An operation without a reserved entry (a packet, a gap or a sweep
+       that found ``event_space`` low) never issues in the cycle after
+       another one. The second record decision then sees the first push,
+       and its record is dropped and counted.
+     - ``test_unreserved_pairs`` and ``sweep_issue.sby`` in
+       ``tests/unit/engine``

@@ -264,7 +264,10 @@ written to staging, and its verdict is formed in C9, 2 + 9 = 11 cycles after
 that write. It leaves the engine in the following cycle. A packet whose last
 words arrive after a pause gets its descriptor up to four cycles later, so
 that ``desc_soon`` still leads it by ten cycles, and its verdict leaves at
-most 16 cycles after the write. The verdict is due
+most 16 cycles after the write. A packet whose descriptor comes in the cycle
+after a gap descriptor, which only a packet that did not wait can do, is held
+one cycle in C0 (*context engine*, Sweep issue), and its verdict leaves 13
+cycles after the write. The verdict is due
 within 20 cycles of the staging write of the packet's last word. The worst
 case, a descriptor that waits behind a sweep of its context, is derived under
 Pipeline above and meets that bound. The staging slack under `Capture`_ is

@@ -516,7 +516,8 @@ write on a single-port macro. The bank clear owns every port until ready.
    * - ``desc_soon``
      - low
    * - ``event_space``
-     - high, or the sweep has been due for 4,096 cycles
+     - high, or the sweep has been due for 4,096 cycles and no operation
+       without a reserved entry is in C1
    * - operations in C8 to C10
      - none without a reserved entry (a packet, a gap or a sweep that issued
        with ``event_space`` low), since its record could take the same free
@@ -541,8 +542,22 @@ and its record is pushed or dropped as a packet's. The wait bounds the round
 at about 1,024 × 4,200 cycles (3.9 ms), within the 2^18 ticks that ``last``
 can tell.
 
-The parser sends descriptors at least 23 cycles apart, and ``desc_soon`` is
-high for at least 10 cycles before each. A packet then never waits. Both
+An operation without a reserved entry (a packet, a gap, or a sweep that
+issues with ``event_space`` low) never issues in the cycle after another one.
+Its record decision in C9 would come in the cycle in which the first one's
+record is pushed, and ``event_space`` shows that push only from the next
+cycle, so both records would take the last free entry and the second would be
+lost in the queue. A packet or gap that comes in such a cycle is held for one
+cycle, and a due sweep without an entry waits one cycle. The second decision
+then sees the first push, and a record that finds no entry is dropped and
+counted.
+
+The parser sends packet descriptors at least 23 cycles apart and a gap
+descriptor at least 5 cycles after a packet descriptor and 2 after a gap
+descriptor, and ``desc_soon`` is high for at least 10 cycles before each
+descriptor. A packet then never waits for an older operation. It is held for
+one cycle only when its descriptor comes in the cycle after a gap descriptor,
+and its verdict then leaves 11 cycles after its descriptor. Both
 signals follow how soon a descriptor can come, not how far a packet has come,
 so a packet that waits in the parser for its last words holds off neither the
 sweep nor a visit of its context. If a
@@ -668,6 +683,10 @@ When requests meet
    * - packet event and sweep reservation
      - The sweep does not issue while an operation without an entry is in C8
        to C10, so a reserved entry is never taken by another record.
+   * - two records without an entry
+     - Never decided in consecutive cycles, since an operation without an
+       entry does not issue in the cycle after another one. The second
+       decision sees the first push in ``event_space``.
 
 Bank clear and ready
 --------------------
@@ -688,11 +707,14 @@ Verification
 
 The unit testbench ``tests/unit/engine/run.sh`` drives the engine alone with
 descriptors, the sweep controls and a model of the event queue, and watches
-every bank write. It ends with two k-induction proofs (SBY, smtbmc with z3):
-a sweep never issues while a packet or sweep is in C9, and no packet is ever
-held while the descriptors keep the parser's lead and spacing. The runs below
-cover the bank and program-clock cases and the descriptor spacings that the
-parser never produces.
+every bank write. It ends with two k-induction proofs (SBY, smtbmc with z3).
+The first shows that a sweep never issues while a packet or sweep is in C9
+and that two operations without a reserved entry are never in consecutive
+stages. The second shows that while the descriptors keep the parser's lead
+and spacing, a packet never waits for an older operation on its context or
+bank and is held only for one cycle after a gap. The runs below cover the
+bank and program-clock cases and the descriptor spacings that the parser
+never produces.
 
 .. list-table::
    :header-rows: 1
@@ -742,16 +764,31 @@ parser never produces.
        third 300 ticks later, which drops the first one's elementary stream
        bytes from TB. EB_MODEL_LIMIT carries ``value_a`` 0, ``value_b`` 448
        and ``value_c`` 0.
+   * - ``test_unreserved_pairs``
+     - The queue model has two entries, full behind a stalled port, and one
+       record leaves two cycles after the first operation of a pair issues.
+       A TRANSPORT_ERROR packet, then in the next cycle a due underflow sweep
+       that has waited 4,096 cycles: the packet's record is pushed and the
+       sweep's is dropped and counted. A gap, then a TRANSPORT_ERROR packet
+       in the next cycle: the gap's record is pushed and the packet's is
+       dropped and counted. No record is pushed into a full queue, the next
+       record carries FLAG_EVENTS_LOST, and the next packet's verdict
+       carries the sequence number that the queue gives its record.
    * - ``sweep_issue.sby``
      - Proves that ``issue_sweep`` is never high while a bank operation is
-       in C9.
+       in C9, and that no two consecutive stages both hold an operation
+       without a reserved entry, for any descriptors and queue space.
    * - ``no_hold.sby``
-     - Proves that ``held_valid`` never rises when ``desc_soon`` is high in
-       the 10 cycles before each packet descriptor and packet descriptors are
-       at least 23 cycles apart. ``descriptor_lead.sby`` under
-       ``tests/unit/parser`` proves both bounds for the parser, so in the
-       block no packet waits in C0 and the held path of the program table is
-       never read.
+     - Assumes that ``desc_soon`` is high in the 10 cycles before each
+       descriptor, that packet descriptors are at least 23 cycles apart, and
+       that a gap descriptor comes at least 5 cycles after a packet
+       descriptor and 2 after a gap descriptor. Proves that
+       ``packet_blocked`` is never high with a packet candidate, and that
+       ``held_valid`` is high only while the gap before the held packet is
+       in C2, which is for one cycle. ``descriptor_lead.sby`` under
+       ``tests/unit/parser`` proves these bounds for the parser, so in the
+       block no packet waits in C0 for an older operation, and the held path
+       of the program table is read only by a packet held after a gap.
 
 Each check was seen to fail on a changed copy of ``context_engine.sv``. With
 the C0 wait of a packet on another context of the bank removed, the second
@@ -767,7 +804,14 @@ the cases in which a sweep or a packet of the same bank is still in C9.
 On the engine of commit 021505a, whose sweep waited for a free entry without
 a bound, ``test_stalled_port`` failed 10 checks (no sweep during the stall,
 TB_OVERFLOW with 562 of 512 bytes at 31 of 31 packets), and
-``test_section_limit`` failed on ``value_c`` 72.
+``test_section_limit`` failed on ``value_c`` 72. On the engine of commit
+08be5c5, which let an operation without an entry issue in the cycle after
+another one, ``test_unreserved_pairs`` failed 8 checks: both second records
+were pushed into the full queue (two failures of the queue model and two of
+the test), neither was counted as a drop, the next record had no
+FLAG_EVENTS_LOST, and the verdict's sequence number was one above the
+queue's. ``sweep_issue.sby`` failed the induction step of its new assertion
+there and ended UNKNOWN.
 
 Mutants
 ~~~~~~~
@@ -810,12 +854,15 @@ copy with the second.
        353 and 354, whose sweeps issued beside a packet in C9.
    * - bit 16 of ``held_arrival_low`` stuck at 1 in ``program_table``
      - caught
-     - equivalent in the block
+     - not run on the current RTL
      - Only a held packet reads this path. ``test_held_pcr`` loses its
-       interval event. No packet is held in the block (``no_hold.sby`` with
-       ``descriptor_lead.sby``). An earlier sign-off run proved the mutant
-       equivalent in the full design, and the CI run of d750b9e left the
-       proof undecided.
+       interval event. Up to commit 08be5c5 no packet was held in the
+       block, an earlier sign-off run proved the mutant equivalent in the
+       full design, and the CI run of d750b9e left the proof undecided. From
+       e50547c on, a packet whose descriptor comes in the cycle after a gap
+       descriptor is held for one cycle and reads this path, so the mutant
+       is no longer equivalent in the block. Whether a top-level case holds
+       a packet that way was not checked.
    * - ``op[9].context_id == sweep_pointer`` stuck at 1 in ``sweep_forward``
      - not caught, equivalent
      - equivalent

@@ -130,11 +130,17 @@ cycle.
 A return without a reservation held is ignored. An unreserved push needs
 ``event_space`` high, and a reserved push needs its reservation. A push made
 under these rules is always stored. Note that ``event_space`` covers a single
-claim: in a cycle with one unreserved entry left, a reservation and an
-unreserved push together are both accepted, and the queue is then committed to
-one more record than it can hold. If the port has not freed an entry by the
-time the reserved push comes, that record is lost as described below. The
-engine avoids this by making at most one claim per cycle.
+claim, and that a claim shows in it only from the cycle after the claim. Two
+claims that are both decided on the same value of ``event_space`` can take
+the same entry. In a cycle with one unreserved entry left, a reservation and
+an unreserved push together are both accepted, and the queue is then
+committed to one more record than it can hold. An unreserved push decided in
+the cycle of another unreserved push finds the queue full. Either way a record
+is lost as described below. The engine decides every claim on an
+``event_space`` that already shows the claims before it: it makes no
+reservation while an operation without a reserved entry is in C8 to C10, and
+it never issues two operations without a reserved entry in consecutive
+cycles (*context engine*, Sweep issue).
 
 Drop and flag rule
 ------------------

@@ -242,7 +242,8 @@ input word that holds the packet's last byte. A descriptor is sent only when
 packet descriptor is at least 23 cycles old. A packet whose last words arrive
 after a pause therefore waits up to four more cycles. Packet descriptors are
 at least 23 cycles apart, and a gap descriptor comes at least 5 cycles after
-the packet descriptor before it.
+the packet descriptor before it and at least 2 cycles after the gap descriptor
+before it. A packet descriptor can come in the cycle after a gap descriptor.
 
 .. list-table:: Parser pipeline
    :header-rows: 1
@@ -287,10 +288,11 @@ cycles before the descriptor, which is then not delayed. It can also be high
 with no descriptor to follow, for instance for a packet that is then dropped
 or stops again.
 
-The proof ``tests/unit/parser/descriptor_lead.sby`` (abc pdr) shows both
+The proof ``tests/unit/parser/descriptor_lead.sby`` (abc pdr) shows these
 bounds for any input words, rules and resets: ``desc_soon`` is high in the
-ten cycles before every packet descriptor, and packet descriptors are at
-least 23 cycles apart. It also shows that a complete packet waits at most
+ten cycles before every descriptor, packet descriptors are at least 23 cycles
+apart, and a gap descriptor comes at least 5 cycles after a packet descriptor
+and 2 after a gap descriptor. It also shows that a complete packet waits at most
 four cycles for its descriptor, so its verdict stays within the 20 cycles, and
 that no packet completes while another waits. ``tests/unit/parser/run.sh`` runs
 it after the testbenches.
