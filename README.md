@@ -22,10 +22,17 @@ the final database.
 
 ## Status
 
-Commit d8961a3's RTL is **signed off** on its layout, run r29
-(`runs/r29-clean-checkout.rst`), made with the flow of a20d0eb. A fresh clone
-of d8961a3 with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record` to the routed database (0 overflow, 0 router
+The current RTL, commit e50547c, has **no signed-off layout yet**. It mends
+design review S14: an operation without a reserved event queue entry no
+longer issues in the cycle after another one, so no record is pushed into a
+full queue. Run r30 lays it out from a fresh clone of e50547c with `make
+signoff SIGNOFF_FLAGS=--record`; until that run has passed sign-off, the last
+finished and signed-off layout is that of commit d8961a3's RTL, run r29
+(`runs/r29-clean-checkout.rst`), made with the flow of a20d0eb, and the
+picture, the targets table and the integration notes below are r29's.
+
+Run r29: a fresh clone of d8961a3 with an empty build folder ran `make
+signoff SIGNOFF_FLAGS=--record` to the routed database (0 overflow, 0 router
 violations), where the ECO stage stopped on one core clock pin at 60.2 ps of
 slew at SS. The ECO stage now splits such a clock net on the routed database
 (a20d0eb). The same folder then ran `make signoff SIGNOFF_FLAGS=--record` at
@@ -33,13 +40,8 @@ a20d0eb, whose earlier stages have the same input hashes, so only the ECO
 stage and what follows ran again: the ECO met every check on the routed wires
 (worst clock pin 49.3 ps at SS), the sign-off ended **SIGNOFF PASS**
 (28 checks passed, in 63 min) and the own checks passed (7 of 7, in 20 min).
-The release bars (`signoff run --release`) have not run on this layout, and
-no fresh clone of a20d0eb or later has run the whole target, so it is not a
-release. It is a new layout of the current RTL, which holds release 1.2's
-still limit, the four mends of 117f238 (design review, S6 to S9), the limits
-compared in two halves and TB's byte order (S10 and S11), and the bounded
-sweep wait and the section streams' EB values (S12 and S13). The previous
-signed-off layout is that of 117f238 (run r26).
+The release bars (`signoff run --release`) have not run on it, so it is not a
+release.
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -47,8 +49,9 @@ r22) and release 1.0 commit 38121a4 (run r21). `signoff/pending` holds only
 the project's own `placed_instances` row.
 
 How to build each: clone the repository, check out the commit and link
-`build` to an empty folder. For release 1.0 or 1.1, for 117f238, or for the
-current layout (run r29) at a20d0eb or later, run `make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
+`build` to an empty folder. For release 1.0 or 1.1, for 117f238, for run
+r29's layout at a20d0eb (or a later commit up to 08be5c5), or for the current
+RTL's layout at e50547c or later, run `make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
 906e921), which builds release 1.1's layout first, applies
 `eco/still_limit.patch` to a copy in `build/release-1.2`, and leaves the
 ECO's layout in `build/release-1.2/build/eco`. Release 1.2's database is
@@ -110,8 +113,11 @@ in two halves (b4afb8c) came from a ring write that gave a false delay
 overflow and a false EB overflow (design review, S11). After 021505a, the
 bounded wait of a sweep for a free event queue entry and the EB value of a
 section stream's records (d8961a3) came from false TB overflows after an event
-port stall and a wrong EB_MODEL_LIMIT value (design review, S12 and S13). Any further change to `rtl/` must do
-the same.
+port stall and a wrong EB_MODEL_LIMIT value (design review, S12 and S13).
+After 08be5c5, the rule that an operation without a reserved event queue
+entry never issues in the cycle after another one (e50547c) came from a sweep
+record lost in a full queue after a port stall (design review, S14). Any
+further change to `rtl/` must do the same.
 
 ## Using the repository
 
