@@ -245,10 +245,18 @@ What was not done
   and no fresh clone of a20d0eb or later ran the whole target: the stages up
   to the detailed route were made at d8961a3 and reused by their input
   hashes. The layout is therefore not a release.
-- ``make views`` and ``scripts/spare_report.tcl`` were not run on this
-  layout. The integration notes give r29's port budgets and clock arrivals;
-  their clock, scan, spare, shift and power sections still give the figures
-  of the runs that they name.
+- ``make views`` was not run on this layout. The integration notes give
+  r29's port budgets, clock arrivals, clock trees, scan chains and power;
+  their spare and shift sections still give the figures of the runs that
+  they name.
+- ``scripts/spare_report.tcl`` ran on r29's final database after this
+  record was first written, and **failed** its distance check: all 987
+  spares are free and tied, but the largest distance from a register to the
+  nearest free spare is over the specification's 45 um for five gate kinds
+  (Floorplan, spare cells). Largest distances in um: ``nand2`` 37.3,
+  ``nor2`` 38.3, ``inv`` 37.8, ``aoi21`` 48.1, ``oai21`` 47.9, ``xor2`` 48.7,
+  ``ao22`` 48.4, ``buf`` 49.6 and ``sdf`` 63.6 (bound 80). The cause was
+  not traced in that session.
 - CI was not run on the commits after 0f6912e, which change the ECO stage
   (outside CI), documents and records.
 
