@@ -647,6 +647,14 @@ are those of release 1.2.
      - A ring write of RESIDENCE_LIMIT, INTERVAL_LIMIT or JITTER_LIMIT
        takes effect whole: each check compares with the whole old or the
        whole new value.
+   * - Records and a full queue (e50547c, not yet signed off)
+     - No record is lost in a full event queue: a record that finds no
+       free entry is dropped and counted in COUNT_EVENT_DROPS and flagged in
+       the next record, so COUNT_EVENTS counts only records that the queue
+       stores, and each capture frame carries its record's sequence number.
+       A packet whose descriptor comes in the cycle after a link-gap
+       descriptor gets its verdict one core cycle later (*tsmon
+       specification*, Verdict deadline).
 
 Release 1.2
 ===========

@@ -557,8 +557,8 @@ descriptor at least 5 cycles after a packet descriptor and 2 after a gap
 descriptor, and ``desc_soon`` is high for at least 10 cycles before each
 descriptor. A packet then never waits for an older operation. It is held for
 one cycle only when its descriptor comes in the cycle after a gap descriptor,
-and its verdict then leaves 11 cycles after its descriptor. Both
-signals follow how soon a descriptor can come, not how far a packet has come,
+and its verdict then leaves 11 cycles after its descriptor.
+``desc_soon`` and ``parser_ctx_valid`` follow how soon a descriptor can come, not how far a packet has come,
 so a packet that waits in the parser for its last words holds off neither the
 sweep nor a visit of its context. If a
 descriptor nevertheless follows a same-context sweep by one cycle, it waits
@@ -854,15 +854,16 @@ copy with the second.
        353 and 354, whose sweeps issued beside a packet in C9.
    * - bit 16 of ``held_arrival_low`` stuck at 1 in ``program_table``
      - caught
-     - not run on the current RTL
+     - not caught at e50547c
      - Only a held packet reads this path. ``test_held_pcr`` loses its
        interval event. Up to commit 08be5c5 no packet was held in the
        block, an earlier sign-off run proved the mutant equivalent in the
        full design, and the CI run of d750b9e left the proof undecided. From
        e50547c on, a packet whose descriptor comes in the cycle after a gap
        descriptor is held for one cycle and reads this path, so the mutant
-       is no longer equivalent in the block. Whether a top-level case holds
-       a packet that way was not checked.
+       is no longer equivalent in the block, and it survives the top-level
+       testbench in sign-off's draw of e50547c (survivor 11), so no
+       top-level case shows a packet held that way reading a wrong arrival.
    * - ``op[9].context_id == sweep_pointer`` stuck at 1 in ``sweep_forward``
      - not caught, equivalent
      - equivalent

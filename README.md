@@ -25,11 +25,16 @@ the final database.
 The current RTL, commit e50547c, has **no signed-off layout yet**. It mends
 design review S14: an operation without a reserved event queue entry no
 longer issues in the cycle after another one, so no record is pushed into a
-full queue. Run r30 lays it out from a fresh clone of e50547c with `make
-signoff SIGNOFF_FLAGS=--record`; until that run has passed sign-off, the last
-finished and signed-off layout is that of commit d8961a3's RTL, run r29
-(`runs/r29-clean-checkout.rst`), made with the flow of a20d0eb, and the
-picture, the targets table and the integration notes below are r29's.
+full queue. Run r30 (`runs/r30-clean-checkout.rst`) laid it out from a fresh
+clone of e50547c with `make signoff SIGNOFF_FLAGS=--record` to the final
+layout: 0 overflow, 0 router violations, and the ECO met every check on the
+routed wires (setup +10.6 ps at SS, hold +3.3 ps at FF, worst clock pin
+52.3 ps). The own checks passed on it (7 of 7). Its sign-off had passed 22
+checks, none failed, and six (routing among them) had not reported when this
+was written, so r30 is not signed off. The last finished and signed-off layout is that of commit
+d8961a3's RTL, run r29 (`runs/r29-clean-checkout.rst`), made with the flow
+of a20d0eb, and the picture, the targets table and the integration notes
+below are r29's.
 
 Run r29: a fresh clone of d8961a3 with an empty build folder ran `make
 signoff SIGNOFF_FLAGS=--record` to the routed database (0 overflow, 0 router
@@ -137,8 +142,9 @@ unconnected supply); once the placed database is there, `signoff run --early`
 on it, the placed timing in both modes, `make check` (the placed design and
 the flow settings against the floorplan targets) and the scan stitching with
 `make chains` run side by side. From a clean clone with an empty HOME it took
-14 min 7 s at 0f6912e, beside run r29's ECO stage, and 12 min 38 s at
-be1e024, beside r29's global route; earlier commits took 14 to 30 min. Synthesis and placement set that time.
+22 min 43 s at d5fbd24, beside run r30's placement and clock tree, and
+14 min 7 s at 0f6912e, beside run r29's ECO stage; earlier commits took 12 to
+30 min. Synthesis and placement set that time.
 
 | Target | What it does |
 |---|---|
@@ -215,13 +221,16 @@ checks the model itself.
 - The engine has no interlock on the program table for descriptors closer
   than the parser sends them; the context engine document states the input
   rule for faster sources.
-- Sign-off's draw over all modules has one survivor of the top-level bench
-  at d8961a3 (two on r26's layout): the reset value of lane 0's write-pointer
-  synchronizer. On r26 capture's read in the cycle of an overwrite survived
-  too, and the current RTL's draw no longer picks it. Neither can be aimed at
-  from the ports; the lanes and capture unit benches kill them, and the unit
-  documents give the reasons. Sign-off runs the top-level testbench alone, so
-  they count as survivors.
+- Sign-off's draw over all modules has two survivors of the top-level bench
+  at e50547c (one at d8961a3, two on r26's layout). The reset value of lane
+  0's write-pointer synchronizer cannot be aimed at from the ports, and the
+  lanes unit bench kills it. Bit 16 of the program table's held arrival
+  stuck at 1 is read only by a packet held one cycle after a gap descriptor,
+  and no top-level case shows it; the engine unit bench's `test_held_pcr`
+  kills it. On r26 capture's read in the cycle of an overwrite survived too,
+  and the current RTL's draw no longer picks it. The unit documents give the
+  reasons. Sign-off runs the top-level testbench alone, so they count as
+  survivors.
 - Two mutants of sign-off's control draw in deskew survive the top-level
   bench: the `!restart` and the `state == ALIGN || expected_s1` terms of the
   raw marker stamp's load, each stuck at 1. A marker that only a mutant keeps
