@@ -10,14 +10,13 @@ joins the register ring on the north edge of its west arm. The behaviour at the
 ports is specified in *tsmon interface*, and the design in *tsmon
 specification*.
 
-The current layout is that of run r29, a new layout of the RTL of commit
-d8961a3 made with the flow of a20d0eb. It passed sign-off (SIGNOFF PASS), but
-the release bars have not run on it, so it is not a release; section `After
-release 1.2`_ gives what it changes at the ports. The port budgets,
-arrivals and clock trees below are r29's. The other sections give the figures
-of the run that they name, mostly run r22 (release 1.1) and its ECO, run r25
-(release 1.2), because r29's spare and shift-constraint figures and its
-views are not recorded in these notes yet.
+The current layout is that of run r30, a layout of the RTL of commit
+e50547c made from a clean checkout of that commit. It passed sign-off
+(SIGNOFF PASS), but the release bars have not run on it, so it is not a
+release; section `After release 1.2`_ gives what it changes at the ports.
+The port budgets, arrivals, clock trees, power, scan chains, spare cells and
+shift slack below are r30's. The other figures give the run that they name,
+mostly run r22 (release 1.1) and its ECO, run r25 (release 1.2).
 
 Release 1.2 (commit a47aa2d, run r25) is a metal-only ECO on the layout of
 release 1.1 (commit 31d0237, run r22). The ECO rewired eight spare gates in
@@ -113,26 +112,26 @@ pins on the south and north edges on M5.
      - 100 ps outside the pin in and out on the chain's clock (see `Scan`_)
      - 3.0 ns in and out on ``scan_clk``
 
-The block meets every budget in its sign-off of run r29. The table gives the
+The block meets every budget in its sign-off of run r30. The table gives the
 mean arrival of each clock at its registers, from which the budgets count,
 and the spread of the port registers' arrivals about that mean (sign-off's
 port skew).
 
-.. csv-table:: Clock arrival, run r29 sign-off
+.. csv-table:: Clock arrival, run r30 sign-off
    :header: "Clock", "SS (ps)", "TT (ps)", "FF (ps)", "Port skew at SS (ps)", "Bound (ps)"
    :widths: 24 14 14 14 18 16
 
-   "``core_clk``", 274.0, 217.9, 188.9, 21.4, 44.4
-   "``rx_clk0``", 105.1, 81.6, 69.9, 19.8, 319.95
-   "``rx_clk1``", 110.3, 85.9, 73.3, 14.3, 319.95
-   "``rx_clk2``", 104.4, 81.1, 69.4, 17.6, 319.95
-   "``rx_clk3``", 118.7, 92.9, 79.7, 29.9, 319.95
-   "``ring_clk``", 131.1, 104.5, 90.8, 1.3, 500.0
-   "``scan_clk`` in ``shift``", 278.2, 220.3, 190.5, 36.4, 500.0
+   "``core_clk``", 264.3, 210.4, 182.8, 20.5, 44.4
+   "``rx_clk0``", 108.9, 85.4, 73.8, 14.7, 319.95
+   "``rx_clk1``", 111.1, 87.2, 75.0, 16.8, 319.95
+   "``rx_clk2``", 118.5, 92.4, 79.1, 21.7, 319.95
+   "``rx_clk3``", 107.6, 84.1, 72.4, 13.9, 319.95
+   "``ring_clk``", 129.5, 102.7, 89.1, 10.3, 500.0
+   "``scan_clk`` in ``shift``", 268.8, 213.1, 184.6, 25.3, 500.0
 
-The tightest port path for setup is a stream output, ``evt_tdata[22]``, with
-32.8 ps of slack at SS within its 490 ps output delay (run r29). For hold the
-tightest stream output is ``cap_tlast``, with 63.6 ps at FF.
+The tightest port path for setup is a stream output, ``evt_tdata[5]``, with
+32.3 ps of slack at SS within its 490 ps output delay (run r30). For hold the
+tightest stream output is ``cap_tlast``, with 74.1 ps at FF.
 
 Route each lane from its PHY as a group, with the clock beside its data,
 because the lane window counts from the clock edge at the block pin. The block
@@ -172,37 +171,37 @@ domain clock passes a clock mux at its root, which selects ``scan_clk`` when
 
 The table gives the insertion delay from each clock pin to the register and
 macro clock pins, and the skew between them, measured on the extracted layout
-of run r29 (``make clock_tree``, late arrivals). Every tree meets its skew and
+of run r30 (``make clock_tree``, late arrivals). Every tree meets its skew and
 insertion bounds at every corner, and every clock pin its 60 ps slew limit
-(at most 49.3 ps, at SS). The stream and ring budgets count from the mean
+(at most 52.3 ps, at SS). The stream and ring budgets count from the mean
 arrival at the clock's registers, and the hand-off SDC names the reference
 register of each clock.
 
-.. csv-table:: Clock insertion and skew, run r29
+.. csv-table:: Clock insertion and skew, run r30
    :header: "Clock", "Corner", "Insertion min (ps)", "Insertion mean (ps)", "Insertion max (ps)", "Skew (ps)"
    :widths: 24 10 17 17 17 15
 
-   "``core_clk``", SS, 273.7, 294.2, 319.0, 45.4
-   "``core_clk``", TT, 217.1, 233.7, 257.4, 40.3
-   "``core_clk``", FF, 187.8, 202.4, 226.0, 38.2
-   "``rx_clk0``", SS, 110.1, 114.6, 146.9, 36.8
-   "``rx_clk0``", TT, 84.3, 88.8, 115.6, 31.3
-   "``rx_clk0``", FF, 71.2, 75.8, 99.9, 28.7
-   "``rx_clk1``", SS, 103.1, 119.7, 134.1, 31.0
-   "``rx_clk1``", TT, 79.2, 92.9, 104.7, 25.5
-   "``rx_clk1``", FF, 66.8, 79.2, 89.7, 22.9
-   "``rx_clk2``", SS, 104.0, 113.7, 140.5, 36.5
-   "``rx_clk2``", TT, 79.2, 88.1, 109.5, 30.3
-   "``rx_clk2``", FF, 66.5, 75.3, 93.9, 27.4
-   "``rx_clk3``", SS, 96.3, 128.8, 156.7, 60.5
-   "``rx_clk3``", TT, 74.1, 100.5, 123.1, 49.0
-   "``rx_clk3``", FF, 62.7, 86.1, 105.9, 43.2
-   "``ring_clk``", SS, 140.4, 141.5, 142.9, 2.5
-   "``ring_clk``", TT, 111.5, 112.5, 113.9, 2.4
-   "``ring_clk``", FF, 96.6, 97.7, 99.1, 2.5
-   "``scan_clk`` in ``shift``", SS, 272.6, 298.9, 336.9, 64.3
-   "``scan_clk`` in ``shift``", TT, 214.8, 236.2, 266.2, 51.4
-   "``scan_clk`` in ``shift``", FF, 185.2, 204.0, 229.7, 44.5
+   "``core_clk``", SS, 264.5, 284.0, 314.3, 49.8
+   "``core_clk``", TT, 209.4, 225.9, 251.4, 42.0
+   "``core_clk``", FF, 180.6, 196.0, 219.4, 38.8
+   "``rx_clk0``", SS, 110.8, 118.6, 135.1, 24.4
+   "``rx_clk0``", TT, 85.3, 92.8, 106.6, 21.3
+   "``rx_clk0``", FF, 72.7, 80.0, 92.5, 19.8
+   "``rx_clk1``", SS, 101.7, 120.7, 137.3, 35.6
+   "``rx_clk1``", TT, 78.3, 94.5, 108.5, 30.2
+   "``rx_clk1``", FF, 66.2, 81.1, 94.0, 27.7
+   "``rx_clk2``", SS, 101.7, 128.5, 138.4, 36.7
+   "``rx_clk2``", TT, 78.7, 100.0, 108.4, 29.8
+   "``rx_clk2``", FF, 66.8, 85.5, 93.3, 26.5
+   "``rx_clk3``", SS, 107.2, 117.1, 133.8, 26.5
+   "``rx_clk3``", TT, 82.6, 91.3, 105.2, 22.6
+   "``rx_clk3``", FF, 70.2, 78.5, 91.1, 20.8
+   "``ring_clk``", SS, 128.2, 139.8, 147.5, 19.3
+   "``ring_clk``", TT, 100.7, 110.7, 117.9, 17.2
+   "``ring_clk``", FF, 86.8, 96.0, 102.8, 16.0
+   "``scan_clk`` in ``shift``", SS, 261.5, 289.0, 319.7, 58.2
+   "``scan_clk`` in ``shift``", TT, 205.9, 228.7, 254.5, 48.6
+   "``scan_clk`` in ``shift``", FF, 177.3, 197.9, 221.5, 44.2
 
 Resets
 ======
@@ -297,11 +296,12 @@ Run r14 measured 4.36% (30.5 mV) on VSS at a cell in the row under the notch,
 whose upper ground rail lies on the notch's edge where the M5 straps end
 without a via. The floorplan now ends that row at the notch's west face, and
 run r22 on it measured 2.44% (17.1 mV) on VDD and 2.32% (16.2 mV) on VSS in
-sign-off, inside the block's share, and run r29 2.44% (17.1 mV) and 2.32%
-(16.3 mV), both at the program table macro.
+sign-off, inside the block's share, run r29 2.44% (17.1 mV) and 2.32%
+(16.3 mV), and run r30 2.44% (17.1 mV) and 2.32% (16.2 mV), both at the program
+table macro.
 
-The analysis ran at 0.7 V with the power of the workload run at TT (121.7 mW
-in run r29)
+The analysis ran at 0.7 V with the power of the workload run at TT (120.2 mW
+in run r30)
 and the macro power of the specification, and the worst point is at the
 program table macro. Because the macro figures are not from a model of the
 macros, the drop is an estimate. The sign-off bar of the block is still the
@@ -314,7 +314,7 @@ Scan
 The block has eight scan chains, each inside one clock domain, with chain n
 from ``scan_in[n]`` to ``scan_out[n]``. Every scan flop passes its inverted
 output on, so a chain of odd length delivers its pattern inverted. The
-lengths are those of run r29, as reordered after the clock tree.
+lengths are those of run r30, as reordered after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ To shift, the tester must hold these for the whole shift:
 and run ``scan_clk`` at up to 100 MHz, with ``scan_in`` and ``scan_out``
 within the 3.0 ns budgets above. The reset synchronizers keep their
 asynchronous reset and are on no chain. A shift of all eight chains on the
-final netlist of run r29 passed from two random states (``make
+final netlist of run r30 passed from two random states (``make
 scan_shift``).
 
 In ``func``, ``scan_in`` reaches only the unselected scan input of the first
@@ -399,45 +399,57 @@ It fails when a kind has no free spare, when a distance exceeds 45 um for a
 gate or 80 um for a flip-flop, or when an unused spare has an input that is
 not tied low.
 
-On the final layout of run r22 all 987 spares are free, and every register
-lies within the distances below of a free spare of each kind. Release 1.2
-uses 4 ``inv`` and 4 ``nand2`` (section Release 1.2), which leaves 236 and
-156 free; the largest distances on its layout are those below (the report
-run on r25's ECO database).
+On the final layout of run r30 all 987 spares are free, and every register
+lies within the distances below of a free spare of each kind
+(``scripts/spare_report.tcl`` on r30's final database, passed). The last
+column gives release 1.2's layout (the report run on r25's ECO database),
+which uses 4 ``inv`` and 4 ``nand2`` (section Release 1.2) and leaves 236
+and 156 of them free. On run r29's final database the same report failed:
+five gate kinds lay 47.9 to 49.6 um from their farthest register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 25 25 25 25
 
    * - Kind
-     - Free spares
-     - Largest distance (um)
+     - Free spares (r30)
+     - Largest distance, r30 (um)
+     - Largest distance, release 1.2 (um)
    * - ``nand2``
      - 160
+     - 36.6
      - 34.7
    * - ``nor2``
      - 160
+     - 39.4
      - 34.0
    * - ``inv``
      - 240
+     - 39.8
      - 33.0
    * - ``aoi21``
      - 80
+     - 40.5
      - 33.1
    * - ``oai21``
      - 80
+     - 40.7
      - 32.2
    * - ``xor2``
      - 80
+     - 41.2
      - 32.2
    * - ``ao22``
      - 80
+     - 42.6
      - 31.6
    * - ``buf``
      - 80
+     - 43.0
      - 32.1
    * - ``sdf``
      - 27
+     - 74.0
      - 61.5
 
 Shift constraints
@@ -497,10 +509,12 @@ four runs passed. With one scan input of chain 0 of run r21's netlist
 connected to an SRAM read data bit instead, every run failed on chain 0 (about
 2,700 of 5,462 bits wrong).
 
-The table gives the shift slack of run r22's sign-off, which times the final
+The table gives the shift slack of run r30's sign-off, which times the final
 netlist and SPEF at each corner with these constraints. The worst setup path
 in shift ends at a test enable pin, since ``scan_en`` has the 3.0 ns budget,
-and the worst hold path at every corner ends at a scan input.
+and the worst hold path at every corner ends at a scan input. The rows for
+the scan inputs behind clock gates are run r22's, from a timing session that
+was not repeated on r30.
 
 .. list-table::
    :header-rows: 1
@@ -510,19 +524,19 @@ and the worst hold path at every corner ends at a scan input.
      - SS
      - TT
      - FF
-   * - Setup, every endpoint
-     - 4,355.5
-     - 4,760.4
-     - 5,004.5
-   * - Hold, every endpoint
-     - 27.8
-     - 17.2
-     - 8.2
-   * - Setup, scan inputs behind clock gates
+   * - Setup, every endpoint (r30)
+     - 4,678.9
+     - 5,048.0
+     - 5,263.2
+   * - Hold, every endpoint (r30)
+     - 29.5
+     - 15.6
+     - 5.3
+   * - Setup, scan inputs behind clock gates (r22)
      - 9,403.1
      - 9,489.6
      - 9,539.0
-   * - Hold, scan inputs behind clock gates
+   * - Hold, scan inputs behind clock gates (r22)
      - 33.3
      - 17.5
      - 8.2
@@ -534,7 +548,8 @@ extraction, these constraints put 54 pins under that target (42 test enables,
 (also 287 SRAM inputs and 65 D pins). The ECO of run r22 padded 43 pins (30
 test enables, 13 scan inputs) with 44 delay cells, against 405 pins and 476
 cells in run r21, and the hold repair of the clock tree stage inserted 3
-buffers for shift, against 742.
+buffers for shift, against 742. The ECO of run r30 added 53 delay cells for
+hold in shift.
 
 Hand-off views
 ==============
@@ -583,9 +598,10 @@ After release 1.2
 =================
 
 Commit 117f238 is a new layout (run r26) of the release 1.2 RTL with four
-faults mended, and run r29 lays out the later RTL, which keeps those mends.
-Both passed sign-off, but the release bars have not run on either, so neither
-is a release. What you see at the ports changes as follows.
+faults mended, run r29 lays out the RTL of d8961a3, and run r30 that of
+e50547c, the current RTL; each keeps the mends before it. All three passed
+sign-off, but the release bars have not run on any of them, so none is a
+release. What you see at the ports changes as follows.
 
 .. list-table:: Port behaviour, 117f238 against release 1.2
    :header-rows: 1
@@ -618,9 +634,9 @@ is a release. What you see at the ports changes as follows.
        ``u_ring.u_core_reset_sync`` to 800 ps like the handshake toggles, and
        the hand-off SDC carries that line.
 
-The RTL after 117f238 (commit d8961a3, laid out in run r29) changes what you
-see at the ports further as follows, and its ports, budgets and register map
-are those of release 1.2.
+The RTL after 117f238 (commit d8961a3, laid out in run r29, and commit
+e50547c, laid out in run r30) changes what you see at the ports further as
+follows, and its ports, budgets and register map are those of release 1.2.
 
 .. list-table:: Port behaviour of the RTL after 117f238
    :header-rows: 1
@@ -647,14 +663,14 @@ are those of release 1.2.
      - A ring write of RESIDENCE_LIMIT, INTERVAL_LIMIT or JITTER_LIMIT
        takes effect whole: each check compares with the whole old or the
        whole new value.
-   * - Records and a full queue (e50547c, not yet signed off)
+   * - Records and a full queue (e50547c)
      - No record is lost in a full event queue: a record that finds no
        free entry is dropped and counted in COUNT_EVENT_DROPS and flagged in
        the next record, so COUNT_EVENTS counts only records that the queue
-       stores, and each capture frame carries its record's sequence number.
-       A packet whose descriptor comes in the cycle after a link-gap
-       descriptor gets its verdict one core cycle later (*tsmon
-       specification*, Verdict deadline).
+       stores, and each capture frame carries its record's sequence number. A packet whose
+       descriptor comes in the cycle after a link-gap descriptor gets its
+       verdict one core cycle later (*tsmon specification*, Verdict
+       deadline).
 
 Release 1.2
 ===========

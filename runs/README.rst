@@ -302,10 +302,10 @@ beside this file.
      - 52.4% over the L, 3.7% SLVT
    * - r30
      - clean clone at e50547c: ``make signoff SIGNOFF_FLAGS=--record``
-     - final layout; sign-off running when recorded (22 checks passed, none failed); own checks 7 of 7
-     - 97,497 at synthesis, 104,986 standard cells in the final layout
-     - +10.6 (sign-off timing, SS)
+     - SIGNOFF PASS (28 checks), own checks 7 of 7
+     - 97,483 at synthesis, 105,460 placed by sign-off's count
+     - +10.6 (sign-off, SS)
      - 0
      - met in both modes at every corner (+3.3 ps at FF)
-     - 0 overflow, 0 router violations; drc and lvs passed
+     - 0 overflow, 0 router violations; routing, drc and lvs passed
      - 52.6% over the L, 3.3% SLVT

@@ -97,19 +97,18 @@ Finish and GDS followed in 2 min.
 Sign-off
 --------
 
-``signoff run -j 14 --record`` started on the final layout at 02:35 (UTC).
-When this record was written, 77 min in, 22 checks had passed and none had
-failed:
+``signoff run -j 14 --record`` on the layout, 105 min (from 02:35 UTC, with
+the own checks running beside it for the first 32 min):
 
 ::
 
-  PASS  lock, design, bench, size, structure, coverage, equiv, mutants,
-        crossings, grid, gatesim, lvs, drc, rtl, power, placement, ir,
-        electrical, parasitics, macros, slack, corners
+  PASS  slack        39 of 39 items passed, 4203 s
+  PASS  routing      6 of 6 items passed, 6307 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS tsmon: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``routing`` and the constraint and clock checks had not reported; the
-timing audit sessions of each mode were still running, one thread each.
-Figures from the finished timing sessions (``timing/*/*/sta.tsv``):
+``record`` wrote the run's figures to ``runs/signoff.csv``, which is
+committed with this record.
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +125,30 @@ Figures from the finished timing sessions (``timing/*/*/sta.tsv``):
        +16.1, +27.6
      - ``func`` +3.3 ps at FF (``u_engine.banks[3].timing_bank.macro/wd_in[47]``),
        +15.3 at TT, +23.6 at SS; ``shift`` +5.3, +15.6, +29.5
-   * - IR drop
-     - 2.44% (17.1 mV) on VDD, 2.32% on VSS
-     - 2.44% (17.1 mV) on VDD, 2.32% (16.2 mV) on VSS
+   * - timed endpoints, excepted
+     - 79,796, 21,234 (18 exceptions)
+     - 79,796, 21,234 (18 exceptions)
+   * - ``core_clk`` port skew at SS
+     - 21.4 ps against 44.4 ps
+     - 20.5 ps against 44.4 ps
+   * - routing, drc, lvs
+     - passed; 0 router violations, 1,156,015 vias, 843,340 um
+     - passed; 0 router violations, 1,164,958 vias, 844,026 um
+   * - power, IR drop
+     - 121.7 mW; 2.44% (17.1 mV) on VDD, 2.32% on VSS
+     - 120.2 mW; 2.44% (17.1 mV) on VDD, 2.32% (16.2 mV) on VSS, both at
+       the program table macro
+   * - mutants, coverage
+     - 29 of 30, 16 of 20 in control; 98.0% of lines, 95.4% of branches
+     - 28 of 30, 16 of 20 in control; 98.0% of lines, 95.4% of branches
+   * - cells
+     - 96,388 at synthesis, 104,455 placed
+     - 97,483 at synthesis, 105,460 placed (sign-off's counts)
+
+The new survivor of the all-module draw is bit 16 of the program table's
+held arrival stuck at 1 (survivor 11), which e50547c's hold of a packet
+after a gap descriptor makes reachable in the block (*tsmon context engine*,
+Mutants).
 
 Own checks
 ----------
@@ -183,9 +203,9 @@ both.
 What was not done
 -----------------
 
-- The sign-off had not ended when this record was written, so r30 is not
-  signed off, and ``runs/signoff.csv`` still holds r29's figures. The
-  release bars (``signoff run --release``) did not run.
+- The release bars (``signoff run --release``) did not run, so r30 is not a
+  release.
 - ``make views`` was not run on this layout.
-- The integration notes and the README's targets table still give r29's
-  figures, since r30 has no sign-off verdict yet.
+- The own checks ran in a second ``make -k own_checks`` beside the sign-off;
+  the ``make signoff`` call then ran them again after the sign-off, and that
+  second pass had not ended when this record was written.

@@ -9,9 +9,9 @@ AXI4-Stream ports. A 16-bit register ring configures it. The block is
 hardened flat in ASAP7 at a 1.125 GHz core clock with 14 SRAM macros on an
 L-shaped outline, whose north-east notch holds the chip PLL.
 
-![Routed tsmon, run r29 of d8961a3's RTL](doc/layout.png)
+![Routed tsmon, run r30 of e50547c](doc/layout.png)
 
-The picture shows the routed layout of run r29: macros in dark grey, the PLL
+The picture shows the routed layout of run r30: macros in dark grey, the PLL
 notch in sand, clock tree buffers in black, spare gates in magenta and spare
 flip-flops in dark purple, and cells coloured by unit where synthesis kept
 their names (lanes green, context engine red, parser blue, capture teal,
@@ -22,31 +22,18 @@ the final database.
 
 ## Status
 
-The current RTL, commit e50547c, has **no signed-off layout yet**. It mends
-design review S14: an operation without a reserved event queue entry no
-longer issues in the cycle after another one, so no record is pushed into a
-full queue. Run r30 (`runs/r30-clean-checkout.rst`) laid it out from a fresh
-clone of e50547c with `make signoff SIGNOFF_FLAGS=--record` to the final
-layout: 0 overflow, 0 router violations, and the ECO met every check on the
-routed wires (setup +10.6 ps at SS, hold +3.3 ps at FF, worst clock pin
-52.3 ps). The own checks passed on it (7 of 7). Its sign-off had passed 22
-checks, none failed, and six (routing among them) had not reported when this
-was written, so r30 is not signed off. The last finished and signed-off layout is that of commit
-d8961a3's RTL, run r29 (`runs/r29-clean-checkout.rst`), made with the flow
-of a20d0eb, and the picture, the targets table and the integration notes
-below are r29's.
-
-Run r29: a fresh clone of d8961a3 with an empty build folder ran `make
-signoff SIGNOFF_FLAGS=--record` to the routed database (0 overflow, 0 router
-violations), where the ECO stage stopped on one core clock pin at 60.2 ps of
-slew at SS. The ECO stage now splits such a clock net on the routed database
-(a20d0eb). The same folder then ran `make signoff SIGNOFF_FLAGS=--record` at
-a20d0eb, whose earlier stages have the same input hashes, so only the ECO
-stage and what follows ran again: the ECO met every check on the routed wires
-(worst clock pin 49.3 ps at SS), the sign-off ended **SIGNOFF PASS**
-(28 checks passed, in 63 min) and the own checks passed (7 of 7, in 20 min).
-The release bars (`signoff run --release`) have not run on it, so it is not a
-release.
+The current RTL, commit e50547c, is **signed off** on its layout, run r30
+(`runs/r30-clean-checkout.rst`). e50547c mends design review S14: an
+operation without a reserved event queue entry no longer issues in the cycle
+after another one, so no record is pushed into a full queue. A fresh clone of
+e50547c with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record`
+once, from synthesis to sign-off: 0 overflow, 0 router violations, the ECO
+met every check on the routed wires (worst clock pin 52.3 ps at SS), and the
+sign-off ended **SIGNOFF PASS** (28 checks passed, in 105 min beside the own checks). The own checks passed (7 of
+7) in a second `make -k own_checks` started beside the sign-off on the same
+final layout. The release bars (`signoff run --release`) have not run on
+this layout, so it is not a release. The previous signed-off layout is that
+of d8961a3's RTL (run r29, with the flow of a20d0eb).
 
 The last release is 1.2, commit a47aa2d (run r25, `doc/release-1.2.rst`), a
 metal-only ECO on release 1.1's layout. Release 1.1 is commit 31d0237 (run
@@ -56,7 +43,7 @@ the project's own `placed_instances` row.
 How to build each: clone the repository, check out the commit and link
 `build` to an empty folder. For release 1.0 or 1.1, for 117f238, for run
 r29's layout at a20d0eb (or a later commit up to 08be5c5), or for the current
-RTL's layout at e50547c or later, run `make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
+layout (run r30) at e50547c or later, run `make signoff`. For release 1.2 run `make release_1.2` at commit a47aa2d (or
 906e921), which builds release 1.1's layout first, applies
 `eco/still_limit.patch` to a copy in `build/release-1.2`, and leaves the
 ECO's layout in `build/release-1.2/build/eco`. Release 1.2's database is
@@ -64,30 +51,30 @@ read back from DEF, so its spare gates and tie cells are not dont_touch, and
 an ECO that starts from it must set them again first (`doc/integration.rst`,
 Release 1.2). From 6749ee8 on, `eco/` is outside the build and CI.
 
-The table gives the targets on the layout of run r29.
+The table gives the targets on the layout of run r30.
 
 | Target (specification) | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +9.8 ps (registers, `u_engine.c4_d1_low[13]`; outputs +32.8 ps at `evt_tdata[22]`), 79,796 endpoints timed | r29 sign-off |
-| Hold, every mode and corner | met | +0.7 ps worst (`func` at FF, `u_engine.banks[3].timing_bank.macro/addr_in[0]`), +8.9 ps (`shift` at FF), +16.1 and +16.1 ps (TT), +26.5 and +27.6 ps (SS) | r29 sign-off |
-| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r29 global route and sign-off |
-| Power and IR drop | IR drop 3% | 121.7 mW on the workload (the SRAMs' share an estimate); 2.44% (17.1 mV) on VDD, 2.32% on VSS | r29 sign-off |
-| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r29 sign-off |
-| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r29 own checks; lanes bench at dc5fb4b |
-| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 270.9 ps and worst bus 126.6 ps at SS; every bus met at SS, TT and FF | r29, `make gray_bus` |
-| Clock skew, every domain | 80 ps | core 45.4 ps at SS, 40.3 (TT), 38.2 (FF); lanes at most 60.5 (`rx_clk3`), ring 2.5; `scan_clk` 64.3 at SS; sign-off's port skew passed (`core_clk` 21.4 of 44.4 ps) | r29, `make clock_tree`, sign-off |
-| Clock insertion, every domain | 350 ps, lanes 250 ps | core 319.0 ps at SS, 257.4 (TT), 226.0 (FF); lanes at most 156.7, ring 142.9; `scan_clk` 336.9 at SS | r29, `make clock_tree` |
-| Clock-pin slew | 60 ps | 49.3 ps at SS (`u_reg_file.g_rule[20].u_target_gate.gate/CLK`), 43.9 (TT), 44.0 (FF) | r29, `make clock_tree` |
-| Instances | about 50,000 | 96,388 cells at synthesis, 103,981 standard cells in the final layout without taps and fill, spare cells included | r29, sign-off and `make final_layout` |
-| Utilization over the L | 53% | 52.4% | r29, `make final_layout` |
-| SLVT share | at most 35% of cells | 3.7% (3,837 of 103,981) | r29, `make final_layout` |
-| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r29, `make scan_shift` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control (survivors under Known weaknesses) | r29 sign-off |
-| Coverage | 90% of lines and branches | 98.0% of lines, 95.4% of branches | r29 sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | 888.8 ps | setup +10.6 ps (registers, `u_engine.c4_cc_state_next[1]`; outputs +32.3 ps at `evt_tdata[5]`), 79,796 endpoints timed | r30 sign-off |
+| Hold, every mode and corner | met | +3.3 ps worst (`func` at FF, `u_engine.banks[3].timing_bank.macro/wd_in[47]`), +5.3 ps (`shift` at FF), +15.3 and +15.6 ps (TT), +23.6 and +29.5 ps (SS) | r30 sign-off |
+| Routing, DRC, LVS | no overflow, no marker | 0 overflow, 0 router violations in the detailed route and the ECO's route; `routing`, `drc` and `lvs` passed | r30 global route and sign-off |
+| Power and IR drop | IR drop 3% | 120.2 mW on the workload (the SRAMs' share an estimate); 2.44% (17.1 mV) on VDD, 2.32% (16.2 mV) on VSS | r30 sign-off |
+| Throughput | at most 24 core cycles a packet | 23.81 | bench workload, r30 sign-off |
+| Lane stamps at 0 and 32 blocks of skew, +-100 ppm | within one 27 MHz tick | within one tick in both lane-skew runs (`make skew_runs`, 0 errors) and in the lanes unit bench's constructed case `two_tick` | r30 own checks; lanes bench at dc5fb4b |
+| Gray buses, 120 bits | each bit 800 ps, each bus 250 ps bit to bit | worst bit 268.2 ps and worst bus 113.3 ps at SS; every bus met at SS, TT and FF | r30, `make gray_bus` |
+| Clock skew, every domain | 80 ps | core 49.8 ps at SS, 42.0 (TT), 38.8 (FF); lanes at most 36.7 (`rx_clk2`), ring 19.3; `scan_clk` 58.2 at SS; sign-off's port skew passed (`core_clk` 20.5 of 44.4 ps) | r30, `make clock_tree`, sign-off |
+| Clock insertion, every domain | 350 ps, lanes 250 ps | core 314.3 ps at SS, 251.4 (TT), 219.4 (FF); lanes at most 138.4, ring 147.5; `scan_clk` 319.7 at SS | r30, `make clock_tree` |
+| Clock-pin slew | 60 ps | 52.3 ps at SS (`clock_tap_001_4/A`), 49.1 (TT), 49.0 (FF) | r30, `make clock_tree` |
+| Instances | about 50,000 | 97,483 cells at synthesis (105,460 placed by sign-off's count), 104,986 standard cells in the final layout without taps and fill, spare cells included | r30, sign-off and `make final_layout` |
+| Utilization over the L | 53% | 52.6% | r30, `make final_layout` |
+| SLVT share | at most 35% of cells | 3.3% (3,497 of 104,986) | r30, `make final_layout` |
+| Scan | eight chains, shifted on the final netlist | 8 of 8 chains flushed from two random states, and again with scrambled SRAMs and random functional inputs | r30, `make scan_shift` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control (survivors under Known weaknesses) | r30 sign-off |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.4% of branches | r30 sign-off |
 | Bond drop on a lane clock stop of 3 words or more (specification, Bond limits) | at once: 33 core cycles after the lane's last edge, 26.13 ns from the bench's stop point | 24.39 to 25.14 ns for every stop of 3 words or more; a stop of 2 words at the next marker group (6.60 us) | r26 sign-off, `lane_stop` |
 
 The hand-off is done when sign-off passes, the Gray-bus report meets its bound
-on every bus, and the lane-skew runs pass. On r29's layout all three hold:
+on every bus, and the lane-skew runs pass. On r30's layout all three hold:
 SIGNOFF PASS, the Gray-bus report met its bounds on every bus at SS, TT and
 FF (`make gray_bus`), and the lane-skew runs `skew_0` and `skew_32` passed
 with 0 errors (`make skew_runs`).
